@@ -1,0 +1,93 @@
+# Jostaberry-TRK limits, from the customer's implementation specification
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size: about 32,000 placed cells, held here at twice that
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks in function mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+# clocks in scan shift, 25 MHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# west edge, sample bus from the decimator
+[[timing.port]]
+name = ["smp_i", "smp_q", "smp_valid"]
+modes = ["func", "shift"]
+input_ns = [0.0, 2.5]
+
+# north edge, AHB-Lite slave and interrupt
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["hrdata", "hreadyout", "hresp", "irq"]
+modes = ["func", "shift"]
+output_ns = [0.0, 5.0]
+
+# east edge, receiver time count
+[[timing.port]]
+name = ["tk_time", "tk_epoch"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.6]
+
+# scan access
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_pct = [0.0, 25.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# throughput, from the testbench's workload run
+[[goal]]
+figure = "bench_bursts_tracked"
+min = 16
+
+[[goal]]
+figure = "bench_loop_update_cycles"
+max = 28
