@@ -1,0 +1,398 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, registers, records and resets of Jostaberry-TRK
+.. ---------------------------------------------------------------------------
+
+==========================================
+Jostaberry-TRK interface specification
+==========================================
+
+1 Overview
+==========
+
+Jostaberry-TRK (level ``trk``, top module ``trk_top``) is seen by the SoC
+through four groups of ports: the sample bus from the decimator, the
+receiver time count, an AHB-Lite slave with its interrupt, and the scan
+port. This document states what is seen at those ports and in the
+registers, fully enough to verify the block from its ports. The signal
+processing that produces each record field is defined in the Jostaberry-TRK
+design specification, section 4.
+
+Throughout, ``clk_core`` runs at 140 MHz and ``hclk`` at 100 MHz, and the
+two clocks are asynchronous. A cycle is a ``clk_core`` cycle unless it is
+called an ``hclk`` cycle. ``tk_time(c)`` means the value presented on
+``tk_time`` in cycle ``c``.
+
+2 Ports
+=======
+
+The ports are listed below by die edge.
+
+.. table:: Top-level ports
+
+   ============== ===== ====== ========== ===========================================
+   Port           Dir   Width  Clock      Function
+   ============== ===== ====== ========== ===========================================
+   clk_core       in    1      \-         Core clock, 140 MHz, northwest corner
+   rst_core_n     in    1      async      Core reset, active low
+   smp_i          in    4      clk_core   In-phase sample, two's complement
+   smp_q          in    4      clk_core   Quadrature sample, two's complement
+   smp_valid      in    1      clk_core   Sample strobe, one cycle in four
+   hclk           in    1      \-         AHB clock, 100 MHz
+   hresetn        in    1      hclk       AHB reset, active low
+   hsel           in    1      hclk       Slave select
+   haddr          in    32     hclk       Address
+   htrans         in    2      hclk       Transfer type
+   hwrite         in    1      hclk       Write
+   hsize          in    3      hclk       Transfer size
+   hwdata         in    32     hclk       Write data
+   hready         in    1      hclk       Bus ready
+   hrdata         out   32     hclk       Read data
+   hreadyout      out   1      hclk       Slave ready
+   hresp          out   1      hclk       Error response
+   irq            out   1      hclk       Record interrupt, active high
+   tk_time        in    48     clk_core   Receiver time in clk_core cycles
+   tk_epoch       in    1      clk_core   Epoch strobe of the timekeeping block
+   scan_en        in    1      \-         Scan shift enable
+   test_mode      in    1      \-         Test mode, bypasses the core reset
+                                          synchronizer
+   scan_in        in    8      \-         Scan chain inputs
+   scan_out       out   8      \-         Scan chain outputs
+   ============== ===== ====== ========== ===========================================
+
+In functional mode ``scan_en`` and ``test_mode`` are held low and
+``scan_out`` carries no information. ``hrdata``, ``hreadyout``, ``hresp``
+and ``irq`` come from flip-flops.
+
+2.1 Sample bus
+--------------
+
+A sample is presented on ``smp_i`` and ``smp_q`` in a cycle where
+``smp_valid`` is high. Samples arrive at most once every four cycles, which
+gives 35 MS/s. Each component is a 4-bit two's complement number from -8
+to 7. Samples presented while the core domain is in reset are ignored.
+
+2.2 Receiver time
+-----------------
+
+``tk_time`` counts ``clk_core`` cycles and is expected to advance by one in
+every cycle. Every time stamp in a record is a value taken from
+``tk_time``. ``tk_epoch`` is a strobe from the timekeeping block. In each
+cycle where it is high, the value of ``tk_time`` in that cycle is stored in
+``EPOCH_TIME`` and ``EPOCH_COUNT`` is incremented.
+
+3 Register map
+==============
+
+Registers are 32 bits wide and word aligned. The block decodes
+``haddr[11:0]`` and ignores the upper address bits, which the SoC decoder
+uses for ``hsel``. Registers at 0x000 to 0x0FF live in the ``hclk`` domain.
+Registers at 0x100 to 0x1FF live in the core domain and are reached through
+the request and acknowledge crossing (section 5.2).
+
+The access types used below are RO (read only), RW (read and write), WO
+(write only, reads return zero with OKAY) and W1C (read, and write one to
+clear). Fields not listed read as zero and ignore writes.
+
+.. table:: Register map
+
+   ======= ============= ====== ======= ===============================================
+   Offset  Name          Domain Access  Function
+   ======= ============= ====== ======= ===============================================
+   0x000   ID            hclk   RO      Constant 0x4A54524B
+   0x004   HSTATUS       hclk   RO      Core readiness and FIFO level
+   0x008   IRQ_CTRL      hclk   RW      Interrupt enable and threshold
+   0x010   FIFO_LO       hclk   RO      Low word of the FIFO entry at the head
+   0x014   FIFO_HI       hclk   RO      High word of the head entry, then pop
+   0x100   CTRL          core   RW      Enable and record mode
+   0x104   LOOP_CFG      core   RW      Loop filter gains
+   0x108   SEARCH_CFG    core   RW      Doppler bin step and start window
+   0x10C   PRED_SAT      core   RW      Satellite of the prediction staging register
+   0x110   PRED_W0       core   WO      Prediction bits 31 to 0
+   0x114   PRED_W1       core   WO      Prediction bits 63 to 32
+   0x118   PRED_W2       core   WO      Prediction bits 95 to 64
+   0x11C   PRED_W3       core   WO      Prediction bits 127 to 96, then commit
+   0x120   BURST_PUSH    core   WO      Push a burst into the burst queue
+   0x124   SAT_RESTART   core   WO      Restart one satellite's loop state
+   0x128   STATUS        core   W1C/RO  Sticky flags and queue level
+   0x12C   MISSED_COUNT  core   RO      Bursts missed since reset
+   0x130   DROP_COUNT    core   RO      Records dropped since reset
+   0x134   EPOCH_TIME_LO core   RO      tk_time at the last tk_epoch, bits 31 to 0
+   0x138   EPOCH_TIME_HI core   RO      tk_time at the last tk_epoch, bits 47 to 32
+   0x13C   EPOCH_COUNT   core   RO      tk_epoch strobes since reset
+   0x140   SAT_VALID_LO  core   RO      Loop-state valid bits of satellites 31 to 0
+   0x144   SAT_VALID_HI  core   RO      Loop-state valid bits of satellites 63 to 32
+   ======= ============= ====== ======= ===============================================
+
+Any other offset answers ERROR, for reads and writes alike.
+
+3.1 hclk-domain registers
+-------------------------
+
+The fields of the ``hclk`` registers are given below.
+
+.. table:: hclk-domain register fields
+
+   ========= ======= ====== ======= ==================================================
+   Register  Bits    Access Reset   Function
+   ========= ======= ====== ======= ==================================================
+   HSTATUS   0       RO     0       Core ready: the core domain is out of reset and
+                                    the crossing has left reset on the hclk side
+   HSTATUS   24:16   RO     0       Entries available in the FIFO (0 to 256)
+   IRQ_CTRL  0       RW     0       Interrupt enable
+   IRQ_CTRL  14:8    RW     1       Threshold in complete records (0 acts as 1)
+   FIFO_LO   31:0    RO     \-      Bits 31 to 0 of the head entry
+   FIFO_HI   31:0    RO     \-      Bits 63 to 32 of the head entry; the read pops it
+   ========= ======= ====== ======= ==================================================
+
+``irq`` is high while IRQ_CTRL bit 0 is set and the FIFO holds at least the
+threshold number of complete records that firmware has not begun to read.
+A record counts as complete once all four of its entries are written.
+
+A read of FIFO_LO or FIFO_HI takes at most four wait states. When no entry is
+available, both answer ERROR and nothing is popped. Firmware reads each
+entry as FIFO_LO then FIFO_HI, and reads the four entries of a record in
+order.
+
+3.2 Core-domain registers
+-------------------------
+
+The fields of the core-domain registers are given below. Reset values are
+those after a core reset.
+
+.. table:: Core-domain register fields
+
+   ============ ======= ====== ======= ==================================================
+   Register     Bits    Access Reset   Function
+   ============ ======= ====== ======= ==================================================
+   CTRL         0       RW     0       Enable: the capture unit starts bursts
+   CTRL         1       RW     0       Record every dump; when 0, only the last dump of
+                                       each burst gives a record
+   LOOP_CFG     3:0     RW     2       kp, PLL proportional shift
+   LOOP_CFG     7:4     RW     4       ki, PLL rate integrator shift
+   LOOP_CFG     11:8    RW     6       kd, DLL shift
+   LOOP_CFG     14:12   \-     0       Reserved for the Doppler-rate clamp; reads zero
+   SEARCH_CFG   15:0    RW     0x0800  Doppler bin step, unsigned, in frequency LSB
+   SEARCH_CFG   31:16   RW     0x0400  Start window W in cycles
+   PRED_SAT     5:0     RW     0       Satellite that PRED_W3 commits to
+   PRED_W0..W3  31:0    WO     0       Staging register, 128 bits
+   BURST_PUSH   3:0     WO     \-      Channel, 0 to 15
+   BURST_PUSH   13:8    WO     \-      Satellite, 0 to 63
+   BURST_PUSH   23:16   WO     \-      Dump intervals in the payload, 1 to 255
+   SAT_RESTART  5:0     WO     \-      Satellite whose loop state is discarded
+   STATUS       0       W1C    0       Commit refused
+   STATUS       1       W1C    0       Push refused
+   STATUS       2       W1C    0       Burst missed
+   STATUS       3       W1C    0       Record dropped
+   STATUS       11:8    RO     0       Burst queue level (0 to 8)
+   MISSED_COUNT 15:0    RO     0       Missed bursts, saturating
+   DROP_COUNT   15:0    RO     0       Dropped records, saturating
+   EPOCH_TIME   47:0    RO     0       tk_time in the last cycle with tk_epoch high
+   EPOCH_COUNT  15:0    RO     0       tk_epoch strobes, wrapping
+   SAT_VALID    63:0    RO     0       One bit per satellite, set when its loop state
+                                       has been written since the last core reset or
+                                       restart
+   ============ ======= ====== ======= ==================================================
+
+A write to PRED_W0, PRED_W1 or PRED_W2 only loads the staging register. A
+write to PRED_W3 loads bits 127 to 96 and commits the whole 128-bit word to
+the prediction memory of satellite PRED_SAT in one cycle. The commit is
+refused with ERROR, and STATUS bit 0 set, while that satellite is busy
+(section 6.2); the staging register still takes the data.
+
+A write to BURST_PUSH appends the burst to the queue. It is refused with
+ERROR, STATUS bit 1 set and nothing queued, when the queue holds eight
+bursts, when the satellite is busy, when the channel number is 16 or more,
+or when the dump count is zero.
+
+A write to SAT_RESTART clears the satellite's valid bit, so that its next
+loop update starts from the prediction alone (section 6.3).
+
+Writes to the RO fields of STATUS, and to MISSED_COUNT, DROP_COUNT,
+EPOCH_TIME, EPOCH_COUNT and SAT_VALID, answer ERROR.
+
+4 Records
+=========
+
+A record is four 64-bit FIFO entries, written as entry 0 to 3. The FIFO has
+256 entries and holds 64 records. The field layout is given below.
+
+.. table:: Record layout
+
+   ====== ======= =============== ==================================================
+   Entry  Bits    Field           Content
+   ====== ======= =============== ==================================================
+   0      63:56   seq             Record sequence number, wrapping
+   0      55:48   flags           See the flag table
+   0      47:0    dump_stamp      tk_time when the dump register loaded
+   1      63:60   channel         Channel, 0 to 15
+   1      59:54   satellite       Satellite, 0 to 63
+   1      53:48   dump_index      Dump number within the burst, modulo 64
+   1      47:0    write_stamp     tk_time when the loop-state write was issued
+   2      63:32   carrier_phase   Carrier phase at the dump boundary, cycles with
+                                  24 fraction bits
+   2      31:0    doppler         New carrier frequency word F, sign-extended
+   3      63:32   code_phase      Code phase at the dump boundary, chips with 16
+                                  fraction bits
+   3      31:16   magnitude       Prompt magnitude from the CORDIC
+   3      15:0    phase_error     PLL discriminator output
+   ====== ======= =============== ==================================================
+
+The flags are given below.
+
+.. table:: Record flags
+
+   ====== =========== ==============================================================
+   Bit    Name        Meaning
+   ====== =========== ==============================================================
+   0      missed      The burst was missed; no loop state was written
+   1      queued      The dump waited: another loop job was in progress or waiting
+                      when its dump register loaded
+   2      last        The record belongs to the burst's last dump
+   3      fresh       The update started from the prediction alone
+   4      reserved    Loop-state bit 188 as read by the update
+   6:5    reason      Why a burst was missed: 1 window passed, 2 capture unit busy,
+                      3 channel busy; 0 for a tracked dump
+   7      \-          Zero
+   ====== =========== ==============================================================
+
+``seq`` counts every record that the block produces, dropped or not, from
+zero after a core reset, so a dropped record shows as a gap.
+
+A record for a missed burst carries the missed flag, the reason, the
+channel and the satellite. Its ``dump_stamp`` and ``write_stamp`` both hold
+``tk_time`` of the sample at which the miss was decided (section 6.1), and
+its other fields are zero.
+
+A record is written whole or not at all. When fewer than four entries are
+free as the record's first entry would be written, the record is dropped,
+STATUS bit 3 is set and DROP_COUNT is incremented. The write pointer
+becomes visible to the ``hclk`` side only after a record's fourth entry.
+
+5 Clocks, resets and crossings
+==============================
+
+5.1 Resets
+----------
+
+The two resets and their effects are given below.
+
+.. table:: Resets
+
+   =========== ========== ======================================================
+   Reset       Min length Effect
+   =========== ========== ======================================================
+   rst_core_n  80 ns      Core domain: every unit idle, burst queue empty, valid
+                          vector clear, core registers at their reset values,
+                          sequence number zero. Crossing: reset on both sides,
+                          FIFO empty, an AHB transfer waiting for the core ends
+                          with ERROR. hclk registers keep their values.
+   hresetn     80 ns      hclk domain: registers at reset values, any transfer
+                          abandoned. Crossing: reset on both sides, FIFO empty;
+                          records produced while the crossing is in reset are
+                          dropped and counted. The core domain keeps tracking.
+   =========== ========== ======================================================
+
+``rst_core_n`` is asserted asynchronously and released through a
+synchronizer, so the core domain leaves reset two or three cycles after the
+pin rises. ``hresetn`` is used directly by the ``hclk`` domain, so an AHB
+transfer in the first ``hclk`` cycle after ``hresetn`` rises is served
+normally: an ``hclk`` register answers at once, and a core-domain register
+answers ERROR until HSTATUS bit 0 is set, two or three ``hclk`` cycles
+later, because the crossing leaves reset through a synchronizer. The
+minimum lengths cover eight cycles of the slower clock.
+
+While the core domain is in reset, and until the ``hclk`` side has seen it
+leave reset (HSTATUS bit 0), every transfer to a core-domain register
+answers ERROR. Registers of the ``hclk`` domain answer normally.
+
+5.2 Crossings
+-------------
+
+Only two things cross between the clock domains. A core-domain register
+access is carried by a toggle request with its address, direction and data
+held stable until a toggle acknowledge returns with the read data and the
+response; both toggles pass through two-flip-flop synchronizers. The FIFO
+pointers cross in Gray code through two-flip-flop synchronizers: the write
+side sends the count of complete records (seven bits), which steps by one
+per record, and the read side sends its entry pointer (nine bits). A
+core-domain access takes about eight ``hclk`` cycles of wait states.
+
+6 Outcomes where requests meet
+==============================
+
+6.1 Burst start and missed bursts
+---------------------------------
+
+Bursts are pushed in order of start time and leave the queue from its head.
+When a burst reaches the head, its prediction's epoch is read. From then
+on, at every sample, the head is judged with ``d = tk_time(c) - epoch``,
+taken as a signed 48-bit number, where ``c`` is the cycle that carries the
+sample and ``W`` is SEARCH_CFG bits 31 to 16.
+
+.. table:: Judgement of the burst at the queue head, at each sample
+
+   ============================================== ==================================
+   Condition                                      Outcome
+   ============================================== ==================================
+   CTRL bit 0 is 0                                Wait
+   d < 0                                          Wait
+   0 <= d < W, capture unit busy                  Wait, and remember that the
+                                                  capture unit was busy
+   0 <= d < W, capture idle, channel busy         Missed, reason 3
+   0 <= d < W, capture idle, channel free         Start: this sample is the
+                                                  preamble's first
+   d >= W                                         Missed, reason 2 if the capture
+                                                  unit was busy earlier in the
+                                                  window, else reason 1
+   ============================================== ==================================
+
+The capture unit is busy while it writes a preamble, and while the search
+still reads the bank that the next preamble would fill. A channel is busy
+from the start of its burst until the loop-state write of the burst's last
+dump. A missed burst leaves the queue, sets STATUS bit 2, increments
+MISSED_COUNT, frees its satellite and gives a missed record. Bursts at the
+head are judged one at a time, so two missed bursts give two records in
+queue order.
+
+6.2 Busy satellites, commits and pushes
+---------------------------------------
+
+A satellite is busy from the push of its burst until that burst's last
+loop-state write, or until it is missed. While it is busy, a commit to it
+and a second push of it are refused with ERROR. A prediction therefore
+cannot change between the capture unit's read of the epoch and the last
+update of the burst, and each burst uses exactly one prediction. A
+committed prediction takes effect at the satellite's next burst.
+
+6.3 Satellite restart
+---------------------
+
+A restart clears the satellite's valid bit at once and answers OKAY. When
+an update of that satellite is in progress, that update's write-back leaves
+the valid bit clear. The next update then starts from the prediction alone
+and its record carries the fresh flag. A restart never blocks or delays an
+update.
+
+6.4 Simultaneous dumps
+----------------------
+
+The loop update unit serves one job at a time. Dumps wait in their lanes'
+dump registers and are served in order of arrival; dumps of the same cycle
+are served lowest lane first, then lowest slot. An acquisition is served
+before any waiting dump. A dump interval of 256 samples is longer than the
+longest queue, so every load reaches its lane before the slot's next dump
+boundary, and no record depends on the order of service. Only
+``write_stamp`` and the queued flag do.
+
+6.5 FIFO full
+-------------
+
+A record that finds fewer than four free entries is dropped whole and
+counted (section 4). Records already in the FIFO are never overwritten.
+
+6.6 Loop update budget
+----------------------
+
+For a dump that did not wait, ``write_stamp - dump_stamp`` is at most 28.
+The NCO load of that update leaves the loop update unit no later than the
+loop-state write.
