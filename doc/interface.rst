@@ -123,7 +123,8 @@ clear). Fields not listed read as zero and ignore writes.
    0x144   SAT_VALID_HI  core   RO      Loop-state valid bits of satellites 63 to 32
    ======= ============= ====== ======= ===============================================
 
-Any other offset answers ERROR, for reads and writes alike.
+Any other offset answers ERROR, for reads and writes alike, and so does a
+write to a read-only register of either domain.
 
 3.1 hclk-domain registers
 -------------------------
@@ -137,9 +138,11 @@ The fields of the ``hclk`` registers are given below.
    ========= ======= ====== ======= ==================================================
    HSTATUS   0       RO     0       Core ready: the core domain is out of reset and
                                     the crossing has left reset on the hclk side
-   HSTATUS   24:16   RO     0       Entries available in the FIFO (0 to 256)
+   HSTATUS   24:16   RO     0       Entries of complete records not yet popped
+                                    (0 to 256)
    IRQ_CTRL  0       RW     0       Interrupt enable
-   IRQ_CTRL  14:8    RW     1       Threshold in complete records (0 acts as 1)
+   IRQ_CTRL  14:8    RW     1       Threshold in complete records (0 acts as 1,
+                                    and above 64 it is never reached)
    FIFO_LO   31:0    RO     \-      Bits 31 to 0 of the head entry
    FIFO_HI   31:0    RO     \-      Bits 63 to 32 of the head entry; the read pops it
    ========= ======= ====== ======= ==================================================
@@ -149,7 +152,8 @@ threshold number of complete records that firmware has not begun to read.
 A record counts as complete once all four of its entries are written.
 
 A read of FIFO_LO or FIFO_HI takes at most four wait states. When no entry is
-available, both answer ERROR and nothing is popped. Firmware reads each
+available, both answer ERROR and nothing is popped. A FIFO read that is cut
+by a reset of the crossing answers ERROR. Firmware reads each
 entry as FIFO_LO then FIFO_HI, and reads the four entries of a record in
 order.
 
@@ -175,7 +179,7 @@ those after a core reset.
    SEARCH_CFG   31:16   RW     0x0400  Start window W in cycles
    PRED_SAT     5:0     RW     0       Satellite that PRED_W3 commits to
    PRED_W0..W3  31:0    WO     0       Staging register, 128 bits
-   BURST_PUSH   3:0     WO     \-      Channel, 0 to 15
+   BURST_PUSH   3:0     WO     \-      Channel, 0 to 4 x LANES - 1
    BURST_PUSH   13:8    WO     \-      Satellite, 0 to 63
    BURST_PUSH   23:16   WO     \-      Dump intervals in the payload, 1 to 255
    SAT_RESTART  5:0     WO     \-      Satellite whose loop state is discarded
@@ -201,14 +205,18 @@ refused with ERROR, and STATUS bit 0 set, while that satellite is busy
 
 A write to BURST_PUSH appends the burst to the queue. It is refused with
 ERROR, STATUS bit 1 set and nothing queued, when the queue holds eight
-bursts, when the satellite is busy, when the channel number is 16 or more,
-or when the dump count is zero.
+bursts, when the satellite is busy, when the channel number is 4 x LANES or
+more (never with four lanes), or when the dump count is zero.
 
 A write to SAT_RESTART clears the satellite's valid bit, so that its next
 loop update starts from the prediction alone (section 6.3).
 
-Writes to the RO fields of STATUS, and to MISSED_COUNT, DROP_COUNT,
-EPOCH_TIME, EPOCH_COUNT and SAT_VALID, answer ERROR.
+A write to STATUS clears the W1C bits written as one. A write to STATUS that
+sets any of bits 11 to 8 answers ERROR and clears nothing. Writes to
+MISSED_COUNT, DROP_COUNT, EPOCH_TIME, EPOCH_COUNT and SAT_VALID answer ERROR.
+EPOCH_TIME_LO and EPOCH_TIME_HI are read separately, so a strobe between the
+two reads can tear the value; firmware reads EPOCH_COUNT before and after
+to detect it.
 
 4 Records
 =========
@@ -315,7 +323,10 @@ response; both toggles pass through two-flip-flop synchronizers. The FIFO
 pointers cross in Gray code through two-flip-flop synchronizers: the write
 side sends the count of complete records (seven bits), which steps by one
 per record, and the read side sends its entry pointer (nine bits). A
-core-domain access takes about eight ``hclk`` cycles of wait states.
+core-domain access takes five (read) or six (write) ``hclk`` wait states
+when the core is idle. A commit that waits for the prediction port, and
+every access queued behind it, takes longer. A core write that reaches the
+core domain before ``hresetn`` is asserted can still take effect.
 
 6 Outcomes where requests meet
 ==============================
@@ -390,7 +401,13 @@ boundary, and no record depends on the order of service. Only
 A record that finds fewer than four free entries is dropped whole and
 counted (section 4). Records already in the FIFO are never overwritten.
 
-6.6 Loop update budget
+6.6 Records from two sources
+-----------------------------
+
+When a record of the loop update unit and a missed-burst record are ready in
+the same cycle, the loop update's record is written first.
+
+6.7 Loop update budget
 ----------------------
 
 For a dump that did not wait, ``write_stamp - dump_stamp`` is at most 28.
