@@ -231,11 +231,11 @@ A record is four 64-bit FIFO entries, written as entry 0 to 3. The FIFO has
    ====== ======= =============== ==================================================
    0      63:56   seq             Record sequence number, wrapping
    0      55:48   flags           See the flag table
-   0      47:0    dump_stamp      tk_time when the dump register loaded
+   0      47:0    dump_stamp      Time stamp of the dump register's load
    1      63:60   channel         Channel, 0 to 15
    1      59:54   satellite       Satellite, 0 to 63
    1      53:48   dump_index      Dump number within the burst, modulo 64
-   1      47:0    write_stamp     tk_time when the loop-state write was issued
+   1      47:0    write_stamp     Time stamp of the loop-state write
    2      63:32   carrier_phase   Carrier phase at the dump boundary, cycles with
                                   24 fraction bits
    2      31:0    doppler         New carrier frequency word F, sign-extended
@@ -262,6 +262,11 @@ The flags are given below.
                       3 channel busy; 0 for a tracked dump
    7      \-          Zero
    ====== =========== ==============================================================
+
+Both stamps are ``tk_time`` values on the block's time base, which runs two
+cycles behind the port, as the design specification, section 4.10, defines
+them. Their difference counts the cycles from the dump register's load to
+the loop-state write.
 
 ``seq`` counts every record that the block produces, dropped or not, from
 zero after a core reset, so a dropped record shows as a gap.

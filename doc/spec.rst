@@ -48,9 +48,10 @@ with their instance names.
    u_ahb          AHB-Lite slave       hclk registers, interrupt, FIFO read side
    ============== ==================== ================================================
 
-The number of lanes is the parameter ``LANES`` (3 to 5, set to 4). Channel
-``c`` is slot ``c mod 4`` of lane ``c div 4``, so four lanes give 16
-channels.
+The number of lanes is the parameter ``LANES``, set to 4. Channel ``c`` is
+slot ``c mod 4`` of lane ``c div 4``, so four lanes give 16 channels. Channel
+numbers are four bits wide in every register and record, so this revision
+takes three or four lanes, not five.
 
 3 Operation and sizes
 =====================
@@ -182,7 +183,7 @@ A sample ``(I, Q)`` is wiped off with phase ``p`` as::
    Iw = I * COS[p[23:20]] + Q * SIN[p[23:20]]
    Qw = Q * COS[p[23:20]] - I * SIN[p[23:20]]
 
-``Iw`` and ``Qw`` lie between -112 and 112.
+``Iw`` and ``Qw`` lie between -80 and 80.
 
 4.4 Capture and preamble buffer
 -------------------------------
@@ -278,7 +279,11 @@ boundary a pending tracking load, if any, replaces ``f`` and ``v``. The slot
 stops after the dump of its last interval.
 
 A tracking load that follows dump ``k`` arrives during interval ``k + 1``
-and takes effect at the boundary after it. The frequency of interval ``k``
+and takes effect at the boundary after it. A lane can hold a load for up to
+two turns of its slots before the slot takes it, so a tracking load must
+reach the lane at least three samples before the boundary, and an
+acquisition at least three samples before its start index. The loop update
+keeps both about 500 cycles ahead (section 3). The frequency of interval ``k``
 is therefore ``F_acq`` for ``k`` = 0 and 1, and the filter output of update
 ``k - 2`` from then on, whatever the order in which the loop update unit
 served the dumps.
