@@ -340,8 +340,13 @@ core domain before ``hresetn`` is asserted can still take effect.
 ---------------------------------
 
 Bursts are pushed in order of start time and leave the queue from its head.
-When a burst reaches the head, its prediction's epoch is read. From then
-on, at every sample, the head is judged with ``d = tk_time(c) - epoch``,
+When a burst reaches the head, its prediction's epoch is read through the
+loop update unit's prediction port, which takes 3 to 40 cycles depending on
+the port's other traffic. The head is judged from the first sample after
+that read. A burst whose window is already open or passed when it reaches
+the head is therefore judged at one of the next eleven samples, and
+firmware that needs a known start sample pushes each burst at least 64
+cycles before its epoch. At every sample, the head is judged with ``d = tk_time(c) - epoch``,
 taken as a signed 48-bit number, where ``c`` is the cycle that carries the
 sample and ``W`` is SEARCH_CFG bits 31 to 16.
 
