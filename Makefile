@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# Makefile : build of the Jostaberry-TRK block
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes: each stage has a stamp
+# holding the hashes of its scripts, settings and input files, and the stamp file
+# is rewritten only when that text changes.
+
+SHELL       := /bin/bash
+.DEFAULT_GOAL := place
+
+LEVEL       := trk
+TOP         := trk_top
+BUILD       := build/$(LEVEL)
+STAMPS      := $(BUILD)/stamps
+LOGS        := $(BUILD)/logs
+FUNC_SDC    := constraints/trk_func.sdc
+SHIFT_SDC   := constraints/trk_shift.sdc
+
+include tools/tools.mk
+include flow/config/kit.mk
+
+PACKAGES    := $(wildcard rtl/*_pkg.sv)
+RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+                    $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
+
+export TOP BUILD RTL_FILES
+export SDC_FILE := $(FUNC_SDC)
+
+KIT_FILES   := flow/config/kit.mk tools/tools.mk
+PNR_COMMON  := flow/kit.tcl $(KIT_FILES) $(FUNC_SDC)
+
+# stamp(FILES, WORDS): hashes of FILES and the WORDS, rewritten only on a change
+define stamp
+@mkdir -p $(STAMPS) $(LOGS)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# layout(STAGE): one layout stage, its log and its time
+define layout
+@echo "layout stage $(1)"
+@/usr/bin/time -f "$(1) %e s" -a -o $(LOGS)/times.txt $(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+    || { tail -25 $(LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: synth floorplan place cts route gds signoff early image check-floorplan check-floorplan-bad versions FORCE
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(BUILD)/synth/$(TOP).v
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(RTL_FILES))
+
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha
+	@echo "synthesis of $(TOP)"
+	@/usr/bin/time -f "synth %e s" -a -o $(LOGS)/times.txt $(SYNTH) $(BUILD)/synth > $(LOGS)/synth.log 2>&1 \
+	    || { tail -25 $(LOGS)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/synth.log
+
+# ============================================================================
+# Floorplan, grid and scan flops
+# ============================================================================
+floorplan: $(BUILD)/floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/config/floorplan.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call layout,floorplan)
+
+$(STAMPS)/grid.sha: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/grid.tcl flow/config/grid.tcl $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/grid.odb: $(STAMPS)/grid.sha
+	$(call layout,grid)
+
+$(STAMPS)/scan_swap.sha: $(BUILD)/grid.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call layout,scan_swap)
+
+# ============================================================================
+# Placement
+# ============================================================================
+place: $(BUILD)/placed.def $(BUILD)/placed.png
+
+$(STAMPS)/global.sha: $(BUILD)/scan_swap.odb FORCE
+	$(call stamp,$< flow/global.tcl flow/config/place.tcl $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/global.odb: $(STAMPS)/global.sha
+	$(call layout,global)
+
+$(STAMPS)/scan_stitch.sha: $(BUILD)/global.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call layout,scan_stitch)
+
+$(STAMPS)/detail.sha: $(BUILD)/scan_stitch.odb FORCE
+	$(call stamp,$< flow/detail.tcl flow/config/place.tcl $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/placed.odb $(BUILD)/placed.def &: $(STAMPS)/detail.sha
+	$(call layout,detail)
+
+$(BUILD)/placed.png: $(BUILD)/placed.def scripts/layout_image.tcl
+	@IMAGE_DEF=$(BUILD)/placed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 \
+	    || { tail -25 $(LOGS)/image.log; exit 1; }
+
+# ============================================================================
+# Checks
+# ============================================================================
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --report $(BUILD)/floorplan.rpt --lef $(CELL_LEF) $(MACRO_LEFS)
+
+check-floorplan: $(BUILD)/placed.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def
+
+# The bad case is made from the placed layout and must fail the check.
+check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad.def
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad.def; then \
+	    echo "check_floorplan passed the bad layout"; exit 1; \
+	else echo "check_floorplan failed on the bad layout, as it must"; fi
+
+early: $(BUILD)/placed.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early
+
+# ============================================================================
+# Later stages
+# ============================================================================
+cts route gds signoff:
+	@echo "$@: not written yet"; exit 1
+
+versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION); signoff --version
+
+FORCE:
+
+# Picture of any stage: make image STAGE=floorplan
+STAGE ?= placed
+image: $(BUILD)/$(STAGE).def scripts/layout_image.tcl
+	@IMAGE_DEF=$(BUILD)/$(STAGE).def IMAGE_PNG=$(BUILD)/$(STAGE).png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	    scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 || { tail -25 $(LOGS)/image.log; exit 1; }
+	@echo $(BUILD)/$(STAGE).png

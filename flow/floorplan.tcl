@@ -1,0 +1,208 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, keep-outs and pins
+# ----------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/config/floorplan.tcl
+source flow/config/scan.tcl
+set build $::env(BUILD)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_verilog $build/synth/$::env(TOP).v
+link_design $::env(TOP)
+read_sdc $::env(SDC_FILE)
+source $::env(RC_SETTINGS)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Area of the scan-inserted netlist
+# ============================================================================
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+foreach lib [$db getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL"} break
+}
+set site_width  [expr {double([$site_master getWidth]) / $dbu}]
+set row_height  [expr {double([$site_master getHeight]) / $dbu}]
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+dict for {layer grid} $tracks {
+    lassign $grid x_offset x_pitch y_offset y_pitch
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+set_routing_layers -signal $signal_layers
+
+# ============================================================================
+# Macro stacks
+# ============================================================================
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+        dict set macros [string map {\\ {}} [$inst getName]] $inst
+    }
+}
+
+set core_left   $margin_x
+set core_bottom $margin_y
+set core_right  [expr {$margin_x + $core_width}]
+set core_top    [expr {$margin_y + $core_height}]
+set placed      {}
+set channels    {}
+
+dict for {stack spec} $stacks {
+    set grow   [dict get $spec grow]
+    set corner [dict get $spec corner]
+    set level  [expr {$grow eq "up" ? $core_bottom : $core_top}]
+    set below  ""
+    foreach member [dict get $spec members] {
+        lassign $member pattern orientation gap
+        set found [lsearch -all -inline -regexp [dict keys $macros] $pattern]
+        if {[llength $found] != 1} {
+            error "stack $stack: pattern $pattern matches [llength $found] macros: $found"
+        }
+        set inst   [dict get $macros [lindex $found 0]]
+        set master [$inst getMaster]
+        set width  [expr {double([$master getWidth]) / $dbu}]
+        set height [expr {double([$master getHeight]) / $dbu}]
+        set space  [expr {$gap eq "channel" ? $channel_width : $gap}]
+        set x      [expr {$corner in {lower_left upper_left} ? $core_left : $core_right - $width}]
+
+        if {$grow eq "up"} {
+            set y [expr {$level + $space}]
+            set level [expr {$y + $height}]
+        } else {
+            set y [expr {$level - $space - $height}]
+            set level $y
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+        if {$space > 0} {
+            set low  [expr {$grow eq "up" ? $y - $space : $y + $height}]
+            set high [expr {$low + $space}]
+            set beside [list $pattern $below]
+            lappend channels [list $x $low [expr {$x + $width}] $high $beside]
+        }
+        set below $pattern
+        lappend placed [list $stack $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    }
+}
+
+if {[llength $placed] != [dict size $macros]} {
+    error "[dict size $macros] macros in the netlist, [llength $placed] placed by the stacks"
+}
+foreach first $placed {
+    foreach second $placed {
+        lassign $first - a ax1 ay1 ax2 ay2
+        lassign $second - b bx1 by1 bx2 by2
+        if {$a ne $b && $ax1 < $bx2 - 0.01 && $bx1 < $ax2 - 0.01 && $ay1 < $by2 - 0.01 && $by1 < $ay2 - 0.01} {
+            error "macros [$a getName] and [$b getName] overlap: the outline is too small for the stacks"
+        }
+    }
+}
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The detailed placer takes a partial blockage as a full one and empties the
+# channel, so the density cap is kept by blocking whole rows instead: rows are
+# kept from each halo edge inward while the kept share stays within the cap.
+foreach channel $channels {
+    lassign $channel x1 y1 x2 y2 beside
+    set first [expr {int(ceil(($y1 + $macro_halo - $core_bottom) / $row_height - 1e-6))}]
+    set last  [expr {int(floor(($y2 - $macro_halo - $core_bottom) / $row_height + 1e-6)) - 1}]
+    set count [expr {$last - $first + 1}]
+
+    # The late change lands in the loop-state channels: their middle rows stay empty until then.
+    set reserved {}
+    if {[regexp [join $eco_macros |] [join $beside]]} {
+        set strip [expr {int(ceil($count * $eco_free_share))}]
+        set start [expr {($count - $strip) / 2}]
+        for {set row $start} {$row < $start + $strip} {incr row} { lappend reserved $row }
+    }
+
+    set kept 0
+    for {set row 0} {$row < ($count + 1) / 2} {incr row} {
+        set keep [expr {$kept + 1 <= $channel_density / 100.0 * ($row + 1) + 0.5}]
+        if {$keep} { incr kept }
+        foreach index [lsort -unique [list $row [expr {$count - 1 - $row}]]] {
+            if {$keep && $index ni $reserved} continue
+            set bottom [expr {$core_bottom + ($first + $index) * $row_height}]
+            create_blockage -region [list $x1 $bottom $x2 [expr {$bottom + $row_height}]]
+        }
+    }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+proc stack_extent {placed stack} {
+    set boxes [lsearch -all -inline -index 0 $placed $stack]
+    list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 3}]] \
+         [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 4}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 5}]]
+}
+lassign [stack_extent $placed southwest] - - southwest_right southwest_top
+lassign [stack_extent $placed southeast] southeast_left - - southeast_top
+lassign [stack_extent $placed northeast] northeast_left northeast_bottom - -
+
+set spans [dict create \
+    above_southwest   [list [expr {$southwest_top + $pin_clearance}] [expr {$die_height - $pin_clearance}]] \
+    west_end          [list $pin_clearance $clock_corner_span] \
+    west_of_northeast [list [expr {$clock_corner_span + $pin_clearance}] [expr {$northeast_left - $pin_clearance}]] \
+    between_east      [list [expr {$southeast_top + $pin_clearance}] [expr {$northeast_bottom - $pin_clearance}]] \
+    between_south     [list [expr {$southwest_right + $pin_clearance}] [expr {$southeast_left - $pin_clearance}]]]
+
+dict for {group spec} $pin_groups {
+    lassign [dict get $spans [dict get $spec span]] begin end
+    set ports [get_ports [dict get $spec ports]]
+    set_io_pin_constraint -pin_names $ports -region [dict get $spec edge]:[format %.2f-%.2f $begin $end]
+}
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# ============================================================================
+# Results
+# ============================================================================
+set report [open $build/floorplan.rpt w]
+puts $report [format "cell_area_um2     %.1f" $cell_area]
+puts $report [format "macro_area_um2    %.1f" $macro_area]
+puts $report [format "core_um           %.2f %.2f" $core_width $core_height]
+puts $report [format "die_um            %.2f %.2f" $die_width $die_height]
+puts $report [format "utilization       %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
+
+write_db  $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# global.tcl : first global placement
+# ----------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/config/place.tcl
+set build $::env(BUILD)
+
+read_db $build/scan_swap.odb
+read_sdc $::env(SDC_FILE)
+source $::env(RC_SETTINGS)
+set_dont_use $repair_dont_use
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+write_db  $build/global.odb
+write_def $build/global.def
