@@ -37,7 +37,7 @@
   "model": "tb/trk_model_pkg.sv",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/trk_func.sdc"]},
+  "flow": {"config": "flow/config", "sdc": ["constraints/trk_func.sdc"]},
   "goal": {"figure": "bench_bursts_tracked", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# trk.toml : sign-off of the trk level
+# ----------------------------------------------------------------------------
+
+include = "signoff/trk.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/trk/synth/trk_top.v"
+def   = "build/trk/final.def"
+gds   = "build/trk/final.gds"
+
+# ============================================================================
+# SRAM macros of the kit
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/trk_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trk_shift.sdc"]
+
+# ============================================================================
+# Scan inputs in function mode
+# ============================================================================
+# The specification budgets scan_out in function mode at a quarter of the period
+# and leaves scan_in out; scan_in gets the same share, so that it is timed.
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_pct = [0.0, 25.0]
+
+# ============================================================================
+# Scan, inserted after synthesis
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Crossings between clk_core and hclk
+# ============================================================================
+# Resets in shift mode come first, since test_mode bypasses the synchronizers there.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through u_rst_core, u_rst_xcore and u_rst_xhclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_rst_xcore.*"]
+modes  = ["func"]
+reason = "the core side sees the AHB reset only through u_rst_xcore"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.xreq_toggle", "u_regs.xack_toggle", "u_meas.fifo_wr_rec_gray", "u_ahb.fifo_rd_ptr_gray"]
+reason = "toggle request and acknowledge of the register crossing; FIFO record and read pointers in Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.xreq_write", "u_ahb.xreq_addr", "u_ahb.xreq_wdata", "u_regs.xack_err", "u_regs.xack_rdata"]
+reason = "held stable from the toggle until the acknowledge, and taken only after the synchronized toggle"
