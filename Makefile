@@ -125,7 +125,7 @@ check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	else echo "check_floorplan failed on the bad layout, as it must"; fi
 
 early: $(BUILD)/placed.def
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early
+	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early -j $(THREADS)
 
 # ============================================================================
 # Later stages
@@ -138,9 +138,10 @@ versions:
 
 FORCE:
 
-# Picture of any stage: make image STAGE=floorplan
+# Picture of a stage already built: make image STAGE=floorplan
 STAGE ?= placed
-image: $(BUILD)/$(STAGE).def scripts/layout_image.tcl
+image:
+	@test -f $(BUILD)/$(STAGE).def || { echo "$(BUILD)/$(STAGE).def is not built"; exit 1; }
 	@IMAGE_DEF=$(BUILD)/$(STAGE).def IMAGE_PNG=$(BUILD)/$(STAGE).png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	    scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 || { tail -25 $(LOGS)/image.log; exit 1; }
 	@echo $(BUILD)/$(STAGE).png

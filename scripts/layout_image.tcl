@@ -7,8 +7,9 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
+# Rails would hide the cells: only the straps above them are drawn
 gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal5 TopMetal1} {
+foreach layer {Metal5 TopMetal1} {
     gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Instances/*" visible true

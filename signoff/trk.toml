@@ -13,8 +13,15 @@ gds   = "build/trk/final.gds"
 # ============================================================================
 # SRAM macros of the kit
 # ============================================================================
+# The platform's copy of this Liberty limits the outputs to 6.4e-14 pF, which no net
+# meets; the kit's own copy gives 0.064 pF, as for the two-port macro.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -2,12 +2,13 @@
 # kit.mk : IHP SG13G2 views used by every stage
 # ----------------------------------------------------------------------------
 
-# Platform views first, as sign-off reads them, then the kit's SRAM folder
+# SRAM views come from the kit's SRAM folder. The platform's copy of the 64x64
+# Liberty gives its outputs a capacitance limit of 6.4e-14 pF, which no net meets.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS       := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-macro_view    = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+macro_view    = $(firstword $(wildcard $(SRAM_DIR)/$(2)/$(1)$(3) $(PLATFORM_DIR)/$(2)/$(1)$(3)))
 
 TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
