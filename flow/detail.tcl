@@ -33,6 +33,9 @@ repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_stage placed

@@ -12,7 +12,18 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_verilog $build/synth/$::env(TOP).v
 link_design $::env(TOP)
+
+# A constraint that matches nothing, or an endpoint that none reaches, stops the flow.
+utl::teeStringBegin
 read_sdc $::env(SDC_FILE)
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^.*(not found|does nothing).*$} $sdc_messages fault]} {
+    error "constraints: $fault"
+}
+check_setup -unconstrained_endpoints > $build/floorplan_setup.rpt
+if {[file size $build/floorplan_setup.rpt]} {
+    error "constraints: [string trim [read [open $build/floorplan_setup.rpt]]]"
+}
 source $::env(RC_SETTINGS)
 
 set db    [ord::get_db]
@@ -122,6 +133,12 @@ dict for {stack spec} $stacks {
 
 if {[llength $placed] != [dict size $macros]} {
     error "[dict size $macros] macros in the netlist, [llength $placed] placed by the stacks"
+}
+foreach box $placed {
+    lassign $box - inst x1 y1 x2 y2
+    if {$x1 < $core_left || $y1 < $core_bottom || $x2 > $core_right + 1e-3 || $y2 > $core_top + 1e-3} {
+        error "macro [$inst getName] lies outside the core: the outline is too small for the stacks"
+    }
 }
 foreach first $placed {
     foreach second $placed {

@@ -57,6 +57,8 @@ add_pdn_connect -grid sram -layers [list Metal4 $layer]
 add_pdn_connect -grid sram -layers [list $layer [lindex $vertical_strap 0]]
 
 pdngen
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
 
 write_db  $build/grid.odb
 write_def $build/grid.def
