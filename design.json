@@ -9,7 +9,10 @@
     "rtl/trk_sram_dp256x32.sv",
     "rtl/trk_capture.sv",
     "rtl/trk_search.sv",
+    "rtl/trk_lane_wipe.sv",
     "rtl/trk_lane.sv",
+    "rtl/trk_loop_order.sv",
+    "rtl/trk_loop_cordic.sv",
     "rtl/trk_loop.sv",
     "rtl/trk_meas.sv",
     "rtl/trk_regs.sv",
@@ -18,26 +21,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "trk_tb",
-    "files": ["tb/trk_tb.sv"],
+    "files": [
+      "tb/trk_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/trk_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config", "sdc": ["constraints/trk_func.sdc"]},
-  "goal": {"figure": "bench_bursts_tracked", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config",
+    "sdc": [
+      "constraints/trk_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bursts_tracked",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
