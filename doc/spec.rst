@@ -95,20 +95,26 @@ below.
 
 .. table:: Loop update budget
 
-   ========================================== ======
-   Step                                       Cycles
-   ========================================== ======
-   Dump transport to the loop update unit     2
-   Loop state and prediction read, capture    2
-   CORDIC vectoring, one micro-rotation each  16
-   Discriminators, filters, prediction merge  4
-   Write-back and NCO load                    2
-   Total                                      26
-   ========================================== ======
+   ================================================ ======
+   Step                                             Cycles
+   ================================================ ======
+   Dump request seen and granted                    1
+   Dump transport, overlapped with the memory read  2
+   CORDIC pre-rotation                              1
+   CORDIC vectoring, one micro-rotation each        16
+   Discriminators, filters, prediction merge        4
+   Write data and NCO load registered, write        2
+   Total                                            26
+   ================================================ ======
 
-The two spare cycles are kept for the Doppler-rate clamp (section 11) and
-for placement. A dump interval of 256 samples is 1,024 cycles, and the
-longest queue is 16 dumps plus one acquisition, about 17 x 28 = 476 cycles.
+The two spare cycles are kept for the Doppler-rate clamp (section 9) and
+for placement. Dumps whose registers load in the same cycle all carry the
+queued flag, including the one served first. An update also waits before
+its write while the measurement unit still holds its previous record, which
+takes about six cycles, so that wait never occurs when the FIFO drains
+normally. A dump interval of 256 samples is 1,024 cycles, and the
+longest queue is 15 dumps of 26 cycles plus one acquisition of 5, 395
+cycles.
 Every load therefore reaches its slot within the interval after the dump
 that caused it.
 
