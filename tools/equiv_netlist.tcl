@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# equiv_netlist.tcl : placed netlists for the equivalence check
+# ----------------------------------------------------------------------------
+
+set folder $::env(EQUIV_DIR)
+set top    $::env(TOP)
+
+read_db $::env(BUILD)/placed.odb
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+write_verilog $folder/$top.v
+
+# ============================================================================
+# Copy without the scan outputs
+# ============================================================================
+foreach bterm [$block getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+        $bterm disconnect
+        odb::dbBTerm_destroy $bterm
+    }
+}
+write_verilog $folder/in/$top.v
+
+# ============================================================================
+# Copy with one gate flipped
+# ============================================================================
+# The first NAND, by bit, that drives the D pin of an AHB read data register
+# becomes a NOR. A read shows the change within a few hclk cycles of reset.
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match "u_ahb.hrdata*" [$inst getName]]} {
+        lappend registers [$inst getName]
+    }
+}
+
+set gate NULL
+foreach name [lsort -dictionary $registers] {
+    set driver [[[[$block findInst $name] findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_nand2_1"} {
+        set gate [$driver getInst]
+        break
+    }
+}
+if {$gate eq "NULL"} { error "no NAND gate drives an AHB read data register" }
+
+$gate swapMaster [$db findMaster sg13g2_nor2_1]
+write_verilog $folder/bad/in/$top.v
+
+set note [open $folder/bad/flipped.txt w]
+puts $note "flipped [$gate getName] from sg13g2_nand2_1 to sg13g2_nor2_1, driving $name/D"
+close $note
