@@ -18,6 +18,7 @@ SHIFT_SDC   := constraints/trk_shift.sdc
 
 include tools/tools.mk
 include flow/config/kit.mk
+include tools/equiv.mk
 
 PACKAGES    := $(wildcard rtl/*_pkg.sv)
 RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
