@@ -47,14 +47,30 @@
   "bench": {
     "top": "trk_tb",
     "files": [
+      "tb/trk_model_pkg.sv",
+      "tb/trk_stim_pkg.sv",
+      "tb/trk_check_pkg.sv",
+      "tb/trk_port_if.sv",
+      "tb/trk_ahb_master.sv",
+      "tb/trk_bench_pkg.sv",
       "tb/trk_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=resets",
+      "+test=review",
+      "+test=collisions",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/trk_model_pkg.sv",

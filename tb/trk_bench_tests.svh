@@ -1,0 +1,1003 @@
+// ----------------------------------------------------------------------------
+// trk_bench_tests.svh : directed and random runs of the testbench
+// ----------------------------------------------------------------------------
+
+    // ==========================================================================
+    // Common steps
+    // ==========================================================================
+
+    task check_counts(int missed, int dropped, string what);
+      reg_expect(MISSED_COUNT, missed, {what, ", MISSED_COUNT"});
+      reg_expect(DROP_COUNT, dropped, {what, ", DROP_COUNT"});
+    endtask
+
+    // STATUS flag set, then cleared by writing one to it
+    task check_status_flag(int bit_index, string what);
+      logic [31:0] data;
+      reg_read(STATUS, data);
+      if (!data[bit_index]) fail($sformatf("%s: STATUS bit %0d not set (0x%08h)", what,
+                                           bit_index, data));
+      reg_write(STATUS, 32'(1) << bit_index);
+      reg_read(STATUS, data);
+      if (data[bit_index]) fail($sformatf("%s: STATUS bit %0d not cleared by W1C", what,
+                                          bit_index));
+    endtask
+
+    task evaluate_now();
+      drain();
+      board.evaluate(0);
+    endtask
+
+    function trk_burst last_burst();
+      if (model.bursts.size() == 0) return null;
+      return model.bursts[model.bursts.size() - 1];
+    endfunction
+
+    task wait_judged(trk_burst b);
+      if (b == null) return;
+      do begin
+        wait_cycles(64);
+        model.judge();
+      end while (b.outcome == PENDING);
+    endtask
+
+    // ==========================================================================
+    // Workload
+    // ==========================================================================
+
+    // Sixteen bursts on sixteen channels, preambles 4,160 cycles apart and 64
+    // intervals each, every dump recorded. It is also the power workload.
+    task test_workload();
+      logic [47:0] start;
+      logic [47:0] epochs [16];
+      logic [63:0] valid;
+      int          tracked;
+
+      firmware_on = 1;
+      set_ctrl(32'h3);
+      start = sample_epoch(6000);
+
+      for (int k = 0; k < 16; k++) begin
+        epochs[k] = start + 48'(4160 * k);
+        schedule(k, (5 * k + 3) % SATS, epochs[k], 64, random.range(2, 20),
+                 random.range(-3, 3), random_doppler(), random.range(-1200, 1200), 1.0,
+                 k < 8);
+      end
+      for (int k = 8; k < 16; k++) begin
+        wait_until(epochs[k - 8] + 48'd400);
+        push(k, (5 * k + 3) % SATS, 64);
+      end
+
+      drain();
+      board.evaluate(1);
+      tracked = board.bursts_tracked();
+      $display("FIGURE bursts_tracked %0d", tracked);
+      $display("FIGURE loop_update_cycles %0d", board.update_cycles);
+      $display("workload: longest write_stamp - dump_stamp %0d", board.write_delay_max);
+      if (tracked < 16) fail($sformatf("workload: only %0d bursts tracked at once", tracked));
+      check_counts(0, 0, "workload");
+      valid = '0;
+      for (int k = 0; k < 16; k++) valid[(5 * k + 3) % SATS] = 1'b1;
+      reg_expect(SAT_VALID_LO, valid[31:0], "workload, SAT_VALID_LO");
+      reg_expect(SAT_VALID_HI, valid[63:32], "workload, SAT_VALID_HI");
+    endtask
+
+    // ==========================================================================
+    // Design review findings
+    // ==========================================================================
+
+    task test_review();
+      logic [47:0] epoch;
+      logic [47:0] base;
+      trk_burst    b;
+      int          missed;
+
+      firmware_on = 1;
+      set_ctrl(32'h3);
+      missed = 0;
+
+      // R2: epoch after the 48-bit wrap while tk_time is still below it; a
+      // plain unsigned compare would start it at once
+      epoch = sample_epoch(int'(48'hffff_ffff_ffff - tk_value) + 2000);
+      if (epoch > tk_value) fail("bench: review run does not reach the 48-bit wrap");
+      schedule(1, 11, epoch, 3, 6, 1, random_doppler(), 300, 2.0);
+      evaluate_now();
+
+      // R2: epoch in the past, far beyond the window
+      commit(10, make_prediction(tk_in(-50000), 24'h001000, 24'h0, 16'd8));
+      push(0, 10, 2);
+      b = last_burst();
+      wait_judged(b);
+      missed++;
+      evaluate_now();
+      check_counts(missed, 0, "R2 past epoch");
+      check_status_flag(2, "R2 past epoch");
+
+      // R2: d = 0 at the first sample of the window
+      schedule(2, 12, sample_epoch(3000), 2, 9, -2, random_doppler(), -500, 2.0);
+      evaluate_now();
+
+      // R2: d = W - 1 and d = W at the first sample that reaches the epoch,
+      // with a window of three and then two cycles
+      reg_write(SEARCH_CFG, {16'd3, search_shadow[15:0]});
+      schedule(3, 13, sample_epoch(3000) - 48'd2, 2, 4, 0, random_doppler(), 0, 2.0);
+      evaluate_now();
+      reg_write(SEARCH_CFG, {16'd2, search_shadow[15:0]});
+      commit(14, make_prediction(sample_epoch(3000) - 48'd2, 24'h0, 24'h0, 16'd4));
+      push(4, 14, 2);
+      missed++;
+      evaluate_now();
+      check_counts(missed, 0, "R2 d = W");
+      reg_write(SEARCH_CFG, SEARCH_CFG_RESET);
+
+      // R2 and R1 at the capture unit's edge: the next window opens while a
+      // preamble is written, and the capture unit frees at the sample where
+      // d = W - 1 (start) or d = W (missed, reason 2)
+      base = sample_epoch(3000);
+      schedule(5, 15, base, 1, 5, 0, random_doppler(), 0, 2.0);
+      schedule(6, 16, base + 48'd4096 - 48'd1023, 1, 5, 0, random_doppler(), 0, 2.0);
+      schedule(7, 17, base + 48'd8192 - 48'd1024, 1, 5, 0, random_doppler(), 0, 2.0);
+      missed++;
+      evaluate_now();
+      check_counts(missed, 0, "R2 window edge behind a busy capture unit");
+
+      // R1: three epochs inside 8,192 cycles, the second missed (reason 2)
+      base = sample_epoch(3000);
+      schedule(8, 20, base, 1, 7, 2, random_doppler(), 700, 2.0);
+      schedule(9, 21, base + 48'd1000, 1, 7, 2, random_doppler(), 700, 2.0);
+      schedule(10, 22, base + 48'd5000, 1, 7, 2, random_doppler(), 700, 2.0);
+      missed++;
+      evaluate_now();
+      check_counts(missed, 0, "R1");
+      check_status_flag(2, "R1");
+
+      // R3: one channel alone, every update within the budget and unqueued
+      schedule(11, 30, sample_epoch(3000), 6, 11, 3, random_doppler(), -900, 2.0);
+      drain();
+      board.expect_unqueued = 1;
+      board.evaluate(0);
+      board.expect_unqueued = 0;
+      $display("review: R3 loop update cycles %0d", board.update_cycles);
+
+      // R9: a second burst of the same satellite takes the stored state. The
+      // reserved record flag follows loop-state bit 188, which is always 0 in
+      // this revision because initialization clears it and only the late
+      // change sets it; the model carries the stored bit into every record.
+      schedule(12, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
+      evaluate_now();
+
+      test_review_resets();
+      test_review_aligned();
+      test_review_overflow();
+    endtask
+
+    // R8: fresh starts from stale memory contents, and core resets that land
+    // while a loop-state write-back is in progress
+    task test_review_resets();
+      int offsets [2] = '{20, 27};
+      trk_burst b;
+
+      // the loop state of satellites 11 to 17 and 30 holds earlier bursts;
+      // after the reset only the valid vector tells it apart
+      core_reset(RESET_NS);
+      set_ctrl(32'h3);
+      reg_expect(SAT_VALID_LO, 32'h0, "R8 after core reset");
+      schedule(0, 11, sample_epoch(3000), 2, 6, 1, random_doppler(), 300, 2.0);
+      schedule(1, 30, sample_epoch(7200), 2, 8, -1, random_doppler(), 300, 2.0);
+      evaluate_now();
+
+      foreach (offsets[i]) begin
+        int dump_sample;
+        schedule(2 + i, 40 + i, sample_epoch(3000), 4, 5, 0, random_doppler(), 0, 2.0);
+        b = last_burst();
+        wait_judged(b);
+        while (model.sample_count() < b.first_sample + PREAMBLE + 4) wait_cycles(64);
+        model.judge();
+        dump_sample = b.payload + 2 * DUMP - 1;
+        while (model.sample_count() <= dump_sample) @(posedge port.clk_core);
+        wait_cycles(offsets[i]);
+        core_reset(RESET_NS);
+        set_ctrl(32'h3);
+        schedule(2 + i, 40 + i, sample_epoch(3000), 2, 5, 0, random_doppler(), 0, 2.0);
+        evaluate_now();
+      end
+    endtask
+
+    // R4: sixteen channels whose payloads start on one sample modulo 256, so
+    // that all of them dump within four cycles. The samples are zero while a
+    // preamble is captured, which makes every search pick its first
+    // hypothesis and aligns the payloads, and random after that.
+    task test_review_aligned();
+      logic [47:0] start;
+      logic [47:0] epochs [16];
+
+      start = sample_epoch(6000);
+      for (int k = 0; k < 16; k++) begin
+        epochs[k] = start + 48'(4096 * k);
+        commit(44 + k, make_prediction(epochs[k], random_doppler(), 24'(random.range(-900, 900)),
+                                       16'd6));
+        if (k < 8) push(k, 44 + k, 4 * (15 - k) + 3);
+      end
+      signal.noise = 3.0;
+      fork
+        begin
+          for (int k = 8; k < 16; k++) begin
+            wait_until(epochs[k - 8] + 48'd400);
+            push(k, 44 + k, 4 * (15 - k) + 3);
+          end
+        end
+        begin
+          while (gap(tk_value, (epochs[15] + 48'd4096)) < 0) begin
+            signal.silent = 0;
+            for (int k = 0; k < 16; k++) begin
+              if (gap(tk_value, epochs[k]) >= -8 && gap(tk_value, epochs[k]) < 4104)
+                signal.silent = 1;
+            end
+            @(posedge port.clk_core);
+          end
+          signal.silent = 0;
+        end
+      join
+      evaluate_now();
+      signal.noise = 1.0;
+
+      for (int k = 1; k < 16; k++) begin
+        trk_burst first;
+        trk_burst other;
+        first = model.bursts[model.bursts.size() - 16];
+        other = model.bursts[model.bursts.size() - 16 + k];
+        if ((other.payload - first.payload) % DUMP != 0 || other.last_sample != first.last_sample)
+          fail($sformatf("bench: R4 payload of channel %0d not aligned", k));
+      end
+    endtask
+
+    // R5: the FIFO overfills while firmware reads one record every 20 us;
+    // drops are counted, show as sequence gaps, and no record is misaligned
+    task test_review_overflow();
+      int          sats [8] = '{60, 61, 62, 63, 40, 41, 42, 43};
+      logic [47:0] start;
+      logic [47:0] epochs [8];
+      int          lost_before;
+      int          gaps_before;
+      int          first;
+      logic [31:0] dropped;
+
+      lost_before = board.records_lost;
+      gaps_before = board.seq_gaps;
+      first       = model.sample_count();
+      firmware_batch = 1;
+      firmware_pause = 2000;
+      board.gaps_open = 1;
+
+      start = sample_epoch(6000);
+      for (int k = 0; k < 8; k++) begin
+        epochs[k] = start + 48'(4100 * k);
+        schedule(k, sats[k], epochs[k], 16, random.range(2, 12), 1, random_doppler(), 0, 2.0,
+                 k < 6);
+      end
+      for (int k = 6; k < 8; k++) begin
+        wait_until(epochs[k - 6] + 48'd400);
+        push(k, sats[k], 16);
+      end
+      wait_until(quiet_after);
+      firmware_batch = 8;
+      firmware_pause = 1;
+      board.allow_loss(first, model.sample_count());
+      evaluate_now();
+
+      // one more record shows the drops at the end as a sequence gap
+      commit(39, make_prediction(tk_in(-40000), 24'h0, 24'h0, 16'd4));
+      push(0, 39, 1);
+      evaluate_now();
+      board.gaps_open = 0;
+
+      reg_read(DROP_COUNT, dropped);
+      $display("review: R5 %0d records dropped, %0d sequence gaps", dropped,
+               board.seq_gaps - gaps_before);
+      if (dropped == 0) fail("R5: the FIFO never overflowed");
+      if (int'(dropped) != board.seq_gaps - gaps_before)
+        fail($sformatf("R5: DROP_COUNT %0d but %0d records missing from the sequence", dropped,
+                       board.seq_gaps - gaps_before));
+      if (int'(dropped) != board.records_lost - lost_before)
+        fail($sformatf("R5: DROP_COUNT %0d but the model misses %0d records", dropped,
+                       board.records_lost - lost_before));
+      check_status_flag(3, "R5");
+    endtask
+
+    // ==========================================================================
+    // Requests that meet on one satellite, channel or queue
+    // ==========================================================================
+
+    task test_collisions();
+      logic [47:0]  epoch;
+      logic [127:0] staged;
+      prediction_t  next;
+      trk_burst     b;
+      int           dump_sample;
+      logic [31:0]  data;
+
+      firmware_on = 1;
+      set_ctrl(32'h3);
+
+      // S2: commit and second push between the push and the start
+      epoch = sample_epoch(9000);
+      schedule(0, 5, epoch, 4, 6, 1, random_doppler(), 400, 2.0);
+      b = last_burst();
+      commit(5, make_prediction(epoch + 48'd999, 24'h012345, 24'h0, 16'd3), 1);
+      check_status_flag(0, "S2 commit held the start");
+      push(1, 5, 2, 1);
+      check_status_flag(1, "S2 second push held the start");
+
+      // R6: commit during the burst; the staging register keeps the words,
+      // so a later commit of PRED_W3 alone takes them
+      wait_judged(b);
+      while (model.sample_count() < b.first_sample + PAYLOAD_GAP + 300) wait_cycles(64);
+      next   = make_prediction(sample_epoch(40000), random_doppler(), 24'h000123, 16'd9);
+      staged = next;
+      commit(5, next, 1);
+      check_status_flag(0, "R6 commit during the burst");
+      evaluate_now();
+      next.delay = 16'd10;
+      staged     = next;
+      reg_write(PRED_SAT, 5);
+      reg_write(PRED_W3, staged[127:96]);
+      pred_shadow[5] = next;
+      void'(signal.add(next.epoch, 10, next.doppler, 2.0, 2));
+      push(0, 5, 2);
+      evaluate_now();
+
+      // S3: restart while an update of the satellite is in flight; the model
+      // takes the point of the restart from the fresh flag, because its
+      // arrival cycle depends on the crossing
+      schedule(2, 6, sample_epoch(3000), 6, 8, 0, random_doppler(), 0, 2.0);
+      b = last_burst();
+      wait_judged(b);
+      while (model.sample_count() < b.first_sample + PREAMBLE + 4) wait_cycles(64);
+      model.judge();
+      dump_sample = b.payload + 3 * DUMP - 1;
+      while (model.sample_count() < dump_sample - 2) @(posedge port.clk_core);
+      restart(6);
+      evaluate_now();
+
+      // restart between bursts: the next acquisition is fresh
+      restart(6);
+      reg_expect(SAT_VALID_LO, 32'h0, "restart clears the valid bit", 32'h40);
+      schedule(2, 6, sample_epoch(3000), 2, 8, 0, random_doppler(), 0, 2.0);
+      evaluate_now();
+      reg_expect(SAT_VALID_LO, 32'h40, "valid bit set by the update", 32'h40);
+
+      // S4: a burst for a channel that is still tracking is missed, reason 3
+      epoch = sample_epoch(3000);
+      schedule(3, 7, epoch, 8, 5, 0, random_doppler(), 0, 2.0);
+      schedule(3, 8, epoch + 48'(4 * (PAYLOAD_GAP + 3 * DUMP)), 2, 5, 0, random_doppler(), 0,
+               2.0);
+      evaluate_now();
+      check_counts(1, 0, "S4");
+      check_status_flag(2, "S4");
+
+      // pushes refused for a channel out of range and a zero dump count
+      commit(9, make_prediction(sample_epoch(90000), 24'h0, 24'h0, 16'd4));
+      push(16 % 16, 9, 0, 1);
+      check_status_flag(1, "push with no dump interval");
+
+      // queue full: eight bursts wait with the capture disabled, the ninth is
+      // refused; a core reset empties the queue
+      set_ctrl(32'h2);
+      for (int k = 0; k < 9; k++) begin
+        commit(20 + k, make_prediction(sample_epoch(3000 + 4096 * k), 24'h0, 24'h0, 16'd4));
+      end
+      for (int k = 0; k < 9; k++) push(k, 20 + k, 1, k == 8);
+      reg_read(STATUS, data);
+      if (data[11:8] != 8) fail($sformatf("queue full: STATUS level %0d", data[11:8]));
+      check_status_flag(1, "ninth push");
+      core_reset(RESET_NS);
+      reg_expect(STATUS, 32'h0, "queue emptied by the core reset");
+    endtask
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    task reset_values(string what);
+      reg_expect(CTRL, 32'h0, what);
+      reg_expect(LOOP_CFG, LOOP_CFG_RESET, what);
+      reg_expect(SEARCH_CFG, SEARCH_CFG_RESET, what);
+      reg_expect(PRED_SAT, 32'h0, what);
+      reg_expect(STATUS, 32'h0, what);
+      reg_expect(MISSED_COUNT, 32'h0, what);
+      reg_expect(DROP_COUNT, 32'h0, what);
+      reg_expect(SAT_VALID_LO, 32'h0, what);
+      reg_expect(SAT_VALID_HI, 32'h0, what);
+      reg_expect(HSTATUS, 32'h1, what);
+    endtask
+
+    // four bursts tracking with every dump recorded
+    task traffic(int sat_base, output logic [47:0] busy);
+      logic [47:0] start;
+      start = sample_epoch(4000);
+      for (int k = 0; k < 4; k++)
+        schedule(k, sat_base + k, start + 48'(4100 * k), 8, 6, 1, random_doppler(), 200, 2.0);
+      busy = start + 48'(4 * (PAYLOAD_GAP + 2 * DUMP) + 4100);
+    endtask
+
+    // first access after a reset, in the first hclk cycle: an hclk register
+    // answers at once, a core register answers ERROR until HSTATUS bit 0
+    task first_cycle_access(string what);
+      master.lock();
+      master.jobs.delete();
+      master.jobs.push_back(transfer(ID, 0));
+      master.jobs.push_back(transfer(CTRL, 0));
+      master.jobs.push_back(transfer(HSTATUS, 0));
+      master.run(1);
+      if (master.jobs[0].error || master.jobs[0].rdata != ID_VALUE
+          || master.jobs[0].waits != 0)
+        fail($sformatf("%s: ID in the first cycle gave 0x%08h, error %0b, %0d waits", what,
+                       master.jobs[0].rdata, master.jobs[0].error, master.jobs[0].waits));
+      if (!master.jobs[1].error)
+        fail($sformatf("%s: core register in the first cycle answered OKAY", what));
+      master.unlock();
+    endtask
+
+    task test_resets();
+      logic [47:0] busy;
+      logic [31:0] data;
+      int          length;
+      logic [31:0] held;
+
+      firmware_on = 1;
+      set_ctrl(32'h3);
+      reg_write(IRQ_CTRL, 32'h0000_0301);
+
+      // core reset alone in mid-traffic
+      traffic(0, busy);
+      wait_until(busy);
+      fork
+        core_reset(3000.0, 0);
+        begin
+          wait_cycles(20);
+          reg_read(HSTATUS, data);
+          if (data[0]) fail("HSTATUS bit 0 set while the core is in reset");
+          reg_read(CTRL, data, 1);
+          reg_expect(IRQ_CTRL, 32'h0301, "hclk register during core reset");
+        end
+      join
+      wait_core_ready();
+      reset_values("after the core reset");
+      reg_expect(IRQ_CTRL, 32'h0301, "IRQ_CTRL kept through the core reset");
+      set_ctrl(32'h3);
+      traffic(0, busy);
+      evaluate_now();
+
+      // hresetn alone in mid-traffic: the core keeps tracking, records made
+      // while the crossing is in reset are dropped and counted
+      traffic(8, busy);
+      wait_until(busy);
+      hclk_reset(1200);
+      reg_expect(IRQ_CTRL, IRQ_CTRL_RESET, "IRQ_CTRL after hresetn");
+      wait_core_ready();
+      evaluate_now();
+      reg_read(DROP_COUNT, data);
+      if (data == 0) fail("hresetn: no record dropped during a 12 us reset in mid-traffic");
+      reg_write(STATUS, 32'h8);
+
+      // R7: first-cycle access after each reset
+      @(posedge port.hclk);
+      #(1.0);
+      port.hresetn = 1'b0;
+      repeat (8) @(posedge port.hclk);
+      #(1.0);
+      port.hresetn = 1'b1;
+      first_cycle_access("first cycle after hresetn");
+      wait_core_ready();
+
+      port.rst_core_n = 1'b0;
+      reset_count++;
+      model.core_reset(model.sample_count());
+      board.core_reset();
+      reset_shadows();
+      #(RESET_NS);
+      @(posedge port.hclk);
+      port.rst_core_n = 1'b1;
+      first_cycle_access("first cycle after rst_core_n");
+      wait_core_ready();
+
+      // minimum lengths from a running state, alone and together
+      set_ctrl(32'h3);
+      traffic(16, busy);
+      wait_until(busy);
+      core_reset(RESET_NS);
+      reset_values("after an 80 ns core reset");
+      set_ctrl(32'h3);
+      traffic(20, busy);
+      wait_until(busy);
+      hclk_reset(8);
+      wait_core_ready();
+      reg_expect(CTRL, 32'h3, "CTRL kept through an 80 ns hresetn");
+      wait_until(busy + 48'd6000);
+      fork
+        core_reset(RESET_NS, 0);
+        begin
+          #(13.0);
+          hclk_reset(8);
+        end
+      join
+      wait_core_ready();
+      reset_values("after both resets at 80 ns");
+      set_ctrl(32'h3);
+      traffic(24, busy);
+      evaluate_now();
+
+      // core reset in each cycle of a core-register write
+      length = 0;
+      for (int offset = 0; offset < 10; offset++) begin
+        bit error;
+        int waits;
+        logic [31:0] rdata;
+        reg_write(LOOP_CFG, 32'h0000_0531);
+        fork
+          ahb(LOOP_CFG, 1, 32'h0000_0777, rdata, error, waits);
+          begin
+            wait_hclk(1 + offset);
+            #(1.3 + 0.9 * offset);
+            core_reset(RESET_NS, 0);
+          end
+        join
+        if (!error && offset < 3)
+          fail($sformatf("core reset %0d hclk cycles into a write: OKAY", offset + 1));
+        wait_core_ready();
+        reg_expect(LOOP_CFG, LOOP_CFG_RESET, $sformatf("core reset %0d cycles into a write",
+                                                       offset + 1));
+        reg_write(LOOP_CFG, 32'h0000_0123);
+        reg_expect(LOOP_CFG, 32'h0000_0123, "write after the reset sweep");
+      end
+
+      // hresetn in each cycle of a core-register write: the write lands or not,
+      // and the next access is exact
+      for (int offset = 0; offset < 10; offset++) begin
+        reg_write(LOOP_CFG, 32'h0000_0531);
+        fork
+          begin
+            bit error;
+            int waits;
+            logic [31:0] rdata;
+            ahb(LOOP_CFG, 1, 32'h0000_0777, rdata, error, waits);
+          end
+          begin
+            wait_hclk(1 + offset);
+            hclk_reset(8);
+          end
+        join
+        wait_core_ready();
+        reg_read(LOOP_CFG, held);
+        if (held != 32'h0531 && held != 32'h0777)
+          fail($sformatf("hresetn %0d cycles into a write left LOOP_CFG 0x%08h", offset + 1,
+                         held));
+        reg_write(LOOP_CFG, 32'h0000_0246);
+        reg_expect(LOOP_CFG, 32'h0000_0246, "write after the hresetn sweep");
+      end
+
+      // core reset in each cycle of a core-register read
+      for (int offset = 0; offset < 8; offset++) begin
+        bit error;
+        int waits;
+        logic [31:0] rdata;
+        reg_write(SEARCH_CFG, 32'h0400_0a5a);
+        fork
+          ahb(SEARCH_CFG, 0, '0, rdata, error, waits);
+          begin
+            wait_hclk(1 + offset);
+            #(2.1);
+            core_reset(RESET_NS, 0);
+          end
+        join
+        if (!error && rdata != 32'h0400_0a5a)
+          fail($sformatf("core reset %0d cycles into a read: OKAY with 0x%08h", offset + 1,
+                         rdata));
+        if (!error && offset < 3)
+          fail($sformatf("core reset %0d cycles into a read: OKAY", offset + 1));
+        wait_core_ready();
+      end
+      set_ctrl(32'h3);
+    endtask
+
+    // ==========================================================================
+    // AHB protocol and registers
+    // ==========================================================================
+
+    task expect_access(logic [31:0] addr, bit write, logic [31:0] wdata,
+                                 bit expect_error, logic [31:0] expect_data,
+                                 logic [2:0] size = 3'd2);
+      logic [31:0] rdata;
+      bit          error;
+      int          waits;
+      ahb(addr, write, wdata, rdata, error, waits, size);
+      if (error != expect_error)
+        fail($sformatf("%s of 0x%08h size %0d: %s where %s was due", write ? "write" : "read",
+                       addr, size, error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+      if (!write && !error && rdata !== expect_data)
+        fail($sformatf("read of 0x%08h: 0x%08h where 0x%08h was due", addr, rdata, expect_data));
+    endtask
+
+    task read_record(output record_t rec, output bit error);
+      logic [63:0] entry [4];
+      error = 0;
+      master.lock();
+      master.jobs.delete();
+      for (int e = 0; e < 4; e++) begin
+        master.jobs.push_back(transfer(FIFO_LO, 0));
+        master.jobs.push_back(transfer(FIFO_HI, 0));
+      end
+      master.run();
+      for (int e = 0; e < 4; e++) begin
+        entry[e] = {master.jobs[2 * e + 1].rdata, master.jobs[2 * e].rdata};
+        if (master.jobs[2 * e].error || master.jobs[2 * e + 1].error) error = 1;
+        if (master.jobs[2 * e].waits > 4 || master.jobs[2 * e + 1].waits > 4)
+          fail("FIFO read over four wait states");
+      end
+      master.unlock();
+      rec = unpack_record(entry[0], entry[1], entry[2], entry[3]);
+    endtask
+
+    // a missed record, from a burst whose epoch has long passed
+    task missed_burst(int channel, int sat);
+      commit(sat, make_prediction(tk_in(-40000), 24'h0, 24'h0, 16'd4));
+      push(channel, sat, 1);
+      wait_judged(last_burst());
+      wait_cycles(200);
+    endtask
+
+    task expect_irq(logic value, string what);
+      wait_hclk(12);
+      if (port.irq !== value) fail($sformatf("irq %0b where %0b was due: %s", port.irq, value, what));
+    endtask
+
+    task test_ahb();
+      logic [31:0] unmapped [8] = '{32'h00C, 32'h018, 32'h0FC, 32'h148, 32'h1FC, 32'h200,
+                                    32'h800, 32'hFFC};
+      logic [31:0] data;
+      logic [31:0] level;
+      record_t     rec;
+      logic [63:0] entry [4];
+      bit          error;
+      int          waits;
+      int          count;
+
+      // reset values, with the epoch strobe held off since the reset
+      expect_access(ID, 0, '0, 0, ID_VALUE);
+      expect_access(IRQ_CTRL, 0, '0, 0, IRQ_CTRL_RESET);
+      reset_values("after power-up");
+      expect_access(EPOCH_TIME_LO, 0, '0, 0, 32'h0);
+      expect_access(EPOCH_TIME_HI, 0, '0, 0, 32'h0);
+      expect_access(EPOCH_COUNT, 0, '0, 0, 32'h0);
+      epoch_pulses = 1;
+
+      // wait states: hclk registers none, core registers five or six
+      ahb(ID, 0, '0, data, error, waits);
+      if (waits != 0) fail($sformatf("ID read took %0d wait states", waits));
+      ahb(HSTATUS, 0, '0, data, error, waits);
+      if (waits != 0) fail($sformatf("HSTATUS read took %0d wait states", waits));
+      ahb(LOOP_CFG, 0, '0, data, error, waits);
+      if (waits != 5) fail($sformatf("core read took %0d wait states, not 5", waits));
+      ahb(LOOP_CFG, 1, LOOP_CFG_RESET, data, error, waits);
+      if (waits != 6) fail($sformatf("core write took %0d wait states, not 6", waits));
+
+      // read-write fields and their masks
+      expect_access(IRQ_CTRL, 1, 32'hffff_ffff, 0, '0);
+      expect_access(IRQ_CTRL, 0, '0, 0, 32'h0000_7f01);
+      expect_access(CTRL, 1, 32'hffff_fffc, 0, '0);
+      expect_access(CTRL, 0, '0, 0, 32'h0000_0000);
+      expect_access(LOOP_CFG, 1, 32'hffff_ffff, 0, '0);
+      expect_access(LOOP_CFG, 0, '0, 0, 32'h0000_0fff);
+      expect_access(SEARCH_CFG, 1, 32'h1234_5678, 0, '0);
+      expect_access(SEARCH_CFG, 0, '0, 0, 32'h1234_5678);
+      expect_access(PRED_SAT, 1, 32'hffff_ffff, 0, '0);
+      expect_access(PRED_SAT, 0, '0, 0, 32'h0000_003f);
+      reg_write(IRQ_CTRL, IRQ_CTRL_RESET);
+      reg_write(LOOP_CFG, LOOP_CFG_RESET);
+      reg_write(SEARCH_CFG, SEARCH_CFG_RESET);
+      reg_write(PRED_SAT, 0);
+
+      // write-only registers read zero
+      expect_access(PRED_W0, 1, 32'hdead_beef, 0, '0);
+      expect_access(PRED_W0, 0, '0, 0, 32'h0);
+      expect_access(PRED_W1, 0, '0, 0, 32'h0);
+      expect_access(PRED_W2, 0, '0, 0, 32'h0);
+      expect_access(PRED_W3, 0, '0, 0, 32'h0);
+      expect_access(BURST_PUSH, 0, '0, 0, 32'h0);
+      expect_access(SAT_RESTART, 0, '0, 0, 32'h0);
+
+      // read-only registers refuse writes
+      expect_access(ID, 1, 32'h0, 1, '0);
+      expect_access(HSTATUS, 1, 32'h0, 1, '0);
+      expect_access(FIFO_LO, 1, 32'h0, 1, '0);
+      expect_access(FIFO_HI, 1, 32'h0, 1, '0);
+      expect_access(MISSED_COUNT, 1, 32'h0, 1, '0);
+      expect_access(DROP_COUNT, 1, 32'h0, 1, '0);
+      expect_access(EPOCH_TIME_LO, 1, 32'h0, 1, '0);
+      expect_access(EPOCH_TIME_HI, 1, 32'h0, 1, '0);
+      expect_access(EPOCH_COUNT, 1, 32'h0, 1, '0);
+      expect_access(SAT_VALID_LO, 1, 32'h0, 1, '0);
+      expect_access(SAT_VALID_HI, 1, 32'h0, 1, '0);
+      expect_access(STATUS, 1, 32'h0000_0100, 1, '0);
+      expect_access(STATUS, 1, 32'h0000_000f, 0, '0);
+
+      // unmapped offsets, unaligned addresses and narrow sizes
+      foreach (unmapped[i]) begin
+        expect_access(unmapped[i], 0, '0, 1, '0);
+        expect_access(unmapped[i], 1, 32'h1, 1, '0);
+      end
+      expect_access(32'h001, 0, '0, 1, '0);
+      expect_access(32'h102, 1, 32'h1, 1, '0);
+      expect_access(ID, 0, '0, 1, '0, 3'd0);
+      expect_access(ID, 0, '0, 1, '0, 3'd1);
+      expect_access(CTRL, 1, 32'h3, 1, '0, 3'd1);
+      expect_access(CTRL, 0, '0, 0, 32'h0);
+      expect_access(32'hABCD_E000, 0, '0, 0, ID_VALUE);
+
+      // back-to-back transfers, a write then a read of the same register, and
+      // a transfer to another slave with wait states in between
+      master.other_waits = 3;
+      master.lock();
+      master.jobs.delete();
+      master.jobs.push_back(transfer(IRQ_CTRL, 1, 32'h0000_0501));
+      master.jobs.push_back(transfer(IRQ_CTRL, 0));
+      master.jobs.push_back(transfer(CTRL, 1, 32'h3, 3'd2, 0));
+      master.jobs.push_back(transfer(ID, 0));
+      master.jobs.push_back(transfer(32'h0FC, 0));
+      master.jobs.push_back(transfer(ID, 0));
+      master.run();
+      if (master.jobs[1].rdata != 32'h0501)
+        fail($sformatf("read after write of IRQ_CTRL gave 0x%08h", master.jobs[1].rdata));
+      if (master.jobs[3].rdata != ID_VALUE || master.jobs[3].error)
+        fail("ID read behind another slave's transfer failed");
+      if (!master.jobs[4].error) fail("unmapped read in a pipelined sequence answered OKAY");
+      if (master.jobs[5].rdata != ID_VALUE || master.jobs[5].error)
+        fail("ID read after an ERROR response failed");
+      master.unlock();
+      master.other_waits = 0;
+      expect_access(CTRL, 0, '0, 0, 32'h0);
+      reg_write(IRQ_CTRL, IRQ_CTRL_RESET);
+
+      // epoch strobes since the core reset
+      epoch_per_mille = 20;
+      wait_cycles(3000);
+      epoch_pulses = 0;
+      wait_cycles(10);
+      reg_expect(EPOCH_COUNT, epoch_count, "EPOCH_COUNT");
+      reg_expect(EPOCH_TIME_LO, epoch_time[31:0], "EPOCH_TIME_LO");
+      reg_expect(EPOCH_TIME_HI, {16'h0, epoch_time[47:32]}, "EPOCH_TIME_HI");
+      if (epoch_count == 0) fail("bench: no epoch strobe sent");
+      epoch_pulses    = 1;
+      epoch_per_mille = 1;
+
+      // empty FIFO: both reads answer ERROR and nothing is popped
+      set_ctrl(32'h1);
+      expect_access(FIFO_LO, 0, '0, 1, '0);
+      expect_access(FIFO_HI, 0, '0, 1, '0);
+
+      // irq against IRQ_CTRL, with missed records that firmware reads by hand
+      firmware_on = 0;
+      missed_burst(0, 1);
+      missed_burst(1, 2);
+      missed_burst(2, 3);
+      reg_read(HSTATUS, level);
+      if (level[24:16] != 12) fail($sformatf("HSTATUS level %0d after three records",
+                                             level[24:16]));
+      expect_irq(0, "interrupt disabled");
+      reg_write(IRQ_CTRL, 32'h0000_0401);
+      expect_irq(0, "three records, threshold four");
+      missed_burst(3, 4);
+      expect_irq(1, "four records, threshold four");
+      reg_write(IRQ_CTRL, 32'h0000_0400);
+      expect_irq(0, "four records, interrupt disabled");
+      reg_write(IRQ_CTRL, 32'h0000_4101);
+      expect_irq(0, "threshold 65 is never reached");
+      reg_write(IRQ_CTRL, 32'h0000_0001);
+      expect_irq(1, "threshold 0 acts as 1");
+      reg_write(IRQ_CTRL, 32'h0000_0401);
+      expect_irq(1, "four records, threshold four again");
+
+      // popping a record's first entry begins it
+      master.lock();
+      master.jobs.delete();
+      for (int e = 0; e < 4; e++) begin
+        master.jobs.push_back(transfer(FIFO_LO, 0));
+        master.jobs.push_back(transfer(FIFO_HI, 0));
+      end
+      master.run();
+      master.unlock();
+      for (int e = 0; e < 4; e++) begin
+        entry[e] = {master.jobs[2 * e + 1].rdata, master.jobs[2 * e].rdata};
+        if (master.jobs[2 * e].error || master.jobs[2 * e + 1].error)
+          fail("FIFO read of a complete record answered ERROR");
+      end
+      board.receive(unpack_record(entry[0], entry[1], entry[2], entry[3]));
+      expect_irq(0, "one record read, three left");
+      reg_read(HSTATUS, level);
+      if (level[24:16] != 12) fail($sformatf("HSTATUS level %0d after one record read",
+                                             level[24:16]));
+
+      count = 0;
+      for (int r = 0; r < 3; r++) begin
+        read_record(rec, error);
+        if (error) fail("FIFO read of a complete record answered ERROR");
+        else board.receive(rec);
+      end
+      expect_access(FIFO_LO, 0, '0, 1, '0);
+      expect_access(FIFO_HI, 0, '0, 1, '0);
+      expect_irq(0, "FIFO empty");
+      reg_write(IRQ_CTRL, 32'h0000_0101);
+      missed_burst(4, 5);
+      expect_irq(1, "one record, threshold one");
+      read_record(rec, error);
+      if (error) fail("FIFO read after an empty read answered ERROR");
+      else board.receive(rec);
+      expect_irq(0, "record read");
+      board.evaluate(0);
+      check_counts(5, 0, "irq records");
+      firmware_on = 1;
+    endtask
+
+    // ==========================================================================
+    // Random mix
+    // ==========================================================================
+
+    // Bursts at random spacing: most start when the capture unit is free, some
+    // open and close their window behind a busy capture unit (reason 2), some
+    // straddle its end and start there, some find their channel tracking
+    // (reason 3) and some have an epoch long past (reason 1). Gains, bin step,
+    // window and record mode are random too. The plan keeps every decision
+    // clear of the points that the ports cannot pin down.
+    task test_random();
+      typedef enum int {FREE, BEHIND, STRADDLE, CHANNEL, PAST} kind_t;
+      int          count;
+      int          window;
+      logic [47:0] base;
+      logic [47:0] last_epoch;
+      logic [47:0] last_start;
+      logic [47:0] capture_free;
+      logic [47:0] channel_from [CHANNELS];
+      logic [47:0] channel_end  [CHANNELS];
+      logic [47:0] sat_end [SATS];
+      logic [47:0] epochs [$];
+      logic [47:0] decided [$];
+      logic [47:0] push_after [$];
+      kind_t       kinds [$];
+      int          channels [$];
+      int          sats [$];
+      int          lengths [$];
+      int          delays [$];
+
+      firmware_on    = 1;
+      firmware_pause = random.range(1, 30);
+      reg_write(LOOP_CFG, {20'h0, 4'(random.range(4, 9)), 4'(random.range(2, 7)),
+                           4'(random.range(0, 4))});
+      reg_write(SEARCH_CFG, {16'(4 * random.range(150, 350)), 16'(random.range(256, 8192))});
+      set_ctrl({30'h0, 1'(random.range(0, 1)), 1'b1});
+      window = int'(search_shadow[31:16]);
+
+      count        = random.range(10, 14);
+      base         = sample_epoch(9000);
+      last_epoch   = base - 48'd400;
+      last_start   = base - 48'd100000;
+      capture_free = base;
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_from[c] = base - 48'd200000;
+        channel_end[c]  = base - 48'd100000;
+      end
+      for (int s = 0; s < SATS; s++) sat_end[s] = base - 48'd100000;
+
+      // plan
+      for (int k = 0; k < count; k++) begin
+        kind_t       kind;
+        logic [47:0] epoch;
+        logic [47:0] start;
+        int          channel;
+        int          sat;
+        int          intervals;
+        int          delay;
+        int          pick;
+
+        pick      = random.range(0, 99);
+        kind      = pick < 55 ? FREE : pick < 70 ? BEHIND : pick < 82 ? STRADDLE
+                  : pick < 94 ? CHANNEL : PAST;
+        if (k == 0) kind = FREE;
+        intervals = random.range(1, 7);
+        delay     = random.range(0, 30);
+        // every epoch follows the one before by 200 cycles or more, so that a
+        // burst reaching the queue head is judged well before its decision
+        if (kind == BEHIND) begin
+          epoch = max_stamp(last_start + 48'd800, last_epoch + 48'd200);
+          if (gap(capture_free, epoch + 48'(window)) < 400) kind = FREE;
+        end
+        if (kind == STRADDLE) begin
+          epoch = capture_free - 48'(window) + 48'(4 * random.range(50, window / 4 - 50));
+          if (gap(epoch, last_epoch) < 200 || gap(epoch, last_start) < 800) kind = FREE;
+        end
+        if (kind == FREE || kind == CHANNEL)
+          epoch = max_stamp(capture_free, last_epoch) + 48'(4 * random.range(50, 500));
+
+        // a past epoch is set at the push; it is judged soon after the burst
+        // before it leaves the queue
+        if (kind == PAST) epoch = last_epoch + 48'd200;
+        start = gap(epoch, capture_free) >= 0 ? epoch : capture_free;
+
+        // a channel free at the start with room for the update of the last
+        // dump, or one that is surely still tracking
+        channel = random.range(0, CHANNELS - 1);
+        if (kind == CHANNEL) begin
+          kind = FREE;
+          for (int tries = 0; tries < CHANNELS; tries++) begin
+            if (gap(start, channel_from[channel]) > 1200
+                && gap(channel_end[channel], start) > 2000) begin
+              kind = CHANNEL;
+              break;
+            end
+            channel = (channel + 1) % CHANNELS;
+          end
+        end
+        if (kind != CHANNEL) begin
+          for (int tries = 0; tries < CHANNELS; tries++) begin
+            if (gap(start, channel_end[channel]) > 1200) break;
+            channel = (channel + 1) % CHANNELS;
+          end
+        end
+
+        // a satellite that is idle long held its push, sometimes one that
+        // ran held
+        sat = random.range(0, SATS - 1);
+        for (int tries = 0; tries < SATS; tries++) begin
+          if (gap(epoch, sat_end[sat]) > 60000) break;
+          sat = (sat + 1) % SATS;
+        end
+
+        if (kind == FREE || kind == STRADDLE) begin
+          channel_from[channel] = start;
+          channel_end[channel]  = start + 48'(4 * (PAYLOAD_GAP + delay + 8 + DUMP * intervals)
+                                  + 4 * LATENCY);
+          sat_end[sat]          = channel_end[channel];
+          capture_free          = start + 48'(4 * PREAMBLE);
+          last_start            = start;
+          decided.push_back(start);
+        end else if (kind == BEHIND) begin
+          decided.push_back(epoch + 48'(window));
+          sat_end[sat] = epoch + 48'(window) + 48'd1000;
+        end else begin
+          decided.push_back(start);
+          sat_end[sat] = start + 48'd1000;
+        end
+        if (kind != PAST) last_epoch = epoch;
+
+        if ($test$plusargs("plan")) $display("plan %0d %s epoch %0d start %0d cap %0d ch %0d", k, kind.name(), epoch, start, capture_free, channel);
+        epochs.push_back(epoch);
+        kinds.push_back(kind);
+        channels.push_back(channel);
+        sats.push_back(sat);
+        lengths.push_back(intervals);
+        delays.push_back(delay);
+      end
+
+      // run: at most six bursts queued, each pushed after its satellite is idle
+      for (int k = 0; k < count; k++) begin
+        logic [47:0] ready;
+        ready = tk_value;
+        if (k >= 6) ready = max_stamp(ready, decided[k - 6] + 48'd800);
+        for (int j = 0; j < k; j++) begin
+          if (sats[j] == sats[k]) ready = max_stamp(ready, decided[j] + 48'(4 * (PAYLOAD_GAP
+                                            + 40 + DUMP * lengths[j]) + 4 * LATENCY + 800));
+        end
+        wait_until(ready);
+
+        if (kinds[k] == PAST) begin
+          commit(sats[k], make_prediction(tk_in(-60000), random_doppler(), 24'h0, 16'd5));
+          push(channels[k], sats[k], lengths[k]);
+        end else begin
+          if (gap(epochs[k], tk_value) < 3000)
+            fail($sformatf("bench: random plan pushes burst %0d too late", k));
+          if (random.chance(30)) restart(sats[k]);
+          schedule(channels[k], sats[k], epochs[k], lengths[k], delays[k], random.range(-3, 3),
+                   random_doppler(), random.range(-1500, 1500), 0.8 + random.uniform() * 1.5);
+        end
+      end
+      evaluate_now();
+    endtask
