@@ -9,9 +9,9 @@ package trk_bench_pkg;
   import trk_check_pkg::*;
   import trk_ahb_pkg::*;
 
-  // ==========================================================================
+  // ========================================================================
   // Register map
-  // ==========================================================================
+  // ========================================================================
 
   localparam logic [31:0] ID            = 32'h000;
   localparam logic [31:0] HSTATUS       = 32'h004;
@@ -46,9 +46,9 @@ package trk_bench_pkg;
 
   class trk_bench;
 
-  // ==========================================================================
+    // ======================================================================
     // Bench state
-    // ==========================================================================
+    // ======================================================================
 
     string       test;
     int          seed;
@@ -79,7 +79,6 @@ package trk_bench_pkg;
     logic [31:0] ctrl_shadow;
     logic [31:0] loop_shadow;
     logic [31:0] search_shadow;
-    logic [31:0] irq_shadow;
     prediction_t pred_shadow [SATS];
     bit          pred_known [SATS];
     logic [47:0] quiet_after;
@@ -89,9 +88,9 @@ package trk_bench_pkg;
       $error("%s", text);
     endfunction
 
-    // ==========================================================================
+    // ======================================================================
     // Sample bus, receiver time and epoch strobe
-    // ==========================================================================
+    // ======================================================================
 
     // Samples are taken one cycle in four at a fixed phase; the bus carries
     // random values between them to show that smp_valid qualifies it.
@@ -150,9 +149,9 @@ package trk_bench_pkg;
       repeat (cycles) @(posedge port.hclk);
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // AHB helpers
-    // ==========================================================================
+    // ======================================================================
 
     task ahb(logic [31:0] addr, bit write, logic [31:0] wdata,
                        output logic [31:0] rdata, output bit error, output int waits,
@@ -177,7 +176,6 @@ package trk_bench_pkg;
           CTRL:       ctrl_shadow   = data & 32'h3;
           LOOP_CFG:   loop_shadow   = data & 32'hfff;
           SEARCH_CFG: search_shadow = data;
-          IRQ_CTRL:   irq_shadow    = data & 32'h7f01;
           default: ;
         endcase
       end
@@ -205,7 +203,7 @@ package trk_bench_pkg;
       int first;
       first = model.sample_count();
       reg_write(CTRL, value);
-      if (value[0] != 1'b0 || first >= 0) model.set_enable(first, model.sample_count(), value[0]);
+      model.set_enable(first, model.sample_count(), value[0]);
     endtask
 
     task wait_core_ready();
@@ -218,9 +216,9 @@ package trk_bench_pkg;
       fail("HSTATUS bit 0 never rose after the core reset");
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Firmware
-    // ==========================================================================
+    // ======================================================================
 
     // Reads whole records while HSTATUS shows them, in pipelined bursts of
     // FIFO_LO and FIFO_HI reads so that a full workload never overflows.
@@ -299,9 +297,9 @@ package trk_bench_pkg;
       fail("FIFO never drained");
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Resets
-    // ==========================================================================
+    // ======================================================================
 
     function void reset_shadows();
       ctrl_shadow   = '0;
@@ -339,14 +337,13 @@ package trk_bench_pkg;
       repeat (cycles) @(posedge port.hclk);
       #(1.0);
       port.hresetn = 1'b1;
-      irq_shadow = IRQ_CTRL_RESET;
       board.allow_loss(first - 700, model.sample_count() + 200);
       board.gap_once = 1;
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Predictions and bursts
-    // ==========================================================================
+    // ======================================================================
 
     function prediction_t make_prediction(logic [47:0] epoch, logic [23:0] doppler,
                                                     logic [23:0] rate, logic [15:0] delay);
@@ -445,9 +442,9 @@ package trk_bench_pkg;
       return 24'(random.range(-400000, 400000));
     endfunction
 
-    // ==========================================================================
+    // ======================================================================
     // Model self-check
-    // ==========================================================================
+    // ======================================================================
 
     // A planted delay and bin must come out of the search, and the CORDIC must
     // give atan2, before the model judges anything.
@@ -496,9 +493,9 @@ package trk_bench_pkg;
       end
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Main
-    // ==========================================================================
+    // ======================================================================
 
     function new(virtual trk_port_if port);
       this.port = port;
@@ -523,7 +520,6 @@ package trk_bench_pkg;
       records_read    = 0;
       reset_count     = 0;
       core_in_reset   = 1;
-      irq_shadow      = IRQ_CTRL_RESET;
       quiet_after     = '0;
       reset_shadows();
 

@@ -2,9 +2,9 @@
 // trk_bench_tests.svh : directed and random runs of the testbench
 // ----------------------------------------------------------------------------
 
-    // ==========================================================================
+    // ======================================================================
     // Common steps
-    // ==========================================================================
+    // ======================================================================
 
     task check_counts(int missed, int dropped, string what);
       reg_expect(MISSED_COUNT, missed, {what, ", MISSED_COUNT"});
@@ -41,9 +41,9 @@
       end while (b.outcome == PENDING);
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Workload
-    // ==========================================================================
+    // ======================================================================
 
     // Sixteen bursts on sixteen channels, preambles 4,160 cycles apart and 64
     // intervals each, every dump recorded. It is also the power workload.
@@ -82,9 +82,9 @@
       reg_expect(SAT_VALID_HI, valid[63:32], "workload, SAT_VALID_HI");
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Design review findings
-    // ==========================================================================
+    // ======================================================================
 
     task test_review();
       logic [47:0] epoch;
@@ -172,9 +172,12 @@
     endtask
 
     // R8: fresh starts from stale memory contents, and core resets that land
-    // while a loop-state write-back is in progress
+    // on a loop-state write-back. An update writes 26 cycles after its dump
+    // register loads, which is 29 + s cycles after the interval's last sample
+    // (channels 2 and 3 here), so the offsets fall one cycle before the write
+    // and on it.
     task test_review_resets();
-      int offsets [2] = '{20, 27};
+      int offsets [2] = '{30, 32};
       trk_burst b;
 
       // the loop state of satellites 11 to 17 and 30 holds earlier bursts;
@@ -304,9 +307,9 @@
       check_status_flag(3, "R5");
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Requests that meet on one satellite, channel or queue
-    // ==========================================================================
+    // ======================================================================
 
     task test_collisions();
       logic [47:0]  epoch;
@@ -346,18 +349,27 @@
       push(0, 5, 2);
       evaluate_now();
 
-      // S3: restart while an update of the satellite is in flight; the model
-      // takes the point of the restart from the fresh flag, because its
-      // arrival cycle depends on the crossing
+      // S3: restart while an update of the satellite is in flight. The write
+      // leaves 12 cycles after the last sample of dump 2 on channel 2, after
+      // the update has read the valid bit (about 8 cycles) and at least 15
+      // cycles before its write (31 cycles), so dump 3 must be the fresh one.
+      // The model still takes the point from the fresh flag, because the
+      // arrival cycle depends on the crossing.
+      board.fresh_dumps.delete();
       schedule(2, 6, sample_epoch(3000), 6, 8, 0, random_doppler(), 0, 2.0);
       b = last_burst();
       wait_judged(b);
       while (model.sample_count() < b.first_sample + PREAMBLE + 4) wait_cycles(64);
       model.judge();
       dump_sample = b.payload + 3 * DUMP - 1;
-      while (model.sample_count() < dump_sample - 2) @(posedge port.clk_core);
+      while (model.sample_count() <= dump_sample) @(posedge port.clk_core);
+      wait_cycles(12);
       restart(6);
       evaluate_now();
+      if (board.fresh_dumps.size() != 1 || board.fresh_dumps[0] != 3)
+        fail($sformatf("S3: restart in flight during update 2 made %0d updates fresh, first %0d",
+                       board.fresh_dumps.size(),
+                       board.fresh_dumps.size() > 0 ? board.fresh_dumps[0] : -1));
 
       // restart between bursts: the next acquisition is fresh
       restart(6);
@@ -394,9 +406,9 @@
       reg_expect(STATUS, 32'h0, "queue emptied by the core reset");
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Resets
-    // ==========================================================================
+    // ======================================================================
 
     task reset_values(string what);
       reg_expect(CTRL, 32'h0, what);
@@ -441,7 +453,6 @@
     task test_resets();
       logic [47:0] busy;
       logic [31:0] data;
-      int          length;
       logic [31:0] held;
 
       firmware_on = 1;
@@ -528,7 +539,6 @@
       evaluate_now();
 
       // core reset in each cycle of a core-register write
-      length = 0;
       for (int offset = 0; offset < 10; offset++) begin
         bit error;
         int waits;
@@ -600,9 +610,9 @@
       set_ctrl(32'h3);
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // AHB protocol and registers
-    // ==========================================================================
+    // ======================================================================
 
     task expect_access(logic [31:0] addr, bit write, logic [31:0] wdata,
                                  bit expect_error, logic [31:0] expect_data,
@@ -838,9 +848,9 @@
       firmware_on = 1;
     endtask
 
-    // ==========================================================================
+    // ======================================================================
     // Random mix
-    // ==========================================================================
+    // ======================================================================
 
     // Bursts at random spacing: most start when the capture unit is free, some
     // open and close their window behind a busy capture unit (reason 2), some
@@ -967,8 +977,6 @@
           sat_end[sat] = start + 48'd1000;
         end
         if (kind != PAST) last_epoch = epoch;
-
-        if ($test$plusargs("plan")) $display("plan %0d %s epoch %0d start %0d cap %0d ch %0d", k, kind.name(), epoch, start, capture_free, channel);
         epochs.push_back(epoch);
         kinds.push_back(kind);
         channels.push_back(channel);

@@ -38,6 +38,7 @@ package trk_check_pkg;
     int         loss_last[$];
 
     int         evaluated;
+    int         fresh_dumps[$];
     int         records_checked;
     int         records_lost;
     int         mismatches;
@@ -74,9 +75,9 @@ package trk_check_pkg;
       $error("%s", text);
     endfunction
 
-    // ========================================================================
+    // ======================================================================
     // Records from firmware
-    // ========================================================================
+    // ======================================================================
 
     function void core_reset();
       expected_seq = 0;
@@ -115,9 +116,9 @@ package trk_check_pkg;
       end
     endfunction
 
-    // ========================================================================
+    // ======================================================================
     // Freshness of one loop job
-    // ========================================================================
+    // ======================================================================
 
     // Decides whether the job reading the state in [first, last] finds the
     // valid bit clear. A restart that may land on either side of the read is
@@ -150,9 +151,9 @@ package trk_check_pkg;
       return fresh;
     endfunction
 
-    // ========================================================================
+    // ======================================================================
     // Comparison
-    // ========================================================================
+    // ======================================================================
 
     function void compare_field(string name, longint expected, longint actual, trk_burst b,
                                 int dump, ref bit clean);
@@ -238,9 +239,9 @@ package trk_check_pkg;
       return clean;
     endfunction
 
-    // ========================================================================
+    // ======================================================================
     // Burst evaluation
-    // ========================================================================
+    // ======================================================================
 
     // Works every decided burst through the model, one job at a time, and
     // checks its records. Returns without a verdict on a burst whose samples
@@ -366,6 +367,7 @@ package trk_check_pkg;
         fresh    = job_fresh(b, dump_sample, dump_sample + LATENCY, has_hint, hint,
                              $sformatf("update of dump %0d", k));
 
+        if (fresh) fresh_dumps.push_back(k);
         l = fresh ? fresh_state(b.pred, ch) : state[sat];
         update(l, b.pred, b.loop_cfg, ch, sat, d, fresh, last, w, expected);
         state[sat] = w;

@@ -33,9 +33,9 @@ interface trk_port_if (
   logic        other_ready;
   int          errors;
 
-  // ==========================================================================
+  // ========================================================================
   // Protocol monitor
-  // ==========================================================================
+  // ========================================================================
 
   // ERROR takes two cycles: hresp high with hreadyout low, then both high.
   // Outside a data phase of this slave the answer is a zero-wait OKAY.
