@@ -670,7 +670,6 @@
       logic [63:0] entry [4];
       bit          error;
       int          waits;
-      int          count;
 
       // reset values, with the epoch strobe held off since the reset
       expect_access(ID, 0, '0, 0, ID_VALUE);
@@ -827,7 +826,6 @@
       if (level[24:16] != 12) fail($sformatf("HSTATUS level %0d after one record read",
                                              level[24:16]));
 
-      count = 0;
       for (int r = 0; r < 3; r++) begin
         read_record(rec, error);
         if (error) fail("FIFO read of a complete record answered ERROR");
