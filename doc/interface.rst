@@ -263,7 +263,7 @@ The flags are given below.
    7      \-          Zero
    ====== =========== ==============================================================
 
-Both stamps are ``tk_time`` values on the block's time base, which runs two
+For a tracked dump, both stamps are ``tk_time`` values on the block's time base, which runs two
 cycles behind the port, as the design specification, section 4.10, defines
 them. Their difference counts the cycles from the dump register's load to
 the loop-state write.
@@ -367,8 +367,10 @@ sample and ``W`` is SEARCH_CFG bits 31 to 16.
                                                   window, else reason 1
    ============================================== ==================================
 
-The capture unit is busy while it writes a preamble, and while the search
-still reads the bank that the next preamble would fill. A channel is busy
+The capture unit is busy at every sample of a preamble, from its first
+sample through its last (``S0 + 1023``), and while the search still reads
+the bank that the next preamble would fill. Sample ``S0 + 1024`` is the first
+that can start another burst. A channel is busy
 from the start of its burst until the loop-state write of the burst's last
 dump. A missed burst leaves the queue, sets STATUS bit 2, increments
 MISSED_COUNT, frees its satellite and gives a missed record. Bursts at the

@@ -224,6 +224,18 @@ module trk_capture
   logic [CHANNELS-1:0] chan_busy;
   logic                writing;
   logic                write_bank;
+  logic                busy_at_sample;
+
+  // The judgement comes three cycles after its sample, by which time the
+  // preamble's last sample has already cleared the writing flag, so the busy
+  // state is taken with the sample itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_at_sample <= 1'b0;
+    end else if (smp_bus.valid) begin
+      busy_at_sample <= writing || (search_busy && (search_bank == write_bank));
+    end
+  end
 
   assign diff_high = judge_time[TW-1:24] - head_epoch[TW-1:24] - 24'(diff_borrow);
 
@@ -264,7 +276,7 @@ module trk_capture
   assign judge_now     = judge_stage[2] && judge_armed && cfg_enable;
   assign in_window     = !diff_negative && diff_high_zero && diff_low_inside;
   assign window_passed = !diff_negative && !in_window;
-  assign capture_busy  = writing || (search_busy && (search_bank == write_bank));
+  assign capture_busy  = busy_at_sample;
   assign channel_busy  = chan_busy[head.chan];
 
   assign start_now = judge_now && in_window && !capture_busy && !channel_busy;
