@@ -26,6 +26,15 @@ foreach port [all_inputs -no_clocks] {
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name "[get_name $port]_buffer" -net_name "[get_name $port]_buffered"
 }
 
+# Port buffers are named after their port, bus bit included, which SPEF and
+# LVS readers then take for a bus bit: the brackets are dropped.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {^[^\\]*\[[0-9]+\]_buffer} [$object getName]]} {
+        $object rename [string map {[ _ ] {}} [$object getName]]
+    }
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

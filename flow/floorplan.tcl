@@ -63,7 +63,8 @@ set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $s
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
+set margin_east [expr {ceil($east_margin / $site_width) * $site_width}]
+set die_width   [expr {$core_width + $margin_x + $margin_east}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site $site \
@@ -155,34 +156,36 @@ foreach first $placed {
 # ============================================================================
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The detailed placer takes a partial blockage as a full one and empties the
-# channel, so the density cap is kept by blocking whole rows instead: rows are
-# kept from each halo edge inward while the kept share stays within the cap.
+# The detailed placer takes a partial blockage as a full one, so the density
+# cap is kept by blocking whole rows. The rows beside each macro edge stay open
+# for the read capture flops and write drivers, and the middle rows are blocked:
+# logic placed deep in a channel sends all its wires out through the mouth,
+# which then overflows. The middle also holds the late change's free strip.
 foreach channel $channels {
     lassign $channel x1 y1 x2 y2 beside
     set first [expr {int(ceil(($y1 + $macro_halo - $core_bottom) / $row_height - 1e-6))}]
     set last  [expr {int(floor(($y2 - $macro_halo - $core_bottom) / $row_height + 1e-6)) - 1}]
     set count [expr {$last - $first + 1}]
-
-    # The late change lands in the loop-state channels: their middle rows stay empty until then.
-    set reserved {}
-    if {[regexp [join $eco_macros |] [join $beside]]} {
-        set strip [expr {int(ceil($count * $eco_free_share))}]
-        set start [expr {($count - $strip) / 2}]
-        for {set row $start} {$row < $start + $strip} {incr row} { lappend reserved $row }
-    }
-
-    set kept 0
-    for {set row 0} {$row < ($count + 1) / 2} {incr row} {
-        set keep [expr {$kept + 1 <= $channel_density / 100.0 * ($row + 1) + 0.5}]
-        if {$keep} { incr kept }
-        foreach index [lsort -unique [list $row [expr {$count - 1 - $row}]]] {
-            if {$keep && $index ni $reserved} continue
-            set bottom [expr {$core_bottom + ($first + $index) * $row_height}]
-            create_blockage -region [list $x1 $bottom $x2 [expr {$bottom + $row_height}]]
-        }
+    set open  [expr {int(floor($count * $channel_density / 100.0 / 2))}]
+    for {set index $open} {$index < $count - $open} {incr index} {
+        set bottom [expr {$core_bottom + ($first + $index) * $row_height}]
+        create_blockage -region [list $x1 $bottom $x2 [expr {$bottom + $row_height}]]
     }
 }
+
+# ============================================================================
+# Corridor at the loop-state channel mouth
+# ============================================================================
+# Wires out of the upper loop-state channel turn north along the west face of
+# the southeast stack and overflowed there, so no cells stand in that strip.
+set bottom ""
+set boxes  [lsearch -all -inline -index 0 $placed $corridor_stack]
+set face   [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 2 }]]
+set top    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 5 }]]
+foreach box $boxes {
+    if {[regexp $corridor_from [string map {\\ {}} [[lindex $box 1] getName]]]} { set bottom [lindex $box 5] }
+}
+create_blockage -region [list [expr {$face - $macro_halo - $corridor_width}] $bottom [expr {$face - $macro_halo}] [expr {$top + $corridor_width}]]
 
 # ============================================================================
 # Pins

@@ -8,7 +8,10 @@
 # Standard-cell area (flops counted as their scan twins) plus macro area, over core area
 set utilization    0.52
 set aspect_ratio   1.5
-set core_margin    10.0
+set core_margin    25.0
+# The east stacks stand against the core edge, and the wires from the loop update
+# down to the far ends of their channels run round them in this margin.
+set east_margin    110.0
 set site           CoreSite
 
 # ============================================================================
@@ -41,10 +44,14 @@ set macro_masters  {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bi
 # Keep-outs
 # ============================================================================
 set macro_halo        4.0
-set channel_density   60
+set channel_density   30
 # Channels beside these macros keep an empty strip for the late change
 set eco_macros        {u_state}
 set eco_free_share    0.10
+# Cell-free strip west of the stack, from the top of corridor_from up
+set corridor_stack    southeast
+set corridor_from     {u_state\[2\]}
+set corridor_width    40.0
 
 # ============================================================================
 # Pins
