@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clk_core trunk, clock trees and post-tree repair
+# ----------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/config/floorplan.tcl
+source flow/config/place.tcl
+source flow/config/cts.tcl
+source flow/report.tcl
+set build $::env(BUILD)
+
+read_db $build/placed.odb
+read_sdc $::env(SDC_FILE)
+source $::env(RC_SETTINGS)
+set_dont_use $repair_dont_use
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Sinks of clk_core
+# ============================================================================
+# Every register and macro clock pin of the clock, behind the clock gates too
+set sink_count 0
+set sum_x 0.0
+set sum_y 0.0
+foreach pin [all_registers -clock $trunk_clock -clock_pins] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr sink_count
+}
+set tap_x [expr {$sum_x / $sink_count}]
+set tap_y [expr {$sum_y / $sink_count}]
+
+# ============================================================================
+# Trunk from the port to the tap
+# ============================================================================
+# The trunk runs down the west side on Metal4 and then east on Metal5, with a
+# buffer every trunk_segment um; the last buffer is the tap.
+set port     [$block findBTerm $trunk_clock]
+set port_box [$port getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set core     [$block getCoreArea]
+set entry_y  [expr {[$core yMax] / double($dbu) - $trunk_inset}]
+
+set down   [expr {$entry_y - $tap_y}]
+set across [expr {$tap_x - $port_x}]
+set length [expr {abs($down) + abs($across)}]
+set count  [expr {int(ceil($length / $trunk_segment))}]
+
+set points {}
+for {set index 0} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= abs($down)} {
+        lappend points [list $port_x [expr {$entry_y - $along * ($down < 0 ? -1 : 1)}]]
+    } else {
+        lappend points [list [expr {$port_x + ($along - abs($down)) * ($across < 0 ? -1 : 1)}] $tap_y]
+    }
+}
+
+set clock_net [$port getNet]
+set sinks     [$clock_net getITerms]
+set master    [$db findMaster $trunk_cell]
+set driver    $clock_net
+set trunk_nets  {}
+set trunk_cells {}
+foreach point $points {
+    set index [llength $trunk_cells]
+    set name  [expr {$index == [llength $points] - 1 ? "${trunk_clock}_tap" : "${trunk_clock}_trunk_$index"}]
+    set inst  [odb::dbInst_create $block $master $name]
+    lassign $point x y
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $driver
+    set driver [odb::dbNet_create $block "${name}_net"]
+    $driver setSigType CLOCK
+    [$inst findITerm X] connect $driver
+    lappend trunk_cells $inst
+    lappend trunk_nets  $driver
+}
+set tap_net $driver
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+global_connect
+detailed_placement
+
+# The tap net is the tree's root and is built by the tree, so only the nets
+# ahead of it get the trunk's rule and layers.
+create_ndr -name $trunk_ndr -width *2 -spacing *2
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+foreach net [lrange $trunk_nets 0 end-1] {
+    assign_ndr -ndr $trunk_ndr -net [$net getName]
+}
+set_dont_touch [lmap inst $trunk_cells { get_cells [$inst getName] }]
+set_dont_touch [lmap net [lrange $trunk_nets 0 end-1] { get_nets [$net getName] }]
+
+set report [open $build/cts_trunk.rpt w]
+puts $report [format "sinks        %d" $sink_count]
+puts $report [format "tap_um       %.1f %.1f" $tap_x $tap_y]
+puts $report [format "port_um      %.1f %.1f" $port_x $port_y]
+puts $report [format "length_um    %.1f" $length]
+foreach inst $trunk_cells {
+    lassign [$inst getLocation] x y
+    puts $report [format "%-18s %8.1f %8.1f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $report
+
+# ============================================================================
+# Trees
+# ============================================================================
+# Trees below the clock gates come first, so that the tree below the tap can
+# balance the gated branches against the free registers by their insertion delay.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gate_cells} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set tree_args [list -buf_list $tree_buffers -root_buf $tree_root -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew]
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
+clock_tree_synthesis -clk_nets [list [$tap_net getName] [get_name [get_nets -of_objects [get_ports hclk]]]] {*}$tree_args
+detailed_placement
+
+# ============================================================================
+# Constraints against the built tree
+# ============================================================================
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+
+# ============================================================================
+# Repair
+# ============================================================================
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew > $build/cts_skew.rpt
+
+write_db  $build/cts.odb
+write_def $build/cts.def
