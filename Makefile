@@ -19,6 +19,7 @@ SHIFT_SDC   := constraints/trk_shift.sdc
 include tools/tools.mk
 include flow/config/kit.mk
 include tools/equiv.mk
+-include tests/sim.mk
 
 PACKAGES    := $(wildcard rtl/*_pkg.sv)
 RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
@@ -28,7 +29,8 @@ export TOP BUILD RTL_FILES
 export SDC_FILE := $(FUNC_SDC)
 
 KIT_FILES   := flow/config/kit.mk tools/tools.mk
-PNR_COMMON  := flow/kit.tcl $(KIT_FILES) $(FUNC_SDC)
+PNR_COMMON  := flow/kit.tcl flow/report.tcl $(KIT_FILES) $(FUNC_SDC)
+LAYOUT_CFG  := flow/config/floorplan.tcl flow/config/place.tcl
 
 # stamp(FILES, WORDS): hashes of FILES and the WORDS, rewritten only on a change
 define stamp
@@ -44,7 +46,8 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route gds signoff early image check-floorplan check-floorplan-bad versions FORCE
+.PHONY: synth floorplan place cts route final gds signoff early image versions FORCE \
+        check-floorplan check-floorplan-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad
 
 # ============================================================================
 # Synthesis
@@ -129,10 +132,103 @@ early: $(BUILD)/placed.def
 	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early -j $(THREADS)
 
 # ============================================================================
-# Later stages
+# Clock tree and repair
 # ============================================================================
-cts route gds signoff:
-	@echo "$@: not written yet"; exit 1
+cts: $(BUILD)/cts.def
+
+$(STAMPS)/cts.sha: $(BUILD)/placed.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/config/cts.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.sha
+	$(call layout,cts)
+
+# ============================================================================
+# Routing
+# ============================================================================
+route: $(BUILD)/routed.def $(BUILD)/routed.png
+
+$(STAMPS)/groute.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/groute.tcl flow/config/route.tcl flow/config/cts.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/groute.odb: $(STAMPS)/groute.sha
+	$(call layout,groute)
+
+$(STAMPS)/droute.sha: $(BUILD)/groute.odb FORCE
+	$(call stamp,$< flow/droute.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/droute.odb: $(STAMPS)/droute.sha
+	$(call layout,droute)
+
+$(STAMPS)/eco.sha: $(BUILD)/droute.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/config/eco.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/eco.sha
+	$(call layout,eco)
+
+$(BUILD)/routed.png: $(BUILD)/routed.def scripts/layout_image.tcl
+	@IMAGE_DEF=$(BUILD)/routed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 \
+	    || { tail -25 $(LOGS)/image.log; exit 1; }
+
+# ============================================================================
+# Final views and GDS
+# ============================================================================
+final: $(BUILD)/final.def $(BUILD)/final.v
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/routed.odb flow/final.tcl
+	$(call layout,final)
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	@echo "GDS merge"
+	@/usr/bin/time -f "gds %e s" -a -o $(LOGS)/times.txt $(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final.def \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	    --out $@ > $(LOGS)/gds.log 2>&1 \
+	    || { tail -25 $(LOGS)/gds.log; exit 1; }
+
+# ============================================================================
+# Checks
+# ============================================================================
+check-topmetal2: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $<
+
+check-topmetal2-bad: tests/cases/topmetal2_bad.py
+	@mkdir -p $(BUILD)
+	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(BUILD)/topmetal2_bad.gds
+	@if $(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/topmetal2_bad.gds; then \
+	    echo "check_topmetal2 passed the bad layout"; exit 1; \
+	else echo "check_topmetal2 failed on the bad layout, as it must"; fi
+
+# clock_check(REPORT, SETTINGS): insertion and skew in each mode and corner
+CLOCK_RUN    = $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/clock_latency.tcl
+clock_check  = rm -f $(1); failed=0; \
+    for mode in func shift; do for corner in slow typ fast; do \
+        CLOCK_DEF=$(BUILD)/final.def CLOCK_REPORT=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+        CLOCK_SDC=constraints/trk_$$mode.sdc $(2) $(CLOCK_RUN) > $(LOGS)/clock_$${mode}_$${corner}.log 2>&1 || failed=1; \
+        grep -q "^[A-Z]* *$$mode *$$corner " $(1) 2>/dev/null || echo "FAIL $$mode $$corner no result, see $(LOGS)/clock_$${mode}_$${corner}.log" >> $(1); \
+    done; done; cat $(1); test $$failed -eq 0
+
+check-clock: $(BUILD)/final.def scripts/clock_latency.tcl
+	@$(call clock_check,$(BUILD)/clock_latency.rpt,)
+
+# A skew target of 50 ps, which the tree cannot meet, must fail the check.
+check-clock-bad: $(BUILD)/final.def scripts/clock_latency.tcl
+	@if ( $(call clock_check,$(BUILD)/clock_latency_bad.rpt,CLOCK_MAX_SKEW=0.05) ); then \
+	    echo "clock_latency passed a 50 ps skew target"; exit 1; \
+	else echo "clock_latency failed on a 50 ps skew target, as it must"; fi
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff-full
+OWN_CHECKS  := check-clock check-topmetal2 check-floorplan scan-sim reset-sim
+
+signoff: $(BUILD)/final.gds
+	@failed=""; \
+	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || failed="signoff"; \
+	tail -3 $(LOGS)/signoff.log; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
 
 versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION); signoff --version

@@ -18,6 +18,12 @@ SLOW_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_slow_1p08V_125C.lib))
 FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_fast_1p32V_m55C.lib))
+TYP_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_typ_1p20V_25C.lib))
 RC_SETTINGS   := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES     := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
-export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_SETTINGS
+CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS     := $(foreach m,$(MACROS),$(call macro_view,$(m),gds,.gds))
+
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS TYP_LIBS RC_SETTINGS RCX_RULES

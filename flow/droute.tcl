@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# droute.tcl : detailed route of the signal nets
+# ----------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/config/floorplan.tcl
+source flow/config/route.tcl
+source flow/report.tcl
+set build $::env(BUILD)
+
+read_db $build/groute.odb
+source $::env(RC_SETTINGS)
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/droute_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -verbose 1
+check_antennas -report_file $build/droute_antenna.rpt
+
+# ============================================================================
+# Timing on extracted wires
+# ============================================================================
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+report_stage droute
+
+write_db  $build/droute.odb
+write_def $build/droute.def

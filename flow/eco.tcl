@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/config/floorplan.tcl
+source flow/config/place.tcl
+source flow/config/cts.tcl
+source flow/config/route.tcl
+source flow/config/eco.tcl
+source flow/report.tcl
+set build $::env(BUILD)
+
+read_db $build/droute.odb
+source $::env(RC_SETTINGS)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $repair_dont_use
+unset_dont_use $hold_cells
+report_stage eco_before
+
+# ============================================================================
+# Repair, only where the extracted layout misses
+# ============================================================================
+# Cells placed here are routed incrementally; the rest of the wiring stays.
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $build/eco_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -verbose 1
+    check_antennas -report_file $build/eco_antenna.rpt
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+report_stage routed
+
+write_db  $build/routed.odb
+write_def $build/routed.def

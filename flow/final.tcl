@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# final.tcl : final DEF and netlist of the routed block
+# ----------------------------------------------------------------------------
+
+source flow/config/route.tcl
+set build $::env(BUILD)
+
+read_db $build/routed.odb
+
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
