@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# clock_latency.tcl : clk_core insertion delay and skew, routed
+# ----------------------------------------------------------------------------
+# One session for each mode and corner, since a pin's arrival is read over all
+# corners that a session holds. The report is appended to.
+
+set clock       clk_core
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set def_file    $::env(CLOCK_DEF)
+set mode        $::env(CLOCK_MODE)
+set corner      $::env(CLOCK_CORNER)
+set report_file $::env(CLOCK_REPORT)
+set max_latency [expr {[info exists ::env(CLOCK_MAX_LATENCY)] ? $::env(CLOCK_MAX_LATENCY) : 2.7}]
+set max_skew    [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
+
+# ============================================================================
+# Corner and layout
+# ============================================================================
+# The kit's extraction rules are nominal. Slow and fast take the capacitance
+# 12% higher and lower, the spread of the kit's other rule sets.
+set libraries   [dict get {slow SLOW_LIBS typ TYP_LIBS fast FAST_LIBS} $corner]
+set scale       [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
+
+foreach lib $::env($libraries) { read_liberty $lib }
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_def $def_file
+
+# The nominal extraction is made once and shared by every session of the run.
+set nominal [file dirname $report_file]/clock_latency_nominal.spef
+if {![file exists $nominal] || [file mtime $nominal] < [file mtime $def_file]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $nominal.part
+    file rename -force $nominal.part $nominal
+}
+set channel [open $nominal]
+set text [read $channel]
+close $channel
+set spef [file rootname $report_file]_$corner.spef
+set channel [open $spef w]
+puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+close $channel
+read_spef $spef
+
+# ============================================================================
+# Constraints of the mode, without derates
+# ============================================================================
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Sinks
+# ============================================================================
+# Every register and macro clock pin that the clock reaches; a clock gate's own
+# clock pin starts a branch and is no sink.
+set sinks {}
+foreach pin [all_registers -clock $clock -clock_pins] {
+    if {$clock ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $clock_gate_cells} continue
+    lappend sinks $pin
+}
+if {![llength $sinks]} {
+    error "no sink of $clock found in $def_file"
+}
+
+# ============================================================================
+# Arrival at each sink
+# ============================================================================
+set earliest {}
+set latest   {}
+foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+    if {$latest eq ""   || $arrival > [lindex $latest 0]}   { set latest   [list $arrival [get_full_name $pin]] }
+}
+set latency [lindex $latest 0]
+set skew    [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+set verdict [expr {$latency <= $max_latency && $skew <= $max_skew ? "PASS" : "FAIL"}]
+
+set report [open $report_file a]
+puts $report [format "%-4s %-5s %-4s sinks %5d  insertion %6.3f ns (max %.2f)  skew %6.3f ns (max %.2f)  earliest %s  latest %s" \
+    $verdict $mode $corner [llength $sinks] $latency $max_latency $skew $max_skew [lindex $earliest 1] [lindex $latest 1]]
+close $report
+exit [expr {$verdict ne "PASS"}]
