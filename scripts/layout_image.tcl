@@ -7,12 +7,9 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
-# Rails would hide the cells: only the straps above them are drawn
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal5 TopMetal1} {
-    gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible true
-save_image -width 1200 $::env(IMAGE_PNG)
+# Without a window, gui::set_display_controls does nothing: save_image takes
+# the controls itself. Rails, straps, pins and row blockages would hide the cells.
+set hidden {Nets/Power Nets/Ground Layers/Metal1 Layers/TopMetal1 Misc/Instances/Pins Blockages/Placement}
+set options {}
+foreach control $hidden { lappend options -display_option [list $control false] }
+save_image -width 700 {*}$options $::env(IMAGE_PNG)
