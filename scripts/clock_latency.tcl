@@ -12,6 +12,7 @@ set corner      $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
 set max_latency [expr {[info exists ::env(CLOCK_MAX_LATENCY)] ? $::env(CLOCK_MAX_LATENCY) : 2.7}]
 set max_skew    [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
+file mkdir [file dirname $report_file]
 
 # ============================================================================
 # Corner and layout
