@@ -21,28 +21,29 @@ unset_dont_use $hold_cells
 report_stage eco_before
 
 # ============================================================================
-# Repair, only where the extracted layout misses
+# Repair on extracted wires
 # ============================================================================
 # Cells placed here are routed incrementally; the rest of the wiring stays.
-set setup_slack [worst_slack -max]
-set hold_slack  [worst_slack -min]
-if {$setup_slack < 0 || $hold_slack < 0} {
-    remove_fillers
-    global_route -start_incremental
+remove_fillers
+global_route -start_incremental
+repair_design -max_utilization $max_utilization
+# Setup repair resizes and rebuffers the whole design even where it meets, so
+# it runs only on a miss.
+if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-    detailed_placement
-    global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
-
-    lassign [split $signal_layers -] bottom_layer top_layer
-    detailed_route -output_drc $build/eco_drc.rpt \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -verbose 1
-    check_antennas -report_file $build/eco_antenna.rpt
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -verbose 1
+check_antennas -report_file $build/eco_antenna.rpt
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_stage routed
 
 write_db  $build/routed.odb

@@ -29,7 +29,9 @@ proc report_clock_slack {file corner} {
 proc report_stage {stage} {
     set file [open $::env(BUILD)/$stage.rpt w]
     report_clock_slack $file slow
-    puts $file [format "hold  all       fast  wns %8.3f" [worst_slack -min -corner fast]]
+    foreach corner {slow typ fast} {
+        puts $file [format "hold  all       %-5s wns %8.3f" $corner [worst_slack -min -corner $corner]]
+    }
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set cells 0
