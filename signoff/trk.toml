@@ -5,10 +5,14 @@
 include = "signoff/trk.limits.toml"
 design  = "design.json"
 
+# A layout built in another folder of build/ is judged with -D layout=FOLDER.
+[vars]
+layout = "trk"
+
 [files]
-synth = "build/trk/synth/trk_top.v"
-def   = "build/trk/final.def"
-gds   = "build/trk/final.gds"
+synth = "build/$layout/synth/trk_top.v"
+def   = "build/$layout/final.def"
+gds   = "build/$layout/final.gds"
 
 # ============================================================================
 # SRAM macros of the kit
@@ -88,6 +92,15 @@ reason = "toggle request and acknowledge of the register crossing; FIFO record a
 scheme = "qualified"
 from   = ["u_ahb.xreq_write", "u_ahb.xreq_addr", "u_ahb.xreq_wdata", "u_regs.xack_err", "u_regs.xack_rdata"]
 reason = "held stable from the toggle until the acknowledge, and taken only after the synchronized toggle"
+
+# ============================================================================
+# Inputs that the design does not read
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+          "htrans[0]"]
+reason = "the SoC decodes haddr[31:12] into hsel, and SEQ transfers are served like NONSEQ, so htrans[0] is not read"
 
 # ============================================================================
 # IR drop, fed where the chip's TopMetal2 straps cross the TopMetal1 straps
