@@ -393,7 +393,12 @@ module trk_capture
     if (start_now) begin
       write_data[7:0] <= {smp_bus.i, smp_bus.q};
     end else if (writing && smp_bus.valid) begin
-      write_data[8*fill[1:0] +: 8] <= {smp_bus.i, smp_bus.q};
+      case (fill[1:0])
+        2'd0:    write_data[7:0]   <= {smp_bus.i, smp_bus.q};
+        2'd1:    write_data[15:8]  <= {smp_bus.i, smp_bus.q};
+        2'd2:    write_data[23:16] <= {smp_bus.i, smp_bus.q};
+        default: write_data[31:24] <= {smp_bus.i, smp_bus.q};
+      endcase
     end
 
     if (word_done) begin

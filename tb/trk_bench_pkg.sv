@@ -527,8 +527,8 @@ package trk_bench_pkg;
       if (test == "review") tk_value = 48'hffff_ffff_ffff - 48'd9000;
       quiet_after = tk_value;
 
-      port.rst_core_n = 1'b0;
-      port.hresetn    = 1'b0;
+      port.rst_core_n = 1'b1;
+      port.hresetn    = 1'b1;
       port.smp_i      = '0;
       port.smp_q      = '0;
       port.smp_valid  = 1'b0;
@@ -551,8 +551,12 @@ package trk_bench_pkg;
 
       model_selfcheck();
 
-      // both resets from power-up
-      #(200.0);
+      // Both resets fall shortly after power-up, so that a simulation that
+      // starts from random flop values still sees the asynchronous resets act.
+      #(2.0);
+      port.rst_core_n = 1'b0;
+      port.hresetn    = 1'b0;
+      #(198.0);
       @(posedge port.hclk);
       #(1.0);
       port.hresetn = 1'b1;

@@ -113,6 +113,16 @@
       check_counts(missed, 0, "R2 past epoch");
       check_status_flag(2, "R2 past epoch");
 
+      // R2: epoch 2^24 + 100 cycles in the past, whose low 24 bits alone
+      // would lie inside the window
+      commit(9, make_prediction(tk_in(-(1 << 24) - 100), 24'h001000, 24'h0, 16'd8));
+      push(0, 9, 2);
+      b = last_burst();
+      wait_judged(b);
+      missed++;
+      evaluate_now();
+      check_counts(missed, 0, "R2 epoch 2^24 cycles past");
+
       // R2: d = 0 at the first sample of the window
       schedule(2, 12, sample_epoch(3000), 2, 9, -2, random_doppler(), -500, 2.0);
       evaluate_now();
@@ -404,6 +414,24 @@
       check_status_flag(1, "ninth push");
       core_reset(RESET_NS);
       reg_expect(STATUS, 32'h0, "queue emptied by the core reset");
+
+      // every satellite's busy bit: with the capture disabled, the even and
+      // then the odd satellites of each group of eight are queued, and only
+      // their commits are refused
+      for (int group = 0; group < SATS / 8; group++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          set_ctrl(32'h2);
+          for (int k = parity; k < 8; k += 2) begin
+            commit(8 * group + k, make_prediction(sample_epoch(90000), 24'h0, 24'h0, 16'd4));
+            push(k, 8 * group + k, 1);
+          end
+          for (int k = 0; k < 8; k++) begin
+            commit(8 * group + k, make_prediction(sample_epoch(90000), 24'h0, 24'h0, 16'd4),
+                   (k % 2) == parity);
+          end
+          core_reset(RESET_NS);
+        end
+      end
     endtask
 
     // ======================================================================
@@ -450,6 +478,30 @@
       master.unlock();
     endtask
 
+    // A core reset while every slot of two lanes tracks leaves no slot
+    // running: no loop-state write and no record follow it.
+    task reset_all_slots(int pair);
+      logic [47:0] start;
+      logic [31:0] data;
+      set_ctrl(32'h3);
+      start = sample_epoch(4000);
+      for (int k = 0; k < 8; k++)
+        schedule(8 * pair + k, 40 + k, start + 48'(4100 * k), 32, 6, 1, random_doppler(), 200,
+                 2.0);
+      wait_until(start + 48'(4100 * 7 + 4 * PAYLOAD_GAP + 400));
+      core_reset(RESET_NS);
+      wait_cycles(3000);
+      reg_expect(SAT_VALID_LO, 32'h0, $sformatf("lanes %0d and %0d after a core reset", 2 * pair,
+                                                 2 * pair + 1));
+      reg_expect(SAT_VALID_HI, 32'h0, $sformatf("lanes %0d and %0d after a core reset", 2 * pair,
+                                                 2 * pair + 1));
+      reg_read(HSTATUS, data);
+      if (data[24:16] != 0)
+        fail($sformatf("lanes %0d and %0d: %0d FIFO entries written after a core reset",
+                       2 * pair, 2 * pair + 1, data[24:16]));
+      evaluate_now();
+    endtask
+
     task test_resets();
       logic [47:0] busy;
       logic [31:0] data;
@@ -478,6 +530,9 @@
       set_ctrl(32'h3);
       traffic(0, busy);
       evaluate_now();
+      reset_all_slots(0);
+      reset_all_slots(1);
+      set_ctrl(32'h3);
 
       // hresetn alone in mid-traffic: the core keeps tracking, records made
       // while the crossing is in reset are dropped and counted

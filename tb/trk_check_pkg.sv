@@ -37,6 +37,11 @@ package trk_check_pkg;
     int         loss_first[$];
     int         loss_last[$];
 
+    // served dumps, for the order of service
+    logic [47:0] served_dump[$];
+    logic [47:0] served_write[$];
+    int          served_channel[$];
+
     int         evaluated;
     int         fresh_dumps[$];
     int         records_checked;
@@ -82,6 +87,29 @@ package trk_check_pkg;
     function void core_reset();
       expected_seq = 0;
       gap_once     = 0;
+      served_dump.delete();
+      served_write.delete();
+      served_channel.delete();
+    endfunction
+
+    // Dumps are served in order of arrival, lowest channel first among dumps
+    // of one cycle, so the write stamps must follow the same order.
+    function void check_order(record_t actual, trk_burst b, int dump);
+      foreach (served_dump[i]) begin
+        bit earlier;
+        bit later;
+        earlier = served_dump[i] < actual.dump_stamp ||
+                  (served_dump[i] == actual.dump_stamp && served_channel[i] < b.channel);
+        later   = served_dump[i] > actual.dump_stamp ||
+                  (served_dump[i] == actual.dump_stamp && served_channel[i] > b.channel);
+        if ((earlier && served_write[i] > actual.write_stamp) ||
+            (later && served_write[i] < actual.write_stamp))
+          fail($sformatf("%s dump %0d: served out of order against channel %0d (dump stamp 0x%0h, write stamp 0x%0h)",
+                         b.text(), dump, served_channel[i], served_dump[i], served_write[i]));
+      end
+      served_dump.push_back(actual.dump_stamp);
+      served_write.push_back(actual.write_stamp);
+      served_channel.push_back(b.channel);
     endfunction
 
     function bit lossy(int sample);
@@ -203,6 +231,7 @@ package trk_check_pkg;
         if (delay > update_cycles) update_cycles = int'(delay);
       end
       if (delay > write_delay_max) write_delay_max = int'(delay);
+      check_order(actual, b, dump);
       records_checked++;
       return clean;
     endfunction
