@@ -109,7 +109,7 @@ dict for {stack spec} $stacks {
         set master [$inst getMaster]
         set width  [expr {double([$master getWidth]) / $dbu}]
         set height [expr {double([$master getHeight]) / $dbu}]
-        set space  [expr {$gap eq "channel" ? $channel_width : $gap}]
+        set space  [expr {$gap eq "channel" ? $channel_width : $gap eq "abut" ? $abut_gap : $gap}]
         set x      [expr {$corner in {lower_left upper_left} ? $core_left : $core_right - $width}]
 
         if {$grow eq "up"} {
@@ -121,7 +121,7 @@ dict for {stack spec} $stacks {
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 
-        if {$space > 0} {
+        if {$gap eq "channel"} {
             set low  [expr {$grow eq "up" ? $y - $space : $y + $height}]
             set high [expr {$low + $space}]
             set beside [list $pattern $below]
