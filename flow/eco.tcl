@@ -26,12 +26,8 @@ report_stage eco_before
 # Cells placed here are routed incrementally; the rest of the wiring stays.
 remove_fillers
 global_route -start_incremental
-repair_design -max_utilization $max_utilization
-# Setup repair resizes and rebuffers the whole design even where it meets, so
-# it runs only on a miss.
-if {[worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
-}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental
