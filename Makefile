@@ -221,12 +221,14 @@ check-clock-bad: $(BUILD)/final.def scripts/clock_latency.tcl
 # ============================================================================
 # Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff-full
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 OWN_CHECKS  := check-clock check-topmetal2 check-floorplan scan-sim reset-sim
 
 signoff: $(BUILD)/final.gds
 	@failed=""; \
-	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || failed="signoff"; \
-	tail -3 $(LOGS)/signoff.log; \
+	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || failed="signoff"; \
+	grep -hE "^(FAIL|ERROR)|^SIGNOFF" $(LOGS)/signoff.log; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
 

@@ -12,4 +12,5 @@ read_def $::env(IMAGE_DEF)
 set hidden {Nets/Power Nets/Ground Layers/Metal1 Layers/TopMetal1 Misc/Instances/Pins Blockages/Placement}
 set options {}
 foreach control $hidden { lappend options -display_option [list $control false] }
-save_image -width 700 {*}$options $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 700}]
+save_image -width $width {*}$options $::env(IMAGE_PNG)
