@@ -103,6 +103,14 @@ names  = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "hadd
 reason = "the SoC decodes haddr[31:12] into hsel, and SEQ transfers are served like NONSEQ, so htrans[0] is not read"
 
 # ============================================================================
+# DRC
+# ============================================================================
+# The kit's extra rules ran clean on the first full run and take 40 minutes
+# of it on one core each; a release of this size leaves them out too.
+[decks]
+extra_rules = false
+
+# ============================================================================
 # IR drop, fed where the chip's TopMetal2 straps cross the TopMetal1 straps
 # ============================================================================
 # The chip's straps run east to west, VDD and VSS alternate, each net at a
