@@ -1,0 +1,21 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,record
+001a,2026-12-25,06e3bae,place,0.64,0.000,-0.278,,,993996,53.68,
+001b,2026-12-25,06e3bae,cts,0.03,0.000,0.100,,,1086352,56.72,001-cts-gated-trees.rst
+001c,2026-12-25,06e3bae,cts,0.67,0.000,0.100,,,1074154,56.32,001-cts-gated-trees.rst
+002a,2026-12-25,06e3bae,groute,-0.38,-0.810,-0.055,5352,,1074154,56.32,002-groute-congestion.rst
+002b,2026-12-25,06e3bae,groute,-0.73,-2.170,-0.060,2095,,1069464,56.14,002-groute-congestion.rst
+002c,2026-12-25,06e3bae,groute,0.10,0.000,-0.042,675,,1069464,56.17,002-groute-congestion.rst
+002d,2026-12-25,06e3bae,groute,-0.38,-0.380,-0.158,570,,1094551,56.99,002-groute-congestion.rst
+002e,2026-12-25,06e3bae,groute,0.13,0.000,-0.041,36,,,,002-groute-congestion.rst
+002f,2026-12-25,f06d685,groute,0.48,0.000,-0.034,31,,1068985,56.15,002-groute-congestion.rst
+003a,2026-12-25,21804f8,droute,1.07,0.000,-0.250,31,0,1069006,56.15,003-route-eco.rst
+003b,2026-12-25,21804f8,routed,0.63,0.000,0.063,31,0,1066880,56.08,003-route-eco.rst
+004,2026-12-25,21804f8,signoff,0.322,,-0.036,31,0,1066880,56.08,004-signoff-full.rst
+005a,2026-12-25,581f0cf,signoff-timing,0.160,,0.025,31,0,1066769,56.07,005-routed-sram-nets.rst
+005b,2026-12-25,581f0cf,signoff-timing,-0.615,,0.037,36,0,1077075,56.40,005-routed-sram-nets.rst
+005c,2026-12-25,e4efa7d,signoff-timing,0.292,,0.042,36,0,1076123,56.37,005-routed-sram-nets.rst
+005d,2026-12-25,e4efa7d,signoff-timing,-0.314,,0.060,81,0,1096043,57.03,005-routed-sram-nets.rst
+005e,2026-12-25,e4efa7d,signoff-timing,0.015,,0.044,36,0,1073775,56.30,005-routed-sram-nets.rst
+005f,2026-12-25,e4efa7d,signoff-timing,-0.655,,0.033,36,0,1078008,56.43,005-routed-sram-nets.rst
+005g,2026-12-25,e4efa7d,signoff-timing,-0.326,,0.018,44,0,1072951,56.27,005-routed-sram-nets.rst
+005h,2026-12-25,e4efa7d,signoff-timing,0.199,,-0.040,44,0,1077177,56.41,005-routed-sram-nets.rst
