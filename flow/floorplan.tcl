@@ -109,7 +109,7 @@ dict for {stack spec} $stacks {
         set master [$inst getMaster]
         set width  [expr {double([$master getWidth]) / $dbu}]
         set height [expr {double([$master getHeight]) / $dbu}]
-        set space  [expr {$gap eq "channel" ? $channel_width : $gap eq "abut" ? $abut_gap : $gap}]
+        set space  [expr {$gap eq "channel" ? $channel_width : $gap}]
         set x      [expr {$corner in {lower_left upper_left} ? $core_left : $core_right - $width}]
 
         if {$grow eq "up"} {

@@ -18,20 +18,17 @@ set site           CoreSite
 # Macro stacks
 # ============================================================================
 # Each stack starts at a core corner and grows up or down. A member is a pattern on
-# the instance name (regexp), its orientation, and the space left before it: 0 at
-# the core edge, a channel, or abut. R0 puts a macro's pins on its south edge, MX
-# on its north edge.
+# the instance name (regexp), its orientation, and the channel left before it.
+# R0 puts a macro's pins on its south edge, MX on its north edge.
+# Back-to-back SRAMs abut: a 1 um gap between them broke NW.b1 520 times.
 set channel_width  110.0
-# Back-to-back SRAMs keep this gap: abutted, their Metal2 edges stand 0.05 um
-# apart and break the kit's M2.b spacing.
-set abut_gap       1.0
 set stacks {
     southeast {corner lower_right  grow up    members {
         {{u_state\[0\]}  MX  0}
         {{u_state\[1\]}  R0  channel}
-        {{u_state\[2\]}  MX  abut}
+        {{u_state\[2\]}  MX  0}
         {{u_pred\[0\]}   R0  channel}
-        {{u_pred\[1\]}   MX  abut}
+        {{u_pred\[1\]}   MX  0}
     }}
     southwest {corner lower_left   grow up    members {
         {{u_bank\[0\]}   MX  0}
