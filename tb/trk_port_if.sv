@@ -43,6 +43,10 @@ interface trk_port_if (
   logic previous_ready;
   logic data_phase;
 
+  // outputs are judged only once hresetn has acted, since a simulation may
+  // start from random flop values
+  logic reset_seen;
+
   initial begin
     other_phase    = 1'b0;
     other_ready    = 1'b1;
@@ -50,13 +54,15 @@ interface trk_port_if (
     previous_resp  = 1'b0;
     previous_ready = 1'b1;
     data_phase     = 1'b0;
+    reset_seen     = 1'b0;
   end
 
   always @(negedge hclk) begin
     if (!hresetn) begin
       previous_resp  <= 1'b0;
       previous_ready <= 1'b1;
-    end else begin
+      reset_seen     <= 1'b1;
+    end else if (reset_seen) begin
       if (hresp && hreadyout && !(previous_resp && !previous_ready)) begin
         errors++;
         $error("ahb: ERROR response without its first cycle (hreadyout low)");
