@@ -60,3 +60,11 @@ nominal extraction, with the worst hold over all corners.
    ==================== ================ ================
 
 The sign-off figures of the fixed layout are in record 004.
+
+5 Pictures
+==========
+
+``placed.png`` and ``routed.png`` in this folder show the layout of the
+final sign-off run (record 006). They are drawn by
+``scripts/layout_image.tcl`` from ``placed.def`` and ``final.def`` and reduced
+to 64 colours with ImageMagick's ``convert``.

@@ -70,8 +70,9 @@ their fix. The record check needs a run with ``--record``.
 The kit's back-end deck marked 2,576 M2.b spacings where ``u_state[1]`` and
 ``u_state[2]``, and ``u_pred[0]`` and ``u_pred[1]``, stand back to back:
 their Metal2 edges lie 0.05 um apart. Sign-off does not count markers between
-two black-box macros, so DRC passed, but the stacks now keep 1 um between
-such pairs.
+two black-box macros, so DRC passed. A 1 um gap between such pairs was
+tried next and broke NW.b1 between the macros' wells 520 times (record 006),
+so the pairs abut again.
 
 The extra DRC rules found nothing. Clock insertion and skew by the
 project's own check were 2.106 ns and 0.464 ns at the slow corner, within

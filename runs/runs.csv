@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 005f,2026-12-25,e4efa7d,signoff-timing,-0.655,,0.033,36,0,1078008,56.43,005-routed-sram-nets.rst
 005g,2026-12-25,e4efa7d,signoff-timing,-0.326,,0.018,44,0,1072951,56.27,005-routed-sram-nets.rst
 005h,2026-12-25,e4efa7d,signoff-timing,0.199,,-0.040,44,0,1077177,56.41,005-routed-sram-nets.rst
+006a,2026-12-25,cc0364d,signoff,0.292,,0.042,36,520,1076123,56.37,006-signoff-make.rst
+006b,2026-12-25,1457184,signoff,0.130,,0.026,31,0,1069576,56.16,006-signoff-make.rst
