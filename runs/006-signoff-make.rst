@@ -62,7 +62,7 @@ all three orders.
 3 Open items
 ============
 
-Three items stay open, each with its row in the pending list:
+Three items were open, each with a row in the pending list:
 
 - ``electrical``: ``u_pred[0]`` A_DIN[18] has a 0.664 ns edge at the slow
   corner against 0.595 ns. Its driver stands north of the southeast stack
@@ -71,6 +71,12 @@ Three items stay open, each with its row in the pending list:
   port assertions, from random and all-ones register states, in the
   synthesized netlist as in the routed one. The RTL bench passes.
 - ``mutants``: 80% of 30 mutants caught, against 85%, carried over.
+
+The bench's port monitor now waits for ``hresetn`` before it judges the AHB
+protocol (commit ``7849865``). ``signoff run --only gatesim --out
+build/signoff-gatesim`` then passed all 16 gate-level runs on the same
+netlists, and the ``gatesim`` row was removed. ``check-clock-bad`` failed
+every mode and corner against a 50 ps skew target, as it must.
 
 The kit's extra DRC rules were not run on this layout; they ran clean on
 the layout of record 004.
