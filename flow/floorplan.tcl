@@ -58,9 +58,12 @@ foreach lib [$db getLibs] {
 set site_width  [expr {double([$site_master getWidth]) / $dbu}]
 set row_height  [expr {double([$site_master getHeight]) / $dbu}]
 
+# The outline is fixed since RTL freeze; the area figure only warns of drift.
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+if {abs($sized_width - $core_width) > 0.02 * $core_width} {
+    puts "WARNING: the netlist's area asks for a core $sized_width um wide, not $core_width"
+}
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 set margin_east [expr {ceil($east_margin / $site_width) * $site_width}]

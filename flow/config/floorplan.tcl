@@ -8,6 +8,10 @@
 # Standard-cell area (flops counted as their scan twins) plus macro area, over core area
 set utilization    0.52
 set aspect_ratio   1.5
+# Core fixed at RTL freeze from the scan-inserted netlist of that commit:
+# (939,542 + 637,512) um2 / 0.52 = 3,032,796 um2, 1.5 wide to 1 tall, on the site grid.
+set core_width     2133.12
+set core_height    1425.06
 set core_margin    25.0
 # The east stacks stand against the core edge, and the wires from the loop update
 # down to the far ends of their channels run round them in this margin.
