@@ -395,15 +395,15 @@ Every memory is an IHP SG13G2 macro behind one of two wrappers, listed below.
 
 .. table:: Memories
 
-   ======================= ============================ ================================ ==============
-   Instances               Macro                        Contents                         Clocks
-   ======================= ============================ ================================ ==============
-   u_loop.u_state[0..2]    RM_IHPSG13_1P_64x64_c2_bm_bist Loop state, 192 bits a satellite clk_core
-   u_loop.u_pred[0..1]     RM_IHPSG13_1P_64x64_c2_bm_bist Prediction, 128 bits a satellite clk_core
-   u_capture.u_bank[0..1]  RM_IHPSG13_2P_256x32_c2_bm_bist Preamble, 1,024 samples a bank   clk_core
-   u_meas.u_fifo[0..1]     RM_IHPSG13_2P_256x32_c2_bm_bist Records, 256 entries of 64 bits  A clk_core,
+   ====================== ================================ ================================ ===============
+   Instances              Macro                            Contents                         Clocks
+   ====================== ================================ ================================ ===============
+   u_loop.u_state[0..2]   RM_IHPSG13_1P_64x64_c2_bm_bist   Loop state, 192 bits a satellite clk_core
+   u_loop.u_pred[0..1]    RM_IHPSG13_1P_64x64_c2_bm_bist   Prediction, 128 bits a satellite clk_core
+   u_capture.u_bank[0..1] RM_IHPSG13_2P_256x32_c2_bm_bist  Preamble, 1,024 samples a bank   clk_core
+   u_meas.u_fifo[0..1]    RM_IHPSG13_2P_256x32_c2_bm_bist  Records, 256 entries of 64 bits  A clk_core,
                                                                                             B hclk
-   ======================= ============================ ================================ ==============
+   ====================== ================================ ================================ ===============
 
 The wrappers tie the BIST inputs inactive, the bit masks high and A_DLY and
 B_DLY high, and hold every memory enable off while ``scan_en`` is 1. Read
@@ -459,12 +459,12 @@ names in every mode.
 
 .. table:: Clocks
 
-   ========= =========== ================ ================ ===============
+   ========= =========== ================= ================ ===============
    Clock     Function    Setup uncertainty Hold uncertainty Shift mode
-   ========= =========== ================ ================ ===============
-   clk_core  7.142 ns    0.2 ns           0.05 ns          40 ns
-   hclk      10.0 ns     0.3 ns           0.05 ns          40 ns
-   ========= =========== ================ ================ ===============
+   ========= =========== ================= ================ ===============
+   clk_core  7.142 ns    0.2 ns            0.05 ns          40 ns
+   hclk      10.0 ns     0.3 ns            0.05 ns          40 ns
+   ========= =========== ================= ================ ===============
 
 Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the
 slow and fast corners for hold, with 5% on-chip variation. In the ``shift``

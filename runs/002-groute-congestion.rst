@@ -54,7 +54,7 @@ the row above.
    ========================================== ========= ==================
    First route                                5,352     -0.38 ns
    Channel density 30% in spread rows         2,095     -0.73 ns
-   Rows beside the pins, margins 25 um, M3 0.40   675   +0.10 ns
+   Pin rows only, 25 um margins, M3 at 0.40   675       +0.10 ns
    East margin 60 um                          570       -0.38 ns
    East margin 110 um                         36        +0.13 ns
    Strip west of the southeast stack          31        +0.48 ns

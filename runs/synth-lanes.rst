@@ -26,6 +26,7 @@ through detailed placement at the same commit.
    ====== ======== ================= ========== ============== ==============
 
 (a) Standard cells only; the nine macros add 637,512 um2.
+
 (b) Estimate: the four-lane ratio of placed to synthesized cells (1.21)
 applied to the three-lane netlist. It was not placed.
 
