@@ -83,11 +83,20 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# throughput, from the testbench's workload run
+# throughput, from the testbench's workload run: four channel slots a lane,
+# and LANES = 3, the lane count whose placed size lies nearest 32,000 cells
 [[goal]]
 figure = "bench_bursts_tracked"
-min = 16
+min = 12
 
 [[goal]]
 figure = "bench_loop_update_cycles"
 max = 28
+
+# outline, fixed at RTL freeze: a 1.5:1 die around a core at 52% starting
+# utilization (standard cells as scan-inserted at first placement, plus the nine
+# macros) with 25 um margins; about 2.93 mm2 for three lanes, held here with
+# 2.4% for the estimate of the three-lane area
+[[goal]]
+figure = "die_area_um2"
+max = 3000000
