@@ -47,7 +47,7 @@ define layout
 endef
 
 .PHONY: synth floorplan place cts route final gds signoff early image versions FORCE \
-        check-floorplan check-floorplan-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad
+        check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad
 
 # ============================================================================
 # Synthesis
@@ -216,6 +216,22 @@ check-clock-bad: $(BUILD)/final.def scripts/clock_latency.tcl
 	    echo "clock_latency passed a 50 ps skew target"; exit 1; \
 	else echo "clock_latency failed on a 50 ps skew target, as it must"; fi
 
+# rate_check(REPORT, SETTINGS): setup slack into and out of the rate register,
+# on sign-off's slow-corner parasitics of the run in SIGNOFF_OUT
+RATE_SPEF   ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+rate_check   = RATE_DEF=$(BUILD)/final.def RATE_SPEF=$(RATE_SPEF) RATE_SDC=$(FUNC_SDC) RATE_REPORT=$(1) $(2) \
+    $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/rate_slack.tcl > $(LOGS)/rate_slack.log 2>&1; \
+    status=$$?; cat $(1) 2>/dev/null || tail -5 $(LOGS)/rate_slack.log; test $$status -eq 0
+
+check-rate: $(BUILD)/final.def scripts/rate_slack.tcl
+	@$(call rate_check,$(BUILD)/rate_slack.rpt,)
+
+# A 3 ns target, which the path does not keep, must fail the check.
+check-rate-bad: $(BUILD)/final.def scripts/rate_slack.tcl
+	@if ( $(call rate_check,$(BUILD)/rate_slack_bad.rpt,RATE_MIN_SLACK=3.0) ); then \
+	    echo "rate_slack passed a 3 ns target"; exit 1; \
+	else echo "rate_slack failed on a 3 ns target, as it must"; fi
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -223,7 +239,7 @@ check-clock-bad: $(BUILD)/final.def scripts/clock_latency.tcl
 SIGNOFF_OUT ?= build/signoff-full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
-OWN_CHECKS  := check-clock check-topmetal2 check-floorplan scan-sim reset-sim
+OWN_CHECKS  := check-clock check-rate check-topmetal2 check-floorplan scan-sim reset-sim
 
 signoff: $(BUILD)/final.gds
 	@failed=""; \
