@@ -46,7 +46,7 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff early image versions FORCE \
+.PHONY: synth floorplan place cts route final gds signoff early image unit-image versions FORCE \
         check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad
 
 # ============================================================================
@@ -89,7 +89,7 @@ $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sha
 # ============================================================================
 # Placement
 # ============================================================================
-place: $(BUILD)/placed.def $(BUILD)/placed.png
+place: $(BUILD)/placed.def $(BUILD)/placed.png $(BUILD)/units.png
 
 $(STAMPS)/global.sha: $(BUILD)/scan_swap.odb FORCE
 	$(call stamp,$< flow/global.tcl flow/config/place.tcl $(PNR_COMMON),$(THREADS))
@@ -112,6 +112,12 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(STAMPS)/detail.sha
 $(BUILD)/placed.png: $(BUILD)/placed.def scripts/layout_image.tcl
 	@IMAGE_DEF=$(BUILD)/placed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 \
 	    || { tail -25 $(LOGS)/image.log; exit 1; }
+
+unit-image: $(BUILD)/units.png
+
+$(BUILD)/units.png: $(BUILD)/placed.def scripts/unit_image.py
+	@$(PYTHON_EXE) scripts/unit_image.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --out $@ > $(LOGS)/unit_image.log 2>&1 \
+	    || { tail -25 $(LOGS)/unit_image.log; exit 1; }
 
 # ============================================================================
 # Checks
