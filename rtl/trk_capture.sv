@@ -4,7 +4,9 @@
 
 module trk_capture
   import trk_pkg::*;
-(
+#(
+  parameter int CHANNELS = 12
+) (
   input  logic          clk,
   // verilator lint_off SYNCASYNCNET
   input  logic          rst_n,
@@ -62,7 +64,6 @@ module trk_capture
     logic [7:0] dumps;
   } burst_t;
 
-  localparam int CHANNELS = 16;
 
   // ==========================================================================
   // Sample input

@@ -5,7 +5,7 @@
 module trk_loop
   import trk_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -58,7 +58,7 @@ module trk_loop
   // Job steps
   // ==========================================================================
   // Step 0 is the cycle that takes the job. A tracking update writes its
-  // loop state 25 cycles later, 26 after its dump register loaded.
+  // loop state 27 cycles later, 28 after its dump register loaded.
   localparam logic [4:0] STEP_READ      = 5'd1;
   localparam logic [4:0] STEP_CAPTURE   = 5'd2;
   localparam logic [4:0] STEP_START     = 5'd3;
@@ -69,10 +69,12 @@ module trk_loop
   localparam logic [4:0] STEP_ROTATED   = 5'd19;
   localparam logic [4:0] STEP_SCALE     = 5'd20;
   localparam logic [4:0] STEP_RATE      = 5'd21;
-  localparam logic [4:0] STEP_RATE_SUM  = 5'd22;
-  localparam logic [4:0] STEP_FREQ      = 5'd23;
-  localparam logic [4:0] STEP_LOAD      = 5'd24;
-  localparam logic [4:0] STEP_WRITE     = 5'd25;
+  localparam logic [4:0] STEP_RATE_NEW  = 5'd22;
+  localparam logic [4:0] STEP_RATE_LOW  = 5'd23;
+  localparam logic [4:0] STEP_RATE_HIGH = 5'd24;
+  localparam logic [4:0] STEP_FREQ      = 5'd25;
+  localparam logic [4:0] STEP_LOAD      = 5'd26;
+  localparam logic [4:0] STEP_WRITE     = 5'd27;
   localparam logic [4:0] ACQ_WRITE      = 5'd4;
 
   // ==========================================================================
@@ -581,30 +583,46 @@ module trk_loop
   // ==========================================================================
   // Loop filters and prediction merge
   // ==========================================================================
-  // The rate sum runs between registers only, which leaves setup slack on the
-  // rate path for a later clamp.
-  logic [FW-1:0] rate_acc;
-  logic [FW-1:0] freq_acc;
+  // The rate register rate_new is loaded from a register alone, and the sum
+  // with the predicted rate after it is split into two 12-bit halves. Both
+  // sides of rate_new so keep setup slack for the Doppler-rate clamp.
+  logic [FW-1:0] rate_in;
+  logic [FW-1:0] rate_sum;
   logic [FW-1:0] rate_new;
+  logic [FW-1:0] rate_acc;
+  logic          rate_carry;
+  logic [12:0]   rate_low;
+  logic [FW-1:0] freq_acc;
+
+  assign rate_low = {1'b0, rate_new[11:0]} + {1'b0, pred_rate[11:0]};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      rate_acc <= '0;
-      freq_acc <= '0;
-      rate_new <= '0;
+      rate_in    <= '0;
+      rate_sum   <= '0;
+      rate_new   <= '0;
+      rate_acc   <= '0;
+      rate_carry <= 1'b0;
+      freq_acc   <= '0;
     end else begin
       case (step)
         STEP_SCALE: begin
-          rate_new <= used_rate;
-          rate_acc <= $signed({phase_error, 8'h00}) >>> job_ki;
+          rate_in  <= $signed({phase_error, 8'h00}) >>> job_ki;
           freq_acc <= $signed(FW'($signed(phase_error))) >>> job_kp;
         end
         STEP_RATE: begin
-          rate_new <= rate_new + rate_acc;
+          rate_sum <= used_rate + rate_in;
           freq_acc <= used_freq + freq_acc;
         end
-        STEP_RATE_SUM: begin
-          rate_acc <= rate_new + pred_rate;
+        STEP_RATE_NEW: begin
+          rate_new <= rate_sum;
+        end
+        STEP_RATE_LOW: begin
+          rate_acc[11:0] <= rate_low[11:0];
+          rate_carry     <= rate_low[12];
+        end
+        STEP_RATE_HIGH: begin
+          rate_acc[FW-1:12] <= rate_new[FW-1:12] + pred_rate[FW-1:12] + 12'(rate_carry);
         end
         STEP_FREQ: begin
           freq_acc <= freq_acc + FW'($signed(rate_acc) >>> 8);

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module trk_loop_order #(
-  parameter int CHANNELS = 16
+  parameter int CHANNELS = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,

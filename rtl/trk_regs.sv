@@ -4,7 +4,9 @@
 
 module trk_regs
   import trk_pkg::*;
-(
+#(
+  parameter int CHANNELS = 12
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          xrst_n,
@@ -215,7 +217,7 @@ module trk_regs
   assign access          = state == ACCESS;
   assign write_ok        = access && request_write;
   assign commit_refused  = sat_busy[pred_sat];
-  assign push_refused    = request_data[23:16] == 8'd0;
+  assign push_refused    = (request_data[23:16] == 8'd0) || (int'(request_data[3:0]) >= CHANNELS);
   assign status_clear_ok = request_data[11:8] == 4'd0;
 
   always_comb begin

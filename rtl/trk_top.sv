@@ -5,7 +5,7 @@
 module trk_top
   import trk_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // core clock and reset
   input  logic        clk_core,
@@ -160,7 +160,9 @@ module trk_top
   // ==========================================================================
   // Capture unit
   // ==========================================================================
-  trk_capture u_capture (
+  trk_capture #(
+    .CHANNELS (CHANNELS)
+  ) u_capture (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -301,7 +303,9 @@ module trk_top
   // ==========================================================================
   // Core-domain register file
   // ==========================================================================
-  trk_regs u_regs (
+  trk_regs #(
+    .CHANNELS (CHANNELS)
+  ) u_regs (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .xrst_n         (xcore_rst_n),
