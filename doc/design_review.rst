@@ -113,3 +113,48 @@ The findings of the second review are listed below.
      - Serious
      - A burst whose channel is busy at its start is missed with reason 3
      - Bench ``+test=collisions``: second burst on a busy channel missed, first burst's records unchanged
+
+The change to three lanes and the re-pipelined rate path were reviewed
+before they were committed, from the requirements, the two specifications
+and the change alone. No serious fault was found. The findings are listed
+below.
+
+.. list-table:: Review of the lane count and rate path change
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The throughput paragraph named 48 intervals, which matches neither the overlap of 12 payloads (45) nor the longest payload that the full preamble rate allows without a miss (38)
+     - Moderate
+     - Design specification, section 3.2 gives both limits
+     - ``FIGURE bursts_tracked`` of ``+test=workload``
+   * - C2
+     - The loop update now spends all 28 cycles of its budget, so a stall at the write step gives 29
+     - Moderate
+     - Kept: a stall happens only while the measurement unit still holds the previous record (design specification, section 3.3), and the single 24-bit sum out of ``rate_new`` kept 1.278 ns against the 1.5 ns needed, so the split is needed
+     - ``FIGURE loop_update_cycles`` of ``+test=workload``; ``make check-rate``
+   * - C3
+     - The clamp's ``k`` comes from LOOP_CFG in the register unit, far from ``rate_new``, and a path from it is not covered by the measured slack
+     - Minor
+     - ``k`` is copied into the loop update unit at job start, as ``ki`` is (design specification, section 9)
+     - The late change's bench and its rate path check
+   * - C4
+     - The channel count of the register, capture and order units defaulted to 16, so a unit built alone accepts a push to channel 13
+     - Minor
+     - Defaults set to 12, the count of this revision
+     - Bench push to channels 12 to 15
+   * - C5
+     - The loop update's wait assertion allows 600 cycles, well above the 313 of the longest queue
+     - Minor
+     - Kept at 600: it guards the interval's margin, and the order of service is checked record by record
+     - Listed as a weakness of the assertion
+   * - C6
+     - Stale statements in the design specification (sections 2 and 4.7)
+     - Minor
+     - Both sections now follow section 3.3
+     - Not applicable

@@ -179,7 +179,7 @@ those after a core reset.
    SEARCH_CFG   31:16   RW     0x0400  Start window W in cycles
    PRED_SAT     5:0     RW     0       Satellite that PRED_W3 commits to
    PRED_W0..W3  31:0    WO     0       Staging register, 128 bits
-   BURST_PUSH   3:0     WO     \-      Channel, 0 to 4 x LANES - 1
+   BURST_PUSH   3:0     WO     \-      Channel, 0 to 11
    BURST_PUSH   13:8    WO     \-      Satellite, 0 to 63
    BURST_PUSH   23:16   WO     \-      Dump intervals in the payload, 1 to 255
    SAT_RESTART  5:0     WO     \-      Satellite whose loop state is discarded
@@ -205,8 +205,10 @@ refused with ERROR, and STATUS bit 0 set, while that satellite is busy
 
 A write to BURST_PUSH appends the burst to the queue. It is refused with
 ERROR, STATUS bit 1 set and nothing queued, when the queue holds eight
-bursts, when the satellite is busy, when the channel number is 4 x LANES or
-more (never with four lanes), or when the dump count is zero.
+bursts, when the satellite is busy, when the channel number is 12 to 15
+(this revision has three lanes, 12 channels), or when the dump count is
+zero. Channels 12 to 15 therefore never start a burst, never appear in a
+record and hold no state that a register shows.
 
 A write to SAT_RESTART clears the satellite's valid bit, so that its next
 loop update starts from the prediction alone (section 6.3).
@@ -232,7 +234,7 @@ A record is four 64-bit FIFO entries, written as entry 0 to 3. The FIFO has
    0      63:56   seq             Record sequence number, wrapping
    0      55:48   flags           See the flag table
    0      47:0    dump_stamp      Time stamp of the dump register's load
-   1      63:60   channel         Channel, 0 to 15
+   1      63:60   channel         Channel, 0 to 11
    1      59:54   satellite       Satellite, 0 to 63
    1      53:48   dump_index      Dump number within the burst, modulo 64
    1      47:0    write_stamp     Time stamp of the loop-state write

@@ -38,7 +38,7 @@ with their instance names.
    u_capture      Capture              Sample input, burst queue, start judgement,
                                        preamble ping-pong buffer
    u_search       Window search        Doppler and delay grid over the preamble, peak
-   u_lane[0..3]   Correlator lanes     Four channel slots each: carrier and code NCOs,
+   u_lane[0..2]   Correlator lanes     Four channel slots each: carrier and code NCOs,
                                        wipe-off, early, prompt and late accumulators,
                                        one dump register per slot
    u_loop         Loop update          Loop-state and prediction memories, CORDIC,
@@ -48,10 +48,13 @@ with their instance names.
    u_ahb          AHB-Lite slave       hclk registers, interrupt, FIFO read side
    ============== ==================== ================================================
 
-The number of lanes is the parameter ``LANES``, set to 4. Channel ``c`` is
-slot ``c mod 4`` of lane ``c div 4``, so four lanes give 16 channels. Channel
-numbers are four bits wide in every register and record, so this revision
-takes three or four lanes, not five.
+The number of lanes is the parameter ``LANES``, set to 3, the lane count
+whose placed size lies nearest the planned cell count (run record "First
+synthesis and the lane count"). Channel ``c`` is slot ``c mod 4`` of lane
+``c div 4``, so three lanes give 12 channels. Channel numbers are four bits
+wide in every register and record, and a burst pushed to channel 12 to 15
+is refused (interface specification, section 3.2). The RTL can be built
+with three or four lanes, not five; this revision is built with three.
 
 3 Operation and sizes
 =====================
@@ -80,10 +83,13 @@ NCO words and gives a record.
 One preamble holds the capture unit for 4,096 cycles, and the search of the
 other bank ends within 3,200 cycles, so a new preamble can start every 4,096
 cycles. A burst whose payload lasts N dump intervals holds its channel for
-about 2,560 + 256 N samples. With 16 channels and preambles 4,096 cycles
-apart, the 16th burst starts 61,440 cycles after the first, so 16 bursts are
-tracked at once when each payload lasts at least 64 intervals (16,384
-samples).
+about 2,560 + 256 N samples. With 12 channels and preambles 4,096 cycles
+apart, the 12th burst starts 45,056 cycles (11,264 samples) after the first,
+so 12 payloads run at once when each lasts at least 45 intervals. A channel
+comes round again after 12 preambles (12,288 samples), so bursts can follow
+each other at the full preamble rate without a miss while each payload lasts
+at most 38 intervals. Longer payloads need a gap before the channel's next
+burst, or the burst is missed because its channel is busy.
 
 3.3 Loop update budget
 ----------------------
@@ -102,18 +108,25 @@ below.
    Dump transport, overlapped with the memory read  2
    CORDIC pre-rotation                              1
    CORDIC vectoring, one micro-rotation each        16
-   Discriminators, filters, prediction merge        4
+   Discriminators and error scaling                 1
+   Rate sum, into ``rate_sum``                      1
+   Rate register ``rate_new`` loaded                1
+   Prediction merge, two 12-bit halves              2
+   Frequency sum                                    1
    Write data and NCO load registered, write        2
-   Total                                            26
+   Total                                            28
    ================================================ ======
 
-The two spare cycles are kept for the Doppler-rate clamp (section 9) and
-for placement. Dumps whose registers load in the same cycle all carry the
+The rate register ``rate_new`` is loaded from ``rate_sum`` alone, and the
+sum of ``rate_new`` with the predicted rate is split into two halves, so
+that the paths into and out of ``rate_new`` keep at least 1.5 ns of setup
+slack at the slow corner for the Doppler-rate clamp (section 9). The clamp
+takes no cycle of its own. Dumps whose registers load in the same cycle all carry the
 queued flag, including the one served first. An update also waits before
 its write while the measurement unit still holds its previous record, which
 takes about six cycles, so that wait never occurs when the FIFO drains
 normally. A dump interval of 256 samples is 1,024 cycles, and the
-longest queue is 15 dumps of 26 cycles plus one acquisition of 5, 395
+longest queue is 11 dumps of 28 cycles plus one acquisition of 5, 313
 cycles.
 Every load therefore reaches its slot within the interval after the dump
 that caused it.
@@ -289,7 +302,8 @@ and takes effect at the boundary after it. A lane can hold a load for up to
 two turns of its slots before the slot takes it, so a tracking load must
 reach the lane at least three samples before the boundary, and an
 acquisition at least three samples before its start index. The loop update
-keeps both about 500 cycles ahead (section 3). The frequency of interval ``k``
+keeps both about 700 cycles ahead, since the longest queue is 313
+cycles of the 1,024 in an interval (section 3.3). The frequency of interval ``k``
 is therefore ``F_acq`` for ``k`` = 0 and 1, and the filter output of update
 ``k - 2`` from then on, whatever the order in which the loop update unit
 served the dumps.
