@@ -376,6 +376,8 @@ package trk_bench_pkg;
       end
     endtask
 
+    // The caller names the refusals that depend on the queue and the
+    // satellites; the model adds those that depend on the push alone.
     task push(int channel, int sat, int intervals, bit expect_error = 0);
       int          first;
       logic [31:0] value;
@@ -385,6 +387,7 @@ package trk_bench_pkg;
       trk_burst    b;
       prediction_t p;
 
+      expect_error = expect_error || model.refuses(channel, intervals);
       value = {8'h00, 8'(intervals), 2'b00, 6'(sat), 4'h0, 4'(channel)};
       first = model.sample_count();
       ahb(BURST_PUSH, 1, value, rdata, error, waits);

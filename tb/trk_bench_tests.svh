@@ -45,11 +45,11 @@
     // Workload
     // ======================================================================
 
-    // Sixteen bursts on sixteen channels, preambles 4,160 cycles apart and 64
-    // intervals each, every dump recorded. It is also the power workload.
+    // Twelve bursts on the twelve channels, preambles 4,160 cycles apart and
+    // 64 intervals each, every dump recorded. It is also the power workload.
     task test_workload();
       logic [47:0] start;
-      logic [47:0] epochs [16];
+      logic [47:0] epochs [CHANNELS];
       logic [63:0] valid;
       int          tracked;
 
@@ -57,13 +57,13 @@
       set_ctrl(32'h3);
       start = sample_epoch(6000);
 
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < CHANNELS; k++) begin
         epochs[k] = start + 48'(4160 * k);
         schedule(k, (5 * k + 3) % SATS, epochs[k], 64, random.range(2, 20),
                  random.range(-3, 3), random_doppler(), random.range(-1200, 1200), 1.0,
                  k < 8);
       end
-      for (int k = 8; k < 16; k++) begin
+      for (int k = 8; k < CHANNELS; k++) begin
         wait_until(epochs[k - 8] + 48'd400);
         push(k, (5 * k + 3) % SATS, 64);
       end
@@ -74,10 +74,10 @@
       $display("FIGURE bursts_tracked %0d", tracked);
       $display("FIGURE loop_update_cycles %0d", board.update_cycles);
       $display("workload: longest write_stamp - dump_stamp %0d", board.write_delay_max);
-      if (tracked < 16) fail($sformatf("workload: only %0d bursts tracked at once", tracked));
+      if (tracked < CHANNELS) fail($sformatf("workload: only %0d bursts tracked at once", tracked));
       check_counts(0, 0, "workload");
       valid = '0;
-      for (int k = 0; k < 16; k++) valid[(5 * k + 3) % SATS] = 1'b1;
+      for (int k = 0; k < CHANNELS; k++) valid[(5 * k + 3) % SATS] = 1'b1;
       reg_expect(SAT_VALID_LO, valid[31:0], "workload, SAT_VALID_LO");
       reg_expect(SAT_VALID_HI, valid[63:32], "workload, SAT_VALID_HI");
     endtask
@@ -169,11 +169,12 @@
       board.expect_unqueued = 0;
       $display("review: R3 loop update cycles %0d", board.update_cycles);
 
-      // R9: a second burst of the same satellite takes the stored state. The
+      // R9: a second burst of the same satellite, on another lane, takes the
+      // stored state. The
       // reserved record flag follows loop-state bit 188, which is always 0 in
       // this revision because initialization clears it and only the late
       // change sets it; the model carries the stored bit into every record.
-      schedule(12, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
+      schedule(8, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
       evaluate_now();
 
       test_review_resets();
@@ -182,12 +183,12 @@
     endtask
 
     // R8: fresh starts from stale memory contents, and core resets that land
-    // on a loop-state write-back. An update writes 26 cycles after its dump
-    // register loads, which is 29 + s cycles after the interval's last sample
+    // on a loop-state write-back. An update writes 28 cycles after its dump
+    // register loads, which is 31 + s cycles after the interval's last sample
     // (channels 2 and 3 here), so the offsets fall one cycle before the write
     // and on it.
     task test_review_resets();
-      int offsets [2] = '{30, 32};
+      int offsets [2] = '{32, 34};
       trk_burst b;
 
       // the loop state of satellites 11 to 17 and 30 holds earlier bursts;
@@ -216,33 +217,33 @@
       end
     endtask
 
-    // R4: sixteen channels whose payloads start on one sample modulo 256, so
-    // that all of them dump within four cycles. The samples are zero while a
-    // preamble is captured, which makes every search pick its first
+    // R4: all twelve channels with payloads that start on one sample modulo
+    // 256, so that they all dump within four cycles. The samples are zero while
+    // a preamble is captured, which makes every search pick its first
     // hypothesis and aligns the payloads, and random after that.
     task test_review_aligned();
       logic [47:0] start;
-      logic [47:0] epochs [16];
+      logic [47:0] epochs [CHANNELS];
 
       start = sample_epoch(6000);
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < CHANNELS; k++) begin
         epochs[k] = start + 48'(4096 * k);
         commit(44 + k, make_prediction(epochs[k], random_doppler(), 24'(random.range(-900, 900)),
                                        16'd6));
-        if (k < 8) push(k, 44 + k, 4 * (15 - k) + 3);
+        if (k < 8) push(k, 44 + k, 4 * (CHANNELS - 1 - k) + 3);
       end
       signal.noise = 3.0;
       fork
         begin
-          for (int k = 8; k < 16; k++) begin
+          for (int k = 8; k < CHANNELS; k++) begin
             wait_until(epochs[k - 8] + 48'd400);
-            push(k, 44 + k, 4 * (15 - k) + 3);
+            push(k, 44 + k, 4 * (CHANNELS - 1 - k) + 3);
           end
         end
         begin
-          while (gap(tk_value, (epochs[15] + 48'd4096)) < 0) begin
+          while (gap(tk_value, (epochs[CHANNELS - 1] + 48'd4096)) < 0) begin
             signal.silent = 0;
-            for (int k = 0; k < 16; k++) begin
+            for (int k = 0; k < CHANNELS; k++) begin
               if (gap(tk_value, epochs[k]) >= -8 && gap(tk_value, epochs[k]) < 4104)
                 signal.silent = 1;
             end
@@ -254,11 +255,11 @@
       evaluate_now();
       signal.noise = 1.0;
 
-      for (int k = 1; k < 16; k++) begin
+      for (int k = 1; k < CHANNELS; k++) begin
         trk_burst first;
         trk_burst other;
-        first = model.bursts[model.bursts.size() - 16];
-        other = model.bursts[model.bursts.size() - 16 + k];
+        first = model.bursts[model.bursts.size() - CHANNELS];
+        other = model.bursts[model.bursts.size() - CHANNELS + k];
         if ((other.payload - first.payload) % DUMP != 0 || other.last_sample != first.last_sample)
           fail($sformatf("bench: R4 payload of channel %0d not aligned", k));
       end
@@ -361,8 +362,8 @@
 
       // S3: restart while an update of the satellite is in flight. The write
       // leaves 12 cycles after the last sample of dump 2 on channel 2, after
-      // the update has read the valid bit (about 8 cycles) and at least 15
-      // cycles before its write (31 cycles), so dump 3 must be the fresh one.
+      // the update has read the valid bit (about 8 cycles) and at least 17
+      // cycles before its write (33 cycles), so dump 3 must be the fresh one.
       // The model still takes the point from the fresh flag, because the
       // arrival cycle depends on the crossing.
       board.fresh_dumps.delete();
@@ -397,9 +398,9 @@
       check_counts(1, 0, "S4");
       check_status_flag(2, "S4");
 
-      // pushes refused for a channel out of range and a zero dump count
+      // push refused for a zero dump count
       commit(9, make_prediction(sample_epoch(90000), 24'h0, 24'h0, 16'd4));
-      push(16 % 16, 9, 0, 1);
+      push(0, 9, 0, 1);
       check_status_flag(1, "push with no dump interval");
 
       // queue full: eight bursts wait with the capture disabled, the ninth is
@@ -480,25 +481,24 @@
 
     // A core reset while every slot of two lanes tracks leaves no slot
     // running: no loop-state write and no record follow it.
-    task reset_all_slots(int pair);
+    task reset_all_slots(int lane);
       logic [47:0] start;
       logic [31:0] data;
+      string       lanes;
+      lanes = $sformatf("lanes %0d and %0d", lane, lane + 1);
       set_ctrl(32'h3);
       start = sample_epoch(4000);
       for (int k = 0; k < 8; k++)
-        schedule(8 * pair + k, 40 + k, start + 48'(4100 * k), 32, 6, 1, random_doppler(), 200,
-                 2.0);
+        schedule(SLOTS * lane + k, 40 + k, start + 48'(4100 * k), 32, 6, 1, random_doppler(),
+                 200, 2.0);
       wait_until(start + 48'(4100 * 7 + 4 * PAYLOAD_GAP + 400));
       core_reset(RESET_NS);
       wait_cycles(3000);
-      reg_expect(SAT_VALID_LO, 32'h0, $sformatf("lanes %0d and %0d after a core reset", 2 * pair,
-                                                 2 * pair + 1));
-      reg_expect(SAT_VALID_HI, 32'h0, $sformatf("lanes %0d and %0d after a core reset", 2 * pair,
-                                                 2 * pair + 1));
+      reg_expect(SAT_VALID_LO, 32'h0, {lanes, " after a core reset"});
+      reg_expect(SAT_VALID_HI, 32'h0, {lanes, " after a core reset"});
       reg_read(HSTATUS, data);
       if (data[24:16] != 0)
-        fail($sformatf("lanes %0d and %0d: %0d FIFO entries written after a core reset",
-                       2 * pair, 2 * pair + 1, data[24:16]));
+        fail($sformatf("%s: %0d FIFO entries written after a core reset", lanes, data[24:16]));
       evaluate_now();
     endtask
 

@@ -18,8 +18,10 @@ package trk_check_pkg;
   class trk_checker;
     trk_model   model;
 
-    // firmware's records, in FIFO order
-    record_t    tracked [CHANNELS][$];
+    // Firmware's records, in FIFO order. The array spans every number that the
+    // channel field can carry, because Verilator 5.046 loses a push_back onto
+    // a queue in an array that a 4-bit index can overrun.
+    record_t    tracked [16][$];
     record_t    missed[$];
     int         expected_seq;
     int         seq_gaps;
@@ -136,8 +138,12 @@ package trk_check_pkg;
       gap_once     = 0;
 
       if (rec.flags[7]) fail($sformatf("record flag 7 set: %s", record_text(rec)));
-      if (rec.flags[FLAG_MISSED]) missed.push_back(rec);
-      else begin
+      if (int'(rec.channel) >= CHANNELS) begin
+        fail($sformatf("record of channel %0d, beyond the last lane: %s", rec.channel,
+                       record_text(rec)));
+      end else if (rec.flags[FLAG_MISSED]) begin
+        missed.push_back(rec);
+      end else begin
         if (rec.flags[6:5] != 0) fail($sformatf("reason on a tracked record: %s",
                                                 record_text(rec)));
         tracked[rec.channel].push_back(rec);

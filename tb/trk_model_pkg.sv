@@ -9,7 +9,9 @@ package trk_model_pkg;
   // ========================================================================
 
   localparam int SATS        = 64;
-  localparam int CHANNELS    = 16;
+  localparam int LANES       = 3;
+  localparam int SLOTS       = 4;
+  localparam int CHANNELS    = LANES * SLOTS;
   localparam int PREAMBLE    = 1024;
   localparam int PAYLOAD_GAP = 2560;
   localparam int DUMP        = 256;
@@ -408,7 +410,8 @@ package trk_model_pkg;
   // ========================================================================
 
   // Samples between an event and the latest point at which the block can act
-  // on it: the loop update queue (17 jobs of 28 cycles) plus transport.
+  // on it: the loop update queue (12 jobs of 28 cycles) plus transport, with
+  // margin.
   localparam int LATENCY = 160;
 
   // Samples from a burst reaching the queue head to its first judgement: the
@@ -505,10 +508,18 @@ package trk_model_pkg;
       enables.push_back(change);
     endfunction
 
+    // A push is refused whatever the queue holds when its channel lies beyond
+    // the last lane or it has no dump interval.
+    function bit refuses(int channel, int intervals);
+      return channel < 0 || channel >= CHANNELS || intervals == 0;
+    endfunction
+
     function trk_burst push(int channel, int satellite, int intervals, prediction_t pred,
                             loop_cfg_t loop_cfg, logic [15:0] window, logic [15:0] step,
                             bit every_dump, int push_first, int push_last);
-      trk_burst b = new();
+      trk_burst b;
+      if (refuses(channel, intervals)) return null;
+      b = new();
       b.id         = bursts.size();
       b.era        = era;
       b.channel    = channel;
