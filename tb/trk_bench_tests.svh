@@ -415,6 +415,7 @@
       check_status_flag(1, "ninth push");
       core_reset(RESET_NS);
       reg_expect(STATUS, 32'h0, "queue emptied by the core reset");
+      test_channel_range();
 
       // every satellite's busy bit: with the capture disabled, the even and
       // then the odd satellites of each group of eight are queued, and only
@@ -433,6 +434,45 @@
           core_reset(RESET_NS);
         end
       end
+    endtask
+
+    // Channels 12 to 15 lie beyond the last lane. Each push to them is refused
+    // behind a queued burst of channel 11, with an epoch in that burst's
+    // preamble, so that a burst queued by mistake would be missed behind the
+    // busy capture unit and give a record.
+    task test_channel_range();
+      logic [47:0] epoch;
+      logic [31:0] missed;
+      int          queued;
+
+      reg_read(MISSED_COUNT, missed);
+      set_ctrl(32'h2);
+      epoch = sample_epoch(9000);
+      schedule(CHANNELS - 1, 51, epoch, 3, 7, 1, random_doppler(), 300, 2.0);
+      reg_expect(STATUS, 32'h100, "push to channel 11", 32'hf0f);
+
+      for (int c = CHANNELS; c < 16; c++) begin
+        int sat;
+        sat    = 52 + c - CHANNELS;
+        queued = model.bursts.size();
+        commit(sat, make_prediction(epoch + 48'(400 * (c - CHANNELS + 1)), random_doppler(),
+                                    24'h0, 16'd6));
+        push(c, sat, 3);
+        if (model.bursts.size() != queued)
+          fail($sformatf("model: push to channel %0d queued a burst", c));
+        reg_expect(STATUS, 32'h102, $sformatf("push to channel %0d", c), 32'hf0f);
+        reg_write(STATUS, 32'h2);
+
+        // the satellite stays free, so its prediction can still change
+        commit(sat, make_prediction(epoch + 48'(400 * (c - CHANNELS + 1)), random_doppler(),
+                                    24'h0, 16'd6));
+      end
+
+      set_ctrl(32'h3);
+      evaluate_now();
+      reg_expect(MISSED_COUNT, missed, "channels 12 to 15, MISSED_COUNT");
+      reg_expect(STATUS, 32'h0, "channels 12 to 15 after the burst of channel 11");
+      reg_expect(SAT_VALID_HI, 32'h0008_0000, "channels 12 to 15, SAT_VALID_HI", 32'h00f8_0000);
     endtask
 
     // ======================================================================
