@@ -158,3 +158,63 @@ below.
      - Minor
      - Both sections now follow section 3.3
      - Not applicable
+
+The design of the late change (the rate clamp and how the base layout is
+changed) was reviewed before any patch was written, from the requirements,
+both specifications, the late change's design and the RTL and floorplan
+scripts it touches. The findings are listed below.
+
+.. list-table:: Review of the late change's design
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At ``k`` = 7 a large phase error, as in a first update, still clamps, so the ECO revision's records differ from the base revision's for such updates
+     - Serious
+     - Kept as the requirements define the limit (plus or minus 2^k, 7 the widest); the late change's design says which updates clamp at ``k`` = 7 and that records equal the base revision's for every update that does not clamp
+     - ECO bench: workload at the reset value, records compared with the base model where no update clamps
+   * - E2
+     - Firmware of the base revision writes zero into LOOP_CFG bits 14 to 12, which the ECO revision takes as the narrowest clamp
+     - Serious
+     - Firmware writes 7 into those bits in both revisions (interface specification, section 3.2); reset values of both revisions stated
+     - ECO bench: reset value of LOOP_CFG
+   * - E3
+     - Bit 188 was loaded into the write data 18 cycles before the clamp result exists, so one satellite's flag leaks into the next
+     - Serious
+     - ``rate_clamped`` loaded in every tracking update; bit 188 loaded at ``STEP_LOAD``
+     - ECO bench: back-to-back updates of two satellites, the first clamping, in both orders
+   * - E4
+     - The clamp sees the wrapped 24-bit sum, so a sum that overflows clamps to the wrong sign
+     - Moderate
+     - The clamp acts on ``R_new`` as the specification forms it, a wrapped 24-bit sum; stated in the late change's design
+     - ECO bench: sums at 0x800000 and across the wrap against the model
+   * - E5
+     - No free area is named for the new cells
+     - Moderate
+     - The ECO stage removes, by query, the blockages of the loop-state channels' middle rows where legalization needs room
+     - ECO run record: cells added and moved
+   * - E6
+     - The clamp's own delay (about 2 ns before wires) is larger than the 1.5 ns kept
+     - Moderate
+     - The base keeps at least 1.5 ns, measured; the ECO revision's slack is measured after the change and must meet timing at sign-off
+     - ``make check-rate`` on both revisions; ECO sign-off
+   * - E7
+     - Proving the ECO netlist only against synthesis of the patched RTL would carry a synthesis fault into both sides
+     - Moderate
+     - The ECO netlist is also compared with the patched RTL by sign-off's own RTL check
+     - ECO sign-off, equivalence and RTL checks
+   * - E8
+     - Spare fanout on clock leaves and the growth of scan chains were asserted, not shown
+     - Minor
+     - The ECO stage reports each new flop's leaf with its fanout and the chain lengths, and fails when no leaf has room
+     - ECO run record; scan shift and clock checks on the ECO layout
+   * - E9
+     - Record flag 4, missed records, the clearing of the flag and a LOOP_CFG write in the cycle a job starts were not stated
+     - Minor
+     - Stated in the late change's design, section 2
+     - ECO bench: ``k`` written while updates run

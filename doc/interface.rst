@@ -174,7 +174,8 @@ those after a core reset.
    LOOP_CFG     3:0     RW     2       kp, PLL proportional shift
    LOOP_CFG     7:4     RW     4       ki, PLL rate integrator shift
    LOOP_CFG     11:8    RW     6       kd, DLL shift
-   LOOP_CFG     14:12   \-     0       Reserved for the Doppler-rate clamp; reads zero
+   LOOP_CFG     14:12   \-     0       Reserved for the Doppler-rate clamp; reads zero,
+                                       firmware writes 7
    SEARCH_CFG   15:0    RW     0x0800  Doppler bin step, unsigned, in frequency LSB
    SEARCH_CFG   31:16   RW     0x0400  Start window W in cycles
    PRED_SAT     5:0     RW     0       Satellite that PRED_W3 commits to
