@@ -416,6 +416,7 @@
       core_reset(RESET_NS);
       reg_expect(STATUS, 32'h0, "queue emptied by the core reset");
       test_channel_range();
+      test_arrival_order();
 
       // every satellite's busy bit: with the capture disabled, the even and
       // then the odd satellites of each group of eight are queued, and only
@@ -473,6 +474,68 @@
       reg_expect(MISSED_COUNT, missed, "channels 12 to 15, MISSED_COUNT");
       reg_expect(STATUS, 32'h0, "channels 12 to 15 after the burst of channel 11");
       reg_expect(SAT_VALID_HI, 32'h0008_0000, "channels 12 to 15, SAT_VALID_HI", 32'h00f8_0000);
+    endtask
+
+    // Dumps are served in order of arrival. The payloads are offset so that
+    // the twelve channels dump a few cycles apart in the order below, and the
+    // bursts start in channel order, so every start adds its channel to that
+    // order and the waiting dumps meet in new pairs, in one lane and across
+    // lanes, with the lower channel ahead and behind. Silent preambles make
+    // each search take its first hypothesis, so the offset follows from the
+    // delay.
+    task test_arrival_order();
+      int          order [CHANNELS] = '{1, 0, 5, 4, 10, 11, 6, 7, 8, 3, 9, 2};
+      int          offset [CHANNELS];
+      int          arrival;
+      logic [47:0] start;
+      logic [47:0] epochs [CHANNELS];
+
+      arrival = -1;
+      foreach (order[p]) begin
+        arrival++;
+        while (arrival % SLOTS != order[p] % SLOTS) arrival++;
+        offset[order[p]] = arrival / SLOTS;
+      end
+
+      set_ctrl(32'h3);
+      start = sample_epoch(6000);
+      for (int k = 0; k < CHANNELS; k++) begin
+        epochs[k] = start + 48'(4096 * k);
+        commit(30 + k, make_prediction(epochs[k], random_doppler(), 24'(random.range(-900, 900)),
+                                       16'(6 + offset[k])));
+        if (k < 8) push(k, 30 + k, 4 * (CHANNELS - 1 - k) + 3);
+      end
+      signal.noise = 3.0;
+      fork
+        begin
+          for (int k = 8; k < CHANNELS; k++) begin
+            wait_until(epochs[k - 8] + 48'd400);
+            push(k, 30 + k, 4 * (CHANNELS - 1 - k) + 3);
+          end
+        end
+        begin
+          while (gap(tk_value, (epochs[CHANNELS - 1] + 48'd4096)) < 0) begin
+            signal.silent = 0;
+            for (int k = 0; k < CHANNELS; k++) begin
+              if (gap(tk_value, epochs[k]) >= -8 && gap(tk_value, epochs[k]) < 4104)
+                signal.silent = 1;
+            end
+            @(posedge port.clk_core);
+          end
+          signal.silent = 0;
+        end
+      join
+      evaluate_now();
+      signal.noise = 1.0;
+
+      for (int k = 1; k < CHANNELS; k++) begin
+        trk_burst first;
+        trk_burst other;
+        first = model.bursts[model.bursts.size() - CHANNELS];
+        other = model.bursts[model.bursts.size() - CHANNELS + k];
+        if ((other.payload - first.payload - offset[k] + offset[0]) % DUMP != 0)
+          fail($sformatf("bench: arrival order, payload of channel %0d off its offset", k));
+      end
     endtask
 
     // ======================================================================
