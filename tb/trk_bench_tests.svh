@@ -603,6 +603,16 @@
       if (data[24:16] != 0)
         fail($sformatf("%s: %0d FIFO entries written after a core reset", lanes, data[24:16]));
       evaluate_now();
+
+      // Slot 0 of each lane stands at the head of the ring when it rests, and
+      // its next burst must start from the reset state, not from the slot
+      // that the reset stopped there.
+      set_ctrl(32'h3);
+      start = sample_epoch(4000);
+      for (int k = 0; k < 2; k++)
+        schedule(SLOTS * (lane + k), 48 + k, start + 48'(4100 * k), 2, 6, 1, random_doppler(),
+                 200, 2.0);
+      evaluate_now();
     endtask
 
     task test_resets();
