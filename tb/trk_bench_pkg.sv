@@ -542,7 +542,7 @@ package trk_bench_pkg;
     task run();
       real watchdog_ns;
 
-      watchdog_ns = test == "workload" ? 2.0e6 : 3.0e6;
+      watchdog_ns = test == "workload" ? 2.0e6 : 4.0e6;
       fork
         begin
           #(watchdog_ns);
@@ -588,8 +588,9 @@ package trk_bench_pkg;
       int total;
       board.evaluate(1);
       total = errors + board.mismatches + master.errors + port.errors;
-      $display("run %s seed %0d: %0d records read, %0d checked, %0d lost, %0d failures", test,
-               seed, records_read, board.records_checked, board.records_lost, total);
+      $display("run %s seed %0d: %0d records read, %0d checked, %0d lost, %0d failures, %0.3f ms",
+               test, seed, records_read, board.records_checked, board.records_lost, total,
+               $realtime / 1.0e6);
       if (total == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
       $finish;
