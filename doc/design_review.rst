@@ -30,7 +30,7 @@ The findings of the first review are listed below.
      - Bursts at cycles 0, 1,000 and 5,000: no free bank for the second or third, and no stated outcome
      - Serious
      - One preamble at a time from a burst queue in start order; a burst that finds the capture unit busy is missed, flagged in status and a record, with no loop-state write
-     - Bench ``+test=review``: three epochs inside 8,192 cycles, one missed, flagged and counted; ``+test=workload`` with 16 staggered bursts
+     - Bench ``+test=review``: three epochs inside 8,192 cycles, one missed, flagged and counted; ``+test=workload`` with 12 staggered bursts
    * - R2
      - An equality start test never fires for a passed epoch; greater-or-equal fires on a stale or wrapped epoch
      - Moderate
@@ -45,7 +45,7 @@ The findings of the first review are listed below.
      - Two dumps in one cycle served 26 cycles apart move the later carrier phase and change every later record
      - Moderate
      - NCO words double-buffered in each slot and applied at the slot's next dump boundary; dump interval of 256 samples, longer than the queue
-     - Bench ``+test=review``: 16 channels dumping within four cycles against the untimed model; order-of-service check on every record; lane assertion that a load never waits past a boundary
+     - Bench ``+test=review``: all 12 channels dumping within four cycles against the untimed model; ``+test=collisions``: 12 channels dumping a few cycles apart in a fixed order that differs from channel order, so that waiting dumps meet in many pairs; order-of-service check on every record; lane assertion that a load never waits past a boundary
    * - R5
      - A record of four entries could be read half written, or split by a full FIFO
      - Moderate
@@ -65,7 +65,7 @@ The findings of the first review are listed below.
      - Loop state read before it was ever written; reset during a write tears a word
      - Serious
      - 64-bit valid vector; an invalid satellite starts from the prediction alone; macro control flops without asynchronous reset; enables off in scan shift
-     - Bench ``+test=review``: first bursts from unknown memory contents; core reset during write-backs; gate-level runs from random start states in sign-off
+     - Bench ``+test=review``: first bursts from unknown memory contents; core reset during write-backs; ``+test=resets``: a new burst in slot 0 of each lane after a core reset that stopped every slot of the lane; gate-level runs from random start states in sign-off
    * - R9
      - The clamp flag of the late change has no read path and no clear
      - Moderate
@@ -147,7 +147,7 @@ below.
      - The channel count of the register, capture and order units defaulted to 16, so a unit built alone accepts a push to channel 13
      - Minor
      - Defaults set to 12, the count of this revision
-     - Bench push to channels 12 to 15
+     - Bench ``+test=collisions``: a push to each of channels 12 to 15 answers ERROR, sets STATUS bit 1 and leaves the queue level and the satellite free, and no burst or record follows; channel 11 is tracked
    * - C5
      - The loop update's wait assertion allows 600 cycles, well above the 313 of the longest queue
      - Minor
