@@ -21,6 +21,7 @@ include flow/config/kit.mk
 include tools/equiv.mk
 -include tests/sim.mk
 include eco/eco.mk
+include flow/views.mk
 
 PACKAGES    := $(wildcard rtl/*_pkg.sv)
 RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \

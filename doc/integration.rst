@@ -170,3 +170,62 @@ The chip must provide the items below.
    Drive and load                   Inputs driven no weaker than ``sg13g2_buf_4``, outputs
                                     loaded with at most 20 fF
    ================================ ==========================================================
+
+7 Hand-off views
+================
+
+The views of a revision are built from its final routed database by ``make
+views`` (``make views BUILD=build/trk-eco`` for the ECO revision) and land in
+``views/`` of that build folder. They are listed below.
+
+.. table:: Hand-off views
+
+   ========================== =================================================
+   File                       Content
+   ========================== =================================================
+   ``trk_top.gds``            Layout, a copy of the final GDS
+   ``trk_top.v``              Final netlist, without fill cells
+   ``trk_top.lef``            Abstract: signal pins with their shapes, ``VDD``
+                              and ``VSS`` on TopMetal1, and each used layer
+                              from Metal1 to TopMetal1 closed over the die
+   ``trk_top_CORNER.lib``     Timing model of function mode at the ``slow``,
+                              ``typ`` or ``fast`` corner
+   ``trk_top_CORNER.spef``    Parasitics at that corner
+   ``trk_top_MODE.sdc``       Constraints of the ``func`` or ``shift`` mode,
+                              with propagated clocks
+   ========================== =================================================
+
+Each timing model is written in a layout session of its own, which loads only
+that corner's libraries and parasitics, so that no arc can take another
+corner's delays. The models are written from the function-mode constraints
+without their ``set_driving_cell`` lines, because the clock port's driver
+would otherwise be counted into every arc. The parasitics are extracted once
+with the kit's rules, and the capacitance is scaled by 1.12 at the slow
+corner and 0.88 at the fast one through the SPEF unit line. The constraint
+files are written from the routed database, so each port budget names its
+reference register pin and no file is sourced. Their ``set_driving_cell``
+lines name no library, so they read at every corner.
+
+The setup and hold arcs of the models carry the block's own 5% on-chip
+variation. The clock-to-output arcs are nominal, and the chip derates them
+as it derates its own cells. The early clock-to-output of each output stands
+in the timing group that has an ``sdf_cond``, and the late one in the group
+without it. Each output pin's capacitance is the block's wire from its
+output buffer, which the chip's timer adds to the load of its net. A timer
+that leaves that capacitance out reads the output arcs up to 36 ps early at
+the slow corner.
+
+``make check-views`` compares the views with the final DEF of the same
+revision. The LEF must have the DEF's pins, by name, count and direction, the
+die as its size, the supplies on TopMetal1 alone and no TopMetal2 shape. The
+constraint files must source nothing and name no tool path. Each model's
+setup and hold arcs against ``clk_core`` and ``hclk`` and its early and late
+clock-to-output are compared with the block's own timing at that corner,
+from the final DEF, the corner's parasitics and libraries and the function
+mode's clocks and exceptions, at 0.1 ns transition on every input and 20 fF
+on every output. An arc passes within 50 ps. The two timers differ by a few
+picoseconds on most arcs and by up to 30 ps on a few hold arcs of the slow
+corner. A model of another corner is off by several hundred picoseconds on
+most arcs, and one without the block's on-chip variation by up to 140 ps.
+``make check-views-bad`` renames one LEF pin and scales one arc by 1.5, and
+the check must fail on that copy.
