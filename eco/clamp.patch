@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index a6f05c7..e4ef4fa 100644
+index a6f05c7..7a79c21 100644
 --- a/design.json
 +++ b/design.json
 @@ -13,6 +13,7 @@
@@ -10,6 +10,14 @@ index a6f05c7..e4ef4fa 100644
      "rtl/trk_loop.sv",
      "rtl/trk_meas.sv",
      "rtl/trk_regs.sv",
+@@ -66,6 +67,7 @@
+       "+test=review",
+       "+test=collisions",
+       "+test=ahb",
++      "+test=clamp",
+       "+test=random +seed=1",
+       "+test=random +seed=2",
+       "+test=random +seed=3"
 diff --git a/rtl/trk_loop.sv b/rtl/trk_loop.sv
 index 5b42821..c928a89 100644
 --- a/rtl/trk_loop.sv
@@ -245,7 +253,7 @@ index 8d1f5d1..68f23c3 100644
      .push_valid     (push_valid),
      .push_chan      (push_chan),
 diff --git a/tb/trk_bench_pkg.sv b/tb/trk_bench_pkg.sv
-index c47b847..baeab4e 100644
+index c47b847..8138f1e 100644
 --- a/tb/trk_bench_pkg.sv
 +++ b/tb/trk_bench_pkg.sv
 @@ -38,7 +38,7 @@ package trk_bench_pkg;
@@ -287,11 +295,51 @@ index c47b847..baeab4e 100644
                       search_shadow[31:16], search_shadow[15:0], ctrl_shadow[1], first,
                       model.sample_count());
        quiet_after = max_stamp(quiet_after, p.epoch + 48'(4 * (PAYLOAD_GAP + int'(p.delay)
+@@ -578,6 +583,7 @@ package trk_bench_pkg;
+         "review":     test_review();
+         "collisions": test_collisions();
+         "ahb":        test_ahb();
++        "clamp":      test_clamp();
+         "random":     test_random();
+         default:      fail({"unknown test ", test});
+       endcase
 diff --git a/tb/trk_bench_tests.svh b/tb/trk_bench_tests.svh
-index a8f42a0..ccce9d2 100644
+index a8f42a0..9923fd0 100644
 --- a/tb/trk_bench_tests.svh
 +++ b/tb/trk_bench_tests.svh
-@@ -170,10 +170,8 @@
+@@ -47,6 +47,8 @@
+ 
+     // Twelve bursts on the twelve channels, preambles 4,160 cycles apart and
+     // 64 intervals each, every dump recorded. It is also the power workload.
++    // LOOP_CFG keeps its reset value, so the rate clamp is at k = 7, and every
++    // update that does not clamp is also held to the base revision's model.
+     task test_workload();
+       logic [47:0] start;
+       logic [47:0] epochs [CHANNELS];
+@@ -54,6 +56,7 @@
+       int          tracked;
+ 
+       firmware_on = 1;
++      board.compare_base = 1;
+       set_ctrl(32'h3);
+       start = sample_epoch(6000);
+ 
+@@ -74,7 +77,14 @@
+       $display("FIGURE bursts_tracked %0d", tracked);
+       $display("FIGURE loop_update_cycles %0d", board.update_cycles);
+       $display("workload: longest write_stamp - dump_stamp %0d", board.write_delay_max);
++      $display("workload: %0d updates at k = %0d, %0d clamp", board.updates, loop_shadow[14:12],
++               board.clamps);
++      $display("workload: %0d records of the others equal the base model's, %0d with flag 4 clear",
++               board.base_checked, board.base_unflagged);
+       if (tracked < CHANNELS) fail($sformatf("workload: only %0d bursts tracked at once", tracked));
++      if (board.base_checked != board.updates - board.clamps)
++        fail($sformatf("workload: %0d of %0d updates without a clamp held to the base model",
++                       board.base_checked, board.updates - board.clamps));
+       check_counts(0, 0, "workload");
+       valid = '0;
+       for (int k = 0; k < CHANNELS; k++) valid[(5 * k + 3) % SATS] = 1'b1;
+@@ -170,10 +180,8 @@
        $display("review: R3 loop update cycles %0d", board.update_cycles);
  
        // R9: a second burst of the same satellite, on another lane, takes the
@@ -304,7 +352,7 @@ index a8f42a0..ccce9d2 100644
        schedule(8, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
        evaluate_now();
  
-@@ -791,7 +789,7 @@
+@@ -791,7 +799,7 @@
        expect_access(CTRL, 1, 32'hffff_fffc, 0, '0);
        expect_access(CTRL, 0, '0, 0, 32'h0000_0000);
        expect_access(LOOP_CFG, 1, 32'hffff_ffff, 0, '0);
@@ -313,14 +361,441 @@ index a8f42a0..ccce9d2 100644
        expect_access(SEARCH_CFG, 1, 32'h1234_5678, 0, '0);
        expect_access(SEARCH_CFG, 0, '0, 0, 32'h1234_5678);
        expect_access(PRED_SAT, 1, 32'hffff_ffff, 0, '0);
+@@ -941,6 +949,350 @@
+       firmware_on = 1;
+     endtask
+ 
++    // ======================================================================
++    // Rate clamp
++    // ======================================================================
++
++    task loop_cfg(int clamp, int kd, int ki, int kp);
++      reg_write(LOOP_CFG, {17'h0, 3'(clamp), 4'(kd), 4'(ki), 4'(kp)});
++    endtask
++
++    task wait_sample(int index);
++      while (model.sample_count() < index) @(posedge port.clk_core);
++    endtask
++
++    // ki and a phase error that add exactly step to the rate; a phase error
++    // from the CORDIC is always even
++    function bit rate_input(int step, output int ki, output logic [15:0] angle);
++      if (step >= -16383 && step <= 16383) begin
++        ki    = 9;
++        angle = 16'(2 * step);
++        return 1;
++      end
++      for (int shift = 0; shift <= 8; shift++) begin
++        int e;
++        if (step % (2 << shift) != 0) continue;
++        e = step / (1 << shift);
++        if (e < -32766 || e > 32766) continue;
++        ki    = 8 - shift;
++        angle = 16'(e);
++        return 1;
++      end
++      return 0;
++    endfunction
++
++    // One case of the bounds run: a sum within 2^14 comes from a restart and
++    // one update, a larger one from a restart and two.
++    function void add_bound(int clamp, int sum, ref int sums [$], ref int clamps [$],
++                            ref bit restarts [$]);
++      int          first;
++      int          ki;
++      logic [15:0] angle;
++      if (sum >= -16383 && sum <= 16383) begin
++        sums.push_back(sum);
++        clamps.push_back(clamp);
++        restarts.push_back(1);
++        return;
++      end
++      first = sum / 2;
++      if (first > 16383) first = 16383;
++      if (first < -16383) first = -16383;
++      while (!rate_input(sum - first, ki, angle)) first -= sum > 0 ? 1 : -1;
++      sums.push_back(first);
++      clamps.push_back(clamp);
++      restarts.push_back(1);
++      sums.push_back(sum);
++      clamps.push_back(clamp);
++      restarts.push_back(0);
++    endfunction
++
++    task test_clamp();
++      firmware_on   = 1;
++      signal.silent = 1;
++      reg_expect(LOOP_CFG, LOOP_CFG_RESET, "clamp field after power-up");
++      set_ctrl(32'h3);
++      clamp_bounds(20, 5);
++      clamp_job_start(21);
++      clamp_flag(21);
++      clamp_pairs(22, 23);
++      $display("clamp: %0d updates, %0d clamp", board.updates, board.clamps);
++    endtask
++
++    // Rate sums at, one inside and one beyond plus and minus 2^(k+8) for every
++    // k, and sums at and across the 24-bit wrap. Every case starts from a
++    // restart, so that flag 4 of its record shows its own clamp. The samples
++    // of each interval are built for the phase error that gives the case's
++    // sum, with kp and kd at 15 so that the carrier and code hardly move.
++    task clamp_bounds(int sat, int ch);
++      int           sums [$];
++      int           clamps [$];
++      bit           restarts [$];
++      loop_cfg_t    cfgs [$];
++      int           wraps [8];
++      int           fresh [$];
++      int           count;
++      trk_burst     b;
++      loop_state_t  state;
++      slot_t        slot;
++      logic [23:0]  load_f [$];
++      logic [23:0]  load_v [$];
++
++      for (int k = 0; k < 8; k++) begin
++        int limit;
++        limit = 256 << k;
++        add_bound(k, limit - 1, sums, clamps, restarts);
++        add_bound(k, limit, sums, clamps, restarts);
++        add_bound(k, limit + 1, sums, clamps, restarts);
++        add_bound(k, 1 - limit, sums, clamps, restarts);
++        add_bound(k, -limit, sums, clamps, restarts);
++        add_bound(k, -limit - 1, sums, clamps, restarts);
++      end
++
++      // Wrapped sums at k = 7: 0x800000 and 0x7fffff, then 16,382 plus
++      // 0x7ffe00, which wraps to a negative sum, and its mirror.
++      wraps = '{512, -8388608, 511, 8388607, 16382, -8372738, -16382, 8372738};
++      for (int i = 0; i < 8; i++) begin
++        sums.push_back(wraps[i]);
++        clamps.push_back(7);
++        restarts.push_back(i % 2 == 0);
++      end
++      restarts[0] = 0;
++
++      reg_write(SEARCH_CFG, {SEARCH_CFG_RESET[31:16], 16'h0});
++      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
++      push(ch, sat, sums.size());
++      b = last_burst();
++      wait_judged(b);
++      if (b.outcome != STARTED) begin
++        fail("bench: bounds burst did not start");
++        return;
++      end
++
++      // work every interval through the model and plant its samples
++      state  = acquire('0, 0, b.f_star, ch);
++      slot.p = '0;
++      slot.r = '0;
++      slot.g = 10'h3ff;
++      slot.h = 1'b0;
++      slot.f = state.f;
++      slot.v = state.cr;
++      for (int j = 0; j < sums.size(); j++) begin
++        loop_state_t l;
++        loop_state_t w;
++        record_t     rec;
++        dump_t       d;
++        logic [7:0]  x [DUMP];
++        logic [15:0] angle;
++        logic [15:0] z;
++        logic [15:0] magnitude;
++        int          ki;
++        int          limit;
++        int          kept;
++        bit          clamped;
++
++        l = restarts[j] ? fresh_state(b.pred, ch) : state;
++        if (!rate_input(int'($signed(24'(sums[j] - int'($signed(l.r))))), ki, angle)) begin
++          fail($sformatf("bench: no phase error gives rate sum %0d", sums[j]));
++          return;
++        end
++        cfgs.push_back(loop_cfg_t'({3'(clamps[j]), 4'd15, 4'(ki), 4'd15}));
++        if (!craft_interval(slot, angle, x))
++          fail($sformatf("bench: no samples give phase error 0x%04h", angle));
++        for (int n = 0; n < DUMP; n++) signal.planted[b.payload + DUMP * j + n] = x[n];
++
++        d = correlate(slot, x);
++        if (j >= 1) begin
++          slot.f = load_f[j - 1];
++          slot.v = load_v[j - 1];
++        end
++        cordic(d.ip, d.qp, z, magnitude);
++        if (z != angle)
++          fail($sformatf("bench: interval %0d gives phase error 0x%04h, not 0x%04h", j, z, angle));
++
++        update(l, b.pred, cfgs[j], ch, sat, d, restarts[j], j == sums.size() - 1, 1, w, rec,
++               clamped);
++        limit = 256 << clamps[j];
++        kept  = sums[j] > limit ? limit : (sums[j] < -limit ? -limit : sums[j]);
++        if (clamped != (kept != sums[j]) || w.r != 24'(kept))
++          fail($sformatf("bench: model took rate sum %0d at k = %0d to 0x%06h", sums[j], clamps[j],
++                         w.r));
++        if (restarts[j]) fresh.push_back(j);
++        state = w;
++        load_f.push_back(w.f);
++        load_v.push_back(w.cr);
++      end
++
++      // LOOP_CFG and restarts in the quiet part of the interval before each update
++      reg_write(LOOP_CFG, 32'(cfgs[0]));
++      for (int j = 1; j < sums.size(); j++) begin
++        int previous;
++        previous = b.payload + DUMP * j - 1;
++        if (!restarts[j] && cfgs[j] == cfgs[j - 1]) continue;
++        wait_sample(previous + LATENCY + 3);
++        if (restarts[j]) restart(sat);
++        if (cfgs[j] != cfgs[j - 1]) reg_write(LOOP_CFG, 32'(cfgs[j]));
++        if (model.sample_count() > previous + DUMP)
++          fail($sformatf("bench: writes before update %0d of the bounds burst ended late", j));
++      end
++
++      board.fresh_dumps.delete();
++      evaluate_now();
++      foreach (fresh[i]) begin
++        if (i >= board.fresh_dumps.size() || board.fresh_dumps[i] != fresh[i]) begin
++          fail($sformatf("bounds: update %0d not fresh as planned", fresh[i]));
++          break;
++        end
++      end
++      if (board.fresh_dumps.size() != fresh.size())
++        fail($sformatf("bounds: %0d fresh updates where %0d were planned", board.fresh_dumps.size(),
++                       fresh.size()));
++      count = 0;
++      foreach (board.notes[i]) if (board.notes[i].satellite == sat && board.notes[i].clamped) count++;
++      $display("clamp: bounds burst of %0d updates, %0d clamp", sums.size(), count);
++      reg_write(SEARCH_CFG, SEARCH_CFG_RESET);
++    endtask
++
++    // Firmware's clamp flag (record flag 4) and clamp of each update of a
++    // satellite, against what the run sets out to show
++    function void expect_flags(int sat, int first, string clamped, string flags, string what);
++      int dump;
++      dump = 0;
++      foreach (board.notes[i]) begin
++        update_note_t note;
++        note = board.notes[i];
++        if (note.satellite != sat || i < first) continue;
++        if (dump >= clamped.len()) break;
++        if (note.clamped != (clamped[dump] == "1") || !note.recorded
++            || note.flags[FLAG_RESERVED] != (flags[dump] == "1"))
++          fail($sformatf("%s: update %0d clamp %0b flag %0b, planned %s and %s", what, dump,
++                         note.clamped, note.flags[FLAG_RESERVED], clamped.substr(dump, dump),
++                         flags.substr(dump, dump)));
++        dump++;
++      end
++      if (dump != clamped.len()) fail($sformatf("%s: %0d updates noted", what, dump));
++    endfunction
++
++    // LOOP_CFG written while updates run. With silent samples every phase
++    // error is 0x4706, so with ki = 8 each update adds 18,182 to the rate,
++    // which k = 0 clamps at 256 and k = 7 keeps. The first four writes are
++    // issued a few cycles after a job starts, so they land inside it, before
++    // its rate step; each must act from the next job on. The flag set by the
++    // first clamp stays over the updates without one, up to a restart.
++    task clamp_job_start(int sat);
++      trk_burst b;
++      int       values [4];
++      int       first;
++
++      values = '{0, 7, 0, 7};
++      loop_cfg(7, 6, 8, 2);
++      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
++      push(6, sat, 10);
++      b = last_burst();
++      wait_judged(b);
++      for (int j = 0; j < 4; j++) begin
++        wait_sample(b.payload + DUMP * (j + 1) - 1 + 3 + j % 3);
++        loop_cfg(values[j], 6, 8, 2);
++      end
++      wait_sample(b.payload + DUMP * 6 - 1 + LATENCY + 3);
++      restart(sat);
++      wait_sample(b.payload + DUMP * 8 - 1 + LATENCY + 3);
++      loop_cfg(0, 6, 8, 2);
++
++      first = board.notes.size();
++      board.expect_unqueued = 1;
++      board.fresh_dumps.delete();
++      evaluate_now();
++      board.expect_unqueued = 0;
++      if (board.fresh_dumps.size() != 1 || board.fresh_dumps[0] != 6)
++        fail("clamp while updates run: the restart did not make update 6 fresh");
++      expect_flags(sat, first, "0101010111", "0111110111", "clamp while updates run");
++    endtask
++
++    // The stored flag: zero in a missed record, kept by the next burst's
++    // acquisition, cleared by a restart and by a core reset. Each burst's
++    // first update does not clamp, so its flag is the stored one.
++    task clamp_flag(int sat);
++      int first;
++
++      missed_burst(7, sat);
++      evaluate_now();
++
++      first = board.notes.size();
++      loop_cfg(7, 6, 8, 2);
++      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
++      push(6, sat, 2);
++      evaluate_now();
++      expect_flags(sat, first, "01", "11", "clamp flag kept by the acquisition");
++
++      first = board.notes.size();
++      restart(sat);
++      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
++      push(6, sat, 2);
++      evaluate_now();
++      expect_flags(sat, first, "01", "01", "clamp flag after a restart");
++
++      first = board.notes.size();
++      core_reset(RESET_NS);
++      set_ctrl(32'h3);
++      reg_expect(LOOP_CFG, LOOP_CFG_RESET, "clamp field after a core reset");
++      loop_cfg(7, 6, 8, 2);
++      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
++      push(6, sat, 2);
++      evaluate_now();
++      expect_flags(sat, first, "01", "01", "clamp flag after a core reset");
++    endtask
++
++    // Two satellites whose dumps load in the same sample, on channels 0 and 1,
++    // so that the second update runs right behind the first. A restart of one
++    // of them in between sets which of the two clamps: first the one served
++    // first, then the one served second.
++    task clamp_pairs(int sat_first, int sat_second);
++      logic [47:0] epoch;
++      trk_burst    first_burst;
++      trk_burst    second_burst;
++      int          first;
++      int          pairs;
++
++      loop_cfg(7, 6, 8, 2);
++      epoch = sample_epoch(6000);
++      commit(sat_first, make_prediction(epoch, 24'h0, 24'h0, 16'd8));
++      commit(sat_second, make_prediction(epoch + 48'd4096, 24'h0, 24'h0, 16'd8));
++      push(0, sat_first, 8);
++      first_burst = last_burst();
++      push(1, sat_second, 4);
++      second_burst = last_burst();
++      wait_judged(second_burst);
++      if (second_burst.payload - first_burst.payload != 4 * DUMP)
++        fail("bench: the two bursts' dumps are not aligned");
++
++      wait_sample(first_burst.payload + DUMP * 5 - 1 + LATENCY + 3);
++      restart(sat_first);
++      wait_sample(second_burst.payload + DUMP * 3 - 1 + LATENCY + 3);
++      restart(sat_second);
++
++      first = board.notes.size();
++      evaluate_now();
++      expect_flags(sat_first, first, "01111011", "01111011", "first of two");
++      expect_flags(sat_second, first, "0110", "0110", "second of two");
++
++      // served one behind the other
++      pairs = 0;
++      for (int i = first; i < board.notes.size(); i++) begin
++        if (board.notes[i].satellite != sat_second) continue;
++        foreach (board.notes[j]) begin
++          longint apart;
++          if (board.notes[j].satellite != sat_first || j < first
++              || board.notes[j].dump != board.notes[i].dump + 4) continue;
++          apart = longint'(board.notes[i].write_stamp - board.notes[j].write_stamp);
++          pairs++;
++          if (!board.notes[i].flags[FLAG_QUEUED] || apart != 28)
++            fail($sformatf("pair: dump %0d of the second written %0d cycles after the first, queued %0b",
++                           board.notes[i].dump, apart, board.notes[i].flags[FLAG_QUEUED]));
++        end
++      end
++      if (pairs != 4) fail($sformatf("pair: %0d updates of the second behind the first, not 4", pairs));
++    endtask
++
+     // ======================================================================
+     // Random mix
+     // ======================================================================
+@@ -973,8 +1325,9 @@
+ 
+       firmware_on    = 1;
+       firmware_pause = random.range(1, 30);
+-      reg_write(LOOP_CFG, {20'h0, 4'(random.range(4, 9)), 4'(random.range(2, 7)),
+-                           4'(random.range(0, 4))});
++      // the clamp field follows the seed, so that the random stream is kept
++      reg_write(LOOP_CFG, {17'h0, 3'(7 - 3 * ((seed - 1) % 3)), 4'(random.range(4, 9)),
++                           4'(random.range(2, 7)), 4'(random.range(0, 4))});
+       reg_write(SEARCH_CFG, {16'(4 * random.range(150, 350)), 16'(random.range(256, 8192))});
+       set_ctrl({30'h0, 1'(random.range(0, 1)), 1'b1});
+       window = int'(search_shadow[31:16]);
 diff --git a/tb/trk_check_pkg.sv b/tb/trk_check_pkg.sv
-index 0ca7dc6..94256ac 100644
+index 0ca7dc6..eef8979 100644
 --- a/tb/trk_check_pkg.sv
 +++ b/tb/trk_check_pkg.sv
-@@ -242,6 +242,26 @@ package trk_check_pkg;
+@@ -15,6 +15,16 @@ package trk_check_pkg;
+     bit forced;
+   endclass
+ 
++  // one loop update as the model made it, with its record's flags
++  typedef struct {
++    int          satellite;
++    int          dump;
++    bit          clamped;
++    bit          recorded;
++    logic [7:0]  flags;
++    logic [47:0] write_stamp;
++  } update_note_t;
++
+   class trk_checker;
+     trk_model   model;
+ 
+@@ -52,6 +62,15 @@ package trk_check_pkg;
+     int         update_cycles;
+     int         write_delay_max;
+ 
++    // rate clamps, and records held to the base revision's model where the
++    // update does not clamp
++    bit           compare_base;
++    int           updates;
++    int           clamps;
++    int           base_checked;
++    int           base_unflagged;
++    update_note_t notes[$];
++
+     // bursts that ran, for the figures
+     int         run_first[$];
+     int         run_last[$];
+@@ -70,6 +89,11 @@ package trk_check_pkg;
+       mismatches      = 0;
+       update_cycles   = 0;
+       write_delay_max = 0;
++      compare_base    = 0;
++      updates         = 0;
++      clamps          = 0;
++      base_checked    = 0;
++      base_unflagged  = 0;
+       for (int s = 0; s < SATS; s++) begin
+         valid[s]     = 0;
+         valid_era[s] = 0;
+@@ -242,6 +266,45 @@ package trk_check_pkg;
        return clean;
      endfunction
  
++    // A record of an update that does not clamp must equal the base
++    // revision's, made from the same loop state.
++    function void compare_base_record(record_t expected, record_t actual, trk_burst b, int dump,
++                                      bit flagged);
++      bit clean;
++      clean = 1;
++      compare_field("base flags", expected.flags, actual.flags & ~(8'h1 << FLAG_QUEUED), b, dump,
++                    clean);
++      compare_field("base dump_index", expected.dump_index, actual.dump_index, b, dump, clean);
++      compare_field("base carrier_phase", expected.carrier_phase, actual.carrier_phase, b, dump,
++                    clean);
++      compare_field("base doppler", expected.doppler, actual.doppler, b, dump, clean);
++      compare_field("base code_phase", expected.code_phase, actual.code_phase, b, dump, clean);
++      compare_field("base magnitude", expected.magnitude, actual.magnitude, b, dump, clean);
++      compare_field("base phase_error", expected.phase_error, actual.phase_error, b, dump, clean);
++      base_checked++;
++      if (!flagged) base_unflagged++;
++    endfunction
++
 +    // LOOP_CFG in force when the job of a dump starts. A write that ends
 +    // before the dump's last sample applies, and one issued window samples
 +    // or more after it is left to the next job.
@@ -344,16 +819,23 @@ index 0ca7dc6..94256ac 100644
      function bit missed_matches(trk_burst b, record_t actual);
        return actual.channel == 4'(b.channel) && actual.satellite == 6'(b.satellite);
      endfunction
-@@ -372,6 +392,8 @@ package trk_check_pkg;
+@@ -372,9 +435,15 @@ package trk_check_pkg;
          bit          recorded;
          bit          has_hint;
          bit          hint;
 +        bit          clamped;
++        bit          base_clamped;
 +        loop_cfg_t   cfg;
          loop_state_t l;
          loop_state_t w;
++        loop_state_t base_state;
          record_t     expected;
-@@ -403,8 +425,9 @@ package trk_check_pkg;
++        record_t     base_expected;
++        update_note_t note;
+ 
+         dump_sample = b.payload + DUMP * (k + 1) - 1;
+         if (dump_sample >= limit) break;
+@@ -403,8 +472,16 @@ package trk_check_pkg;
                               $sformatf("update of dump %0d", k));
  
          if (fresh) fresh_dumps.push_back(k);
@@ -362,9 +844,36 @@ index 0ca7dc6..94256ac 100644
 +        l   = fresh ? fresh_state(b.pred, ch) : state[sat];
 +        cfg = job_cfg(b, dump_sample, k);
 +        update(l, b.pred, cfg, ch, sat, d, fresh, last, 1, w, expected, clamped);
++        if (compare_base)
++          update(l, b.pred, cfg, ch, sat, d, fresh, last, 0, base_state, base_expected,
++                 base_clamped);
++        updates++;
++        if (clamped) clamps++;
++        note = '{satellite: sat, dump: k, clamped: clamped, recorded: 0, flags: '0,
++                 write_stamp: '0};
          state[sat] = w;
          valid[sat] = 1;
          valid_era[sat] = b.era;
+@@ -415,6 +492,11 @@ package trk_check_pkg;
+           if (tracked[ch].size() > 0 && tracked[ch][0].satellite == expected.satellite
+               && tracked[ch][0].dump_index == expected.dump_index) begin
+             if (!compare(expected, tracked[ch][0], b, k, dump_sample)) clean = 0;
++            if (compare_base && !clamped)
++              compare_base_record(base_expected, tracked[ch][0], b, k, l.rsvd[0]);
++            note.recorded    = 1;
++            note.flags       = tracked[ch][0].flags;
++            note.write_stamp = tracked[ch][0].write_stamp;
+             void'(tracked[ch].pop_front());
+           end else if (lossy(dump_sample) || dump_sample + 2048 >= limit) begin
+             records_lost++;
+@@ -426,6 +508,7 @@ package trk_check_pkg;
+                              ? {", channel's next is ", record_text(tracked[ch][0])} : ""));
+           end
+         end
++        notes.push_back(note);
+       end
+ 
+       run_first.push_back(b.first_sample);
 diff --git a/tb/trk_model_pkg.sv b/tb/trk_model_pkg.sv
 index 6e76999..3145432 100644
 --- a/tb/trk_model_pkg.sv
@@ -474,3 +983,133 @@ index 6e76999..3145432 100644
      // A push is refused whatever the queue holds when its channel lies beyond
      // the last lane or it has no dump interval.
      function bit refuses(int channel, int intervals);
+diff --git a/tb/trk_stim_pkg.sv b/tb/trk_stim_pkg.sv
+index dc5af6a..1e9464b 100644
+--- a/tb/trk_stim_pkg.sv
++++ b/tb/trk_stim_pkg.sv
+@@ -72,6 +72,7 @@ package trk_stim_pkg;
+     trk_random  random;
+     real        noise;
+     bit         silent;
++    logic [7:0] planted [int];
+ 
+     function new(trk_random random);
+       this.random = random;
+@@ -105,6 +106,7 @@ package trk_stim_pkg;
+       int  level_i;
+       int  level_q;
+ 
++      if (planted.exists(index)) return planted[index];
+       if (silent) return 8'h00;
+       value_i = noise * random.gauss();
+       value_q = noise * random.gauss();
+@@ -149,4 +151,109 @@ package trk_stim_pkg;
+     endfunction
+   endclass
+ 
++  // ========================================================================
++  // Dump intervals built for a given phase error
++  // ========================================================================
++
++  // Carrier phase index and prompt chip of each sample of one dump interval,
++  // stepped as the correlator slot steps them
++  function automatic void slot_trace(slot_t s, output int phase [DUMP], output bit chip [DUMP]);
++    logic [24:0] sum;
++    for (int n = 0; n < DUMP; n++) begin
++      phase[n] = int'(s.p[23:20]);
++      chip[n]  = s.g[0];
++      s.p      = s.p + s.f;
++      sum      = {1'b0, s.r} + {1'b0, s.v};
++      s.r      = sum[23:0];
++      if (sum[24]) begin
++        s.h = s.g[0];
++        s.g = code_step(s.g);
++      end
++    end
++  endfunction
++
++  // Sums (a, b) of the chip-signed samples of one carrier phase for which the
++  // CORDIC angle of the prompt pair is exactly angle. The wipe-off turns them
++  // into a * C + b * S and b * C - a * S.
++  function automatic bit prompt_sums(logic [15:0] angle, int phase, int limit,
++                                     output int a, output int b);
++    real pi;
++    real theta;
++    int  c;
++    int  s;
++    pi    = 3.14159265358979;
++    c     = COS_TABLE[phase];
++    s     = SIN_TABLE[phase];
++    theta = 2.0 * pi * real'($signed(angle)) / 65536.0 + $atan2(real'(s), real'(c));
++
++    for (int r = limit; r >= limit / 2; r--) begin
++      real x;
++      real y;
++      int  a0;
++      int  b0;
++      x  = real'(r) * $cos(theta);
++      y  = real'(r) * $sin(theta);
++      a0 = $rtoi(x + (x < 0.0 ? -0.5 : 0.5));
++      b0 = $rtoi(y + (y < 0.0 ? -0.5 : 0.5));
++      for (int da = -1; da <= 1; da++) begin
++        for (int db = -1; db <= 1; db++) begin
++          logic [15:0] z;
++          logic [15:0] m;
++          int          ta;
++          int          tb;
++          ta = a0 + da;
++          tb = b0 + db;
++          if (ta > limit || ta < -limit || tb > limit || tb < -limit) continue;
++          cordic(16'(ta * c + tb * s), 16'(tb * c - ta * s), z, m);
++          if (z == angle) begin
++            a = ta;
++            b = tb;
++            return 1;
++          end
++        end
++      end
++    end
++    return 0;
++  endfunction
++
++  // Samples of one interval whose prompt pair has the CORDIC angle asked for.
++  // Only the samples of the most common carrier phase carry signal, so that
++  // the sums stay on one lattice; the others are zero.
++  function automatic bit craft_interval(slot_t s, logic [15:0] angle, output logic [7:0] x [DUMP]);
++    int phase [DUMP];
++    bit chip  [DUMP];
++    int count [16];
++    int best;
++    int members [$];
++    int a;
++    int b;
++
++    slot_trace(s, phase, chip);
++    foreach (count[p]) count[p] = 0;
++    for (int n = 0; n < DUMP; n++) count[phase[n]]++;
++    best = 0;
++    for (int p = 1; p < 16; p++) if (count[p] > count[best]) best = p;
++    for (int n = 0; n < DUMP; n++) begin
++      x[n] = 8'h00;
++      if (phase[n] == best) members.push_back(n);
++    end
++    if (!prompt_sums(angle, best, 7 * members.size(), a, b)) return 0;
++
++    // each member takes its share of a and b, signed by its chip
++    foreach (members[m]) begin
++      int share_a;
++      int share_b;
++      int sign;
++      share_a = a / members.size();
++      share_b = b / members.size();
++      if (m < (a % members.size() < 0 ? -(a % members.size()) : a % members.size()))
++        share_a += a < 0 ? -1 : 1;
++      if (m < (b % members.size() < 0 ? -(b % members.size()) : b % members.size()))
++        share_b += b < 0 ? -1 : 1;
++      sign = chip[members[m]] ? -1 : 1;
++      x[members[m]] = {4'(sign * share_a), 4'(sign * share_b)};
++    end
++    return 1;
++  endfunction
++
+ endpackage
