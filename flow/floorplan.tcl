@@ -64,10 +64,10 @@ set sized_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $s
 if {abs($sized_width - $core_width) > 0.02 * $core_width} {
     puts "WARNING: the netlist's area asks for a core $sized_width um wide, not $core_width"
 }
-set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
-set margin_east [expr {ceil($east_margin / $site_width) * $site_width}]
-set die_width   [expr {$core_width + $margin_x + $margin_east}]
+# Margins on the site and row grid
+set margin_x    [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
+set margin_y    [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site $site \
@@ -98,8 +98,9 @@ set placed      {}
 set channels    {}
 
 dict for {stack spec} $stacks {
-    set grow   [dict get $spec grow]
-    set corner [dict get $spec corner]
+    set grow    [dict get $spec grow]
+    set corner  [dict get $spec corner]
+    set setback [expr {[dict exists $spec setback] ? [dict get $spec setback] : 0.0}]
     set level  [expr {$grow eq "up" ? $core_bottom : $core_top}]
     set below  ""
     foreach member [dict get $spec members] {
@@ -113,7 +114,7 @@ dict for {stack spec} $stacks {
         set width  [expr {double([$master getWidth]) / $dbu}]
         set height [expr {double([$master getHeight]) / $dbu}]
         set space  [expr {$gap eq "channel" ? $channel_width : $gap}]
-        set x      [expr {$corner in {lower_left upper_left} ? $core_left : $core_right - $width}]
+        set x      [expr {$corner in {lower_left upper_left} ? $core_left + $setback : $core_right - $setback - $width}]
 
         if {$grow eq "up"} {
             set y [expr {$level + $space}]
@@ -177,6 +178,25 @@ foreach channel $channels {
 }
 
 # ============================================================================
+# Routing strips between set-back stacks and the core edge
+# ============================================================================
+# Wires from the loop update to the far ends of the southeast channels run
+# round the stack through this strip, so it holds no cells.
+dict for {stack spec} $stacks {
+    if {![dict exists $spec setback]} continue
+    set boxes [lsearch -all -inline -index 0 $placed $stack]
+    set low   [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 3 }]]
+    set high  [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 5 }]]
+    if {[string match *right [dict get $spec corner]]} {
+        set face [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 4 }]]
+        create_blockage -region [list [expr {$face + $macro_halo}] $low $core_right $high]
+    } else {
+        set face [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 2 }]]
+        create_blockage -region [list $core_left $low [expr {$face - $macro_halo}] $high]
+    }
+}
+
+# ============================================================================
 # Corridor at the loop-state channel mouth
 # ============================================================================
 # Wires out of the upper loop-state channel turn north along the west face of
@@ -188,7 +208,116 @@ set top    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 5 }]]
 foreach box $boxes {
     if {[regexp $corridor_from [string map {\\ {}} [[lindex $box 1] getName]]]} { set bottom [lindex $box 5] }
 }
-create_blockage -region [list [expr {$face - $macro_halo - $corridor_width}] $bottom [expr {$face - $macro_halo}] [expr {$top + $corridor_width}]]
+if {$corridor_width > 0} {
+    create_blockage -region [list [expr {$face - $macro_halo - $corridor_width}] $bottom [expr {$face - $macro_halo}] [expr {$top + $corridor_width}]]
+}
+
+# ============================================================================
+# SRAM interface registers
+# ============================================================================
+# Flops that drive an SRAM's inputs or capture its outputs, through at most
+# two buffers or inverters, are kept in a band of rows in front of the SRAM's
+# pin edge. Left to the placer, which sees the macro as open, they stood on
+# the far side of the stack, and the wires ran round it.
+proc interface_flops {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { return {} }
+    set found {}
+    foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        set toward [expr {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]}]
+        if {!$toward} continue
+        set inst   [$other getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp $::interface_flop_masters $master]} {
+            lappend found $inst
+        } elseif {$depth > 0 && [regexp {sg13g2_(buf|inv)_} $master]} {
+            foreach next [$inst getITerms] {
+                if {[$next getSigType] ne "SIGNAL" || [$next isOutputSignal] == [$other isOutputSignal]} continue
+                lappend found {*}[interface_flops $next [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc flop_area {flops} {
+    set area 0.0
+    foreach flop $flops {
+        set master [$flop getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return [expr {$area / $::dbu / $::dbu}]
+}
+
+proc keep_in_region {name box flops} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+    foreach flop $flops { $group addInst $flop }
+}
+
+# Interface flops of each SRAM and the edge its pins face
+set interface {}
+foreach box $placed {
+    lassign $box stack inst x1 y1 x2 y2
+    set flops {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        lappend flops {*}[interface_flops $iterm 2]
+    }
+    set edge [expr {[$inst getOrient] eq "R0" ? $y1 : $y2}]
+    dict set interface [$inst getName] [list $stack $x1 $x2 $edge [$inst getOrient] [lsort -unique $flops]]
+}
+
+# Where two SRAMs face one channel, their flops stand just outside its mouth,
+# in the channel's own rows. Each SRAM pin then has one net through the mouth,
+# and the flops' other nets never enter the channel.
+set interface_report {}
+foreach channel $channels {
+    lassign $channel x1 low x2 high
+    set flops {}
+    set names {}
+    dict for {name entry} $interface {
+        lassign $entry stack - - edge orientation members
+        if {abs($edge - $low) < 0.01 || abs($edge - $high) < 0.01} {
+            set corner [dict get [dict get $stacks $stack] corner]
+            lappend flops {*}$members
+            lappend names $name
+            dict unset interface $name
+        }
+    }
+    if {![llength $flops]} continue
+    set bottom [expr {$low + $macro_halo}]
+    set top    [expr {$high - $macro_halo}]
+    set depth  [expr {ceil([flop_area $flops] / $interface_density / ($top - $bottom) / $site_width) * $site_width + $corridor_width}]
+    if {[string match *right $corner]} {
+        set box [list [expr {$x1 - $macro_halo - $depth}] $bottom [expr {$x1 - $macro_halo}] $top]
+    } else {
+        set box [list [expr {$x2 + $macro_halo}] $bottom [expr {$x2 + $macro_halo + $depth}] $top]
+    }
+    set name [string map {\\ {} . _ [ _ ] {}} "mouth_[lindex $names 0]"]
+    keep_in_region $name $box $flops
+    lappend interface_report [format "%-40s %4d flops %8.1f um2  mouth %s" [join $names +] [llength $flops] \
+        [flop_area $flops] [lmap value $box { format %.1f $value }]]
+}
+
+# An SRAM whose pins face open rows keeps its flops in a band in front of them.
+dict for {name entry} $interface {
+    lassign $entry stack x1 x2 edge orientation flops
+    if {![llength $flops]} continue
+    set area  [flop_area $flops]
+    set depth [expr {max($interface_min_rows, ceil($area / $interface_density / ($x2 - $x1) / $row_height)) * $row_height}]
+    if {$orientation eq "R0"} {
+        set box [list $x1 [expr {$edge - $macro_halo - $depth}] $x2 [expr {$edge - $macro_halo}]]
+    } else {
+        set box [list $x1 [expr {$edge + $macro_halo}] $x2 [expr {$edge + $macro_halo + $depth}]]
+    }
+    keep_in_region [string map {\\ {} . _ [ _ ] {}} "band_$name"] $box $flops
+    lappend interface_report [format "%-40s %4d flops %8.1f um2  band %s" $name [llength $flops] $area \
+        [lmap value $box { format %.1f $value }]]
+}
 
 # ============================================================================
 # Pins
@@ -223,8 +352,12 @@ set report [open $build/floorplan.rpt w]
 puts $report [format "cell_area_um2     %.1f" $cell_area]
 puts $report [format "macro_area_um2    %.1f" $macro_area]
 puts $report [format "core_um           %.2f %.2f" $core_width $core_height]
+puts $report [format "core_origin_um    %.2f %.2f" $margin_x $margin_y]
 puts $report [format "die_um            %.2f %.2f" $die_width $die_height]
 puts $report [format "utilization       %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
+set report [open $build/floorplan_interface.rpt w]
+puts $report [join $interface_report \n]
 close $report
 
 write_db  $build/floorplan.odb

@@ -59,9 +59,11 @@ dict for {name clock} $domain {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} { dict set pins [[$iterm getMTerm] getName] [$iterm getNet] }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $name]
     dict for {pin net} $pins { [$inst findITerm $pin] connect $net }
+    if {$group ne "NULL"} { $group addInst $inst }
     [$inst findITerm SCE] connect $enable
     incr swapped
 }

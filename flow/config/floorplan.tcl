@@ -8,14 +8,12 @@
 # Standard-cell area (flops counted as their scan twins) plus macro area, over core area
 set utilization    0.52
 set aspect_ratio   1.5
-# Core fixed at RTL freeze from the scan-inserted netlist of that commit:
-# (939,542 + 637,512) um2 / 0.52 = 3,032,796 um2, 1.5 wide to 1 tall, on the site grid.
-set core_width     2133.12
-set core_height    1425.06
+# Fixed at RTL freeze from the scan-inserted netlist of that commit: (792,916 + 637,512)
+# um2 / 0.52 = 2,750,824 um2, in a die 1.5 wide to 1 tall with 25 um margins, on the
+# site and row grid (355 rows of 4,253 sites, 52.2%).
+set core_width     2041.44
+set core_height    1341.90
 set core_margin    25.0
-# The east stacks stand against the core edge, and the wires from the loop update
-# down to the far ends of their channels run round them in this margin.
-set east_margin    110.0
 set site           CoreSite
 
 # ============================================================================
@@ -24,10 +22,12 @@ set site           CoreSite
 # Each stack starts at a core corner and grows up or down. A member is a pattern on
 # the instance name (regexp), its orientation, and the channel left before it.
 # R0 puts a macro's pins on its south edge, MX on its north edge.
+# A stack with a setback stands that far in from the core edge, and the strip
+# between carries the wires that run round it.
 # Back-to-back SRAMs abut: a 1 um gap between them broke NW.b1 520 times.
 set channel_width  110.0
 set stacks {
-    southeast {corner lower_right  grow up    members {
+    southeast {corner lower_right  grow up    setback 60.0  members {
         {{u_state\[0\]}  MX  0}
         {{u_state\[1\]}  R0  channel}
         {{u_state\[2\]}  MX  0}
@@ -56,7 +56,15 @@ set eco_free_share    0.10
 # Cell-free strip west of the stack, from the top of corridor_from up
 set corridor_stack    southeast
 set corridor_from     {u_state\[2\]}
-set corridor_width    40.0
+set corridor_width    0.0
+
+# ============================================================================
+# SRAM interface registers
+# ============================================================================
+# Flops kept in front of each SRAM's pin edge, in a band at this density
+set interface_flop_masters {^sg13g2_(s?dfrbp|dfrbpq|sdfrbpq|dllrq)}
+set interface_density  0.45
+set interface_min_rows 2
 
 # ============================================================================
 # Pins
