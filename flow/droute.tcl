@@ -24,6 +24,8 @@ check_antennas -report_file $build/droute_antenna.rpt
 # Timing on extracted wires
 # ============================================================================
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/droute.spef
+read_spef $build/droute.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_stage droute

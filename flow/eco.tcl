@@ -13,7 +13,12 @@ set build $::env(BUILD)
 
 read_db $build/droute.odb
 source $::env(RC_SETTINGS)
+
+# The extraction reaches the timer only through a SPEF. Without the round trip
+# every net that touches an SRAM pin was timed with no wire at all.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/eco_before.spef
+read_spef $build/eco_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $repair_dont_use
@@ -29,6 +34,8 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+# Hold buffers are the weakest of the kit and can land far from an SRAM pin.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
@@ -40,6 +47,8 @@ detailed_route -output_drc $build/eco_drc.rpt \
     -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -verbose 1
 check_antennas -report_file $build/eco_antenna.rpt
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/routed.spef
+read_spef $build/routed.spef
 report_stage routed
 
 write_db  $build/routed.odb
