@@ -19,6 +19,7 @@ SHIFT_SDC   := constraints/trk_shift.sdc
 include tools/tools.mk
 include flow/config/kit.mk
 include tools/equiv.mk
+include flow/eco.mk
 -include tests/sim.mk
 include eco/eco.mk
 include flow/views.mk
@@ -108,8 +109,10 @@ $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 $(STAMPS)/detail.sha: $(BUILD)/scan_stitch.odb FORCE
 	$(call stamp,$< flow/detail.tcl flow/config/place.tcl $(PNR_COMMON),$(THREADS))
 
+ifeq ($(ECO_REVISION),)
 $(BUILD)/placed.odb $(BUILD)/placed.def &: $(STAMPS)/detail.sha
 	$(call layout,detail)
+endif
 
 $(BUILD)/placed.png: $(BUILD)/placed.def scripts/layout_image.tcl
 	@IMAGE_DEF=$(BUILD)/placed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 \
@@ -135,6 +138,20 @@ check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad.def; then \
 	    echo "check_floorplan passed the bad layout"; exit 1; \
 	else echo "check_floorplan failed on the bad layout, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_aspect.def aspect
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_aspect.def > $(BUILD)/floorplan_bad_aspect.txt; then \
+	    echo "check_floorplan passed a die 110 um too wide"; exit 1; \
+	elif ! grep -q "^FAIL outline: die" $(BUILD)/floorplan_bad_aspect.txt; then \
+	    echo "check_floorplan failed a die 110 um too wide, but not on its aspect ratio"; exit 1; \
+	else grep "^FAIL outline" $(BUILD)/floorplan_bad_aspect.txt; echo "check_floorplan failed on a die 110 um too wide, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_util.def utilization \
+	    $(BUILD)/floorplan.rpt $(BUILD)/floorplan_bad_util.rpt
+	@if $(CHECK_FLOORPLAN:$(BUILD)/floorplan.rpt=$(BUILD)/floorplan_bad_util.rpt) --def $(BUILD)/floorplan_bad_util.def \
+	        > $(BUILD)/floorplan_bad_util.txt; then \
+	    echo "check_floorplan passed a core sized for 10% less area"; exit 1; \
+	elif ! grep -q "^FAIL outline: starting utilization" $(BUILD)/floorplan_bad_util.txt; then \
+	    echo "check_floorplan failed a core sized for 10% less area, but not on its utilization"; exit 1; \
+	else grep "^FAIL outline" $(BUILD)/floorplan_bad_util.txt; echo "check_floorplan failed on a core sized for 10% less area, as it must"; fi
 
 early: $(BUILD)/placed.def
 	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early -j $(THREADS)
@@ -170,8 +187,10 @@ $(BUILD)/droute.odb: $(STAMPS)/droute.sha
 $(STAMPS)/eco.sha: $(BUILD)/droute.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/config/eco.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
+ifeq ($(ECO_REVISION),)
 $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/eco.sha
 	$(call layout,eco)
+endif
 
 $(BUILD)/routed.png: $(BUILD)/routed.def scripts/layout_image.tcl
 	@IMAGE_DEF=$(BUILD)/routed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 \

@@ -9,60 +9,74 @@ RTL freeze and outline
 1 Freeze
 ========
 
-The RTL is frozen at commit ``72a4076``, the last commit that changed
-``rtl/``. At that commit the testbench passes every run, RTL coverage is
-99.5% of lines and 99.3% of branches, the synthesized and routed netlists
-pass the testbench from random starts, and the routed netlist matches the
-RTL (full sign-off through ``make signoff``, record 006). Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``21d2c51``, which sets ``LANES`` to 3 and
+re-pipelines the rate path of the loop update (section 3). At that commit,
+with the testbench brought to three lanes in ``cbb0233`` and ``1f0c124``,
+every bench run passes. Later RTL changes need a reason from a report, a
+review or a failing test. The late change is not made in ``rtl/``: it is a
+patch applied to a copy (``eco/``).
 
-One such reason is already known. The architecture keeps 1.5 ns of setup
-slack at the slow corner on the rate write-back path for the late change's
-clamp, and the routed layout gives less (section 3).
+An earlier freeze at ``72a4076`` held four lanes. It was lifted for the two
+changes of this record: the lane count that the sizing rule gives (run
+record "First synthesis and lane count") and the rate path, whose slack was
+short of what the late change needs.
 
 2 Outline
 =========
 
-The outline comes from the measured cell area at the first placement of
-the scan-inserted netlist of the frozen RTL, with flip-flops counted as
-their scan twins. It is now fixed in the floorplan settings, and the
-floorplan stage only warns when the netlist's area drifts more than 2% from
-it.
+The outline comes from the area of the scan-inserted three-lane netlist at
+its first placement, with flip-flops counted as their scan twins, plus the
+nine macros, over a core at 52%. The die, not the core, is 1.5 wide to 1
+tall, with 25 um between core and die on every side, rounded up to the
+site (0.48 um) and row (3.78 um) grid. Routing space that the southeast
+stack needs lies inside the core: the stack stands 60 um in from the core's
+east edge, and that strip holds no cells. The derivation is given below.
 
-.. table:: Outline at RTL freeze
+.. table:: Outline derivation at RTL freeze
 
-   =========================== ====================================
-   Figure                      Value
-   =========================== ====================================
-   Standard-cell area          939,542 um2
-   Macro area                  637,512 um2
-   Core area at 52%            3,032,796 um2 (sized)
-   Core                        2,133.12 x 1,425.06 um (3,039,824 um2)
-   Die                         2,268.96 x 1,477.98 um (3,353,478 um2)
-   Utilization at floorplan    51.9%
-   Utilization placed, routed  56.2% (record 006)
-   =========================== ====================================
+   ============================== ==========================================
+   Figure                         Value
+   ============================== ==========================================
+   Standard-cell area             792,916 um2
+   Macro area                     637,512 um2
+   Core area at 52%               2,750,824 um2 (needed)
+   Margins                        25.44 um (53 sites), 26.46 um (7 rows)
+   Core                           2,041.44 x 1,341.90 um (4,253 sites,
+                                  355 rows), 2,739,408 um2
+   Die                            2,092.32 x 1,394.82 um, 1.50006 to 1,
+                                  2,918,410 um2
+   Utilization at floorplan       52.2%
+   ============================== ==========================================
 
-The die adds a 25 um margin on the north, south and west sides and 110 um
-on the east side, where wires from the loop update to the far ends of the
-southeast channels run round the macro stacks.
+With 355 rows the core is the smallest on the grid whose starting
+utilization is not below 52%; 356 rows would give 51.9%. The die lies
+under the ceiling of 3,000,000 um2 by 2.7%. The floorplan check holds the
+die's aspect ratio to 1.5 within one site and one row, the margins to 25 um
+within one row, and the starting utilization to 52% within one row of the
+outline (``make check-floorplan``), and is seen failing on a die 110 um too
+wide and on a core sized for 10% less area (``make check-floorplan-bad``).
 
 3 Rate write-back path
 ======================
 
-An own timing run on the sign-off parasitics of record 006 (slow corner,
-function mode, propagated clocks, the project's constraints) gives the
-slack of the rate paths listed below.
+The architecture keeps 1.5 ns of setup slack at the slow corner into and
+out of the rate register ``u_loop.rate_new`` for the late change's clamp.
+On the four-lane layout of record 006 the project's rate path check
+(``make check-rate``, sign-off's slow parasitics) read the slacks below.
 
-.. table:: Rate path slack at the slow corner
+.. table:: Rate path slack at the slow corner before the change
 
    ======================================= ========
    Path                                    Slack
    ======================================= ========
-   Into ``u_loop.rate_new`` (R_new)        0.82 ns
-   ``rate_new`` to ``rate_acc`` (R + Rp)   1.28 ns
+   Into ``u_loop.rate_new``                0.824 ns
+   Out of ``u_loop.rate_new``              1.278 ns
    ======================================= ========
 
-Both are short of the 1.5 ns that the clamp needs. The fix is an RTL change
-that registers the rate integrator's input one cycle earlier, using one of
-the two spare cycles of the loop update budget; it is not made yet.
+The path into the register began at the job's step counter, whose decode
+selected the operands of an adder shared by two steps. The register is now
+loaded from ``rate_sum`` alone, one step after the sum is formed, and the
+sum with the predicted rate is built in two 12-bit halves over two steps.
+The loop update takes 28 cycles instead of 26, the limit of its budget
+(design specification, section 3.3). The slacks on the new layout are
+given in the closure record.

@@ -93,9 +93,19 @@ def read_def(name):
         if found:
             blockages.append([float(v) / units for v in found.groups()])
 
-    rows = [(float(x) / units, float(y) / units) for x, y in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", text, re.M)]
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units, float(step) / units))
+    if not rows:
+        sys.exit(f"check_floorplan: no rows found in {name}")
+    heights = sorted({round(b[1] - a[1], 4) for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:])
+                      if b[1] > a[1]})
+    row_height = heights[0]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + row_height)
     return {"die": die, "components": components, "pins": pins, "nets": nets,
-            "special_layers": special_layers, "blockages": blockages, "rows": rows}
+            "special_layers": special_layers, "blockages": blockages, "rows": rows,
+            "core": core, "site": (rows[0][3], row_height)}
 
 
 def box_of(component, sizes):
@@ -128,16 +138,31 @@ def main():
     # Outline and utilization
     # ========================================================================
     report = dict(line.split(None, 1) for line in open(args.report) if line.strip())
-    core_width, core_height = map(float, report["core_um"].split())
     utilization = float(tcl.eval("set utilization"))
     aspect_ratio = float(tcl.eval("set aspect_ratio"))
-    outline_utilization = float(report["utilization"])
-    if abs(outline_utilization - utilization) > 0.01:
-        faults.append(f"outline: utilization {outline_utilization:.3f} at the floorplan, set {utilization}")
-    if abs(core_width / core_height - aspect_ratio) > 0.01 * aspect_ratio:
-        faults.append(f"outline: core {core_width:.1f} x {core_height:.1f} is not {aspect_ratio} wide to 1 tall")
-    core = (min(x for x, _ in layout["rows"]), min(y for _, y in layout["rows"]))
-    core = (core[0], core[1], core[0] + core_width, core[1] + core_height)
+    margin = float(tcl.eval("set core_margin"))
+    core = layout["core"]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    die = layout["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    # The die is 1.5 wide to 1 tall within one site and one row, and the core
+    # starts at the set utilization, counting the netlist's area at the floorplan.
+    site_width, row_height = layout["site"]
+    tolerance = (site_width + aspect_ratio * row_height) / die_height
+    if abs(die_width / die_height - aspect_ratio) > tolerance:
+        faults.append(f"outline: die {die_width:.2f} x {die_height:.2f} is {die_width / die_height:.4f} wide "
+                      f"to 1 tall, not {aspect_ratio} within {tolerance:.4f}")
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    if min(margins) < margin - 1e-3 or max(margins) > margin + row_height:
+        faults.append(f"outline: core to die margins {', '.join(f'{m:.2f}' for m in margins)} um, not {margin} um")
+    netlist_area = float(report["cell_area_um2"]) + float(report["macro_area_um2"])
+    outline_utilization = netlist_area / (core_width * core_height)
+    # The core shrinks by at most one row, and its width by the same share.
+    step = 2 * row_height / core_height
+    if outline_utilization < utilization - 1e-4 or outline_utilization > utilization * (1 + step):
+        faults.append(f"outline: starting utilization {outline_utilization:.4f}, set {utilization} "
+                      f"(at most one row of the outline above it)")
 
     macros = {name: c for name, c in components.items() if sizes.get(c[0], (0, 0))[1] > 20}
     cells = {name: c for name, c in components.items() if name not in macros}
