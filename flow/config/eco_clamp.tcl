@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# eco_clamp.tcl : settings of the rate clamp ECO stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clamp netlist
+# ============================================================================
+# The clamp is synthesized alone and its cells are named below its RTL instance.
+# Each port is joined to a register's bits or gets nets of its own.
+set clamp_module       trk_loop_clamp
+set clamp_instance     u_loop.u_clamp
+set clamp_inputs {
+    rate_sum      u_loop.rate_sum
+    k             u_loop.job_clamp
+}
+set clamp_outputs      {rate clamped}
+
+# ============================================================================
+# Registers of the change
+# ============================================================================
+# LOOP_CFG's address and the ACCESS code of the register unit's state
+set loop_cfg_address   0x04
+set access_state       1
+# Bits of the record register: flags[4] and flags[1] (job_queued) of record_t
+set record_flag_bit    236
+set record_queued_bit  233
+
+# ============================================================================
+# Placement
+# ============================================================================
+# A new cell that legalization puts further than this from its target opens a
+# window in a blocked row of the loop-state channels within reach of the target.
+set eco_max_displacement  25.0
+set eco_row_reach         60.0
+set eco_window_width      30.0
+set eco_windows_per_round 8
+set eco_legalize_rounds   12
+
+# ============================================================================
+# Clock leaves, resets and scan enables
+# ============================================================================
+# The kit's fanout limit of 8 binds clock leaves, so a leaf takes a new flop
+# only while it drives fewer than 8 pins.
+set eco_leaf_fanout       8
+set eco_leaf_reach        150.0
+set eco_reset_fanout      8
+set eco_enable_fanout     8
+
+# ============================================================================
+# Routing and repair
+# ============================================================================
+# Repair takes the margins of the base layout's routed repair. A detailed
+# route that stops on a pin without access is run again this often.
+set eco_route_rounds      3
