@@ -250,6 +250,13 @@ rate_check   = RATE_DEF=$(BUILD)/final.def RATE_SPEF=$(RATE_SPEF) RATE_SDC=$(FUN
     $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/rate_slack.tcl > $(LOGS)/rate_slack.log 2>&1; \
     status=$$?; cat $(1) 2>/dev/null || tail -5 $(LOGS)/rate_slack.log; test $$status -eq 0
 
+# Ten worst setup paths of each clock, for the run records
+worst-paths: $(BUILD)/final.def scripts/worst_paths.tcl
+	@PATHS_DEF=$(BUILD)/final.def PATHS_SPEF=$(RATE_SPEF) PATHS_SDC=$(FUNC_SDC) PATHS_REPORT=$(BUILD)/worst_paths.rpt \
+	    $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1 \
+	    || { tail -5 $(LOGS)/worst_paths.log; exit 1; }
+	@cat $(BUILD)/worst_paths.rpt
+
 check-rate: $(BUILD)/final.def scripts/rate_slack.tcl
 	@$(call rate_check,$(BUILD)/rate_slack.rpt,)
 
