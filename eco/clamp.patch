@@ -253,7 +253,7 @@ index 8d1f5d1..68f23c3 100644
      .push_valid     (push_valid),
      .push_chan      (push_chan),
 diff --git a/tb/trk_bench_pkg.sv b/tb/trk_bench_pkg.sv
-index c47b847..8138f1e 100644
+index a5c2754..4dc0724 100644
 --- a/tb/trk_bench_pkg.sv
 +++ b/tb/trk_bench_pkg.sv
 @@ -38,7 +38,7 @@ package trk_bench_pkg;
@@ -304,7 +304,7 @@ index c47b847..8138f1e 100644
          default:      fail({"unknown test ", test});
        endcase
 diff --git a/tb/trk_bench_tests.svh b/tb/trk_bench_tests.svh
-index a8f42a0..9923fd0 100644
+index a0c6f88..1e92378 100644
 --- a/tb/trk_bench_tests.svh
 +++ b/tb/trk_bench_tests.svh
 @@ -47,6 +47,8 @@
@@ -352,7 +352,7 @@ index a8f42a0..9923fd0 100644
        schedule(8, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
        evaluate_now();
  
-@@ -791,7 +799,7 @@
+@@ -864,7 +872,7 @@
        expect_access(CTRL, 1, 32'hffff_fffc, 0, '0);
        expect_access(CTRL, 0, '0, 0, 32'h0000_0000);
        expect_access(LOOP_CFG, 1, 32'hffff_ffff, 0, '0);
@@ -361,7 +361,7 @@ index a8f42a0..9923fd0 100644
        expect_access(SEARCH_CFG, 1, 32'h1234_5678, 0, '0);
        expect_access(SEARCH_CFG, 0, '0, 0, 32'h1234_5678);
        expect_access(PRED_SAT, 1, 32'hffff_ffff, 0, '0);
-@@ -941,6 +949,350 @@
+@@ -1014,6 +1022,350 @@
        firmware_on = 1;
      endtask
  
@@ -712,7 +712,7 @@ index a8f42a0..9923fd0 100644
      // ======================================================================
      // Random mix
      // ======================================================================
-@@ -973,8 +1325,9 @@
+@@ -1046,8 +1398,9 @@
  
        firmware_on    = 1;
        firmware_pause = random.range(1, 30);
