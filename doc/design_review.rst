@@ -176,8 +176,8 @@ scripts it touches. The findings are listed below.
    * - E1
      - At ``k`` = 7 a large phase error, as in a first update, still clamps, so the ECO revision's records differ from the base revision's for such updates
      - Serious
-     - Kept as the requirements define the limit (plus or minus 2^k, 7 the widest); the late change's design says which updates clamp at ``k`` = 7 and that records equal the base revision's for every update that does not clamp
-     - ECO bench: workload at the reset value, records compared with the base model where no update clamps
+     - The requirements give the limit as plus or minus 2^k without a unit. The unit is 2^16 of the stored rate, so the reset value's limit, 2^23, lies at the end of the range and nothing clamps until firmware narrows it (the first patch, with a unit of 2^8, clamped 713 of the workload's 768 updates at ``k`` = 7)
+     - ECO bench: workload at the reset value with records equal to the base model's
    * - E2
      - Firmware of the base revision writes zero into LOOP_CFG bits 14 to 12, which the ECO revision takes as the narrowest clamp
      - Serious

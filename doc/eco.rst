@@ -10,11 +10,12 @@ Jostaberry-TRK late change: rate clamp
 ==========
 
 The loop update limits the new Doppler rate ``R_new`` of every tracking
-update to plus or minus ``2^k`` rate units, which is ``2^(k+8)`` in the
-stored format of ``R`` (design specification, section 4.8). The limit acts
-on ``R_new`` as the specification forms it, a 24-bit sum that wraps. A
-rate above ``2^(k+8)`` is replaced by ``2^(k+8)``, a rate below
-``-2^(k+8)`` by ``-2^(k+8)``, and the update is said to clamp. A rate
+update to plus or minus ``2^k`` clamp units. A clamp unit is 2^16 in the
+stored format of ``R`` (design specification, section 4.8), so the limit
+is ``L = 2^(k+16)``, from 2^16 at ``k`` = 0 to 2^23 at ``k`` = 7. The limit
+acts on ``R_new`` as the specification forms it, a 24-bit sum that wraps.
+A rate above ``L`` is replaced by ``L``, a rate below ``-L`` by ``-L``, and
+the update is said to clamp. A rate
 exactly at either limit is kept. The frequency of the same update,
 ``F_new``, and the rate written back are formed from the clamped ``R_new``.
 
@@ -37,7 +38,7 @@ The field of LOOP_CFG that the change uses is given below.
    ======== ======= ====== ======= ===============================================
    Register Bits    Access Reset   Function
    ======== ======= ====== ======= ===============================================
-   LOOP_CFG 14:12   RW     7       k, rate clamp at plus or minus 2^k rate units
+   LOOP_CFG 14:12   RW     7       k, rate clamp at plus or minus 2^(k+16)
    ======== ======= ====== ======= ===============================================
 
 The loop update copies ``k`` at the start of each job, as it copies ``kp``,
@@ -60,11 +61,13 @@ restart (SAT_RESTART) or a core reset. The next job of that satellite then
 starts from the prediction alone (an acquisition or a fresh update) with
 the flag clear.
 
-The reset value, ``k`` = 7, is the widest clamp: ``R_new`` is limited to
-plus or minus 2^15 in the stored format. With ``ki`` = 4, an update clamps
-when the phase error alone adds more than that, which a first update after
-an acquisition can do. Records equal the base revision's for every update
-that does not clamp.
+The reset value, ``k`` = 7, is the widest clamp. Its limit, 2^23, lies at
+the end of the 24-bit range: the most negative rate equals ``-L`` and is
+kept, and no positive rate exceeds ``L``. No update clamps at the reset
+value, and the ECO revision's records equal the base revision's until
+firmware narrows the clamp. A narrower limit binds on the loop's rate
+integrator, which a first update after an acquisition can drive far with a
+large phase error.
 
 3 Logic
 =======

@@ -555,8 +555,8 @@ and carries nothing. Static IR drop is at most 3% on VDD and on VSS.
 =============
 
 After netlist freeze the loop update gains a Doppler-rate clamp. ``R_new``
-is limited to plus or minus ``2^k`` rate units (``2^(k+8)`` in the stored
-format), with ``k`` in LOOP_CFG bits 14 to 12, and loop-state bit 188
+is limited to plus or minus ``2^(k+16)`` in its stored format, with ``k``
+in LOOP_CFG bits 14 to 12, and loop-state bit 188
 becomes a sticky clamp flag, set to its stored value OR a clamp in this
 update. The reset value of ``k`` is 7, the widest clamp. The base revision
 prepares for it: LOOP_CFG sits on an ungated leaf with those bits reserved,
