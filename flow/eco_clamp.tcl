@@ -49,7 +49,18 @@ proc time_layout {name} {
     }
 }
 
+# Endpoints below a slack, by name: DELAY is max (setup) or min (hold)
+proc near_endpoints {delay limit} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+        dict set found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $found
+}
+
 time_layout eco_clamp_before
+set base_setup [near_endpoints max $eco_change_setup_margin]
+set base_hold  [near_endpoints min [expr {$eco_hold_margin + $eco_hold_band}]]
 
 # ============================================================================
 # Base cells
@@ -165,6 +176,7 @@ proc new_cell {master {name ""}} {
 # cell(MASTER, PINS): a new cell on the nets of PINS, its output on a new net
 proc cell {master pins} {
     set inst [new_cell $master]
+    set ::last_cell $inst
     dict for {pin net} $pins { attach [$inst findITerm $pin] $net }
     set out [new_net]
     foreach iterm [$inst getITerms] {
@@ -212,6 +224,7 @@ proc value {name} {
 }
 set true_values {}
 set templates   {}
+set origins     {}
 
 # AND of literals {net level ...}: NOR cells take the nets wanted at 0
 proc all_of {literals} {
@@ -329,6 +342,7 @@ proc copy_cone {target template swaps} {
             dict set map [$out getName] [dict get $inverted_by [[dict get $inputs A] getName]]
         } else {
             set copy [cell $master $inputs]
+            dict set ::origins [$::last_cell getName] [location $inst]
             dict set map [$out getName] $copy
             if {[regexp $::inverter_masters $master]} {
                 dict set inverted_by [$copy getName] [dict get $inputs A]
@@ -463,11 +477,12 @@ puts $report [format "cells made %d, base cells removed by the change %d" [dict 
 # ============================================================================
 # Placement next to the pins each new cell joins
 # ============================================================================
-# A new register stands at the register whose logic it copies. The clamp is
-# kept together at the mean place of the base cells on its nets, so that its
-# own wires stay short and only its ports run out to the rate registers. The
-# other cells start at the mean place of the cells on their nets and follow
-# their new neighbours for a few rounds. Nets with many pins (step decodes,
+# A new register stands at the register whose logic it copies, and a copied
+# cell at the cell it was copied from. The clamp is kept together at the mean
+# place of the base cells on its nets, so that its own wires stay short and
+# only its ports run out to the rate registers. The other cells start at the
+# mean place of the cells on their nets and follow their new neighbours for a
+# few rounds. Nets with many pins (step decodes,
 # resets) would pull a cell across the unit, so they are left out.
 proc neighbours {inst} {
     set found {}
@@ -495,6 +510,11 @@ set fixed   {}
 dict for {name like} $templates {
     dict set targets [[register $name] getName] [location [register $like]]
     dict set fixed [[register $name] getName] 1
+}
+dict for {name place} $origins {
+    if {![dict exists $new_cells $name]} continue
+    dict set targets $name $place
+    dict set fixed $name 1
 }
 set clamp_names {}
 set places      {}
@@ -939,19 +959,41 @@ write_db $build/eco_clamp_routed.odb
 # ============================================================================
 # Repair on extracted wires
 # ============================================================================
+# Endpoints that the base layout left within the margins, and that the change
+# made no worse, are held out of repair, so that it works only on what the
+# change made worse. Hold repair also pads endpoints that meet the margin
+# narrowly, some 300 of them on the base layout, so it runs only on a miss.
+proc hold_out {delay base limit} {
+    set held {}
+    foreach path [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {[dict exists $base $name] && [get_property $path slack] >= [dict get $base $name] - 0.005} {
+            lappend held [get_property $path endpoint]
+        }
+    }
+    foreach pin $held { set_false_path -[expr {$delay eq "max" ? "setup" : "hold"}] -to $pin }
+    puts $::report [format "%s repair: %d base endpoints held out" [expr {$delay eq "max" ? "setup" : "hold"}] [llength $held]]
+    return $held
+}
+
 set repaired_from [cell_places]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
-# Hold repair also pads endpoints that meet the margin narrowly, some 300 of
-# them on the base layout, so it runs only where the change made a miss.
+
+set held [hold_out max $base_setup $eco_change_setup_margin]
+repair_timing -setup -setup_margin $eco_change_setup_margin -max_utilization $max_utilization
+foreach pin $held { unset_path_exceptions -setup -to $pin }
+
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typ fast} { worst_slack -min -corner $corner }]]
 if {$hold_worst < $eco_hold_margin} {
+    set held [hold_out min $base_hold [expr {$eco_hold_margin + $eco_hold_band}]]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    foreach pin $held { unset_path_exceptions -hold -to $pin }
 } else {
     puts $report [format "hold repair left out: worst hold slack %.3f ns against a margin of %.2f ns" $hold_worst $eco_hold_margin]
 }
+
 if {![legalize]} { error "legalization after repair failed" }
 check_placement -verbose
 
@@ -960,6 +1002,8 @@ write_def $build/placed.def
 file copy -force $base/floorplan.rpt $build/floorplan.rpt
 finish_route eco_clamp_repair [changed_nets $repaired_from {}]
 time_layout routed
+report_checks -path_delay max -group_path_count 10 -format end > $build/routed_paths.txt
+report_checks -path_delay max -format full_clock_expanded >> $build/routed_paths.txt
 
 # ============================================================================
 # Figures against the base

@@ -49,6 +49,12 @@ set eco_enable_fanout     8
 # ============================================================================
 # Routing and repair
 # ============================================================================
-# Repair takes the margins of the base layout's routed repair. A detailed
-# route that stops on a pin without access is run again this often.
-set eco_route_rounds      3
+# Repair takes the margins of the base layout's routed repair, but setup on
+# the paths that the change made worse is repaired to 0.6 ns: the k and sum
+# paths run some 800 um into the channel mouth, and sign-off read them 0.43 ns
+# worse than the flow's nominal extraction. Base endpoints within this much of
+# the hold margin are held out of hold repair. A detailed route that stops on
+# a pin without access is run again this often.
+set eco_change_setup_margin 0.60
+set eco_hold_band           0.10
+set eco_route_rounds        3
