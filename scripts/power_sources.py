@@ -24,14 +24,19 @@ stripe = re.compile(r"TopMetal1 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (
 print(f"# written by scripts/power_sources.py --pitch {args.pitch:g} --first {args.first:g}")
 for offset, net in ((0.0, "VDD"), (args.pitch / 2, "VSS")):
     body = re.search(rf"^\s*- {net} .*?;", special, re.S | re.M).group(0)
-    columns = sorted({int(x1) / units for x1, y1, x2, y2 in stripe.findall(body) if x1 == x2})
+    # A strap can be cut into pieces, and a point must lie on one of them.
+    pieces = {}
+    for x1, y1, x2, y2 in stripe.findall(body):
+        if x1 == x2:
+            pieces.setdefault(int(x1) / units, []).append((int(y1) / units, int(y2) / units))
     rows = []
     y = args.first + offset
     while y < die[3]:
         if y > die[1]:
             rows.append(round(y, 3))
         y += args.pitch
-    points = [f'["TopMetal1", {x:.3f}, {y:.3f}]' for x in columns for y in rows]
+    points = [f'["TopMetal1", {x:.3f}, {y:.3f}]' for x in sorted(pieces) for y in rows
+              if any(low <= y <= high for low, high in pieces[x])]
     print(f"sources.{net} = [")
     for start in range(0, len(points), 4):
         print("    " + ", ".join(points[start:start + 4]) + ",")
