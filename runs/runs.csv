@@ -21,3 +21,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 005h,2026-12-25,e4efa7d,signoff-timing,0.199,,-0.040,44,0,1077177,56.41,005-routed-sram-nets.rst
 006a,2026-12-25,cc0364d,signoff,0.292,,0.042,36,520,1076123,56.37,006-signoff-make.rst
 006b,2026-12-25,1457184,signoff,0.130,,0.026,31,0,1069576,56.16,006-signoff-make.rst
+008a,2026-12-25,21d2c51,groute,-0.38,,,36343,,,,008-three-lane-closure.rst
+008b,2026-12-25,21d2c51,groute,,,,26013,,,,008-three-lane-closure.rst
+008c,2026-12-25,21d2c51,groute,0.63,0.000,-0.097,402,,912306,56.57,008-three-lane-closure.rst
+008d,2026-12-25,21d2c51,signoff-timing,0.157,,0.091,217,0,950377,57.96,008-three-lane-closure.rst
+008e,2026-12-25,050c471,signoff-timing,0.198,,0.085,175,0,920066,56.86,008-three-lane-closure.rst
+008f,2026-12-25,ac66da7,signoff,0.198,,0.085,175,0,920066,56.86,008-three-lane-closure.rst
