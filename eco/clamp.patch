@@ -141,10 +141,10 @@ index 5b42821..c928a89 100644
    always_ff @(posedge clk or negedge rst_n) begin
 diff --git a/rtl/trk_loop_clamp.sv b/rtl/trk_loop_clamp.sv
 new file mode 100644
-index 0000000..03f771b
+index 0000000..cffa904
 --- /dev/null
 +++ b/rtl/trk_loop_clamp.sv
-@@ -0,0 +1,36 @@
+@@ -0,0 +1,39 @@
 +// ----------------------------------------------------------------------------
 +// trk_loop_clamp.sv : Doppler-rate limit of the loop update
 +// ----------------------------------------------------------------------------
@@ -156,27 +156,30 @@ index 0000000..03f771b
 +  output logic        clamped
 +);
 +
-+  // limits of plus and minus 2^(k+8) in the stored format
-+  logic [23:0] upper;
-+  logic [23:0] lower;
-+  logic        above;
-+  logic        below;
++  // The limits of plus and minus 2^(k+16) are compared on 25 bits, because
++  // +2^23 at k = 7 lies one past the largest 24-bit rate.
++  logic signed [24:0] sum;
++  logic signed [24:0] upper;
++  logic signed [24:0] lower;
++  logic               above;
++  logic               below;
 +
-+  assign upper = 24'h000100 << k;
++  // the sum is taken as wrapped, so 0x800000 is the most negative rate
++  assign sum   = $signed({rate_sum[23], rate_sum});
++  assign upper = $signed(25'h0010000 << k);
 +  assign lower = -upper;
 +
-+  // The sum is taken as wrapped, so 0x800000 is the most negative rate.
-+  assign above = $signed(rate_sum) > $signed(upper);
-+  assign below = $signed(rate_sum) < $signed(lower);
++  assign above = sum > upper;
++  assign below = sum < lower;
 +
 +  assign clamped = above || below;
 +
 +  always_comb begin
 +    rate = rate_sum;
 +    if (above) begin
-+      rate = upper;
++      rate = upper[23:0];
 +    end else if (below) begin
-+      rate = lower;
++      rate = lower[23:0];
 +    end
 +  end
 +
@@ -304,15 +307,15 @@ index a5c2754..4dc0724 100644
          default:      fail({"unknown test ", test});
        endcase
 diff --git a/tb/trk_bench_tests.svh b/tb/trk_bench_tests.svh
-index a0c6f88..1e92378 100644
+index a0c6f88..2654d7f 100644
 --- a/tb/trk_bench_tests.svh
 +++ b/tb/trk_bench_tests.svh
 @@ -47,6 +47,8 @@
  
      // Twelve bursts on the twelve channels, preambles 4,160 cycles apart and
      // 64 intervals each, every dump recorded. It is also the power workload.
-+    // LOOP_CFG keeps its reset value, so the rate clamp is at k = 7, and every
-+    // update that does not clamp is also held to the base revision's model.
++    // LOOP_CFG keeps its reset value, so the rate clamp is at k = 7, where no
++    // update clamps and every record must equal the base revision's.
      task test_workload();
        logic [47:0] start;
        logic [47:0] epochs [CHANNELS];
@@ -324,22 +327,23 @@ index a0c6f88..1e92378 100644
        set_ctrl(32'h3);
        start = sample_epoch(6000);
  
-@@ -74,7 +77,14 @@
+@@ -74,7 +77,15 @@
        $display("FIGURE bursts_tracked %0d", tracked);
        $display("FIGURE loop_update_cycles %0d", board.update_cycles);
        $display("workload: longest write_stamp - dump_stamp %0d", board.write_delay_max);
 +      $display("workload: %0d updates at k = %0d, %0d clamp", board.updates, loop_shadow[14:12],
 +               board.clamps);
-+      $display("workload: %0d records of the others equal the base model's, %0d with flag 4 clear",
-+               board.base_checked, board.base_unflagged);
++      $display("workload: %0d records compared with the base model's", board.base_checked);
        if (tracked < CHANNELS) fail($sformatf("workload: only %0d bursts tracked at once", tracked));
-+      if (board.base_checked != board.updates - board.clamps)
-+        fail($sformatf("workload: %0d of %0d updates without a clamp held to the base model",
-+                       board.base_checked, board.updates - board.clamps));
++      if (board.clamps != 0)
++        fail($sformatf("workload: %0d updates clamp at the reset value", board.clamps));
++      if (board.base_checked != board.updates)
++        fail($sformatf("workload: %0d of %0d records compared with the base model",
++                       board.base_checked, board.updates));
        check_counts(0, 0, "workload");
        valid = '0;
        for (int k = 0; k < CHANNELS; k++) valid[(5 * k + 3) % SATS] = 1'b1;
-@@ -170,10 +180,8 @@
+@@ -170,10 +181,8 @@
        $display("review: R3 loop update cycles %0d", board.update_cycles);
  
        // R9: a second burst of the same satellite, on another lane, takes the
@@ -352,7 +356,7 @@ index a0c6f88..1e92378 100644
        schedule(8, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
        evaluate_now();
  
-@@ -864,7 +872,7 @@
+@@ -864,7 +873,7 @@
        expect_access(CTRL, 1, 32'hffff_fffc, 0, '0);
        expect_access(CTRL, 0, '0, 0, 32'h0000_0000);
        expect_access(LOOP_CFG, 1, 32'hffff_ffff, 0, '0);
@@ -361,7 +365,7 @@ index a0c6f88..1e92378 100644
        expect_access(SEARCH_CFG, 1, 32'h1234_5678, 0, '0);
        expect_access(SEARCH_CFG, 0, '0, 0, 32'h1234_5678);
        expect_access(PRED_SAT, 1, 32'hffff_ffff, 0, '0);
-@@ -1014,6 +1022,350 @@
+@@ -1014,6 +1023,361 @@
        firmware_on = 1;
      endtask
  
@@ -377,49 +381,36 @@ index a0c6f88..1e92378 100644
 +      while (model.sample_count() < index) @(posedge port.clk_core);
 +    endtask
 +
-+    // ki and a phase error that add exactly step to the rate; a phase error
-+    // from the CORDIC is always even
-+    function bit rate_input(int step, output int ki, output logic [15:0] angle);
-+      if (step >= -16383 && step <= 16383) begin
-+        ki    = 9;
-+        angle = 16'(2 * step);
-+        return 1;
++    // Every ki, with one phase error for each, that adds exactly step to the
++    // rate. A phase error from the CORDIC is always even. Above ki = 8 a
++    // range of phase errors gives the step, and the middle one is taken
++    // because a small angle has few sample sets that reach it.
++    function void rate_inputs(int step, ref int kis [$], ref logic [15:0] angles [$]);
++      kis.delete();
++      angles.delete();
++      for (int ki = 9; ki < 16; ki++) begin
++        int e;
++        e = step * (1 << (ki - 8)) + (1 << (ki - 9));
++        e = e - (e % 2 != 0 ? 1 : 0);
++        if (e < -32766 || e > 32766) continue;
++        kis.push_back(ki);
++        angles.push_back(16'(e));
 +      end
 +      for (int shift = 0; shift <= 8; shift++) begin
 +        int e;
 +        if (step % (2 << shift) != 0) continue;
 +        e = step / (1 << shift);
 +        if (e < -32766 || e > 32766) continue;
-+        ki    = 8 - shift;
-+        angle = 16'(e);
-+        return 1;
++        kis.push_back(8 - shift);
++        angles.push_back(16'(e));
 +      end
-+      return 0;
 +    endfunction
 +
-+    // One case of the bounds run: a sum within 2^14 comes from a restart and
-+    // one update, a larger one from a restart and two.
-+    function void add_bound(int clamp, int sum, ref int sums [$], ref int clamps [$],
-+                            ref bit restarts [$]);
-+      int          first;
-+      int          ki;
-+      logic [15:0] angle;
-+      if (sum >= -16383 && sum <= 16383) begin
-+        sums.push_back(sum);
-+        clamps.push_back(clamp);
-+        restarts.push_back(1);
-+        return;
-+      end
-+      first = sum / 2;
-+      if (first > 16383) first = 16383;
-+      if (first < -16383) first = -16383;
-+      while (!rate_input(sum - first, ki, angle)) first -= sum > 0 ? 1 : -1;
-+      sums.push_back(first);
-+      clamps.push_back(clamp);
-+      restarts.push_back(1);
++    function void add_case(int clamp, int sum, bit restart, ref int sums [$], ref int clamps [$],
++                           ref bit restarts [$]);
 +      sums.push_back(sum);
 +      clamps.push_back(clamp);
-+      restarts.push_back(0);
++      restarts.push_back(restart);
 +    endfunction
 +
 +    task test_clamp();
@@ -434,17 +425,17 @@ index a0c6f88..1e92378 100644
 +      $display("clamp: %0d updates, %0d clamp", board.updates, board.clamps);
 +    endtask
 +
-+    // Rate sums at, one inside and one beyond plus and minus 2^(k+8) for every
-+    // k, and sums at and across the 24-bit wrap. Every case starts from a
-+    // restart, so that flag 4 of its record shows its own clamp. The samples
-+    // of each interval are built for the phase error that gives the case's
-+    // sum, with kp and kd at 15 so that the carrier and code hardly move.
++    // Rate sums one inside, at and one beyond plus and minus 2^(k+16) for
++    // every k, and sums across the 24-bit wrap. Each side of each k starts
++    // from a restart and ends with its one clamp, so that flag 4 of every
++    // record shows that record's own clamp. The samples of each interval are
++    // built for the phase error that gives the case's sum, with kp and kd at
++    // 15 so that the phase error hardly moves the carrier and code.
 +    task clamp_bounds(int sat, int ch);
 +      int           sums [$];
 +      int           clamps [$];
 +      bit           restarts [$];
 +      loop_cfg_t    cfgs [$];
-+      int           wraps [8];
 +      int           fresh [$];
 +      int           count;
 +      trk_burst     b;
@@ -453,25 +444,37 @@ index a0c6f88..1e92378 100644
 +      logic [23:0]  load_f [$];
 +      logic [23:0]  load_v [$];
 +
-+      for (int k = 0; k < 8; k++) begin
++      // both sides of k = 0 to 6, each from 512 inside the limit
++      for (int k = 0; k < 7; k++) begin
 +        int limit;
-+        limit = 256 << k;
-+        add_bound(k, limit - 1, sums, clamps, restarts);
-+        add_bound(k, limit, sums, clamps, restarts);
-+        add_bound(k, limit + 1, sums, clamps, restarts);
-+        add_bound(k, 1 - limit, sums, clamps, restarts);
-+        add_bound(k, -limit, sums, clamps, restarts);
-+        add_bound(k, -limit - 1, sums, clamps, restarts);
++        limit = 65536 << k;
++        for (int sign = 1; sign >= -1; sign -= 2) begin
++          add_case(k, sign * (limit - 512), 1, sums, clamps, restarts);
++          add_case(k, sign * (limit - 1), 0, sums, clamps, restarts);
++          add_case(k, sign * limit, 0, sums, clamps, restarts);
++          add_case(k, sign * (limit + 1), 0, sums, clamps, restarts);
++        end
 +      end
 +
-+      // Wrapped sums at k = 7: 0x800000 and 0x7fffff, then 16,382 plus
-+      // 0x7ffe00, which wraps to a negative sum, and its mirror.
-+      wraps = '{512, -8388608, 511, 8388607, 16382, -8372738, -16382, 8372738};
-+      for (int i = 0; i < 8; i++) begin
-+        sums.push_back(wraps[i]);
-+        clamps.push_back(7);
-+        restarts.push_back(i % 2 == 0);
-+      end
++      // At k = 7 the limit of 2^23 lies one past the largest rate, so +L and
++      // anything beyond it cannot be formed. A step of one from 0x7fffff wraps
++      // to 0x800000, which is -L and is kept, and one unit beyond -L wraps back
++      // to 0x7fffff. No case clamps.
++      add_case(7, 8388096, 1, sums, clamps, restarts);
++      add_case(7, 8388607, 0, sums, clamps, restarts);
++      add_case(7, -8388608, 0, sums, clamps, restarts);
++      add_case(7, 8388607, 0, sums, clamps, restarts);
++      add_case(7, -8388096, 0, sums, clamps, restarts);
++      add_case(7, -8388607, 0, sums, clamps, restarts);
++      add_case(7, -8388608, 0, sums, clamps, restarts);
++
++      // Sums that wrap at narrow limits clamp by the sign of the wrapped sum:
++      // 16,382 plus 0x7ffe00 clamps to -L at k = 0, and its mirror to +L at
++      // k = 6.
++      add_case(0, 16382, 1, sums, clamps, restarts);
++      add_case(0, -8372738, 0, sums, clamps, restarts);
++      add_case(6, -16382, 1, sums, clamps, restarts);
++      add_case(6, 8372738, 0, sums, clamps, restarts);
 +      restarts[0] = 0;
 +
 +      reg_write(SEARCH_CFG, {SEARCH_CFG_RESET[31:16], 16'h0});
@@ -501,19 +504,29 @@ index a0c6f88..1e92378 100644
 +        logic [15:0] angle;
 +        logic [15:0] z;
 +        logic [15:0] magnitude;
++        int          kis [$];
++        logic [15:0] angles [$];
 +        int          ki;
 +        int          limit;
 +        int          kept;
 +        bit          clamped;
++        bit          crafted;
 +
++        // the first ki whose phase error some set of samples reaches
 +        l = restarts[j] ? fresh_state(b.pred, ch) : state;
-+        if (!rate_input(int'($signed(24'(sums[j] - int'($signed(l.r))))), ki, angle)) begin
-+          fail($sformatf("bench: no phase error gives rate sum %0d", sums[j]));
++        rate_inputs(int'($signed(24'(sums[j] - int'($signed(l.r))))), kis, angles);
++        crafted = 0;
++        foreach (kis[i]) begin
++          ki      = kis[i];
++          angle   = angles[i];
++          crafted = craft_interval(slot, angle, x);
++          if (crafted) break;
++        end
++        if (!crafted) begin
++          fail($sformatf("bench: no samples give rate sum %0d from 0x%06h", sums[j], l.r));
 +          return;
 +        end
 +        cfgs.push_back(loop_cfg_t'({3'(clamps[j]), 4'd15, 4'(ki), 4'd15}));
-+        if (!craft_interval(slot, angle, x))
-+          fail($sformatf("bench: no samples give phase error 0x%04h", angle));
 +        for (int n = 0; n < DUMP; n++) signal.planted[b.payload + DUMP * j + n] = x[n];
 +
 +        d = correlate(slot, x);
@@ -527,7 +540,7 @@ index a0c6f88..1e92378 100644
 +
 +        update(l, b.pred, cfgs[j], ch, sat, d, restarts[j], j == sums.size() - 1, 1, w, rec,
 +               clamped);
-+        limit = 256 << clamps[j];
++        limit = 65536 << clamps[j];
 +        kept  = sums[j] > limit ? limit : (sums[j] < -limit ? -limit : sums[j]);
 +        if (clamped != (kept != sums[j]) || w.r != 24'(kept))
 +          fail($sformatf("bench: model took rate sum %0d at k = %0d to 0x%06h", sums[j], clamps[j],
@@ -589,30 +602,30 @@ index a0c6f88..1e92378 100644
 +    endfunction
 +
 +    // LOOP_CFG written while updates run. With silent samples every phase
-+    // error is 0x4706, so with ki = 8 each update adds 18,182 to the rate,
-+    // which k = 0 clamps at 256 and k = 7 keeps. The first four writes are
++    // error is 0x4706, so with ki = 4 each update adds 290,912 to the rate,
++    // which k = 0 clamps at 65,536 and k = 7 keeps. The first four writes are
 +    // issued a few cycles after a job starts, so they land inside it, before
-+    // its rate step; each must act from the next job on. The flag set by the
-+    // first clamp stays over the updates without one, up to a restart.
++    // its rate step, and each must act from the next job on. The flag set by
++    // the first clamp stays over the updates without one, up to a restart.
 +    task clamp_job_start(int sat);
 +      trk_burst b;
 +      int       values [4];
 +      int       first;
 +
 +      values = '{0, 7, 0, 7};
-+      loop_cfg(7, 6, 8, 2);
++      loop_cfg(7, 6, 4, 2);
 +      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
 +      push(6, sat, 10);
 +      b = last_burst();
 +      wait_judged(b);
 +      for (int j = 0; j < 4; j++) begin
 +        wait_sample(b.payload + DUMP * (j + 1) - 1 + 3 + j % 3);
-+        loop_cfg(values[j], 6, 8, 2);
++        loop_cfg(values[j], 6, 4, 2);
 +      end
 +      wait_sample(b.payload + DUMP * 6 - 1 + LATENCY + 3);
 +      restart(sat);
 +      wait_sample(b.payload + DUMP * 8 - 1 + LATENCY + 3);
-+      loop_cfg(0, 6, 8, 2);
++      loop_cfg(0, 6, 4, 2);
 +
 +      first = board.notes.size();
 +      board.expect_unqueued = 1;
@@ -621,12 +634,13 @@ index a0c6f88..1e92378 100644
 +      board.expect_unqueued = 0;
 +      if (board.fresh_dumps.size() != 1 || board.fresh_dumps[0] != 6)
 +        fail("clamp while updates run: the restart did not make update 6 fresh");
-+      expect_flags(sat, first, "0101010111", "0111110111", "clamp while updates run");
++      expect_flags(sat, first, "0101000011", "0111110011", "clamp while updates run");
 +    endtask
 +
 +    // The stored flag: zero in a missed record, kept by the next burst's
-+    // acquisition, cleared by a restart and by a core reset. Each burst's
-+    // first update does not clamp, so its flag is the stored one.
++    // acquisition, cleared by a restart and by a core reset. At k = 3 each
++    // burst's first update stays inside 2^19 and its second clamps, so the
++    // first record's flag is the stored one.
 +    task clamp_flag(int sat);
 +      int first;
 +
@@ -634,7 +648,7 @@ index a0c6f88..1e92378 100644
 +      evaluate_now();
 +
 +      first = board.notes.size();
-+      loop_cfg(7, 6, 8, 2);
++      loop_cfg(3, 6, 4, 2);
 +      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
 +      push(6, sat, 2);
 +      evaluate_now();
@@ -651,7 +665,7 @@ index a0c6f88..1e92378 100644
 +      core_reset(RESET_NS);
 +      set_ctrl(32'h3);
 +      reg_expect(LOOP_CFG, LOOP_CFG_RESET, "clamp field after a core reset");
-+      loop_cfg(7, 6, 8, 2);
++      loop_cfg(3, 6, 4, 2);
 +      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
 +      push(6, sat, 2);
 +      evaluate_now();
@@ -659,9 +673,10 @@ index a0c6f88..1e92378 100644
 +    endtask
 +
 +    // Two satellites whose dumps load in the same sample, on channels 0 and 1,
-+    // so that the second update runs right behind the first. A restart of one
-+    // of them in between sets which of the two clamps: first the one served
-+    // first, then the one served second.
++    // so that the second update runs right behind the first. At k = 3 every
++    // update after a burst's first clamps, and a restart of one satellite in
++    // between sets which of the two clamps: first the one served first, then
++    // the one served second.
 +    task clamp_pairs(int sat_first, int sat_second);
 +      logic [47:0] epoch;
 +      trk_burst    first_burst;
@@ -669,7 +684,7 @@ index a0c6f88..1e92378 100644
 +      int          first;
 +      int          pairs;
 +
-+      loop_cfg(7, 6, 8, 2);
++      loop_cfg(3, 6, 4, 2);
 +      epoch = sample_epoch(6000);
 +      commit(sat_first, make_prediction(epoch, 24'h0, 24'h0, 16'd8));
 +      commit(sat_second, make_prediction(epoch + 48'd4096, 24'h0, 24'h0, 16'd8));
@@ -712,7 +727,7 @@ index a0c6f88..1e92378 100644
      // ======================================================================
      // Random mix
      // ======================================================================
-@@ -1046,8 +1398,9 @@
+@@ -1046,8 +1410,9 @@
  
        firmware_on    = 1;
        firmware_pause = random.range(1, 30);
@@ -724,8 +739,15 @@ index a0c6f88..1e92378 100644
        reg_write(SEARCH_CFG, {16'(4 * random.range(150, 350)), 16'(random.range(256, 8192))});
        set_ctrl({30'h0, 1'(random.range(0, 1)), 1'b1});
        window = int'(search_shadow[31:16]);
+@@ -1174,4 +1539,6 @@
+         end
+       end
+       evaluate_now();
++      $display("random: %0d updates at k = %0d, %0d clamp", board.updates, loop_shadow[14:12],
++               board.clamps);
+     endtask
 diff --git a/tb/trk_check_pkg.sv b/tb/trk_check_pkg.sv
-index 0ca7dc6..eef8979 100644
+index 0ca7dc6..17434fd 100644
 --- a/tb/trk_check_pkg.sv
 +++ b/tb/trk_check_pkg.sv
 @@ -15,6 +15,16 @@ package trk_check_pkg;
@@ -749,19 +771,19 @@ index 0ca7dc6..eef8979 100644
      int         update_cycles;
      int         write_delay_max;
  
-+    // rate clamps, and records held to the base revision's model where the
-+    // update does not clamp
++    // rate clamps, and records held to the base revision's model, which
++    // keeps its own loop state
 +    bit           compare_base;
 +    int           updates;
 +    int           clamps;
 +    int           base_checked;
-+    int           base_unflagged;
++    loop_state_t  base_state [SATS];
 +    update_note_t notes[$];
 +
      // bursts that ran, for the figures
      int         run_first[$];
      int         run_last[$];
-@@ -70,6 +89,11 @@ package trk_check_pkg;
+@@ -70,10 +89,15 @@ package trk_check_pkg;
        mismatches      = 0;
        update_cycles   = 0;
        write_delay_max = 0;
@@ -769,22 +791,30 @@ index 0ca7dc6..eef8979 100644
 +      updates         = 0;
 +      clamps          = 0;
 +      base_checked    = 0;
-+      base_unflagged  = 0;
        for (int s = 0; s < SATS; s++) begin
-         valid[s]     = 0;
-         valid_era[s] = 0;
+-        valid[s]     = 0;
+-        valid_era[s] = 0;
+-        state[s]     = '0;
++        valid[s]      = 0;
++        valid_era[s]  = 0;
++        state[s]      = '0;
++        base_state[s] = '0;
+       end
+     endfunction
+ 
 @@ -242,6 +266,45 @@ package trk_check_pkg;
        return clean;
      endfunction
  
-+    // A record of an update that does not clamp must equal the base
-+    // revision's, made from the same loop state.
-+    function void compare_base_record(record_t expected, record_t actual, trk_burst b, int dump,
-+                                      bit flagged);
++    // With the clamp at its reset value every record must equal the base
++    // revision's.
++    function void compare_base_record(record_t expected, record_t actual, trk_burst b, int dump);
 +      bit clean;
 +      clean = 1;
 +      compare_field("base flags", expected.flags, actual.flags & ~(8'h1 << FLAG_QUEUED), b, dump,
 +                    clean);
++      compare_field("base channel", expected.channel, actual.channel, b, dump, clean);
++      compare_field("base satellite", expected.satellite, actual.satellite, b, dump, clean);
 +      compare_field("base dump_index", expected.dump_index, actual.dump_index, b, dump, clean);
 +      compare_field("base carrier_phase", expected.carrier_phase, actual.carrier_phase, b, dump,
 +                    clean);
@@ -793,7 +823,6 @@ index 0ca7dc6..eef8979 100644
 +      compare_field("base magnitude", expected.magnitude, actual.magnitude, b, dump, clean);
 +      compare_field("base phase_error", expected.phase_error, actual.phase_error, b, dump, clean);
 +      base_checked++;
-+      if (!flagged) base_unflagged++;
 +    endfunction
 +
 +    // LOOP_CFG in force when the job of a dump starts. A write that ends
@@ -819,7 +848,15 @@ index 0ca7dc6..eef8979 100644
      function bit missed_matches(trk_burst b, record_t actual);
        return actual.channel == 4'(b.channel) && actual.satellite == 6'(b.satellite);
      endfunction
-@@ -372,9 +435,15 @@ package trk_check_pkg;
+@@ -354,6 +417,7 @@ package trk_check_pkg;
+                              0, 0, "acquisition");
+       acquired   = acquire(state[sat], !fresh, b.f_star, ch);
+       state[sat] = acquired;
++      if (compare_base) base_state[sat] = acquire(base_state[sat], !fresh, b.f_star, ch);
+       valid[sat] = 1;
+       valid_era[sat] = b.era;
+ 
+@@ -372,9 +436,15 @@ package trk_check_pkg;
          bit          recorded;
          bit          has_hint;
          bit          hint;
@@ -828,14 +865,14 @@ index 0ca7dc6..eef8979 100644
 +        loop_cfg_t   cfg;
          loop_state_t l;
          loop_state_t w;
-+        loop_state_t base_state;
++        loop_state_t base_w;
          record_t     expected;
 +        record_t     base_expected;
 +        update_note_t note;
  
          dump_sample = b.payload + DUMP * (k + 1) - 1;
          if (dump_sample >= limit) break;
-@@ -403,8 +472,16 @@ package trk_check_pkg;
+@@ -403,8 +473,18 @@ package trk_check_pkg;
                               $sformatf("update of dump %0d", k));
  
          if (fresh) fresh_dumps.push_back(k);
@@ -844,9 +881,11 @@ index 0ca7dc6..eef8979 100644
 +        l   = fresh ? fresh_state(b.pred, ch) : state[sat];
 +        cfg = job_cfg(b, dump_sample, k);
 +        update(l, b.pred, cfg, ch, sat, d, fresh, last, 1, w, expected, clamped);
-+        if (compare_base)
-+          update(l, b.pred, cfg, ch, sat, d, fresh, last, 0, base_state, base_expected,
-+                 base_clamped);
++        if (compare_base) begin
++          update(fresh ? l : base_state[sat], b.pred, cfg, ch, sat, d, fresh, last, 0, base_w,
++                 base_expected, base_clamped);
++          base_state[sat] = base_w;
++        end
 +        updates++;
 +        if (clamped) clamps++;
 +        note = '{satellite: sat, dump: k, clamped: clamped, recorded: 0, flags: '0,
@@ -854,19 +893,18 @@ index 0ca7dc6..eef8979 100644
          state[sat] = w;
          valid[sat] = 1;
          valid_era[sat] = b.era;
-@@ -415,6 +492,11 @@ package trk_check_pkg;
+@@ -415,6 +495,10 @@ package trk_check_pkg;
            if (tracked[ch].size() > 0 && tracked[ch][0].satellite == expected.satellite
                && tracked[ch][0].dump_index == expected.dump_index) begin
              if (!compare(expected, tracked[ch][0], b, k, dump_sample)) clean = 0;
-+            if (compare_base && !clamped)
-+              compare_base_record(base_expected, tracked[ch][0], b, k, l.rsvd[0]);
++            if (compare_base) compare_base_record(base_expected, tracked[ch][0], b, k);
 +            note.recorded    = 1;
 +            note.flags       = tracked[ch][0].flags;
 +            note.write_stamp = tracked[ch][0].write_stamp;
              void'(tracked[ch].pop_front());
            end else if (lossy(dump_sample) || dump_sample + 2048 >= limit) begin
              records_lost++;
-@@ -426,6 +508,7 @@ package trk_check_pkg;
+@@ -426,6 +510,7 @@ package trk_check_pkg;
                               ? {", channel's next is ", record_text(tracked[ch][0])} : ""));
            end
          end
@@ -875,7 +913,7 @@ index 0ca7dc6..eef8979 100644
  
        run_first.push_back(b.first_sample);
 diff --git a/tb/trk_model_pkg.sv b/tb/trk_model_pkg.sv
-index 6e76999..3145432 100644
+index 6e76999..47415d8 100644
 --- a/tb/trk_model_pkg.sv
 +++ b/tb/trk_model_pkg.sv
 @@ -84,6 +84,7 @@ package trk_model_pkg;
@@ -915,9 +953,9 @@ index 6e76999..3145432 100644
      rate_step      = rate_step >>> cfg.ki;
      r_new          = l.r + rate_step;
 +
-+    // rate clamp, on the wrapped sum, a rate at the bound kept
++    // rate clamp on the wrapped sum, a rate at the bound kept
 +    rate    = int'($signed(r_new));
-+    bound   = 256 << cfg.clamp;
++    bound   = 65536 << cfg.clamp;
 +    clamped = 0;
 +    if (limit && rate > bound) begin
 +      r_new   = 24'(bound);
@@ -984,7 +1022,7 @@ index 6e76999..3145432 100644
      // the last lane or it has no dump interval.
      function bit refuses(int channel, int intervals);
 diff --git a/tb/trk_stim_pkg.sv b/tb/trk_stim_pkg.sv
-index dc5af6a..1e9464b 100644
+index dc5af6a..054abb7 100644
 --- a/tb/trk_stim_pkg.sv
 +++ b/tb/trk_stim_pkg.sv
 @@ -72,6 +72,7 @@ package trk_stim_pkg;
@@ -1003,7 +1041,7 @@ index dc5af6a..1e9464b 100644
        if (silent) return 8'h00;
        value_i = noise * random.gauss();
        value_q = noise * random.gauss();
-@@ -149,4 +151,109 @@ package trk_stim_pkg;
+@@ -149,4 +151,132 @@ package trk_stim_pkg;
      endfunction
    endclass
  
@@ -1073,32 +1111,37 @@ index dc5af6a..1e9464b 100644
 +  endfunction
 +
 +  // Samples of one interval whose prompt pair has the CORDIC angle asked for.
-+  // Only the samples of the most common carrier phase carry signal, so that
-+  // the sums stay on one lattice; the others are zero.
++  // Only the samples of the most common quarter class of carrier phase carry
++  // signal, so that the sums stay on one lattice, and the others are zero.
++  // Phases 4, 8 and 12 apart turn the wipe-off by exact quarter turns, which
++  // each sample undoes, so a large carrier step still leaves enough members.
 +  function automatic bit craft_interval(slot_t s, logic [15:0] angle, output logic [7:0] x [DUMP]);
 +    int phase [DUMP];
 +    bit chip  [DUMP];
-+    int count [16];
++    int count [4];
 +    int best;
 +    int members [$];
 +    int a;
 +    int b;
 +
 +    slot_trace(s, phase, chip);
-+    foreach (count[p]) count[p] = 0;
-+    for (int n = 0; n < DUMP; n++) count[phase[n]]++;
++    foreach (count[q]) count[q] = 0;
++    for (int n = 0; n < DUMP; n++) count[phase[n] % 4]++;
 +    best = 0;
-+    for (int p = 1; p < 16; p++) if (count[p] > count[best]) best = p;
++    for (int q = 1; q < 4; q++) if (count[q] > count[best]) best = q;
 +    for (int n = 0; n < DUMP; n++) begin
 +      x[n] = 8'h00;
-+      if (phase[n] == best) members.push_back(n);
++      if (phase[n] % 4 == best) members.push_back(n);
 +    end
 +    if (!prompt_sums(angle, best, 7 * members.size(), a, b)) return 0;
 +
-+    // each member takes its share of a and b, signed by its chip
++    // each member takes its share of a and b, turned back by its quarter
++    // turns and signed by its chip
 +    foreach (members[m]) begin
 +      int share_a;
 +      int share_b;
++      int turned_a;
++      int turned_b;
 +      int sign;
 +      share_a = a / members.size();
 +      share_b = b / members.size();
@@ -1106,8 +1149,26 @@ index dc5af6a..1e9464b 100644
 +        share_a += a < 0 ? -1 : 1;
 +      if (m < (b % members.size() < 0 ? -(b % members.size()) : b % members.size()))
 +        share_b += b < 0 ? -1 : 1;
++      case (phase[members[m]] / 4)
++        0: begin
++          turned_a = share_a;
++          turned_b = share_b;
++        end
++        1: begin
++          turned_a = -share_b;
++          turned_b = share_a;
++        end
++        2: begin
++          turned_a = -share_a;
++          turned_b = -share_b;
++        end
++        default: begin
++          turned_a = share_b;
++          turned_b = -share_a;
++        end
++      endcase
 +      sign = chip[members[m]] ? -1 : 1;
-+      x[members[m]] = {4'(sign * share_a), 4'(sign * share_b)};
++      x[members[m]] = {4'(sign * turned_a), 4'(sign * turned_b)};
 +    end
 +    return 1;
 +  endfunction
