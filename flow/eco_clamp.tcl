@@ -704,6 +704,39 @@ foreach entry [lsort -real -decreasing -index 0 $far] {
         [plain $name] $moved $x $y $place_x $place_y]
 }
 puts $report "channel windows opened: $windows"
+
+# ============================================================================
+# Buffers on long new nets
+# ============================================================================
+# k runs from job_clamp, on an ungated leaf beside the other job registers, to
+# the clamp at the channel mouth. A new net whose loads lie that far from its
+# driver gets a buffer among the far loads, so that the flop drives a short
+# wire and the buffer the long one.
+set buffered 0
+dict for {name inst} $new_cells {
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set here [location $inst]
+    set count [llength [loads $net]]
+    set far {}
+    foreach load [loads $net] {
+        if {[distance $here [location [$load getInst]]] > $eco_buffer_length} { lappend far $load }
+    }
+    if {![llength $far]} continue
+    set place [outside_macros [mean [lmap load $far { location [$load getInst] }]]]
+    set buffer [new_cell $eco_buffer_cell]
+    set out [new_net]
+    attach [$buffer findITerm A] $net
+    attach [$buffer findITerm X] $out
+    foreach load $far { attach $load $out }
+    dict set targets [$buffer getName] $place
+    $buffer setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts $report [format "buffer %-10s on %-36s %d of %d loads, %.0f um away" [$buffer getName] [plain [$net getName]] \
+        [llength $far] $count [distance $here $place]]
+    incr buffered
+}
+if {$buffered && ![legalize]} { error "legalization of the buffers failed" }
 check_placement -verbose
 
 # ============================================================================
@@ -976,34 +1009,57 @@ proc hold_out {delay base limit} {
     return $held
 }
 
-set repaired_from [cell_places]
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
-
-set held [hold_out max $base_setup $eco_change_setup_margin]
-repair_timing -setup -setup_margin $eco_change_setup_margin -max_utilization $max_utilization
-foreach pin $held { unset_path_exceptions -setup -to $pin }
-
-set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typ fast} { worst_slack -min -corner $corner }]]
-if {$hold_worst < $eco_hold_margin} {
-    set held [hold_out min $base_hold [expr {$eco_hold_margin + $eco_hold_band}]]
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-    foreach pin $held { unset_path_exceptions -hold -to $pin }
-} else {
-    puts $report [format "hold repair left out: worst hold slack %.3f ns against a margin of %.2f ns" $hold_worst $eco_hold_margin]
+# Endpoints below the change's margin that the change made worse
+proc change_misses {} {
+    set misses {}
+    dict for {name slack} [near_endpoints max $::eco_change_setup_margin] {
+        if {[dict exists $::base_setup $name] && $slack >= [dict get $::base_setup $name] - 0.005} continue
+        dict set misses $name $slack
+    }
+    return $misses
 }
 
-if {![legalize]} { error "legalization after repair failed" }
-check_placement -verbose
+# Repair estimates the wires that it changes, and a long net can come out of
+# the router slower than it was estimated, so repair runs again on the
+# extraction while the change's paths miss their margin.
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+    set repaired_from [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+
+    set held [hold_out max $base_setup $eco_change_setup_margin]
+    repair_timing -setup -setup_margin $eco_change_setup_margin -max_utilization $max_utilization
+    foreach pin $held { unset_path_exceptions -setup -to $pin }
+
+    set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typ fast} { worst_slack -min -corner $corner }]]
+    if {$hold_worst < $eco_hold_margin} {
+        set held [hold_out min $base_hold [expr {$eco_hold_margin + $eco_hold_band}]]
+        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+        foreach pin $held { unset_path_exceptions -hold -to $pin }
+    } else {
+        puts $report [format "hold repair left out: worst hold slack %.3f ns against a margin of %.2f ns" $hold_worst $eco_hold_margin]
+    }
+
+    if {![legalize]} { error "legalization after repair failed" }
+    check_placement -verbose
+    finish_route eco_clamp_repair_$round [changed_nets $repaired_from {}]
+    time_layout eco_clamp_repair_$round
+
+    set misses [change_misses]
+    puts $report [format "repair %d: %d endpoints of the change below %.2f ns" $round [dict size $misses] $eco_change_setup_margin]
+    if {![dict size $misses]} break
+}
+report_stage routed
+report_checks -path_delay max -group_path_count 10 -format end > $build/routed_paths.txt
+report_checks -path_delay max -path_group clk_core -format full_clock_expanded >> $build/routed_paths.txt
 
 # Placement without fill, and the floorplan's figures, for the floorplan check
+remove_fillers
 write_def $build/placed.def
+filler_placement $fill_cells
+global_connect
 file copy -force $base/floorplan.rpt $build/floorplan.rpt
-finish_route eco_clamp_repair [changed_nets $repaired_from {}]
-time_layout routed
-report_checks -path_delay max -group_path_count 10 -format end > $build/routed_paths.txt
-report_checks -path_delay max -format full_clock_expanded >> $build/routed_paths.txt
 
 # ============================================================================
 # Figures against the base

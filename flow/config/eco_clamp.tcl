@@ -36,6 +36,10 @@ set eco_window_width      30.0
 set eco_windows_per_round 8
 set eco_legalize_rounds   12
 
+# A new net with loads this far from its driver gets a buffer among them
+set eco_buffer_length     300.0
+set eco_buffer_cell       sg13g2_buf_4
+
 # ============================================================================
 # Clock leaves, resets and scan enables
 # ============================================================================
@@ -57,4 +61,5 @@ set eco_enable_fanout     8
 # a pin without access is run again this often.
 set eco_change_setup_margin 0.60
 set eco_hold_band           0.10
+set eco_repair_rounds       2
 set eco_route_rounds        3
