@@ -9,27 +9,26 @@ Jostaberry-TRK integration notes
 1 Block
 =======
 
-Jostaberry-TRK is delivered as one hard block, ``trk_top``, in IHP SG13G2.
-It holds about 48,000 standard cells and nine SRAM macros, is routed on
-Metal1 to Metal5, and brings its supplies out on TopMetal1. TopMetal2 is
-left to the chip. The outline is given below.
+Jostaberry-TRK is delivered as one hard block, ``trk_top``, in IHP SG13G2,
+in two revisions that share one outline, one pin map and one power grid
+(section 7). It holds about 42,600 standard cells and nine SRAM macros, is
+routed on Metal1 to Metal5, and brings its supplies out on TopMetal1.
+TopMetal2 is left to the chip. The outline is given below.
 
 .. table:: Outline
 
    =================== =======================
    Item                Value
    =================== =======================
-   Die                 2,268.96 x 1,477.98 um
-   Core                2,133.12 x 1,425.06 um
+   Die                 2,092.32 x 1,394.82 um
+   Core                2,041.44 x 1,341.90 um
    Core offset         25.44 um west, 26.46 um south
    Highest signal      Metal5
    Supply layer        TopMetal1
    =================== =======================
 
-The east margin is 110.4 um wide, against 25 um on the other sides, because
-wires from the loop update to the far ends of the southeast channels run
-round the macro stacks there. The chip must keep its own wires out of the
-whole die on Metal1 to TopMetal1.
+The chip must keep its own wires out of the whole die on Metal1 to
+TopMetal1.
 
 2 Signal pins
 =============
@@ -43,12 +42,12 @@ the die's lower-left corner.
    ======== =============================================== ====================== ==========
    Edge     Ports                                           Span                   Clock
    ======== =============================================== ====================== ==========
-   West     ``smp_i[3:0]``, ``smp_q[3:0]``, ``smp_valid``   y 557 to 577 um        clk_core
-   North    ``clk_core``, ``rst_core_n``                    x 59 to 60 um          
-   North    ``hclk``, ``hresetn`` and the AHB-Lite slave,   x 81 to 1,436 um       hclk
+   West     ``smp_i[3:0]``, ``smp_q[3:0]``, ``smp_valid``   y 602 to 628 um        clk_core
+   North    ``clk_core``, ``rst_core_n``                    x 59 to 60 um
+   North    ``hclk``, ``hresetn`` and the AHB-Lite slave,   x 80 to 1,344 um       hclk
             ``irq``
-   East     ``tk_time[47:0]``, ``tk_epoch``                 y 751 to 980 um        clk_core
-   South    ``scan_en``, ``test_mode``, ``scan_in[7:0]``,   x 748 to 1,353 um      both
+   East     ``tk_time[47:0]``, ``tk_epoch``                 y 634 to 852 um        clk_core
+   South    ``scan_en``, ``test_mode``, ``scan_in[7:0]``,   x 748 to 1,202 um      both
             ``scan_out[7:0]``
    ======== =============================================== ====================== ==========
 
@@ -56,37 +55,38 @@ Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF
 load. The input and output delays of the specification count from the mean
 clock arrival at the block's registers, so the chip's clock tree must bring
 each clock to the pin with its port registers' budget in view (section 4).
+The port budgets are those of the requirements: 2.5 ns on the sample bus,
+5.0 ns on the AHB-Lite inputs and outputs, and 3.6 ns on the time count.
 
 3 Supplies and feed points
 ==========================
 
 ``VDD`` and ``VSS`` are pins on every TopMetal1 strap of the block grid.
-The straps run north to south over the whole die height, 3.2 um wide, with
-one strap of each net every 75.6 um (28 of each). The first ``VSS`` strap
-is centred at x = 44.34 um and the first ``VDD`` strap 7.2 um east of it.
+The straps run north to south, 3.2 um wide, with one strap of each net every
+75.6 um (27 of ``VDD`` and 28 of ``VSS``). The first ``VSS`` strap is
+centred at x = 44.34 um and the first ``VDD`` strap 7.2 um east of it. The
+straps over the southeast SRAM stack are cut where the stack's own grid
+takes over, so a chip strap finds a block strap under it only where one is
+drawn.
 
 The chip feeds the block from horizontal TopMetal2 straps that cross these
 TopMetal1 straps, with a via at each crossing of the same net. The
 sign-off IR-drop run places its feed points there. It assumes ``VDD`` and
 ``VSS`` straps that alternate, each net at a pitch of 150 um, the first
 ``VDD`` strap at y = 50 um and the first ``VSS`` strap at y = 125 um. That
-gives 280 feed points for each net.
+gives 243 feed points on ``VDD`` and 244 on ``VSS``, listed in the sign-off
+configuration and written by ``scripts/power_sources.py``.
 
 The pitch is derived from the TopMetal1 share of the drop. The block draws
-83.5 mW at the typical corner (70 mA at 1.2 V), shared by 28 straps of
-1,478 um, which is 1.68 uA for each um of strap. A TopMetal1 strap of 3.2 um
-at 0.021 ohm a square has 6.6 mohm for each um, and between feeds p apart
-its drop peaks midway at i r p^2 / 8. At p = 150 um that is 0.03 mV, and
-the strap's share would reach a tenth of the 36 mV budget only at p = 1.6
-mm. The pitch is therefore free for the chip to choose from its own needs;
-150 um is a usual chip-level pitch for 10 um TopMetal2 straps and leaves
-each net 13% of the layer. The block's own drop comes from its Metal1 rails
-and vias: sign-off read 0.65 mV on ``VDD`` and 0.86 mV on ``VSS`` (0.07%)
-from these feed points.
-
-The block holds its static IR drop within 3% of the supply on each rail,
-measured from these feed points. The chip's TopMetal2 grid and pads add
-their own drop on top, so the chip must budget that separately.
+75.3 mW at the typical corner on the testbench's workload (63 mA at 1.2 V),
+shared by 27 straps of 1,395 um, which is 1.7 uA for each um of strap. A
+TopMetal1 strap of 3.2 um at 0.021 ohm a square has 6.6 mohm for each um,
+and between feeds p apart its drop peaks midway at i r p^2 / 8. At p = 150
+um that is 0.03 mV, so the pitch is free for the chip to choose from its
+own needs. The block's own drop comes from its Metal1 rails and vias:
+sign-off read 0.86 mV (0.07%) from these feed points, the block's IR share
+against the 3% limit of each rail. The chip's TopMetal2 grid and pads add
+their own drop on top, and the chip must budget that separately.
 
 TopMetal2 straps over the block must follow TM2.bR of the kit: where a
 strap is wider than 5 um and runs beside another for over 50 um, the two
@@ -98,27 +98,30 @@ meets it with room to spare.
 
 ``clk_core`` enters at the north edge, 60 um from the west corner. A trunk
 of ``sg13g2_buf_16`` cells on Metal4 and Metal5, at twice the default width
-and spacing, carries it to a tap near the centroid of its 10,752 sinks, and
+and spacing, carries it to a tap near the centroid of its 8,935 sinks, and
 the tree below the tap reaches every register and SRAM clock pin. ``hclk``
-enters at x = 1,389 um on the north edge and has its own tree. The two
+enters at x = 1,288 um on the north edge and has its own tree. The two
 clocks are asynchronous.
 
-Insertion delay and skew of ``clk_core`` on the routed layout, over every
-register and SRAM clock pin without derates, are listed below. Both modes
-give the same figures.
+Insertion delay and skew of ``clk_core`` on the routed base revision, over
+every register and SRAM clock pin without derates, are listed below
+(``make check-clock``). Both modes give the same figures. The ECO revision
+adds seven flops to existing leaves and changes no clock cell; its figures
+are given in the ECO run record.
 
-.. table:: clk_core insertion and skew
+.. table:: clk_core insertion and skew, base revision
 
    ======== =============== ========== ============
    Corner   Insertion (ns)  Skew (ns)  Limits (ns)
    ======== =============== ========== ============
-   slow     2.209           0.441      2.7 and 0.6
-   typ      1.465           0.322      2.7 and 0.6
-   fast     1.032           0.236      2.7 and 0.6
+   slow     1.921           0.294      2.7 and 0.6
+   typ      1.233           0.200      2.7 and 0.6
+   fast     0.860           0.154      2.7 and 0.6
    ======== =============== ========== ============
 
 The decimator's launch into ``smp_i``, ``smp_q`` and ``smp_valid`` is
-budgeted against the slow-corner insertion delay.
+budgeted against the slow-corner insertion delay, which the chip must
+match within the spread of 0.294 ns.
 
 5 Modes and timing views
 ========================
@@ -141,9 +144,8 @@ The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` of the kit's standard cells, with the SRAMs' slow, typical
 and fast (-55 C) views. Parasitics are extracted with the kit's nominal
 rules, and capacitance is taken 12% higher at the slow corner and 12% lower
-at the fast one. The block's LEF abstract and Liberty views are not yet
-written by the flow: until they are, the chip times the block flat from
-the final netlist and the sign-off parasitics.
+at the fast one. The chip times the block from its Liberty views (section
+8), or flat from the final netlist and the parasitics of each corner.
 
 6 What the chip provides
 ========================
@@ -171,7 +173,32 @@ The chip must provide the items below.
                                     loaded with at most 20 fF
    ================================ ==========================================================
 
-7 Hand-off views
+7 Revisions
+===========
+
+The block is delivered in two revisions, listed below. Both have the same
+outline, pins, pin order, power grid, SRAMs and clock tree, so the chip can
+take either into the same place with the same feed points.
+
+.. table:: Revisions
+
+   ========= ========================== ==============================================
+   Revision  Build folder               Difference
+   ========= ========================== ==============================================
+   Base      ``build/trk``              Without the Doppler-rate clamp. LOOP_CFG bits
+                                        14 to 12 read zero, reset 0x0642
+   ECO       ``build/trk-eco``          With the clamp of the late change (the late
+                                        change's design): LOOP_CFG bits 14 to 12 hold
+                                        ``k``, reset 0x7642, and record flag 4 is the
+                                        sticky clamp flag
+   ========= ========================== ==============================================
+
+The chip selects a revision by taking that build folder's views. Firmware
+can tell them apart by reading LOOP_CFG after a core reset, and writes bits
+14 to 12 as 7 in both, so that one firmware image serves either. At the
+reset value the ECO revision tracks exactly as the base does.
+
+8 Hand-off views
 ================
 
 The views of a revision are built from its final routed database by ``make
