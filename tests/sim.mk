@@ -87,7 +87,7 @@ resets = mkdir -p $(RESET_BUILD)/$(1); \
     for order in $(RESET_ORDERS); do \
         log=$(RESET_BUILD)/$(1)/$$order.log; \
         /usr/bin/time -f "reset $(1) $$order %e s" -a -o $(SIM_TIMES) \
-            $(2) $(SIM_TOP) reset_tb -f $(RESET_BUILD)/$(1)/files.f +order=$$order > $$log 2>&1; \
+            $(2) $(SIM_TOP) reset_tb -f $(RESET_BUILD)/$(1)/files.f +order=$$order $(RESET_PLUSARGS) > $$log 2>&1; \
         status=$$?; \
         grep -h "^RESET" $$log || echo "RESET FAIL order $$order no result, exit $$status"; \
         grep -q "^RESET PASS" $$log && test $$status -eq 0 || { failed=$$((failed + 1)); grep -h -m 2 " ns: " $$log; }; \

@@ -163,6 +163,9 @@ module reset_tb;
     end
   endtask
 
+  // LOOP_CFG after a reset; the ECO revision gives +loop_cfg=7642.
+  logic [31:0] loop_cfg_reset = 32'h0000_0642;
+
   // Reads in the first cycle after a reset, then the registers once the
   // crossing is ready. A core register may answer ERROR until HSTATUS bit 0 is set.
   task automatic check_registers();
@@ -172,7 +175,7 @@ module reset_tb;
     int          polls;
 
     ahb_read(LOOP_CFG, data, error, abandoned);
-    if (error === 1'b0 && data !== 32'h0000_0642) begin
+    if (error === 1'b0 && data !== loop_cfg_reset) begin
       faults++;
       $display("%t: first LOOP_CFG read gave %h", $time, data);
     end
@@ -190,7 +193,7 @@ module reset_tb;
     expect_read(ID,         32'h4A54_524B);
     expect_read(IRQ_CTRL,   32'h0000_0100);
     expect_read(CTRL,       32'h0000_0000);
-    expect_read(LOOP_CFG,   32'h0000_0642);
+    expect_read(LOOP_CFG,   loop_cfg_reset);
     expect_read(SEARCH_CFG, 32'h0400_0800);
     expect_read(STATUS,     32'h0000_0000);
     expect_read(SAT_VALID,  32'h0000_0000);
@@ -262,6 +265,7 @@ module reset_tb;
     $assertoff(0, dut);
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("order=%s", order)) order = "together";
+    void'($value$plusargs("loop_cfg=%h", loop_cfg_reset));
     repeat (5) @(posedge hclk);
     #1;
 
