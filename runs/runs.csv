@@ -21,6 +21,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 005h,2026-12-25,e4efa7d,signoff-timing,0.199,,-0.040,44,0,1077177,56.41,005-routed-sram-nets.rst
 006a,2026-12-25,cc0364d,signoff,0.292,,0.042,36,520,1076123,56.37,006-signoff-make.rst
 006b,2026-12-25,1457184,signoff,0.130,,0.026,31,0,1069576,56.16,006-signoff-make.rst
+007,2026-12-25,4d065c8,eco-signoff-timing,0.104,,0.091,,0,952141,58.03,007-eco-dev.rst
 008a,2026-12-25,21d2c51,groute,-0.38,,,36343,,,,008-three-lane-closure.rst
 008b,2026-12-25,21d2c51,groute,,,,26013,,,,008-three-lane-closure.rst
 008c,2026-12-25,21d2c51,groute,0.63,0.000,-0.097,402,,912306,56.57,008-three-lane-closure.rst
