@@ -807,11 +807,11 @@ proc join_nearest {inst pin like limit reach kind} {
 }
 
 set pin_nets [dict create CLK [pin_nets CLK] RESET_B [pin_nets RESET_B] SCE [pin_nets SCE]]
-set huge 1e9
+set unlimited 1e9
 dict for {name like} $templates {
     set inst [register $name]
     join_nearest $inst CLK [register $like] $eco_leaf_fanout $eco_leaf_reach leaf
-    join_nearest $inst RESET_B [register $like] $eco_reset_fanout $huge reset
+    join_nearest $inst RESET_B [register $like] $eco_reset_fanout $unlimited reset
 }
 
 # ============================================================================
@@ -908,7 +908,7 @@ dict for {name like} $templates {
         touch [output $inst]
     }
     attach [$inst findITerm SCD] $link
-    join_nearest $inst SCE $previous $eco_enable_fanout $huge enable
+    join_nearest $inst SCE $previous $eco_enable_fanout $unlimited enable
     puts $report [format "chain  %-36s chain %d after %s, %.1f um" $name $index [plain [$previous getName]] $away]
 }
 
