@@ -275,11 +275,28 @@ SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_ARGS ?=
 OWN_CHECKS  := check-clock check-rate check-topmetal2 check-floorplan scan-sim reset-sim
 
+# Both revisions: the base in BUILD, then the ECO revision made on the base's
+# routed database in ECO_BUILD, each with its own sign-off run, own checks and
+# hand-off views. Every step runs, and the target fails at the end if any did.
+ECO_CONFIG      := signoff/$(LEVEL)-eco.toml
+ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-eco
+REVISION_CHECKS := $(OWN_CHECKS) views check-views
+
 signoff: $(BUILD)/final.gds
 	@failed=""; \
+	echo "=== base revision"; \
 	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || failed="signoff"; \
 	grep -hE "^(FAIL|ERROR)|^SIGNOFF" $(LOGS)/signoff.log; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(REVISION_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "=== ECO revision"; \
+	$(MAKE) --no-print-directory eco-layout || failed="$$failed eco-layout"; \
+	mkdir -p $(ECO_BUILD)/logs; \
+	$(PIN) signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 \
+	    || failed="$$failed eco:signoff"; \
+	grep -hE "^(FAIL|ERROR)|^SIGNOFF" $(ECO_BUILD)/logs/signoff.log; \
+	for check in $(REVISION_CHECKS); do \
+	    $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $$check || failed="$$failed eco:$$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi
 
 versions:
