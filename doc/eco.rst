@@ -121,7 +121,7 @@ and makes the change in place:
    whose fanout is below the cell library's limit of 8, the nearest such
    leaf first. No clock buffer is added, and the tree's cells and places
    stay. The stage reports each new flop's leaf with its fanout before and
-   after, and fails when no leaf within 150 um has room. Insertion delay
+   after, and fails when no leaf within 400 um has room. Insertion delay
    and skew are checked again on the ECO layout.
 4. Each new flip-flop is inserted into the scan chain of its clock that
    holds the nearest flop, after that flop. The stage reports the chain

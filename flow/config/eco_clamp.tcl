@@ -46,7 +46,7 @@ set eco_buffer_cell       sg13g2_buf_4
 # The kit's fanout limit of 8 binds clock leaves, so a leaf takes a new flop
 # only while it drives fewer than 8 pins.
 set eco_leaf_fanout       8
-set eco_leaf_reach        150.0
+set eco_leaf_reach        400.0
 set eco_reset_fanout      8
 set eco_enable_fanout     8
 
