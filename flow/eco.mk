@@ -13,7 +13,19 @@ CLAMP_SDC    := constraints/trk_loop_clamp.sdc
 
 export BASE_BUILD
 
-.PHONY: eco-layout
+.PHONY: eco-layout eco-image
+
+# ============================================================================
+# Picture of the change
+# ============================================================================
+eco-image: $(BUILD)/eco.png
+
+$(BUILD)/eco.png: $(BASE_BUILD)/final.def $(ECO_BUILD)/final.def scripts/eco_image.py scripts/layout_picture.py
+	@mkdir -p $(LOGS)
+	@$(PYTHON_EXE) scripts/eco_image.py --base-def $(BASE_BUILD)/final.def --eco-def $(ECO_BUILD)/final.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --out $@ > $(LOGS)/eco_image.log 2>&1 \
+	    || { tail -25 $(LOGS)/eco_image.log; exit 1; }
+	@tail -1 $(LOGS)/eco_image.log
 
 ifeq ($(ECO_REVISION),)
 
