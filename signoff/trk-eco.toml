@@ -263,8 +263,6 @@ sources.VSS = [
     ["TopMetal1", 1934.340, 575.000], ["TopMetal1", 1934.340, 725.000], ["TopMetal1", 1934.340, 875.000], ["TopMetal1", 1934.340, 1025.000],
     ["TopMetal1", 1934.340, 1175.000], ["TopMetal1", 1934.340, 1325.000], ["TopMetal1", 2009.940, 125.000], ["TopMetal1", 2009.940, 275.000],
     ["TopMetal1", 2009.940, 425.000], ["TopMetal1", 2009.940, 575.000], ["TopMetal1", 2009.940, 725.000], ["TopMetal1", 2009.940, 875.000],
-    ["TopMetal1", 2009.940, 1025.000], ["TopMetal1", 2009.940, 1175.000], ["TopMetal1", 2009.940, 1325.000], ["TopMetal1", 2039.780, 125.000],
-    ["TopMetal1", 2039.780, 275.000], ["TopMetal1", 2039.780, 425.000], ["TopMetal1", 2039.780, 575.000], ["TopMetal1", 2039.780, 725.000],
-    ["TopMetal1", 2039.780, 875.000], ["TopMetal1", 2039.780, 1025.000], ["TopMetal1", 2039.780, 1175.000], ["TopMetal1", 2039.780, 1325.000],
+    ["TopMetal1", 2009.940, 1025.000], ["TopMetal1", 2009.940, 1175.000], ["TopMetal1", 2009.940, 1325.000], ["TopMetal1", 2039.780, 275.000],
 ]
 
