@@ -49,7 +49,7 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff early image unit-image versions FORCE \
+.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin versions FORCE \
         check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad
 
 # ============================================================================
@@ -256,6 +256,11 @@ worst-paths: $(BUILD)/final.def scripts/worst_paths.tcl
 	    $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1 \
 	    || { tail -5 $(LOGS)/worst_paths.log; exit 1; }
 	@cat $(BUILD)/worst_paths.rpt
+
+# Placed cells by kind and by the stage and repair that added them
+cell-origin: $(BUILD)/final.def scripts/cell_origin.py
+	@python3 scripts/cell_origin.py $(BUILD)/synth/$(TOP).v global=$(BUILD)/global.def detail=$(BUILD)/placed.def \
+	    cts=$(BUILD)/cts.def eco=$(BUILD)/routed.def final=$(BUILD)/final.def --csv $(BUILD)/cell_origin.csv
 
 check-rate: $(BUILD)/final.def scripts/rate_slack.tcl
 	@$(call rate_check,$(BUILD)/rate_slack.rpt,)

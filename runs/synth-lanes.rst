@@ -65,6 +65,67 @@ run recorded in ``runs/signoff.csv``.
 
 The planned size is therefore about 42,600 placed cells, not 32,000. The
 plan left out the dump registers, the double-buffered NCO words and the
-interface registers of each slot, which hold most of the lanes' 5,300 (1,768 a lane)
-flip-flops, and the clock tree, repair and hold buffers add 10% to the
-cells of the first placement.
+interface registers of each slot, which hold most of the lanes' 5,300
+(1,768 a lane) flip-flops.
+
+4 Placed cells by origin
+========================
+
+The specification's estimate describes the logic of the design. Sign-off
+counts 30,331 logic cells in the synthesized netlist (buffers and ties
+aside, its figure ``logic_cells``), and the layout adds buffers, ties and
+delay cells around them. ``make cell-origin`` (``scripts/cell_origin.py``)
+gives each placed cell of the final layout its kind and the first stage
+that holds its name. The counts below come from the final layout of run
+010 at commit ``810a19f``; the base layout rebuilt later is identical to
+it, byte for byte in its DEF.
+
+.. table:: Placed cells of the base by kind and stage
+
+   ============== ======== ========= ======== ====== ===== ======= ========
+   Stage          Logic    Inverters Buffers  Delay  Ties  Diodes  Total
+   ============== ======== ========= ======== ====== ===== ======= ========
+   synthesis      26,218   3,426     1        0      1     0       29,646
+   global         0        1,426     3,997    72     0     0       5,495
+   detail         299      499       766      58     2,036 0       3,658
+   cts            19       2         1,986    302    0     0       2,309
+   eco (routed)   0        43        1,418    19     0     5       1,485
+   total          26,536   5,396     8,168    451    2,037 5       42,593
+   ============== ======== ========= ======== ====== ===== ======= ========
+
+Of the 30,331 logic cells of synthesis, 29,644 stand in the final layout.
+Net buffering took out 378 of its inverters, and timing repair rebuilt 309
+of its gates as 362 restructured ones, so the function takes 30,006 placed
+cells. That is the part that the estimate of 32,000 describes. The other
+12,587 cells are buffers, ties, delay cells and diodes, of which one
+buffer and one tie come from synthesis. The layout added the rest, by the
+steps given below.
+
+.. table:: Cells added by the layout
+
+   ========================== ========================== =======
+   Step                       Kind                       Cells
+   ========================== ========================== =======
+   Net buffering              buffers                    4,340
+   Net buffering              inverter pairs             1,926
+   Net buffering              delay cells used as        72
+                              buffers
+   Ties, one per SRAM pin     tie cells                  2,036
+   Clock trees                buffers                    1,635
+   Hold repair                buffers                    1,577
+   Hold repair                delay cells                321
+   Fanout trees               buffers                    317
+   Slew and load repair       buffers and a delay cell   172
+   Port buffers               buffers and delay cells    184
+   Antenna repair             diodes                     5
+   ========================== ========================== =======
+
+Net buffering is the timing-driven global placement, which takes out the
+1,514 buffers of synthesis and buffers the long and high-fanout nets anew
+for the placed wire lengths (3,997 buffers and 1,426 inverters at that
+stage), with setup repair at detailed placement and after the clock tree
+adding the rest. The constant inputs of the nine SRAM macros (their BIST
+inputs among them) get a tie cell each, 2,036 in all, placed beside the
+pin at detailed placement. Hold repair runs after the clock tree and again
+after routing, and most of its cells come from the second run (1,295
+buffers and 19 delay cells).
