@@ -321,6 +321,35 @@ While the core domain is in reset, and until the ``hclk`` side has seen it
 leave reset (HSTATUS bit 0), every transfer to a core-domain register
 answers ERROR. Registers of the ``hclk`` domain answer normally.
 
+The core side of the crossing leaves reset through its own two-flip-flop
+synchronizer on ``clk_core``. Cycles after ``hresetn`` rises are counted
+from the first rising edge of ``clk_core`` after the rise, which begins
+cycle 1. The first flip-flop takes the release at that edge, or at the next
+one when the rise falls within its setup and hold window.
+
+A record is written or dropped whole in the cycle in which its first entry
+is due, as at a full FIFO (section 4), so a reset of the crossing does not
+cut a record that it drops. A tracked record's first entry is due in the
+cycle ``c`` with ``tk_time(c) = write_stamp + 3``, provided that the
+previous record's first entry came at least five cycles earlier. The
+outcome of a record by the cycle of its first entry is given below.
+
+.. table:: Records at the release of hresetn
+
+   ====================== ===============================================
+   First entry in cycle   Outcome
+   ====================== ===============================================
+   2 or earlier           Dropped and counted
+   3                      Dropped and counted, or written, depending on
+                          the edge that took the release
+   4 or later             Written
+   ====================== ===============================================
+
+The first row reaches back to the fall of ``hresetn``. A record whose first
+entry came before the fall is lost with the rest of the FIFO contents, even
+though its last entries are written after the fall. It is not counted in
+DROP_COUNT and shows only as a gap in ``seq``.
+
 5.2 Crossings
 -------------
 

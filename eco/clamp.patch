@@ -307,7 +307,7 @@ index a5c2754..4dc0724 100644
          default:      fail({"unknown test ", test});
        endcase
 diff --git a/tb/trk_bench_tests.svh b/tb/trk_bench_tests.svh
-index a0c6f88..2654d7f 100644
+index dc3e72f..e4262b6 100644
 --- a/tb/trk_bench_tests.svh
 +++ b/tb/trk_bench_tests.svh
 @@ -47,6 +47,8 @@
@@ -356,7 +356,7 @@ index a0c6f88..2654d7f 100644
        schedule(8, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
        evaluate_now();
  
-@@ -864,7 +873,7 @@
+@@ -1040,7 +1049,7 @@
        expect_access(CTRL, 1, 32'hffff_fffc, 0, '0);
        expect_access(CTRL, 0, '0, 0, 32'h0000_0000);
        expect_access(LOOP_CFG, 1, 32'hffff_ffff, 0, '0);
@@ -365,7 +365,7 @@ index a0c6f88..2654d7f 100644
        expect_access(SEARCH_CFG, 1, 32'h1234_5678, 0, '0);
        expect_access(SEARCH_CFG, 0, '0, 0, 32'h1234_5678);
        expect_access(PRED_SAT, 1, 32'hffff_ffff, 0, '0);
-@@ -1014,6 +1023,361 @@
+@@ -1190,6 +1199,361 @@
        firmware_on = 1;
      endtask
  
@@ -727,7 +727,7 @@ index a0c6f88..2654d7f 100644
      // ======================================================================
      // Random mix
      // ======================================================================
-@@ -1046,8 +1410,9 @@
+@@ -1222,8 +1586,9 @@
  
        firmware_on    = 1;
        firmware_pause = random.range(1, 30);
@@ -739,7 +739,7 @@ index a0c6f88..2654d7f 100644
        reg_write(SEARCH_CFG, {16'(4 * random.range(150, 350)), 16'(random.range(256, 8192))});
        set_ctrl({30'h0, 1'(random.range(0, 1)), 1'b1});
        window = int'(search_shadow[31:16]);
-@@ -1174,4 +1539,6 @@
+@@ -1350,4 +1715,6 @@
          end
        end
        evaluate_now();

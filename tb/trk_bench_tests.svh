@@ -615,6 +615,179 @@
       evaluate_now();
     endtask
 
+    // Record outcome by the cycle of its first entry, counted from the rise
+    // of hresetn
+    localparam int LAST_DROP_CYCLE  = 2;
+    localparam int FIRST_KEEP_CYCLE = 4;
+
+    // enters the cycle that presents the given tk_time, into_ns past its edge
+    task wait_tk_cycle(logic [47:0] stamp, real into_ns, string what);
+      do begin
+        @(posedge port.clk_core);
+        #(into_ns);
+      end while (gap(port.tk_time, stamp) < 0);
+      if (port.tk_time != stamp)
+        fail($sformatf("bench: %s due at tk_time %0d, reached at %0d", what, stamp,
+                       port.tk_time));
+    endtask
+
+    // a record that firmware has read and the scoreboard still holds
+    function bit find_record(int channel, logic [47:0] stamp, output record_t rec);
+      rec = '{default: '0};
+      for (int i = 0; i < board.tracked[channel].size(); i++) begin
+        if (board.tracked[channel][i].write_stamp == stamp) begin
+          rec = board.tracked[channel][i];
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Bursts on lanes 0 to 2 with epochs 4,128 cycles apart give a group of
+    // three records every 1,024 cycles, their first entries 32 cycles apart.
+    // In each group hresetn falls 24 cycles before the first record and
+    // rises at a swept offset from the second one's first entry, so that the
+    // first record meets the drop bound and the third the keep bound.
+    task release_sweep();
+      localparam int GROUP    = 4 * DUMP;
+      localparam int SPACING  = 4 * GROUP + 32;
+      localparam int RELEASES = 11;
+      int          channel [3];
+      logic [47:0] due [3];
+      logic [47:0] offset;
+      logic [47:0] rise [RELEASES];
+      logic [31:0] count [RELEASES + 2];
+      logic [47:0] start;
+      int          sample;
+      int          waited;
+
+      // traffic
+      start = sample_epoch(4000);
+      for (int k = 0; k < 3; k++) begin
+        channel[k] = SLOTS * k;
+        schedule(channel[k], 56 + k, start + 48'(SPACING * k), 23 - 4 * k, 6, 1,
+                 random_doppler(), 200, 2.0);
+      end
+
+      // first group with a record on every lane
+      waited = 0;
+      while (board.tracked[channel[2]].size() == 0 && waited < 40000) begin
+        wait_cycles(64);
+        waited += 64;
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (board.tracked[channel[k]].size() == 0) begin
+          fail($sformatf("hresetn release: no record of channel %0d to place the releases by",
+                         channel[k]));
+          return;
+        end
+        due[k] = board.tracked[channel[k]][$].write_stamp + 48'd3;
+      end
+      if (due[1] - due[0] != 48'd32 || due[2] - due[1] != 48'd32) begin
+        fail($sformatf("hresetn release: first entries at %0d, %0d and %0d, not 32 cycles apart",
+                       due[0], due[1], due[2]));
+        return;
+      end
+      reg_read(DROP_COUNT, count[0]);
+
+      // release from 4 cycles after to 6 cycles before the second first entry
+      for (int t = 0; t < RELEASES; t++) begin
+        offset = 48'(GROUP * (t + 1));
+        wait_tk_cycle(due[0] + offset - 48'd24, 1.0, "hresetn fall");
+        reset_count++;
+        port.hresetn = 1'b0;
+        sample = model.sample_count();
+        wait_tk_cycle(due[1] + offset + 48'(4 - t), 1.0 + 0.5 * t, "hresetn rise");
+        port.hresetn = 1'b1;
+        rise[t] = port.tk_time;
+        board.allow_loss(sample - 16, model.sample_count());
+        board.gap_once = 1;
+        wait_until(due[2] + offset + 48'd16);
+        wait_core_ready();
+        reg_read(DROP_COUNT, count[t + 1]);
+        check_status_flag(3, "hresetn release");
+      end
+
+      // fall in the third record's write
+      offset = 48'(GROUP * (RELEASES + 1));
+      wait_tk_cycle(due[2] + offset + 48'd2, 1.0, "hresetn fall");
+      reset_count++;
+      port.hresetn = 1'b0;
+      sample = model.sample_count();
+      wait_tk_cycle(due[2] + offset + 48'd60, 1.0, "hresetn rise");
+      port.hresetn = 1'b1;
+      board.allow_loss(sample - 32, model.sample_count());
+      board.gap_once = 1;
+      wait_until(due[0] + offset + 48'(GROUP + 16));
+      wait_core_ready();
+      reg_read(DROP_COUNT, count[RELEASES + 1]);
+      reg_expect(STATUS, 32'h0, "hresetn fall in a record's write", 32'h8);
+      drain();
+
+      // each group against the release table
+      for (int t = 0; t < RELEASES; t++) begin
+        record_t previous;
+        bit      have_previous;
+        int      dropped;
+        string   outcome;
+        offset        = 48'(GROUP * (t + 1));
+        have_previous = find_record(channel[2], due[2] + offset - 48'(GROUP + 3), previous);
+        if (!have_previous)
+          fail($sformatf("hresetn release %0d: the group's previous record is missing", t));
+        dropped = 0;
+        outcome = "";
+        for (int k = 0; k < 3; k++) begin
+          record_t rec;
+          bit      kept;
+          int      cycle;
+          cycle   = int'(gap(due[k] + offset, rise[t]));
+          kept    = find_record(channel[k], due[k] + offset - 48'd3, rec);
+          if (kept) begin
+            outcome = {outcome, $sformatf(" %0d kept", cycle)};
+          end else begin
+            outcome = {outcome, $sformatf(" %0d dropped", cycle)};
+            dropped++;
+          end
+          if (kept && cycle <= LAST_DROP_CYCLE)
+            fail($sformatf("hresetn release: record due in cycle %0d after the rise was kept: %s",
+                           cycle, record_text(rec)));
+          if (!kept && cycle >= FIRST_KEEP_CYCLE)
+            fail($sformatf("hresetn release: record of channel %0d due in cycle %0d lost",
+                           channel[k], cycle));
+          if (kept && have_previous && rec.seq != 8'(previous.seq + 8'(k + 1)))
+            fail($sformatf("hresetn release: seq %0d where %0d was due: %s", rec.seq,
+                           8'(previous.seq + 8'(k + 1)), record_text(rec)));
+        end
+        if (count[t + 1] - count[t] != 32'(dropped))
+          fail($sformatf("hresetn release: DROP_COUNT rose by %0d with %0d records dropped",
+                         count[t + 1] - count[t], dropped));
+        $display("resets: hresetn rise, first entries in cycles%s, DROP_COUNT +%0d", outcome,
+                 count[t + 1] - count[t]);
+      end
+
+      // The records still in the FIFO at the fall are lost with it, so the
+      // next group is numbered from the group before.
+      begin
+        record_t previous;
+        record_t rec;
+        offset = 48'(GROUP * (RELEASES + 1));
+        if (!find_record(channel[2], due[2] + offset - 48'(GROUP + 3), previous))
+          fail("hresetn fall: the group's previous record is missing");
+        if (find_record(channel[2], due[2] + offset - 48'd3, rec))
+          fail($sformatf("hresetn fall: record written across the fall was delivered: %s",
+                         record_text(rec)));
+        if (!find_record(channel[0], due[0] + offset + 48'(GROUP - 3), rec))
+          fail("hresetn fall: the first record after the release is missing");
+        else if (rec.seq != 8'(previous.seq + 8'd4))
+          fail($sformatf("hresetn fall: seq %0d where %0d was due: %s", rec.seq,
+                         8'(previous.seq + 8'd4), record_text(rec)));
+        if (count[RELEASES + 1] != count[RELEASES])
+          fail($sformatf("hresetn fall: DROP_COUNT rose by %0d for the cut record",
+                         count[RELEASES + 1] - count[RELEASES]));
+      end
+      board.evaluate(0);
+    endtask
+
     task test_resets();
       logic [47:0] busy;
       logic [31:0] data;
@@ -776,6 +949,9 @@
         wait_core_ready();
       end
       set_ctrl(32'h3);
+
+      // hresetn release against a record's first entry
+      release_sweep();
     endtask
 
     // ======================================================================
