@@ -152,7 +152,7 @@ below.
      - The loop update's wait assertion allows 600 cycles, well above the 313 of the longest queue
      - Minor
      - Kept at 600: it guards the interval's margin, and the order of service is checked record by record
-     - Listed as a weakness of the assertion
+     - Section 2
    * - C6
      - Stale statements in the design specification (sections 2 and 4.7)
      - Minor
@@ -218,3 +218,54 @@ scripts it touches. The findings are listed below.
      - Minor
      - Stated in the late change's design, section 2
      - ECO bench: ``k`` written while updates run
+
+The surviving mutants of sign-off's draw were analysed for release 1.1.
+Each survivor was simulated in every bench run, and every output port of
+the block was compared at every clock edge with the same run of the
+unchanged design. Only the crossing reset synchronizer's first stage,
+never reset, could change an output, and only through a part of the
+interface that its specification left open. The findings are listed below.
+
+.. list-table:: Findings of the mutant analysis
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The interface specification says that records produced while the crossing is in reset are dropped, but not in which ``clk_core`` cycles after ``hresetn`` rises a record is still dropped, so a core side that leaves reset a cycle early keeps a record that must be dropped and no test can tell
+     - Moderate
+     - Interface specification, section 5.1: a record is dropped or written whole in the cycle of its first entry, dropped up to cycle 2 after the rise, either in cycle 3 and written from cycle 4; a record cut by the fall of ``hresetn`` is lost uncounted
+     - Bench ``+test=resets``: the release swept from 4 cycles after to 6 cycles before a record's first entry, with both bounds, ``seq`` and DROP_COUNT checked in each group, and a fall inside a record's write
+   * - M2
+     - What HRDATA holds outside a read data phase is not stated, and the bench does not judge it there
+     - Minor
+     - None; no survivor changes it
+     - Section 2
+   * - M3
+     - IRQ is judged only at the points where the bench expects an interrupt, not in every cycle
+     - Minor
+     - None; no survivor changes it
+     - Section 2
+
+2 Weaknesses of the testbench
+=============================
+
+The testbench leaves the following open. Each is known and none hides a
+surviving mutant of sign-off's draw.
+
+- The loop update's wait assertion allows 600 cycles, about twice the
+  longest queue's 313 (finding C5).
+- HRDATA is judged only in read data phases, and IRQ only where an
+  interrupt is expected (findings M2 and M3).
+- The release sweep of ``hresetn`` places the release against
+  ``clk_core`` only, so the phase of ``hclk`` is not controlled. RTL
+  simulation always takes the release at the first edge, so the dropped
+  outcome of cycle 3 is never seen. The sweep runs with one seed, places
+  tracked records only (not missed-burst records), keeps the first entries
+  32 cycles apart, so the five-cycle condition of section 5.1 is not
+  exercised, and drops ``hresetn`` inside a record's write at one position
+  only.
