@@ -1,15 +1,27 @@
 # ----------------------------------------------------------------------------
-# equiv_netlist.tcl : placed netlists for the equivalence check
+# equiv_netlist.tcl : netlists of one stage for the equivalence check
 # ----------------------------------------------------------------------------
 
-set folder $::env(EQUIV_DIR)
+set stage  $::env(EQUIV_STAGE)
+set folder $::env(EQUIV_FOLDER)
+set file   $::env(EQUIV_FILE)
 set top    $::env(TOP)
 
-read_db $::env(BUILD)/placed.odb
+# ============================================================================
+# Netlist of the stage
+# ============================================================================
+if {$stage eq "placed"} {
+    read_db $::env(BUILD)/placed.odb
+} else {
+    foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+    read_verilog $::env(BUILD)/synth/$top.v
+    link_design $top
+}
 set db    [ord::get_db]
 set block [ord::get_db_block]
-
-write_verilog $folder/$top.v
 
 # ============================================================================
 # Copy without the scan outputs
@@ -20,7 +32,7 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog $folder/in/$top.v
+write_verilog $folder/in/$file
 
 # ============================================================================
 # Copy with one gate flipped
@@ -45,8 +57,8 @@ foreach name [lsort -dictionary $registers] {
 if {$gate eq "NULL"} { error "no NAND gate drives an AHB read data register" }
 
 $gate swapMaster [$db findMaster sg13g2_nor2_1]
-write_verilog $folder/bad/in/$top.v
+write_verilog $folder/bad/in/$file
 
 set note [open $folder/bad/flipped.txt w]
-puts $note "flipped [$gate getName] from sg13g2_nand2_1 to sg13g2_nor2_1, driving $name/D"
+puts $note "flipped [$gate getName] in the $stage netlist from sg13g2_nand2_1 to sg13g2_nor2_1, driving $name/D"
 close $note

@@ -36,7 +36,8 @@ set_design_rules -same_polarity
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages guide the equivalence proof and leave the netlist unchanged.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # ============================================================================
 # Results
