@@ -287,12 +287,15 @@ ECO_CONFIG      := signoff/$(LEVEL)-eco.toml
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-eco
 REVISION_CHECKS := $(OWN_CHECKS) views check-views
 
+# The ECO revision has no placed netlist of its own: sign-off proves its final one.
+BASE_CHECKS     := equiv equiv-bad
+
 signoff: $(BUILD)/final.gds
 	@failed=""; \
 	echo "=== base revision"; \
 	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || failed="signoff"; \
 	grep -hE "^(FAIL|ERROR)|^SIGNOFF" $(LOGS)/signoff.log; \
-	for check in $(REVISION_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(REVISION_CHECKS) $(BASE_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	echo "=== ECO revision"; \
 	$(MAKE) --no-print-directory eco-layout || failed="$$failed eco-layout"; \
 	mkdir -p $(ECO_BUILD)/logs; \
