@@ -30,3 +30,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 008f,2026-12-25,ac66da7,signoff,0.198,,0.085,175,0,920066,56.86,008-three-lane-closure.rst
 009,2026-12-25,8c19873,eco-signoff-timing,0.198,,0.084,,0,921675,56.92,009-eco.rst
 010,2026-12-25,810a19f,signoff,0.198,,0.085,175,0,920066,56.86,010-signoff-release.rst
+011,2026-12-25,65301a6,signoff,0.198,,0.085,175,0,920066,56.86,011-release-1.1.rst
