@@ -69,8 +69,10 @@ after to 6 cycles before a record's first entry, checking both bounds,
 
     hresetn release: record due in cycle 2 after the rise was kept: seq 34 ...
 
-The bench's eight runs take 27.6 s together (sign-off's bench logs of
-this run), against 30.9 s before.
+The bench's eight runs took 26.0 s together by the wall times in this
+run's bench logs, and 27.5 s in run 010. The sweep adds about 0.3 ms of
+simulated time to the resets run, and wall times vary with the machine's
+load.
 
 Equivalence. The proof of the RTL against the placed netlist had found no
 register relation, for two causes together: the job had no hints, because
