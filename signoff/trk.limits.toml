@@ -100,3 +100,14 @@ max = 28
 [[goal]]
 figure = "die_area_um2"
 max = 3000000
+
+# power on the testbench's workload run at the typical corner, with the activity
+# of the final netlist: 20% below the 75.3 mW of release 1.1, where the slot
+# state of every lane turns through its ring in every cycle
+[power]
+workload = "test=workload"
+mode = "func"
+
+[[goal]]
+figure = "power_mw"
+max = 60.0
