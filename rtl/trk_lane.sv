@@ -39,7 +39,6 @@ module trk_lane
     logic                 pending;
     logic [FW-1:0]        pending_freq;
     logic [FW-1:0]        pending_code_rate;
-    dump_t                dump;
   } slot_t;
 
   localparam logic [1:0] LANE_ID = 2'(LANE);
@@ -64,23 +63,22 @@ module trk_lane
   end
 
   // ==========================================================================
-  // Rotation control and clock gate
+  // Turn control and lane clock gate
   // ==========================================================================
-  // The ring turns one step in each of the four cycles after the sample
-  // register loads, which brings slot s to the head in cycle s of the turn.
-  // The gate opens for a whole turn or not at all, and the ring therefore
-  // always comes to rest with slot s in ring[s].
-  slot_t       ring [SLOTS];
+  // A turn serves slot s in cycle s of the four cycles after the sample
+  // register loads. The gate opens for a whole turn or not at all, so step
+  // is 0 whenever the lane is at rest.
+  slot_t       bank [SLOTS];
   logic        gate_en;
   logic [1:0]  step;
-  logic        ring_busy;
+  logic        lane_busy;
   logic        load_valid;
-  logic        ring_clk;
+  logic        lane_clk;
 
   always_comb begin
-    ring_busy = 1'b0;
+    lane_busy = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      ring_busy = ring_busy | ring[s].active | ring[s].armed;
+      lane_busy = lane_busy | bank[s].active | bank[s].armed;
     end
   end
 
@@ -90,7 +88,7 @@ module trk_lane
       step    <= '0;
     end else begin
       if (smp_bus.valid) begin
-        gate_en <= ring_busy | load_valid;
+        gate_en <= lane_busy | load_valid;
       end else if (step == 2'd3) begin
         gate_en <= 1'b0;
       end
@@ -105,13 +103,13 @@ module trk_lane
     .clk     (clk),
     .en      (gate_en),
     .scan_en (scan_en),
-    .gclk    (ring_clk)
+    .gclk    (lane_clk)
   );
 
   // ==========================================================================
   // NCO load register
   // ==========================================================================
-  // A load waits here until its slot comes round to the head of the ring.
+  // A load waits here until the turn reaches its slot.
   logic          load_match;
   logic          load_apply;
   logic          load_acq;
@@ -169,8 +167,6 @@ module trk_lane
   logic              code_carry;
   logic [FW-1:0]     code_phase_next;
   logic [5:0][AW-1:0] sum_next;
-
-  assign head = ring[0];
 
   // start of an armed slot
   assign start = head.armed & (sample_index == head.pending_freq);
@@ -236,14 +232,6 @@ module trk_lane
 
     // dump and pending load
     if (boundary) begin
-      tail.dump.ie       = sum_next[0];
-      tail.dump.qe       = sum_next[1];
-      tail.dump.ip       = sum_next[2];
-      tail.dump.qp       = sum_next[3];
-      tail.dump.il       = sum_next[4];
-      tail.dump.ql       = sum_next[5];
-      tail.dump.stamp_lo = time_lo;
-      tail.dump.last     = last;
       tail.sum           = '0;
       tail.dumps_left    = head.dumps_left - 8'd1;
       tail.active        = ~last;
@@ -275,18 +263,69 @@ module trk_lane
   end
 
   // ==========================================================================
-  // Slot ring
+  // Slot banks and head register
   // ==========================================================================
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  // Each slot's state stays in its own bank, which loads only in its own
+  // cycle of a turn. The head register is loaded one cycle ahead with the
+  // slot served next, so the datapath starts from a register as before. At
+  // rest it holds slot 0.
+  logic [SLOTS-1:0] slot_en;
+  logic [SLOTS-1:0] slot_clk;
+  logic [SLOTS-1:0] dump_en;
+  logic [SLOTS-1:0] dump_clk;
+  dump_t            slot_dump [SLOTS];
+  dump_t            dump_next;
+
+  assign dump_next.ie       = sum_next[0];
+  assign dump_next.qe       = sum_next[1];
+  assign dump_next.ip       = sum_next[2];
+  assign dump_next.qp       = sum_next[3];
+  assign dump_next.il       = sum_next[4];
+  assign dump_next.ql       = sum_next[5];
+  assign dump_next.stamp_lo = time_lo;
+  assign dump_next.last     = last;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        ring[s] <= '0;
-      end
+      head <= '0;
     end else begin
-      for (int s = 0; s < SLOTS - 1; s++) begin
-        ring[s] <= ring[s + 1];
+      head <= bank[step + 2'd1];
+    end
+  end
+
+  // An idle slot with no load waiting for it would only load its own state.
+  for (genvar s = 0; s < SLOTS; s++) begin : u_slot
+    assign slot_en[s] = gate_en & (step == 2'(s)) & (head.active | head.armed | (load_valid & (load_slot == 2'(s))));
+    assign dump_en[s] = gate_en & (step == 2'(s)) & boundary;
+
+    trk_clock_gate u_cg (
+      .clk     (clk),
+      .en      (slot_en[s]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk[s])
+    );
+
+    trk_clock_gate u_dump_cg (
+      .clk     (clk),
+      .en      (dump_en[s]),
+      .scan_en (scan_en),
+      .gclk    (dump_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank[s] <= '0;
+      end else begin
+        bank[s] <= tail;
       end
-      ring[SLOTS - 1] <= tail;
+    end
+
+    always_ff @(posedge dump_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_dump[s] <= '0;
+      end else begin
+        slot_dump[s] <= dump_next;
+      end
     end
   end
 
@@ -294,11 +333,9 @@ module trk_lane
   // Dump registers and requests
   // ==========================================================================
   logic       select;
-  logic [1:0] select_position;
   logic [3:0] dump_full;
 
-  assign select          = dump_sel_valid & (dump_sel_chan[3:2] == LANE_ID);
-  assign select_position = dump_sel_chan[1:0] - step;
+  assign select = dump_sel_valid & (dump_sel_chan[3:2] == LANE_ID);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -318,7 +355,7 @@ module trk_lane
     if (!rst_n) begin
       dump <= '0;
     end else if (select) begin
-      dump <= ring[select_position].dump;
+      dump <= slot_dump[dump_sel_chan[1:0]];
     end
   end
 
