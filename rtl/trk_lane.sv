@@ -132,7 +132,18 @@ module trk_lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The load fields are written a few times in each dump interval, so they
+  // sit behind a gate of their own.
+  logic load_clk;
+
+  trk_clock_gate u_load_cg (
+    .clk     (clk),
+    .en      (load_match),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_acq       <= 1'b0;
       load_slot      <= '0;
@@ -140,7 +151,7 @@ module trk_lane
       load_code_rate <= '0;
       load_start     <= '0;
       load_dumps     <= '0;
-    end else if (load_match) begin
+    end else begin
       load_acq       <= nco_load.acq;
       load_slot      <= nco_load.chan[1:0];
       load_freq      <= nco_load.freq;
@@ -351,10 +362,19 @@ module trk_lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic dump_out_clk;
+
+  trk_clock_gate u_dump_out_cg (
+    .clk     (clk),
+    .en      (select),
+    .scan_en (scan_en),
+    .gclk    (dump_out_clk)
+  );
+
+  always_ff @(posedge dump_out_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump <= '0;
-    end else if (select) begin
+    end else begin
       dump <= slot_dump[dump_sel_chan[1:0]];
     end
   end
