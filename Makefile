@@ -49,7 +49,7 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin versions FORCE \
+.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin power-breakdown versions FORCE \
         check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad
 
 # ============================================================================
@@ -261,6 +261,19 @@ worst-paths: $(BUILD)/final.def scripts/worst_paths.tcl
 cell-origin: $(BUILD)/final.def scripts/cell_origin.py
 	@python3 scripts/cell_origin.py $(BUILD)/synth/$(TOP).v global=$(BUILD)/global.def detail=$(BUILD)/placed.def \
 	    cts=$(BUILD)/cts.def eco=$(BUILD)/routed.def final=$(BUILD)/final.def --csv $(BUILD)/cell_origin.csv
+
+# Power by unit, group and register bank of a sign-off run, typical corner.
+# POWER_FIELDS adds bit fields of register banks: --field LABEL BANK LOW HIGH
+POWER_DIR    ?= build/signoff/trk
+POWER_FIELDS ?=
+
+power-breakdown: scripts/power_breakdown.tcl scripts/power_breakdown.py
+	@mkdir -p $(BUILD)/power-breakdown $(LOGS)
+	@POWER_DIR=$(POWER_DIR) POWER_OUT=$(BUILD)/power-breakdown POWER_LIB=$(firstword $(TYP_LIBS)) \
+	    $(PIN) openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1 \
+	    || { tail -5 $(LOGS)/power_breakdown.log; exit 1; }
+	@python3 scripts/power_breakdown.py $(BUILD)/power-breakdown --report $(POWER_DIR)/report.json $(POWER_FIELDS) \
+	    --out $(BUILD)/power-breakdown/breakdown.rst
 
 check-rate: $(BUILD)/final.def scripts/rate_slack.tcl
 	@$(call rate_check,$(BUILD)/rate_slack.rpt,)
