@@ -116,16 +116,26 @@ close $report
 # Trees below the clock gates come first, so that the tree below the tap can
 # balance the gated branches against the free registers by their insertion delay.
 set gated_nets {}
+set spare_nets {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $clock_gate_cells} {
-        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+    set net [[[$inst findITerm GCLK] getNet] getName]
+    if {[$inst getName] in $spare_gates} {
+        lappend spare_nets $net
+    } else {
+        lappend gated_nets $net
     }
 }
-set tree_args [list -buf_list $tree_buffers -root_buf $tree_root -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew]
+if {[llength $spare_nets] != [llength $spare_gates]} {
+    error "clock gates with spare leaves: found [llength $spare_nets] of [llength $spare_gates]"
+}
+set tree_args [list -buf_list $tree_buffers -root_buf $tree_root -max_skew $tree_max_skew]
 
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
-clock_tree_synthesis -clk_nets [list [$tap_net getName] [get_name [get_nets -of_objects [get_ports hclk]]]] {*}$tree_args
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $tree_cluster_size {*}$tree_args
+clock_tree_synthesis -clk_nets $spare_nets -sink_clustering_size $spare_cluster_size {*}$tree_args
+clock_tree_synthesis -clk_nets [list [$tap_net getName] [get_name [get_nets -of_objects [get_ports hclk]]]] \
+    -sink_clustering_size $tree_cluster_size {*}$tree_args
 detailed_placement
 
 # ============================================================================

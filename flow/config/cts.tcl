@@ -22,6 +22,11 @@ set tree_cluster_size  8
 set tree_max_skew      0.25
 set clock_gate_cells   {sg13g2_slgcp_1}
 
+# The late change hangs new flops on the loop update's gated leaves, so that
+# tree leaves one load free on each leaf.
+set spare_gates        {u_loop.u_cg.u_cell}
+set spare_cluster_size 7
+
 # ============================================================================
 # Repair after the tree
 # ============================================================================
