@@ -146,8 +146,9 @@ def main():
     die = layout["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
 
-    # The die is 1.5 wide to 1 tall within one site and one row, and the core
-    # starts at the set utilization, counting the netlist's area at the floorplan.
+    # The die is 1.5 wide to 1 tall within one site and one row, and the core is
+    # the outline fixed at RTL freeze, which the netlist at the floorplan fills to
+    # at least the set utilization.
     site_width, row_height = layout["site"]
     tolerance = (site_width + aspect_ratio * row_height) / die_height
     if abs(die_width / die_height - aspect_ratio) > tolerance:
@@ -156,13 +157,15 @@ def main():
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
     if min(margins) < margin - 1e-3 or max(margins) > margin + row_height:
         faults.append(f"outline: core to die margins {', '.join(f'{m:.2f}' for m in margins)} um, not {margin} um")
+    fixed_width = float(tcl.eval("set core_width"))
+    fixed_height = float(tcl.eval("set core_height"))
+    if abs(core_width - fixed_width) > site_width / 2 or abs(core_height - fixed_height) > row_height / 2:
+        faults.append(f"outline: core {core_width:.2f} x {core_height:.2f} um, not the fixed "
+                      f"{fixed_width:.2f} x {fixed_height:.2f} um")
     netlist_area = float(report["cell_area_um2"]) + float(report["macro_area_um2"])
     outline_utilization = netlist_area / (core_width * core_height)
-    # The core shrinks by at most one row, and its width by the same share.
-    step = 2 * row_height / core_height
-    if outline_utilization < utilization - 1e-4 or outline_utilization > utilization * (1 + step):
-        faults.append(f"outline: starting utilization {outline_utilization:.4f}, set {utilization} "
-                      f"(at most one row of the outline above it)")
+    if outline_utilization < utilization - 1e-4:
+        faults.append(f"outline: starting utilization {outline_utilization:.4f}, below the set {utilization}")
 
     macros = {name: c for name, c in components.items() if sizes.get(c[0], (0, 0))[1] > 20}
     cells = {name: c for name, c in components.items() if name not in macros}
