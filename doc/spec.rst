@@ -297,6 +297,14 @@ IL, QL) move to the slot's dump register and restart from zero. At the same
 boundary a pending tracking load, if any, replaces ``f`` and ``v``. The slot
 stops after the dump of its last interval.
 
+A slot's state stays in a bank of its own, which loads only in the slot's
+cycle of a turn, and only while the slot is active or armed or a load waits
+for it. The dump registers load only at a dump boundary. A head register,
+loaded in each cycle of a turn with the state of the slot served next,
+feeds the datapath, so that its paths start at a register. At rest it holds
+slot 0. Each of these registers sits behind its own clock gate, which
+``scan_en`` opens during shift.
+
 A tracking load that follows dump ``k`` arrives during interval ``k + 1``
 and takes effect at the boundary after it. A lane can hold a load for up to
 two turns of its slots before the slot takes it, so a tracking load must
@@ -495,7 +503,10 @@ while either domain is.
 
 Clock gates (``trk_clock_gate``, on sg13g2_slgcp_1) stop each lane with no
 active slot, the search between jobs and the loop update unit between jobs.
-The core registers, including LOOP_CFG, sit on ungated clock leaves.
+Inside a lane, each slot's state and each slot's dump register sit behind
+gates of their own, and so do the NCO load fields and the dump output
+register (section 4.7). The core registers, including LOOP_CFG, sit on
+ungated clock leaves.
 
 7 Floorplan
 ===========
@@ -506,7 +517,9 @@ area at the first placement of the scan-inserted netlist. The nine macros
 cover 637,512 um2 (five 784.48 x 64.36 um and four 702.83 x 136.97 um).
 About 6,000 scan flip-flops at 64 um2 and 26,000 other cells at 11 um2 add
 about 670,000 um2, so the first core is about 1,950 x 1,300 um. The outline
-is recomputed from the measured cell area and then fixed at RTL freeze.
+is recomputed from the measured cell area and then fixed at RTL freeze. It
+stays fixed through later RTL changes, which may raise the starting
+utilization but never lower it below 52%.
 
 Macros keep orientation R0 or MX, so their pins lie on one long edge, which
 faces the logic that they serve. They block Metal1 to Metal4, and no
