@@ -29,7 +29,7 @@ set_timing_derate -late  -net_delay  1.05
 # ============================================================================
 # Function mode holds the scan shift enable low.
 set_case_analysis 0 [get_ports scan_en]
-# Function mode keeps the reset synchronizers and clock gates out of test bypass.
+# Function mode keeps the reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # ============================================================================

@@ -27,9 +27,10 @@ set_timing_derate -late  -net_delay  1.05
 # ============================================================================
 # Test controls
 # ============================================================================
-# Shift mode holds the scan enable high for the whole shift.
+# Shift mode holds the scan enable high for the whole shift, which opens every
+# clock gate.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode bypasses the reset synchronizers and opens every clock gate.
+# Shift mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================

@@ -66,8 +66,8 @@ module trk_lane
   // Turn control and lane clock gate
   // ==========================================================================
   // A turn serves slot s in cycle s of the four cycles after the sample
-  // register loads. The gate opens for a whole turn or not at all, so step
-  // is 0 whenever the lane is at rest.
+  // register loads. The gate opens for a whole turn or not at all, so with
+  // samples at least four cycles apart step is 0 whenever the lane is at rest.
   slot_t       bank [SLOTS];
   logic        gate_en;
   logic [1:0]  step;
@@ -278,8 +278,8 @@ module trk_lane
   // ==========================================================================
   // Each slot's state stays in its own bank, which loads only in its own
   // cycle of a turn. The head register is loaded one cycle ahead with the
-  // slot served next, so the datapath starts from a register as before. At
-  // rest it holds slot 0.
+  // slot served next, so the datapath starts from a register as before. It
+  // always holds the slot of the current step.
   logic [SLOTS-1:0] slot_en;
   logic [SLOTS-1:0] slot_clk;
   logic [SLOTS-1:0] dump_en;
@@ -409,6 +409,12 @@ module trk_lane
         else $error("lane %0d: tracking load for slot %0d at its dump boundary", LANE, step);
       assert (!(gate_en & boundary & dump_full[step] & ~(select & (dump_sel_chan[1:0] == step))))
         else $error("lane %0d: dump of slot %0d found its register full", LANE, step);
+      assert (head == bank[step])
+        else $error("lane %0d: head register differs from slot %0d", LANE, step);
+      assert (!(gate_en & ~slot_en[step] & (tail != head)))
+        else $error("lane %0d: slot %0d changed while its gate stayed closed", LANE, step);
+      assert ($onehot0(slot_en) & $onehot0(dump_en))
+        else $error("lane %0d: two slot or dump gates open at once", LANE);
     end
   end
 
