@@ -9,10 +9,20 @@ RTL freeze and outline
 1 Freeze
 ========
 
-The RTL is frozen at commit ``21d2c51``, which sets ``LANES`` to 3 and
-re-pipelines the rate path of the loop update (section 3). At that commit,
-with the testbench brought to three lanes in ``cbb0233`` and ``1f0c124``,
-every bench run passes. Later RTL changes need a reason from a report, a
+The RTL of release 1.2 is frozen at commit ``5bb25d4``. It changes only
+the correlator lane since release 1.1: the slot state is held in place
+behind clock gates of its own instead of turning through a ring, and the
+NCO load fields and the dump output register sit behind gates too. The
+reason is the
+power report of release 1.1, which puts 43.4 mW of the block's 75.3 mW in
+the rings (run record "Power breakdown of release 1.1"). The change was
+reviewed (design review, findings P1 to P7), and the review's assertions
+are part of the frozen RTL. The outline stays as fixed below.
+
+The RTL of releases 1.0 and 1.1 was frozen at commit ``21d2c51``, which
+sets ``LANES`` to 3 and re-pipelines the rate path of the loop update
+(section 3). At that commit, with the testbench brought to three lanes in
+``cbb0233`` and ``1f0c124``, every bench run passes. Later RTL changes need a reason from a report, a
 review or a failing test. The late change is not made in ``rtl/``: it is a
 patch applied to a copy (``eco/``).
 
