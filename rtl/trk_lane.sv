@@ -413,7 +413,7 @@ module trk_lane
         else $error("lane %0d: head register differs from slot %0d", LANE, step);
       assert (!(gate_en & ~slot_en[step] & (tail != head)))
         else $error("lane %0d: slot %0d changed while its gate stayed closed", LANE, step);
-      assert ($onehot0(slot_en) & $onehot0(dump_en))
+      assert (((slot_en & (slot_en - 4'd1)) == '0) & ((dump_en & (dump_en - 4'd1)) == '0))
         else $error("lane %0d: two slot or dump gates open at once", LANE);
     end
   end
