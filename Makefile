@@ -50,7 +50,8 @@ define layout
 endef
 
 .PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin power-breakdown versions FORCE \
-        check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad
+        check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad \
+        lane-proof lane-proof-bad
 
 # ============================================================================
 # Synthesis
@@ -283,6 +284,46 @@ check-rate-bad: $(BUILD)/final.def scripts/rate_slack.tcl
 	@if ( $(call rate_check,$(BUILD)/rate_slack_bad.rpt,RATE_MIN_SLACK=3.0) ); then \
 	    echo "rate_slack passed a 3 ns target"; exit 1; \
 	else echo "rate_slack failed on a 3 ns target, as it must"; fi
+
+# ============================================================================
+# Lane proof
+# ============================================================================
+# The banked lane against the release 1.1 ring lane, cycle by cycle from
+# reset, in three parts that each prove their relation by induction.
+LANE_PROOF      := tests/cases/lane_proof.sby
+LANE_PROOF_DIR   = $(BUILD)/lane-proof
+LANE_PROOF_JOBS ?= 3
+
+# lane_run(FOLDER, TASKS): the proof's TASKS on FOLDER/trk_lane.sv, with each
+# task's verdict and time
+lane_run = LANE_RTL=$(1)/trk_lane.sv $(PIN) timeout 600 sby -f -j $(LANE_PROOF_JOBS) --prefix $(1)/part \
+        $(LANE_PROOF) $(2) > $(1)/sby.log 2>&1; \
+    status=$$?; \
+    for task in $(2); do \
+        log=$(1)/part_$$task/logfile.txt; \
+        verdict=$$(grep -ho 'DONE ([A-Z]*, rc=[0-9]*)' $$log 2>/dev/null || echo "no verdict"); \
+        seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$log 2>/dev/null); \
+        echo "$@ $$task: $$verdict, $${seconds:-?} s"; \
+    done
+
+lane-proof: $(LANE_PROOF) tests/cases/lane_proof.sv tests/cases/trk_lane_ring.sv tests/cases/clock_gate_model.sv
+	@mkdir -p $(LANE_PROOF_DIR)
+	@cp rtl/trk_lane.sv $(LANE_PROOF_DIR)/trk_lane.sv
+	@$(call lane_run,$(LANE_PROOF_DIR),ring registers datapath); \
+	    passed=$$(cat $(LANE_PROOF_DIR)/part_{ring,registers,datapath}/status 2>/dev/null | grep -c '^PASS'); \
+	    if [ $$status -ne 0 ] || [ $$passed -ne 3 ]; then echo "see $(LANE_PROOF_DIR)/sby.log"; exit 1; fi
+
+# A head register loaded with the bank two steps ahead must fail the proof
+# with a trace from reset.
+lane-proof-bad: $(LANE_PROOF) tests/cases/lane_proof.sv tests/cases/trk_lane_ring.sv tests/cases/clock_gate_model.sv
+	@mkdir -p $(LANE_PROOF_DIR)/bad
+	@sed "s/head <= bank\[step + 2'd1\];/head <= bank[step + 2'd2];/" rtl/trk_lane.sv > $(LANE_PROOF_DIR)/bad/trk_lane.sv
+	@grep -q "head <= bank\[step + 2'd2\];" $(LANE_PROOF_DIR)/bad/trk_lane.sv || { echo "lane-proof-bad: the head read is not in the lane"; exit 1; }
+	@$(call lane_run,$(LANE_PROOF_DIR)/bad,mutant); \
+	    if grep -q '^FAIL' $(LANE_PROOF_DIR)/bad/part_mutant/status 2>/dev/null; then \
+	        grep -h "failed assertion" $(LANE_PROOF_DIR)/bad/part_mutant/logfile.txt | head -1; \
+	        echo "the lane proof failed on the mutant lane, as it must"; \
+	    else echo "the lane proof did not fail on the mutant lane"; exit 1; fi
 
 # ============================================================================
 # Sign-off
