@@ -149,7 +149,10 @@ below.
      - Defaults set to 12, the count of this revision
      - Bench ``+test=collisions``: a push to each of channels 12 to 15 answers ERROR, sets STATUS bit 1 and leaves the queue level and the satellite free, and no burst or record follows; channel 11 is tracked
    * - C5
-     - The loop update's wait assertion allows 600 cycles, well above the 313 of the longest queue
+     - The change of ``scan_en`` between shift and capture is timed in
+  neither mode, since each mode holds it constant; it reaches the 35
+  clock gates through more than ten buffer levels (finding P7).
+- The loop update's wait assertion allows 600 cycles, well above the 313 of the longest queue
      - Minor
      - Kept at 600: it guards the interval's margin, and the order of service is checked record by record
      - Section 2
@@ -251,12 +254,67 @@ interface that its specification left open. The findings are listed below.
      - None; no survivor changes it
      - Section 2
 
+The lane change of release 1.2 holds each slot's state in place instead of
+turning it through a ring (design specification, section 4.7). It was
+reviewed from the requirements, the specifications and the change alone.
+Each case below was worked cycle by cycle through the new RTL and, where
+marked, simulated against the release 1.1 lane. No case showed a fault in
+the function. The findings are listed below.
+
+.. list-table:: Findings of the lane change review
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A load or acquisition in each cycle around its slot's turn, at rest and during a turn; a dump selection in the cycle of the same or another slot's boundary; reset asserted inside a turn and released in any cycle; turns back to back and with gaps, and samples closer than four cycles: each must give the ports of the release 1.1 lane in every cycle
+     - Remark
+     - None needed: the port behaviour is that of release 1.1 in every case worked
+     - ``make lane-proof``: the new lane against the release 1.1 lane, every cycle, any input sequence, by induction; bench, all eight runs
+   * - P2
+     - Hold between gated groups of one lane at the clock-tree stage, with placement parasitics: a scan link from a dump register of slot 1 to the bank of slot 0 launched at 0.958 ns and captured at 1.227 ns, 0.048 ns short at the fast corner; load fields now load from the loop update's registers with no logic between
+     - Moderate
+     - Hold repair at the clock-tree and routed stages; the clock-tree stage report is not taken as the hold figure, since a separate timing of that stage read 0.083 ns worse
+     - Sign-off slack and corners on the routed layout of both revisions, both modes, every corner; ``make scan-sim``
+   * - P3
+     - The specification named only the lane, search and loop gates, and described neither the head register nor the per-slot dump registers
+     - Minor
+     - Design specification, sections 4.7 and 6
+     - Document change
+   * - P4
+     - The head register adds 270 flops a lane, clocked in every cycle of a turn; the routed setup slack into a bank is 0.678 ns, so a 4:1 read of the banks might close timing without it
+     - Remark
+     - None: the head register keeps the lane's datapath starting at a register, and the block meets the power goal with it; the alternative was not built
+     - Power figures of the release run
+   * - P5
+     - The change's invariants were not asserted: head equal to the slot of the current step, no change to a slot whose gate stays closed, at most one slot or dump gate open
+     - Minor
+     - Three lane assertions, each seen failing in the bench on a lane broken for it: the head read without the step ahead, a dump gate that ignores the step, and a slot enable that leaves out armed slots
+     - Bench, all runs; mutant runs
+   * - P6
+     - In a four-state simulation that holds ``rst_n`` low from time zero with no falling edge, the lane's dump output register stays X, because its gate never opens; in release 1.1 it sat on the free clock
+     - Remark
+     - None in the RTL: the core reset comes from a synchronizer register, which falls from X to 0, so every reset has an edge; a lane-level bench must drive ``rst_n`` from 1 to 0
+     - ``make reset-sim`` on the netlist
+   * - P7
+     - The shift-mode constraints said that ``test_mode`` opens the clock gates; ``scan_en`` does, on each gate's test enable
+     - Minor
+     - Comments of both mode constraints corrected
+     - Document change; the change of ``scan_en`` between shift and capture is listed in section 2
+
 2 Weaknesses of the testbench
 =============================
 
 The testbench leaves the following open. Each is known and none hides a
 surviving mutant of sign-off's draw.
 
+- The change of ``scan_en`` between shift and capture is timed in
+  neither mode, since each mode holds it constant; it reaches the 35
+  clock gates through more than ten buffer levels (finding P7).
 - The loop update's wait assertion allows 600 cycles, about twice the
   longest queue's 313 (finding C5).
 - HRDATA is judged only in read data phases, and IRQ only where an

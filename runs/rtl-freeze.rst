@@ -9,7 +9,7 @@ RTL freeze and outline
 1 Freeze
 ========
 
-The RTL of release 1.2 is frozen at commit ``5bb25d4``. It changes only
+The RTL of release 1.2 is frozen at commit ``2eeb1dd``. It changes only
 the correlator lane since release 1.1: the slot state is held in place
 behind clock gates of its own instead of turning through a ring, and the
 NCO load fields and the dump output register sit behind gates too. The
