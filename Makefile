@@ -49,7 +49,7 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin power-breakdown versions FORCE \
+.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin hold-origin power-breakdown versions FORCE \
         check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad \
         lane-proof lane-proof-bad
 
@@ -262,6 +262,10 @@ worst-paths: $(BUILD)/final.def scripts/worst_paths.tcl
 cell-origin: $(BUILD)/final.def scripts/cell_origin.py
 	@python3 scripts/cell_origin.py $(BUILD)/synth/$(TOP).v global=$(BUILD)/global.def detail=$(BUILD)/placed.def \
 	    cts=$(BUILD)/cts.def eco=$(BUILD)/routed.def final=$(BUILD)/final.def --csv $(BUILD)/cell_origin.csv
+
+# Endpoints and mode of the paths that the hold repair cells serve
+hold-origin: $(BUILD)/final.v scripts/hold_origin.py
+	@python3 scripts/hold_origin.py $(BUILD)/final.v
 
 # Power by unit, group and register bank of a sign-off run, typical corner.
 # POWER_FIELDS adds bit fields of register banks: --field LABEL BANK LOW HIGH
