@@ -149,10 +149,7 @@ below.
      - Defaults set to 12, the count of this revision
      - Bench ``+test=collisions``: a push to each of channels 12 to 15 answers ERROR, sets STATUS bit 1 and leaves the queue level and the satellite free, and no burst or record follows; channel 11 is tracked
    * - C5
-     - The change of ``scan_en`` between shift and capture is timed in
-  neither mode, since each mode holds it constant; it reaches the 35
-  clock gates through more than ten buffer levels (finding P7).
-- The loop update's wait assertion allows 600 cycles, well above the 313 of the longest queue
+     - The loop update's wait assertion allows 600 cycles, well above the 313 of the longest queue
      - Minor
      - Kept at 600: it guards the interval's margin, and the order of service is checked record by record
      - Section 2
@@ -313,7 +310,7 @@ The testbench leaves the following open. Each is known and none hides a
 surviving mutant of sign-off's draw.
 
 - The change of ``scan_en`` between shift and capture is timed in
-  neither mode, since each mode holds it constant; it reaches the 35
+  neither mode, since each mode holds it constant. It reaches the 35
   clock gates through more than ten buffer levels (finding P7).
 - The loop update's wait assertion allows 600 cycles, about twice the
   longest queue's 313 (finding C5).
