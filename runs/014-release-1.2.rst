@@ -101,10 +101,17 @@ crossing's bound of one ``clk_core`` period from the port's budget of
     6.9241 ^ u_rst_xcore.stage2$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
     0.0073   slack (MET)
 
-4 Not checked
-=============
+4 Extra rules and what was not checked
+======================================
 
-The kit's extra DRC rules were not run on the release 1.2 layouts
-(``[decks] extra_rules = false``, as in every whole run since release
-1.0). The power figures are at the typical corner only, with activity
+The whole runs leave the kit's extra DRC rules out (``[decks]
+extra_rules = false``). They ran afterwards on both release 1.2 layouts in
+the same checkout, each by its own configuration and ``--out``
+(``signoff/trk-drc.toml`` and ``signoff/trk-eco-drc.toml``, ``--only
+drc``), side by side, and both passed::
+
+    PASS  drc          3 of 3 items passed, 2310 s
+            note: density was not checked
+
+Density was not checked in any run. The power figures are at the typical corner only, with activity
 from a gate-level run without cell delays, so glitch power is left out.
