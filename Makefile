@@ -101,7 +101,13 @@ $(STAMPS)/global.sha: $(BUILD)/scan_swap.odb FORCE
 $(BUILD)/global.odb: $(STAMPS)/global.sha
 	$(call layout,global)
 
-$(STAMPS)/scan_stitch.sha: $(BUILD)/global.odb FORCE
+$(STAMPS)/spares.sha: $(BUILD)/global.odb FORCE
+	$(call stamp,$< flow/spares.tcl flow/config/spares.tcl flow/config/floorplan.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+
+$(BUILD)/spares.odb: $(STAMPS)/spares.sha
+	$(call layout,spares)
+
+$(STAMPS)/scan_stitch.sha: $(BUILD)/spares.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha

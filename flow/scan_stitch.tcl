@@ -6,7 +6,7 @@ source flow/kit.tcl
 source flow/config/scan.tcl
 set build $::env(BUILD)
 
-read_db $build/global.odb
+read_db $build/spares.odb
 read_sdc $::env(SDC_FILE)
 source $::env(RC_SETTINGS)
 

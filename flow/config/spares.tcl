@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# spares.tcl : spare cell types, clusters and grid
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Types
+# ============================================================================
+# The types that the rate clamp maps to, with the generic gates and the scan
+# flop of the function. A metal-only change cannot add a diode, so diodes
+# stand among the spares too.
+set spare_types {
+    inv    sg13g2_inv_1
+    buf    sg13g2_buf_4
+    nand2  sg13g2_nand2_1
+    nor2   sg13g2_nor2_1
+    aoi21  sg13g2_a21oi_1
+    oai21  sg13g2_o21ai_1
+    mux2   sg13g2_mux2_1
+    xor2   sg13g2_xor2_1
+    xnor2  sg13g2_xnor2_1
+    flop   sg13g2_sdfrbpq_1
+    diode  sg13g2_antennanp
+}
+
+# Inputs are tied low, at most this many on one tie cell (the kit's fanout limit)
+set spare_tie        sg13g2_tielo
+set spare_tie_pin    L_LO
+set spare_tie_loads  8
+
+# Share of a cluster's box that its cells fill before legalization
+set spare_cluster_density 0.35
+
+# ============================================================================
+# Clusters beside the late change
+# ============================================================================
+# anchor: registers (by the start of the instance name) whose mean place the
+# cluster stands at; clock: the register whose clock and reset nets the
+# cluster's flops take; channel: the cluster may stand in a channel's open
+# rows, where its anchor stands.
+set spare_clusters {
+    rate {
+        anchor   {u_loop.rate_new[}
+        clock    {u_loop.rate_new[0]$}
+        cells    {inv 60 nor2 72 nand2 34 aoi21 32 oai21 30 buf 8 mux2 2 xor2 2 xnor2 2 diode 6 flop 2}
+    }
+    cfg {
+        anchor   {u_regs.cfg_kd[1]$}
+        clock    {u_regs.cfg_kd[1]$}
+        cells    {inv 12 nor2 12 nand2 10 aoi21 8 oai21 8 buf 3 mux2 2 diode 2 flop 5}
+    }
+    job {
+        anchor   {u_loop.job_ki[2]$}
+        channel  1
+        clock    {u_loop.job_ki[2]$}
+        cells    {inv 6 nor2 6 nand2 6 aoi21 6 oai21 6 buf 3 mux2 2 diode 2 flop 5}
+    }
+}
+
+# Groups in the blocked middle rows of the loop-state channels, at the mouth
+set spare_channel_macros {*u_state*}
+set spare_channel_cells  {inv 4 nor2 4 nand2 4 aoi21 3 oai21 3 buf 2 diode 2}
+set spare_channel_rows   2
+set spare_channel_width  40.0
+
+# ============================================================================
+# Grid for changes not yet known
+# ============================================================================
+# A pitch of 200 um puts a group within 141 um of any place between them, inside
+# the reach of 150 um that the binding allows.
+set spare_grid_pitch 200.0
+set spare_grid_cells {inv 2 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 mux2 1 xor2 1 flop 1}
+set spare_reach      150.0
+
+# Spare flops stand one to a grid group and in the clusters, so a new
+# register may take one up to this far from the register it copies.
+set spare_flop_reach 200.0
