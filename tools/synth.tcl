@@ -22,6 +22,15 @@ set_thread_count $::env(THREADS)
 set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
               sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
+# A change to be made from spare cells maps to their types alone (SYNTH_CELLS).
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+    set barred {}
+    foreach cell [get_lib_cells *] {
+        if {[get_name $cell] ni $::env(SYNTH_CELLS)} { lappend barred $cell }
+    }
+    set_dont_use $barred
+}
+
 # ============================================================================
 # Registers
 # ============================================================================
