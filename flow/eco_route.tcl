@@ -68,15 +68,102 @@ if {[file exists ${stem}_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
+# Pieces of a net that its shapes join: each wire shape, via and pin is a
+# piece {layers box}, and two pieces touch where they share a layer and their
+# boxes meet. A pin counts by its bounding box on each layer of its shapes.
+proc touch {a b} {
+    lassign $a layers_a box_a
+    lassign $b layers_b box_b
+    lassign $box_a ax1 ay1 ax2 ay2
+    lassign $box_b bx1 by1 bx2 by2
+    if {$ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2} { return 0 }
+    foreach layer $layers_a {
+        if {$layer in $layers_b} { return 1 }
+    }
+    return 0
+}
+
+proc term_piece {box mpins} {
+    set layers {}
+    foreach mpin $mpins {
+        foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] ni $layers} { lappend layers [$layer getName] }
+        }
+    }
+    list $layers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc net_pieces {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        lappend terms [term_piece [$iterm getBBox] [[$iterm getMTerm] getMPins]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend terms [list [list [[$box getTechLayer] getName]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+    set wires {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set paths  [odb::dbWirePathItr]
+        set path   [odb::dbWirePath]
+        set shape  [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getVia] }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape cget -layer] getName]]
+                }
+                lappend wires [list $layers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+    list $terms $wires
+}
+
+# Terminals of NET that no path of wiring joins to the first terminal
+proc open_terms {net} {
+    lassign [net_pieces $net] terms wires
+    set pieces [concat $terms $wires]
+    set reached [dict create 0 1]
+    set queue {0}
+    while {[llength $queue]} {
+        set queue [lassign $queue index]
+        set piece [lindex $pieces $index]
+        for {set other 0} {$other < [llength $pieces]} {incr other} {
+            if {[dict exists $reached $other]} continue
+            if {[touch $piece [lindex $pieces $other]]} {
+                dict set reached $other 1
+                lappend queue $other
+            }
+        }
+    }
+    set open 0
+    for {set index 0} {$index < [llength $terms]} {incr index} {
+        if {![dict exists $reached $index]} { incr open }
+    }
+    return $open
+}
+
 set unrouted {}
 dict for {name -} $changed {
     set net [$block findNet $name]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted $name }
+    set open [open_terms $net]
+    if {$open} { lappend unrouted "$name ($open open)" }
 }
-puts "router violations $violations, changed nets without wiring [llength $unrouted]"
+puts "router violations $violations, changed nets with open terminals [llength $unrouted]"
 
 write_def $out
 
 if {$violations} { error "the router left $violations violations (${stem}_drc.rpt)" }
-if {[llength $unrouted]} { error "changed nets left without wiring: [lrange $unrouted 0 9]" }
+if {[llength $unrouted]} { error "changed nets not fully routed: [lrange $unrouted 0 9]" }
