@@ -18,8 +18,8 @@ set stem  [file rootname $out]
 # ============================================================================
 # Changed nets
 # ============================================================================
-# Only the changed nets are regular in the scratch DEF; a held net left regular
-# would be routed again, so any other regular net stops the step.
+# A held net left regular would be routed again. Any regular net that is not
+# listed as changed therefore stops the step.
 set channel [open $::env(ECO_ROUTE_NETS)]
 set changed {}
 foreach line [split [read $channel] \n] {
@@ -62,12 +62,15 @@ check_antennas -report_file ${stem}_antenna.rpt
 # ============================================================================
 # Result checks
 # ============================================================================
-set violations 0
-if {[file exists ${stem}_drc.rpt]} {
-    set channel [open ${stem}_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+# Violations as the router counts them and as its report lists them; a
+# report with text but no listed violation is not taken as clean.
+set violations [detailed_route_num_drvs]
+set channel [open ${stem}_drc.rpt]
+set report [read $channel]
+close $channel
+set listed [regexp -all -line {^\s*violation type:} $report]
+if {!$listed && [string trim $report] ne ""} { error "${stem}_drc.rpt lists no violation but is not empty" }
+set violations [expr {max($violations, $listed)}]
 # Pieces of a net that its shapes join: each wire shape, via and pin is a
 # piece {layers box}, and two pieces touch where they share a layer and their
 # boxes meet. A pin counts by its bounding box on each layer of its shapes.

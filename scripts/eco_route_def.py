@@ -2,6 +2,18 @@
 # ----------------------------------------------------------------------------
 # eco_route_def.py : hold, splice and compare DEF wiring for ECO routes
 # ----------------------------------------------------------------------------
+"""Usage:
+  eco_route_def.py hold PATCHED.def --nets NETS --lef TECH.lef --out SCRATCH.def
+  eco_route_def.py splice PATCHED.def --routed ROUTED.def --nets NETS --out SPLICED.def
+  eco_route_def.py compare REFERENCE.def OTHER.def --lef TECH.lef [--nets NETS] [--allow-removed]
+
+NETS lists the changed nets, one DEF name a line. The scratch DEF holds every
+other net in SPECIALNETS, its wiring written as fixed vias and rectangles, so
+that the router sees it and cannot move it. flow/eco_route.tcl routes the
+scratch DEF, and splice takes only the changed nets' wiring from its output.
+compare exits with 1 when a net outside NETS, or any shape on a held layer,
+differs, and with 2 when a file cannot be read.
+"""
 
 import argparse
 import collections
@@ -402,7 +414,7 @@ def held_entry(design, technology, entry):
     shapes = net_shapes(design, technology, entry, special=False)
     if "NONDEFAULTRULE" in head:
         position = head.index("NONDEFAULTRULE")
-        head = head[:position - 1] + head[position + 1 + 1:]
+        head = head[:position - 1] + head[position + 2:]
     lines = ["    " + " ".join(head)]
     vias = [shape for shape in shapes if shape[0] == "via"]
     wires = [shape for shape in shapes if shape[0] == "wire"]
