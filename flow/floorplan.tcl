@@ -346,6 +346,37 @@ dict for {group spec} $pin_groups {
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 
 # ============================================================================
+# Crossing reset synchronizers
+# ============================================================================
+# The release of hresetn reaches the clk_core synchronizer through the gate that
+# joins it to rst_core_n, within one clk_core period less the AHB input budget.
+# Left to the placer, the synchronizers stood 440 um from the port and the gate
+# 310 um, fed from deep in the hclk reset tree. The gate, the synchronizers and
+# the test-mode muxes on its output stand below the port.
+set sync_flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] $reset_sync_pattern]
+if {![llength $sync_flops]} {
+    error "no reset synchronizer matches $reset_sync_pattern"
+}
+set reset_nets [lsort -unique [lmap name $sync_flops { [[$block findInst $name] findITerm RESET_B] getNet }]]
+if {[llength $reset_nets] != 1 || $reset_nets eq "NULL"} {
+    error "reset synchronizers $reset_sync_pattern: [llength $reset_nets] reset nets, not one"
+}
+set reset_gate [[lindex $reset_nets 0] getFirstOutput]
+if {$reset_gate eq "NULL" || [[[$reset_gate getInst] getMaster] getName] ni $reset_sync_gates} {
+    error "reset synchronizers $reset_sync_pattern: their reset net is not driven by one of $reset_sync_gates"
+}
+set reset_cells [lsort -unique [lmap iterm [[lindex $reset_nets 0] getITerms] { $iterm getInst }]]
+
+set port_box [[$block findBTerm $reset_sync_port] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+lassign $reset_sync_box box_width box_rows
+set box_left [expr {max($core_left, floor(($port_x - $box_width / 2) / $site_width) * $site_width)}]
+set box [list $box_left [expr {$core_top - $box_rows * $row_height}] [expr {$box_left + $box_width}] $core_top]
+keep_in_region reset_sync $box $reset_cells
+lappend interface_report [format "%-40s %4d cells %8.1f um2  box %s" $reset_sync_port [llength $reset_cells] \
+    [flop_area $reset_cells] [lmap value $box { format %.1f $value }]]
+
+# ============================================================================
 # Results
 # ============================================================================
 set report [open $build/floorplan.rpt w]
