@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 011,2026-12-25,65301a6,signoff,0.198,,0.085,175,0,920066,56.86,011-release-1.1.rst
 013,2026-12-25,690e584,signoff,0.355,,0.065,,0,1000210,59.78,013-power-change.rst
 014,2026-12-25,81e19b6,signoff,0.007,,0.086,376,0,1006145,60.00,014-release-1.2.rst
+015,2026-12-25,7f0dd3a,signoff-timing,0.508,,0.075,134,0,1005568,59.98,015-reset-path.rst
