@@ -241,16 +241,16 @@ proc place_rows {cells box} {
     }
 }
 # The box keeps its area and tries fewer rows where a square one has no
-# free place near the centre, as in the open rows of a channel.
+# free place near the centre, as in the open rows of a channel. The shape
+# whose farthest corner lies nearest the centre is taken.
 proc place_group {cells center} {
     lassign [group_size $cells] width height
     set best {}
-    for {set rows [expr {int(round($height / $::row_height))}]} {$rows >= 1} {set rows [expr {$rows / 2}]} {
+    for {set rows [expr {int(round($height / $::row_height))}]} {$rows >= 1} {incr rows -1} {
         set size [list [expr {$width * $height / ($rows * $::row_height)}] [expr {$rows * $::row_height}]]
         set spot [free_place $center $size]
-        set away [distance $spot $center]
+        set away [expr {[distance $spot $center] + ([lindex $size 0] + [lindex $size 1]) / 2}]
         if {![llength $best] || $away < [lindex $best 0] - 1e-6} { set best [list $away $spot $size] }
-        if {$rows == 1} break
     }
     lassign $best - spot size
     lassign $spot x y

@@ -52,7 +52,7 @@ set spare_clusters {
         anchor   {u_loop.job_ki[2]$}
         channel  1
         clock    {u_loop.job_ki[2]$}
-        cells    {inv 6 nor2 6 nand2 6 aoi21 6 oai21 6 buf 3 mux2 2 diode 2 flop 5}
+        cells    {inv 4 nor2 4 nand2 4 aoi21 4 oai21 4 buf 2 mux2 2 diode 2 flop 5}
     }
 }
 
