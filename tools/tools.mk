@@ -31,4 +31,7 @@ SIM_VERSION   = $(SIM_TOOL) --version
 EQUIV_TOOL   := eqcheck
 EQUIV_VERSION = $(EQUIV_TOOL) --version
 
-export THREADS SYNTH_EFFORT
+# Procedures of the layout stages that need the router's own commands
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+export THREADS SYNTH_EFFORT LAYOUT_HOOKS
