@@ -41,6 +41,11 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
+
+# Spare logic and its ties keep the place that legalization gave them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} { $inst setPlacementStatus FIRM }
+}
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

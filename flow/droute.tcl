@@ -10,6 +10,7 @@ set build $::env(BUILD)
 
 read_db $build/groute.odb
 source $::env(RC_SETTINGS)
+source flow/spare_layers.tcl
 
 # ============================================================================
 # Detailed route

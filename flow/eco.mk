@@ -59,27 +59,71 @@ $(STAMPS)/synth.sha: eco-src
 # ============================================================================
 # Clamp, synthesized alone
 # ============================================================================
+# The clamp maps to the spare types alone, so that spares can make it.
+SPARE_CELLS = $(shell sed -n 's/^ *[a-z0-9]* *\(sg13g2_[a-z0-9_]*\) *$$/\1/p' flow/config/spares.tcl)
+
 $(STAMPS)/clamp.sha: eco-src FORCE
-	$(call stamp,$(CLAMP_FILES) $(CLAMP_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(CLAMP_FILES))
+	$(call stamp,$(CLAMP_FILES) $(CLAMP_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(CLAMP_FILES) $(SPARE_CELLS))
 
 $(BUILD)/clamp/$(CLAMP_TOP).v: $(STAMPS)/clamp.sha
 	@echo "synthesis of $(CLAMP_TOP)"
 	@test -n "$(CLAMP_FILES)" || { echo "$(CLAMP_TOP).sv is not among the patched sources"; exit 1; }
-	@TOP=$(CLAMP_TOP) RTL_FILES="$(CLAMP_FILES)" SDC_FILE=$(CLAMP_SDC) \
+	@test -n "$(SPARE_CELLS)" || { echo "no spare types found in flow/config/spares.tcl"; exit 1; }
+	@TOP=$(CLAMP_TOP) RTL_FILES="$(CLAMP_FILES)" SDC_FILE=$(CLAMP_SDC) SYNTH_CELLS="$(SPARE_CELLS)" \
 	    /usr/bin/time -f "clamp %e s" -a -o $(LOGS)/times.txt $(SYNTH) $(BUILD)/clamp > $(LOGS)/clamp.log 2>&1 \
 	    || { tail -25 $(LOGS)/clamp.log; exit 1; }
 
 # ============================================================================
 # ECO stage on the base revision's routed database
 # ============================================================================
-ECO_STAGE_FILES = flow/eco_clamp.tcl flow/config/eco_clamp.tcl flow/config/eco.tcl flow/config/scan.tcl \
+# ECO_METHOD=metal rewires the base layout's spares and routes the changed
+# nets on the lower metals alone; ECO_METHOD=all adds, moves and resizes cells
+# and routes on every signal layer.
+ECO_METHOD     ?= metal
+ECO_COMMON      = flow/eco_patch.tcl flow/eco_targets.tcl flow/config/eco_clamp.tcl flow/config/eco.tcl flow/config/scan.tcl \
                   flow/config/cts.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON)
 
+ifeq ($(ECO_METHOD),metal)
+
+# The changed nets are routed on the lower metals with every other wire held,
+# spliced into the patched DEF, and the result held to it: no other net and
+# no shape on the held layers may differ.
+ECO_TOP_LAYER ?= Metal3
+ECO_HELD_LAYERS = $(strip $(if $(filter Metal3,$(ECO_TOP_LAYER)),Metal4 Via4) Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2)
+ECO_ROUTE_LOG  = $(LOGS)/eco_route.log
+eco_route = @echo "ECO route of the changed nets"; \
+    { python3 scripts/eco_route_def.py hold $(BUILD)/eco_patched.def --nets $(BUILD)/eco_nets.txt --lef $(TECH_LEF) \
+          --lost $(BUILD)/eco_nets_lost.txt --out $(BUILD)/eco_scratch.def \
+      && ECO_ROUTE_DEF=$(BUILD)/eco_scratch.def ECO_ROUTE_NETS=$(BUILD)/eco_nets.txt ECO_ROUTE_OUT=$(BUILD)/eco_scratch_routed.def \
+         ECO_ROUTE_TOP=$(ECO_TOP_LAYER) $(PNR) flow/eco_route.tcl \
+      && python3 scripts/eco_route_def.py splice $(BUILD)/eco_patched.def --routed $(BUILD)/eco_scratch_routed.def --nets $(BUILD)/eco_nets.txt --out $@.new \
+      && python3 scripts/eco_route_def.py compare $(BUILD)/eco_patched.def $@.new --nets $(BUILD)/eco_nets.txt --lef $(TECH_LEF) \
+         --held-layers $(shell echo $(ECO_HELD_LAYERS) | tr ' ' ,); } > $(ECO_ROUTE_LOG) 2>&1 \
+    || { tail -25 $(ECO_ROUTE_LOG); rm -f $@.new; exit 1; }; \
+    mv -f $@.new $@; tail -3 $(ECO_ROUTE_LOG)
+
+$(STAMPS)/eco_metal.sha: $(BASE_BUILD)/routed.odb $(BUILD)/synth/$(TOP).v $(BUILD)/clamp/$(CLAMP_TOP).v FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_metal.tcl flow/config/spares.tcl $(ECO_COMMON),$(THREADS))
+
+$(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt $(BUILD)/eco_nets_lost.txt &: $(STAMPS)/eco_metal.sha
+	$(call layout,eco_metal)
+	@grep -h "^cells_\|^nets_" $(BUILD)/eco_metal.rpt
+
+$(BUILD)/routed.def: $(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt flow/eco_route.tcl flow/config/eco_route.tcl scripts/eco_route_def.py $(LAYOUT_HOOKS)
+	$(eco_route)
+
+$(BUILD)/routed.odb $(BUILD)/placed.def &: $(BUILD)/routed.def flow/eco_load.tcl
+	$(call layout,eco_load)
+
+else
+
 $(STAMPS)/eco_clamp.sha: $(BASE_BUILD)/routed.odb $(BUILD)/synth/$(TOP).v $(BUILD)/clamp/$(CLAMP_TOP).v FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_STAGE_FILES),$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_clamp.tcl $(ECO_COMMON),$(THREADS))
 
 $(BUILD)/routed.odb $(BUILD)/routed.def $(BUILD)/placed.def &: $(STAMPS)/eco_clamp.sha
 	$(call layout,eco_clamp)
 	@grep -h "^cells_\|^nets_" $(BUILD)/eco_clamp.rpt
+
+endif
 
 endif

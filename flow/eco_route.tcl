@@ -43,20 +43,31 @@ puts "changed nets [dict size $changed]"
 # ============================================================================
 # Global route
 # ============================================================================
-lassign [split $signal_layers -] bottom_layer -
-set top_layer $::env(ECO_ROUTE_TOP)
+# Wires that changed nets keep may reach the top signal layer; the routers
+# keep the changed nets' new wires to ECO_ROUTE_TOP and below.
+lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+source $::env(LAYOUT_HOOKS)
+keep_layers [dict keys $changed] $bottom_layer-$::env(ECO_ROUTE_TOP)
 dict for {layer adjustment} $eco_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $eco_congestion_rounds -congestion_report_file ${stem}_congestion.rpt -verbose
+# Overflow is left to the detailed router, which sees every held shape that
+# the global router counts only in part; its violations decide.
+global_route -congestion_iterations $eco_congestion_rounds -congestion_report_file ${stem}_congestion.rpt -verbose \
+    -allow_congestion
 
 # ============================================================================
 # Detailed route
 # ============================================================================
-detailed_route -output_drc ${stem}_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_end_iter $eco_route_iterations -droute_time_limit $eco_route_time_limit -verbose 1
+# A call that leaves violations is followed by one more with another seed,
+# which starts from the wires that the last one left.
+for {set round 0} {$round < $eco_route_rounds} {incr round} {
+    detailed_route -output_drc ${stem}_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_end_iter $eco_route_iterations -droute_time_limit $eco_route_time_limit -verbose 1 -or_seed $round
+    if {![detailed_route_num_drvs]} break
+}
 check_antennas -report_file ${stem}_antenna.rpt
 
 # ============================================================================

@@ -57,12 +57,17 @@ foreach low $macro_boxes {
     lappend channels [list $low_name [lindex $high 0] $low_x1 $low_y2 $low_x2 [lindex $high 2]]
 }
 
+set group_boxes   {}
+set channel_free  0
+set reserved_free 0
 proc blockage_boxes {} {
     lmap blockage [$::block getBlockages] { microns [$blockage getBBox] }
 }
 
 # A box is free where it keeps clear of every macro's halo, every blockage
-# and, unless channel_free is set, every channel (whose density is capped)
+# and every channel, whose density is capped. A cluster with channel_free may
+# stand in a channel's open rows, and one with reserved_free also in its
+# blocked middle rows, which the floorplan keeps for the late change.
 proc box_free {box} {
     lassign $box x1 y1 x2 y2
     if {$x1 < $::core_left || $y1 < $::core_bottom || $x2 > $::core_right || $y2 > $::core_top} { return 0 }
@@ -71,18 +76,47 @@ proc box_free {box} {
         set margin [expr {$::macro_halo + 1.0}]
         if {$x1 < $mx2 + $margin && $x2 > $mx1 - $margin && $y1 < $my2 + $margin && $y2 > $my1 - $margin} { return 0 }
     }
-    foreach channel [expr {$::channel_free ? {} : $::channels}] {
+    foreach channel [expr {$::channel_free || $::reserved_free ? {} : $::channels}] {
         lassign $channel - - cx1 cy1 cx2 cy2
         if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} { return 0 }
     }
     foreach blocked [blockage_boxes] {
+        if {$::reserved_free && [in_channel $blocked]} continue
         lassign $blocked bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { return 0 }
+    }
+    foreach taken $::group_boxes {
+        lassign $taken bx1 by1 bx2 by2
         if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { return 0 }
     }
     return 1
 }
+proc in_channel {box} {
+    lassign $box x1 y1 x2 y2
+    foreach channel $::channels {
+        lassign $channel - - cx1 cy1 cx2 cy2
+        if {$x1 >= $cx1 - 1e-3 && $x2 <= $cx2 + 1e-3 && $y1 >= $cy1 - 1e-3 && $y2 <= $cy2 + 1e-3} { return 1 }
+    }
+    return 0
+}
 
-# Nearest centre to PLACE at which a box of SIZE is free, searched in rings
+# Blocked channel rows under BOX lose that part of their blockage.
+proc cut_blockages {box} {
+    lassign [lmap value $box { expr {round($value * $::dbu)} }] x1 y1 x2 y2
+    foreach blockage [$::block getBlockages] {
+        if {![in_channel [microns [$blockage getBBox]]]} continue
+        set row [$blockage getBBox]
+        lassign [list [$row xMin] [$row yMin] [$row xMax] [$row yMax]] bx1 by1 bx2 by2
+        if {$bx2 <= $x1 || $bx1 >= $x2 || $by2 <= $y1 || $by1 >= $y2} continue
+        odb::dbBlockage_destroy $blockage
+        foreach {from to} [list $bx1 $x1 $x2 $bx2] {
+            if {$to - $from >= $::dbu} { odb::dbBlockage_create $::block $from $by1 $to $by2 }
+        }
+    }
+}
+
+# Nearest centre to PLACE at which a box of SIZE is free, searched in rings;
+# empty where none is found
 proc free_place {place size} {
     lassign $place x y
     lassign $size width height
@@ -101,7 +135,7 @@ proc free_place {place size} {
         }
         if {[llength $best]} { return [lrange $best 1 2] }
     }
-    error "no free place for spares near $place"
+    return {}
 }
 
 # ============================================================================
@@ -225,20 +259,31 @@ proc place_rows {cells box} {
         set used [expr {$used + $width}]
     }
     lappend lines $line
+    # Cells stand on sites in the row's orientation
     set y $first
     foreach line $lines {
         set used 0.0
         foreach inst $line { set used [expr {$used + double([[$inst getMaster] getWidth]) / $::dbu}] }
         set gap [expr {max(0.0, ($x2 - $x1 - $used) / [llength $line])}]
         set x [expr {$x1 + $gap / 2}]
+        set orient [row_orient $y]
         foreach inst $line {
-            set site_x [expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width}]
+            set site_x [expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width}]
+            $inst setOrient $orient
             $inst setLocation [expr {round($site_x * $::dbu)}] [expr {round($y * $::dbu)}]
             $inst setPlacementStatus PLACED
-            set x [expr {$x + double([[$inst getMaster] getWidth]) / $::dbu + $gap}]
+            set x [expr {$site_x + double([[$inst getMaster] getWidth]) / $::dbu + $gap}]
         }
         set y [expr {$y + $::row_height}]
     }
+    lappend ::group_boxes [list $x1 $first $x2 $y]
+}
+proc row_orient {y} {
+    foreach row [$::block getRows] {
+        lassign [$row getOrigin] - row_y
+        if {abs($row_y - round($y * $::dbu)) < 2} { return [$row getOrient] }
+    }
+    error "no row at y $y"
 }
 # The box keeps its area and tries fewer rows where a square one has no
 # free place near the centre, as in the open rows of a channel. The shape
@@ -249,9 +294,11 @@ proc place_group {cells center} {
     for {set rows [expr {int(round($height / $::row_height))}]} {$rows >= 1} {incr rows -1} {
         set size [list [expr {$width * $height / ($rows * $::row_height)}] [expr {$rows * $::row_height}]]
         set spot [free_place $center $size]
+        if {![llength $spot]} continue
         set away [expr {[distance $spot $center] + ([lindex $size 0] + [lindex $size 1]) / 2}]
         if {![llength $best] || $away < [lindex $best 0] - 1e-6} { set best [list $away $spot $size] }
     }
+    if {![llength $best]} { error "no free place for spares near $center" }
     lassign $best - spot size
     lassign $spot x y
     lassign $size width height
@@ -268,23 +315,6 @@ proc mean {places} {
     }
     list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
 }
-
-# ============================================================================
-# Clusters beside the change
-# ============================================================================
-set channel_free 0
-dict for {group spec} $spare_clusters {
-    set channel_free [expr {[dict exists $spec channel] && [dict get $spec channel]}]
-    set members {}
-    foreach prefix [dict get $spec anchor] { lappend members {*}[matching $prefix] }
-    set anchor [mean [lmap inst $members { location $inst }]]
-    set like   [lindex [matching [dict get $spec clock]] 0]
-    set cells  [spare_group $group [dict get $spec cells] [clock_of $like]]
-    set placed [place_group $cells $anchor]
-    puts $report [format "group %-10s cluster  %4d cells  at (%7.1f %7.1f), %5.1f um from its anchor (%7.1f %7.1f), clock of %s" \
-        $group [llength $cells] {*}$placed [distance $placed $anchor] {*}$anchor [plain [$like getName]]]
-}
-set channel_free 0
 
 # ============================================================================
 # Groups in the loop-state channels' blocked rows
@@ -310,8 +340,9 @@ foreach channel $channels {
     set middle [expr {([llength $rows] - $spare_channel_rows) / 2}]
     set rows   [lrange $rows $middle [expr {$middle + $spare_channel_rows - 1}]]
     set mouth_west [expr {$low_x1 - $core_left > $core_right - $low_x2}]
-    set window [expr {$mouth_west ? [list $low_x1 [expr {$low_x1 + $spare_channel_width}]] \
-                                  : [list [expr {$low_x2 - $spare_channel_width}] $low_x2]}]
+    set inner  [expr {$macro_halo + $site_width}]
+    set window [expr {$mouth_west ? [list [expr {$low_x1 + $inner}] [expr {$low_x1 + $inner + $spare_channel_width}]] \
+                                  : [list [expr {$low_x2 - $inner - $spare_channel_width}] [expr {$low_x2 - $inner}]]}]
     lassign $window window_x1 window_x2
     foreach entry $rows {
         set blockage [lindex $entry 1]
@@ -335,6 +366,27 @@ foreach channel $channels {
 if {!$channel_index} { error "no loop-state channel found beside $spare_channel_macros" }
 
 # ============================================================================
+# Clusters beside the change
+# ============================================================================
+set channel_free  0
+set reserved_free 0
+dict for {group spec} $spare_clusters {
+    set channel_free  [expr {[dict exists $spec channel] && [dict get $spec channel]}]
+    set reserved_free [expr {[dict exists $spec reserved] && [dict get $spec reserved]}]
+    set members {}
+    foreach prefix [dict get $spec anchor] { lappend members {*}[matching $prefix] }
+    set anchor [mean [lmap inst $members { location $inst }]]
+    set like   [lindex [matching [dict get $spec clock]] 0]
+    set cells  [spare_group $group [dict get $spec cells] [clock_of $like]]
+    set placed [place_group $cells $anchor]
+    if {$reserved_free} { cut_blockages [lindex $group_boxes end] }
+    puts $report [format "group %-10s cluster  %4d cells  at (%7.1f %7.1f), %5.1f um from its anchor (%7.1f %7.1f), clock of %s" \
+        $group [llength $cells] {*}$placed [distance $placed $anchor] {*}$anchor [plain [$like getName]]]
+}
+set channel_free  0
+set reserved_free 0
+
+# ============================================================================
 # Grid for changes not yet known
 # ============================================================================
 # A point that falls on a macro, its halo or a blockage moves to the nearest
@@ -354,7 +406,12 @@ for {set column 0} {$column < $columns} {incr column} {
         set point [list [expr {$left + $column * $spare_grid_pitch}] [expr {$bottom + $line * $spare_grid_pitch}]]
         set group "grid_${column}_$line"
         set size  [group_size $masters]
-        lassign [free_place $point $size] x y
+        set spot [free_place $point $size]
+        if {![llength $spot]} {
+            puts $report [format "group %-10s dropped: no free place found near the point" $group]
+            continue
+        }
+        lassign $spot x y
         if {[distance [list $x $y] $point] > $spare_grid_pitch / 2} {
             puts $report [format "group %-10s dropped: the point lies on a macro or a blockage, and the nearest free place (%.1f %.1f) is over half a pitch away" $group $x $y]
             continue
@@ -409,6 +466,13 @@ foreach entry $spares {
     set inst [$block findInst $name]
     puts $report [format "spare %-28s %-6s %-10s %-18s (%8.2f %8.2f) dont_touch %d" $name $type $group \
         [[$inst getMaster] getName] {*}[location $inst] [$inst isDoNotTouch]]
+}
+dict for {group entry} $ties {
+    for {set index 0} {$index <= [lindex $entry 2]} {incr index} {
+        set inst [$block findInst "spare_${group}_tie_$index"]
+        puts $report [format "spare %-28s %-6s %-10s %-18s (%8.2f %8.2f) dont_touch %d" [$inst getName] tie $group \
+            [[$inst getMaster] getName] {*}[location $inst] [$inst isDoNotTouch]]
+    }
 }
 close $report
 

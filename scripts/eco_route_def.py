@@ -438,6 +438,7 @@ def via_layer(design, technology, name):
 
 def hold(arguments):
     design, technology = load(arguments.def_file, arguments.lef)
+    lost = set(read_names(arguments.lost)) if arguments.lost else None
     changed = set(read_names(arguments.nets))
     names = {entry.name for entry in design.entries["NETS"]}
     missing = sorted(changed - names)
@@ -446,10 +447,14 @@ def hold(arguments):
 
     kept = []
     held = []
+    wired = 0
     for entry in design.entries["NETS"]:
         if entry.name in changed:
             head, wiring = split_net(entry)
-            if wiring:
+            if wiring and lost is not None and entry.name not in lost:
+                kept.append(entry.lines)
+                wired += 1
+            elif wiring:
                 print(f"eco_route_def: wiring of changed net {entry.name} dropped", file=sys.stderr)
                 kept.append(["    " + " ".join(head) + " ;"])
             else:
@@ -473,6 +478,8 @@ def hold(arguments):
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"held nets {len(held)}  changed nets {len(kept)}  special nets {special_count}")
+    if lost is not None:
+        print(f"changed nets that keep their wiring, having lost no pin: {wired}")
 
 
 # ============================================================================
@@ -487,6 +494,13 @@ def wiring_lines(entry):
             lines[-1] = re.sub(r"\s*;\s*$", "", lines[-1])
             return index, lines
     return None, []
+
+
+def terminal_count(entry):
+    """Connections of a net entry, before its wiring: ( INSTANCE PIN ) or ( PIN NAME )."""
+    index, _ = wiring_lines(entry)
+    text = " ".join(entry.lines if index is None else entry.lines[:index])
+    return len(re.findall(r"\(\s*\S+\s+\S+\s*\)", text))
 
 
 def splice(arguments):
@@ -504,6 +518,8 @@ def splice(arguments):
         if name not in routed_entries:
             raise DefError(f"changed net {name} is not among the routed nets of {arguments.routed}")
         _, wiring = wiring_lines(routed_entries[name])
+        if not wiring and terminal_count(patched_entries[name]) < 2:
+            continue
         if not wiring:
             raise DefError(f"changed net {name} has no wiring in {arguments.routed}")
         for element in split_net(routed_entries[name])[1]:
@@ -652,6 +668,7 @@ def main():
     command.add_argument("--nets", required=True, help="changed nets, one a line")
     command.add_argument("--lef", nargs="+", required=True, help="technology LEF, then any other")
     command.add_argument("--out", required=True)
+    command.add_argument("--lost", help="changed nets that lost a pin; the other changed nets keep their wiring")
 
     command = commands.add_parser("splice", help="put the routed changed nets into the patched DEF")
     command.add_argument("def_file", help="patched DEF")

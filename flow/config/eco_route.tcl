@@ -18,3 +18,4 @@ set eco_congestion_rounds  50
 # ============================================================================
 set eco_route_iterations   64
 set eco_route_time_limit   1800
+set eco_route_rounds       3
