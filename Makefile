@@ -134,7 +134,10 @@ $(BUILD)/units.png: $(BUILD)/placed.def scripts/unit_image.py
 # ============================================================================
 # Checks
 # ============================================================================
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --report $(BUILD)/floorplan.rpt --lef $(CELL_LEF) $(MACRO_LEFS)
+# The ECO revision has spent spare cells on the change, so its layout is not
+# held to the spare plan.
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --report $(BUILD)/floorplan.rpt --lef $(CELL_LEF) $(MACRO_LEFS) \
+                  $(if $(ECO_REVISION),,--spares $(BUILD)/spares.rpt)
 
 check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def

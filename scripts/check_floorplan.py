@@ -4,18 +4,24 @@
 # ----------------------------------------------------------------------------
 """Holds a placed DEF to the flow's settings: outline and utilization, macro
 orientation and halos, channel density, pin edges, scan chains, the scan enable
-tree and the routing layers. Prints one line per finding and exits 1 on any."""
+tree, the routing layers and the spare cells. Prints one line per finding and
+exits 1 on any."""
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 import tkinter
+from collections import Counter
 
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"sg13g2_inv_")
+REGISTERS = re.compile(r"sg13g2_s?df")
+PHYSICAL = re.compile(r"sg13g2_(fill|decap)")
+SPARE_SHARE = 0.03
 
 
 def tcl_settings(files):
@@ -30,14 +36,86 @@ def tcl_list(interp, text):
 
 
 def lef_views(files):
-    sizes, outputs = {}, {}
+    sizes, inputs, outputs = {}, {}, {}
     for name in files:
         text = open(name).read()
         for macro, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1", text, re.S | re.M):
             width, height = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body).groups()
             sizes[macro] = (float(width), float(height))
+            inputs[macro] = set(re.findall(r"PIN (\S+)\s+DIRECTION INPUT", body))
             outputs[macro] = set(re.findall(r"PIN (\S+)\s+DIRECTION OUTPUT", body))
-    return sizes, outputs
+    return sizes, inputs, outputs
+
+
+# ============================================================================
+# Spare plan
+# ============================================================================
+def spare_plan(tcl):
+    """The spare settings as Python values. Any value that cannot be read
+    stops the check, so that a changed settings file never passes unread."""
+    def pairs(name, text):
+        items = tcl_list(tcl, text)
+        if not items or len(items) % 2:
+            raise ValueError(f"{name} is not a list of pairs: {text.strip()!r}")
+        return dict(zip(items[::2], items[1::2]))
+
+    def number(name, text, kind=float):
+        try:
+            return kind(text)
+        except ValueError:
+            raise ValueError(f"{name} is not a number: {text!r}") from None
+
+    try:
+        types = pairs("spare_types", tcl.eval("set spare_types"))
+
+        def cells(name, text):
+            counts = {}
+            for kind, count in pairs(name, text).items():
+                if kind not in types:
+                    raise ValueError(f"{name} names the type {kind}, which spare_types lacks")
+                counts[kind] = number(f"{name} {kind}", count, int)
+            return counts
+
+        clusters = {}
+        for group, spec in pairs("spare_clusters", tcl.eval("set spare_clusters")).items():
+            spec = pairs(f"spare_clusters {group}", spec)
+            missing = {"anchor", "clock", "cells"} - set(spec)
+            if missing:
+                raise ValueError(f"spare_clusters {group} lacks {sorted(missing)}")
+            clusters[group] = {"anchor": tcl_list(tcl, spec["anchor"]), "clock": spec["clock"],
+                               "cells": cells(f"spare_clusters {group} cells", spec["cells"])}
+        return {
+            "types": types,
+            "clusters": clusters,
+            "channel_cells": cells("spare_channel_cells", tcl.eval("set spare_channel_cells")),
+            "channel_macros": tcl_list(tcl, tcl.eval("set spare_channel_macros")),
+            "grid_cells": cells("spare_grid_cells", tcl.eval("set spare_grid_cells")),
+            "grid_min_groups": number("spare_grid_min_groups", tcl.eval("set spare_grid_min_groups"), int),
+            "tie": tcl.eval("set spare_tie"),
+            "tie_pin": tcl.eval("set spare_tie_pin"),
+            "tie_loads": number("spare_tie_loads", tcl.eval("set spare_tie_loads"), int),
+            "reach": number("spare_reach", tcl.eval("set spare_reach")),
+            "tree_buffers": tcl_list(tcl, tcl.eval("set tree_buffers")),
+        }
+    except (tkinter.TclError, ValueError) as error:
+        sys.exit(f"check_floorplan: cannot read the spare settings: {error}")
+
+
+def spare_report(name):
+    """The spare stage's report: each spare cell's type, group and dont_touch."""
+    entries = {}
+    for number, line in enumerate(open(name), 1):
+        line = line.rstrip("\n")
+        if not line.strip() or re.match(r"(group|spares) ", line) or re.match(r"spare ties\s+\d+$", line):
+            continue
+        found = re.match(r"spare (\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(\s*\S+\s+\S+\)\s+dont_touch ([01])$", line)
+        if not found:
+            sys.exit(f"check_floorplan: {name} line {number} cannot be read: {line!r}")
+        inst, kind, group, master, dont_touch = found.groups()
+        entries[inst] = {"type": kind, "group": group, "master": master, "dont_touch": dont_touch == "1"}
+    if not entries:
+        sys.exit(f"check_floorplan: {name} lists no spare cell")
+    return entries
 
 
 def read_def(name):
@@ -125,13 +203,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--report", required=True, help="the floorplan stage's report")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", nargs="+", default=["flow/config/floorplan.tcl", "flow/config/scan.tcl"])
+    parser.add_argument("--spares", help="the spare stage's report; without it the spare cells are not checked")
+    parser.add_argument("--stage", choices=("placed", "final"),
+                        help="placed (before the clock tree) or final; a routed DEF is taken as final")
+    parser.add_argument("--settings", nargs="+", default=["flow/config/floorplan.tcl", "flow/config/scan.tcl",
+                                                           "flow/config/spares.tcl", "flow/config/cts.tcl"])
     args = parser.parse_args()
 
     tcl = tcl_settings(args.settings)
-    sizes, outputs = lef_views(args.lef)
+    sizes, inputs, outputs = lef_views(args.lef)
     layout = read_def(args.def_file)
     components, pins, nets = layout["components"], layout["pins"], layout["nets"]
+    stage = args.stage or ("final" if any(entry["layers"] for entry in nets.values()) else "placed")
     faults = []
 
     # ========================================================================
@@ -370,6 +453,7 @@ def main():
     enable = pins.get(tcl.eval("set scan_enable_port"), {}).get("net")
     fanout_limit = 8
     reached = 0
+    enabled = set()
     frontier = [enable]
     while frontier:
         here = frontier.pop()
@@ -380,6 +464,7 @@ def main():
             master = components[inst][0]
             if pin == "SCE":
                 reached += 1
+                enabled.add(inst)
             elif (BUFFERS.match(master) or INVERTERS.match(master)) and pin == "A":
                 frontier.append(pin_net.get((inst, "X" if BUFFERS.match(master) else "Y")))
     scan_enables = sum(1 for c in cells.values() if c[0] in SCAN_FLOPS)
@@ -387,10 +472,273 @@ def main():
         faults.append(f"scan: the scan enable tree reaches {reached} of {scan_enables} scan flops")
 
     # ========================================================================
+    # Spare cells
+    # ========================================================================
+    spare_figures = None
+    if args.spares:
+        plan = spare_plan(tcl)
+        reported = spare_report(args.spares)
+        findings = {}
+
+        def note(what, example):
+            findings.setdefault(what, []).append(example)
+
+        def plain(name):
+            return name.replace("\\", "")
+
+        def center(name):
+            box = box_of(components[name], sizes)
+            return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+        # Names: spare_<group>_<type>_<index>
+        kinds = sorted(list(plan["types"]) + ["tie"], key=len, reverse=True)
+        spare_name = re.compile(rf"spare_(\w+?)_({'|'.join(map(re.escape, kinds))})_(\d+)$")
+        spares = {}
+        for name, component in components.items():
+            if not name.startswith("spare_"):
+                continue
+            found = spare_name.match(name)
+            if not found:
+                note("spare cells with a name outside the plan", name)
+                continue
+            group, kind, _index = found.groups()
+            master = plan["tie"] if kind == "tie" else plan["types"][kind]
+            if component[0] != master:
+                note("spare cells of another master than their type's", f"{name} ({component[0]})")
+            if component[1] is None:
+                note("spare cells unplaced", name)
+            spares[name] = (group, kind)
+        groups = {}
+        for name, (group, kind) in spares.items():
+            groups.setdefault(group, Counter())[kind] += 1
+
+        # Count by type and group
+        def compare(label, group, want):
+            have = groups.get(group, Counter())
+            if not have:
+                faults.append(f"spares: {label} {group} is missing ({sum(want.values())} cells planned)")
+                return
+            wrong = [f"{kind} {have[kind]} of {want.get(kind, 0)}" for kind in plan["types"]
+                     if have[kind] != want.get(kind, 0)]
+            if wrong:
+                faults.append(f"spares: {label} {group} holds {', '.join(wrong)}")
+
+        for group, spec in plan["clusters"].items():
+            compare("cluster", group, spec["cells"])
+
+        channel_pairs = []
+        for low_name, low in macro_boxes.items():
+            above = [(name, box) for name, box in macro_boxes.items()
+                     if name != low_name and abs(box[0] - low[0]) < 0.01 and box[1] >= low[3] - 1e-3]
+            if not above:
+                continue
+            high_name, high = min(above, key=lambda item: item[1][1])
+            if high[1] - low[3] < row_height:
+                continue
+            if any(fnmatch.fnmatchcase(plain(name), pattern)
+                   for name in (low_name, high_name) for pattern in plan["channel_macros"]):
+                channel_pairs.append((plain(low_name), plain(high_name), (low[0], low[3], low[2], high[1])))
+        if not channel_pairs:
+            faults.append(f"spares: no loop-state channel lies beside {' '.join(plan['channel_macros'])}")
+        channel_groups = sorted(g for g in groups if re.fullmatch(r"channel\d+", g))
+        for index in range(len(channel_pairs)):
+            compare("channel group", f"channel{index}", plan["channel_cells"])
+        if len(channel_groups) > len(channel_pairs):
+            faults.append(f"spares: {len(channel_groups)} channel groups in {len(channel_pairs)} loop-state channels")
+
+        grid_groups = sorted(g for g in groups if re.fullmatch(r"grid_\d+_\d+", g))
+        for group in grid_groups:
+            compare("grid group", group, plan["grid_cells"])
+        if len(grid_groups) < plan["grid_min_groups"]:
+            faults.append(f"spares: {len(grid_groups)} grid groups, fewer than the planned {plan['grid_min_groups']}")
+        for group in sorted(set(groups) - set(plan["clusters"]) - set(channel_groups) - set(grid_groups)):
+            faults.append(f"spares: group {group} is not in the plan")
+
+        # Ties
+        tie_loads = {}
+        for name, (group, kind) in spares.items():
+            if kind == "tie":
+                net = pin_net.get((name, plan["tie_pin"]))
+                if net != f"{name}_net":
+                    note("tie cells not driving their own tie net", f"{name} ({net or 'open'})")
+                    continue
+                tie_loads[net] = (group, loads.get(net, []))
+        for net, (group, fanout) in tie_loads.items():
+            if len(fanout) > plan["tie_loads"]:
+                note(f"tie nets with over {plan['tie_loads']} loads", f"{net} ({len(fanout)})")
+            strangers = [inst for inst, _pin in fanout if spares.get(inst, (None,))[0] != group]
+            if strangers:
+                note("tie nets reaching cells outside their group", f"{net} ({plain(strangers[0])})")
+        for name, (group, kind) in spares.items():
+            if kind == "tie":
+                continue
+            master = components[name][0]
+            tied = {"D"} if kind == "flop" else inputs.get(master, set())
+            for pin in sorted(tied):
+                net = pin_net.get((name, pin))
+                if net not in tie_loads or tie_loads[net][0] != group:
+                    note("spare inputs not on a tie net of their own group", f"{name} {pin} ({net or 'open'})")
+
+            # Outputs open
+            if kind != "flop":
+                for pin in sorted(outputs.get(master, ())):
+                    if (name, pin) in pin_net:
+                        note("spare logic outputs connected", f"{name} {pin} ({pin_net[(name, pin)]})")
+
+        # dont_touch from the stage's report
+        for name, (group, kind) in sorted(spares.items()):
+            entry = reported.get(name)
+            if entry is None:
+                note("spare and tie cells missing from the spare report, so their dont_touch is unknown", name)
+            elif kind == "flop" and entry["dont_touch"]:
+                note("spare flops reported dont_touch, which keeps the clock tree builder off them", name)
+            elif kind != "flop" and not entry["dont_touch"]:
+                note("spare logic or tie cells not reported dont_touch", name)
+        for name in sorted(set(reported) - set(spares)):
+            note("cells of the spare report missing from the layout", name)
+
+        # Flops: chain, scan enable, clock
+        clock_ports = {clock for clock, _indexes in zip(*[iter(tcl_list(tcl, tcl.eval("set scan_chains")))] * 2)}
+        scan_in = tcl.eval("set scan_in_port")
+
+        def scan_source(net):
+            for _ in range(64):
+                if port_of.get(net, "").startswith(f"{scan_in}["):
+                    return True
+                inst, pin = driver.get(net, (None, None))
+                if inst is None:
+                    return False
+                master = components[inst][0]
+                if BUFFERS.match(master) or INVERTERS.match(master):
+                    net = pin_net.get((inst, "A"))
+                    continue
+                return master in SCAN_FLOPS and pin == "Q"
+            return False
+
+        def clock_root(net):
+            for _ in range(64):
+                if net in port_of:
+                    return port_of[net]
+                inst, _pin = driver.get(net, (None, None))
+                if inst is None or not (BUFFERS.match(components[inst][0]) or INVERTERS.match(components[inst][0])):
+                    return inst
+                net = pin_net.get((inst, "A"))
+            return None
+
+        def other_registers(net):
+            return [inst for inst, pin in loads.get(net, []) if pin == "CLK" and inst not in spares
+                    and REGISTERS.match(components[inst][0])]
+
+        cluster_clocks = {}
+        for group, spec in plan["clusters"].items():
+            like = [name for name, c in cells.items() if c[0] in SCAN_FLOPS and name not in spares
+                    and plain(name).startswith(spec["clock"])]
+            if not like:
+                faults.append(f"spares: no register's name starts with {spec['clock']}, the clock of cluster {group}")
+            cluster_clocks[group] = {pin_net.get((name, "CLK")) for name in like}
+        for name, (group, kind) in sorted(spares.items()):
+            if kind != "flop":
+                continue
+            if components[name][0] not in SCAN_FLOPS:
+                note("spare flops that are not scan flops", name)
+                continue
+            if not scan_source(pin_net.get((name, "SCD"))) or name not in visited:
+                note("spare flops not on a scan chain", name)
+            if name not in enabled:
+                note("spare flops off the scan enable tree", name)
+            net = pin_net.get((name, "CLK"))
+            if clock_of(net) not in clock_ports:
+                note("spare flops on no clock", f"{name} ({net or 'open'})")
+            elif stage == "placed" and group in plan["clusters"]:
+                if net not in cluster_clocks[group]:
+                    note("cluster flops off the clock net of their register", f"{name} ({net})")
+            elif stage == "placed" and not other_registers(net):
+                note("spare flops on a clock net of no other register", f"{name} ({net})")
+            elif stage == "final":
+                source = driver.get(net, (None, None))[0]
+                leaf = all(not (BUFFERS.match(components[inst][0]) or INVERTERS.match(components[inst][0]))
+                           for inst, _pin in loads.get(net, []))
+                if source is None or components[source][0] not in plan["tree_buffers"] or not leaf:
+                    note("spare flops off the clock tree's leaves", f"{name} ({net})")
+                elif group in plan["clusters"] and \
+                        clock_root(net) not in {clock_root(clock) for clock in cluster_clocks[group]}:
+                    note("cluster flops under another clock gate than their register", f"{name} ({clock_root(net)})")
+                elif not other_registers(net):
+                    note("spare flops on a clock leaf of no other register", f"{name} ({net})")
+
+        # Placement: keep-outs, reach of the clusters, channels
+        for name in spares:
+            if components[name][1] is None:
+                continue
+            box = box_of(components[name], sizes)
+            for macro, macro_box in macro_boxes.items():
+                grown = (macro_box[0] - halo, macro_box[1] - halo, macro_box[2] + halo, macro_box[3] + halo)
+                if overlap(box, grown) > 1e-6:
+                    note("spare cells on a macro or its halo", f"{name} ({plain(macro)})")
+            if any(overlap(box, blockage) > 1e-6 for blockage in layout["blockages"]):
+                note("spare cells on a placement blockage", name)
+
+        farthest = 0.0
+        for group, spec in plan["clusters"].items():
+            anchors = [name for name, c in cells.items() if c[0] in SCAN_FLOPS and name not in spares
+                       and any(plain(name).startswith(prefix) for prefix in spec["anchor"])]
+            members = [name for name, (g, _k) in spares.items() if g == group and components[name][1] is not None]
+            if not anchors:
+                faults.append(f"spares: cluster {group} has no anchor register")
+                continue
+            if not members:
+                continue
+            places = [center(name) for name in anchors]
+            anchor = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+            reach = {name: math.dist(center(name), anchor) for name in members}
+            far = sorted((name for name in members if reach[name] > plan["reach"]), key=reach.get)
+            farthest = max(farthest, max(reach.values()))
+            if far:
+                faults.append(f"spares: {len(far)} of {len(members)} cells of cluster {group} lie over {plan['reach']:g} um "
+                              f"from its anchor ({anchor[0]:.1f} {anchor[1]:.1f}), up to {reach[far[-1]]:.1f} um ({far[-1]})")
+
+        def inside(name, box):
+            cell = box_of(components[name], sizes)
+            return overlap(cell, box) > 0.999 * (cell[2] - cell[0]) * (cell[3] - cell[1])
+
+        used = set()
+        for group in channel_groups if channel_pairs else []:
+            members = [name for name, (g, _k) in spares.items() if g == group and components[name][1] is not None]
+            low, high, box = max(channel_pairs, key=lambda pair: sum(inside(name, pair[2]) for name in members))
+            outside = [name for name in members if not inside(name, box)]
+            if outside:
+                x, y = components[outside[0]][1:3]
+                faults.append(f"spares: {len(outside)} cells of channel group {group} lie outside the channel between "
+                              f"{low} and {high}, such as {outside[0]} at ({x:.2f} {y:.2f})")
+            if low in used:
+                faults.append(f"spares: channel group {group} shares the channel above {low} with another group")
+            used.add(low)
+
+        # Share of the placed cells
+        placed_cells = sum(1 for c in cells.values() if not PHYSICAL.match(c[0]))
+        share = len(spares) / placed_cells if placed_cells else 1.0
+        if share > SPARE_SHARE:
+            faults.append(f"spares: {len(spares)} spare and tie cells are {share:.2%} of {placed_cells} placed cells, "
+                          f"over {SPARE_SHARE:.0%}")
+
+        for what, examples in findings.items():
+            faults.append(f"spares: {len(examples)} {what}, such as {examples[0]}")
+
+        by_type = Counter(kind for _group, kind in spares.values())
+        spare_figures = (f"spares ({stage}): {', '.join(f'{kind} {by_type[kind]}' for kind in plan['types'] if by_type[kind])}; "
+                         f"{len(spares) - by_type['tie']} cells in {sum(1 for g in plan['clusters'] if g in groups)} clusters, "
+                         f"{len(channel_groups)} channel and {len(grid_groups)} grid groups (at least "
+                         f"{plan['grid_min_groups']}); {by_type['tie']} ties; {len(spares)} of {placed_cells} placed cells "
+                         f"({share:.2%}, at most {SPARE_SHARE:.0%}); clusters within {farthest:.1f} um of their anchors "
+                         f"(reach {plan['reach']:g} um)")
+
+    # ========================================================================
     # Verdict
     # ========================================================================
     print(f"core {core_width:.1f} x {core_height:.1f} um, utilization {outline_utilization:.1%} at the floorplan, "
           f"{placed_utilization:.1%} placed; {len(macros)} macros; chains {[n for _, n in lengths.values()]}")
+    if spare_figures:
+        print(spare_figures)
     for fault in faults:
         print("FAIL", fault)
     print("check_floorplan:", "FAIL" if faults else "PASS")
