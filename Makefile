@@ -142,7 +142,7 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --report $(BUILD)/floorplan
 check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def
 
-# The bad case is made from the placed layout and must fail the check.
+# The bad cases are made from the placed layout and must fail the check.
 check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad.def
 	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad.def; then \
@@ -162,6 +162,18 @@ check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	elif ! grep -q "^FAIL outline: starting utilization" $(BUILD)/floorplan_bad_util.txt; then \
 	    echo "check_floorplan failed a core sized for 10% less area, but not on its utilization"; exit 1; \
 	else grep "^FAIL outline" $(BUILD)/floorplan_bad_util.txt; echo "check_floorplan failed on a core sized for 10% less area, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_spares.def spares
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_spares.def > $(BUILD)/floorplan_bad_spares.txt; then \
+	    echo "check_floorplan passed a layout without the cfg spare cluster"; exit 1; \
+	elif ! grep -q "^FAIL spares: cluster cfg is missing" $(BUILD)/floorplan_bad_spares.txt; then \
+	    echo "check_floorplan failed a layout without the cfg spare cluster, but not on the cluster"; exit 1; \
+	else grep "^FAIL spares: cluster cfg" $(BUILD)/floorplan_bad_spares.txt; echo "check_floorplan failed on a layout without the cfg spare cluster, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_chain.def chain
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_chain.def > $(BUILD)/floorplan_bad_chain.txt; then \
+	    echo "check_floorplan passed a spare flop off its scan chain"; exit 1; \
+	elif ! grep -q "^FAIL spares: 1 spare flops not on a scan chain" $(BUILD)/floorplan_bad_chain.txt; then \
+	    echo "check_floorplan failed a spare flop off its scan chain, but not on the spare flop"; exit 1; \
+	else grep "^FAIL spares: 1 spare flops not on a scan chain" $(BUILD)/floorplan_bad_chain.txt; echo "check_floorplan failed on a spare flop off its scan chain, as it must"; fi
 
 early: $(BUILD)/placed.def
 	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early -j $(THREADS)

@@ -5,7 +5,9 @@
 """Copies a placed DEF with three faults that check_floorplan must find: the
 first loop-state macro turned R90, tk_epoch moved to the west edge, and one
 cell moved into the halo of the first preamble macro. With a third argument
-it writes an outline fault instead: 'aspect' or 'utilization'."""
+it writes one other fault instead: 'aspect' or 'utilization' of the outline,
+'spares' for the cfg spare cluster left out, or 'chain' for one grid spare
+flop taken off its scan chain."""
 
 import re
 import sys
@@ -13,6 +15,79 @@ import sys
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def remove_cells(text, names, scan_only=False):
+    """Deletes the cells NAMES and their pins, or with SCAN_ONLY just their
+    SCD and Q pins. The scan chain closes over each such flop, so that the
+    chains stay whole, and a net left without pins goes too."""
+    head, components, middle = re.match(r"(.*?^COMPONENTS \d+ ;\n)(.*?)(^END COMPONENTS.*)", text, re.S | re.M).groups()
+    kept = components.splitlines(keepends=True)
+    if not scan_only:
+        kept = [line for line in kept
+                if not (re.match(r"\s*- (\S+) ", line) and re.match(r"\s*- (\S+) ", line).group(1) in names)]
+        if len(components.splitlines()) - len(kept) != len(names):
+            sys.exit("floorplan_bad: a cell to remove is not a one-line component")
+        count = int(re.search(r"^COMPONENTS (\d+) ;", head, re.M).group(1)) - len(names)
+        head = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count} ;", head, flags=re.M)
+
+    before, section, after = re.match(r"(.*?^NETS \d+ ;\n)(.*?)(^END NETS.*)", middle, re.S | re.M).groups()
+    entries = re.findall(r"\s*- .*? ;\n", section, re.S)
+    if "".join(entries) != section:
+        sys.exit("floorplan_bad: the nets of the layout cannot be split into entries")
+    nets = []
+    for entry in entries:
+        name = re.match(r"\s*- (\S+)", entry).group(1)
+        body = entry.split("- " + name, 1)[1]
+        pins = re.findall(r"\( (\S+) (\S+) \)", body.split(" + ")[0])
+        tail = " + " + body.split(" + ", 1)[1].strip() if " + " in body else " ;"
+        nets.append([name, pins, tail, entry])
+    holder = {pin: index for index, net in enumerate(nets) for pin in net[1]}
+    changed = set()
+    for flop in sorted(names):
+        up, down = holder.get((flop, "SCD")), holder.get((flop, "Q"))
+        if up is None or down is None or up == down:
+            continue
+        moved = [pin for pin in nets[down][1] if pin[0] != flop]
+        nets[up][1] += moved
+        for pin in moved:
+            holder[pin] = up
+        nets[down][1] = []
+        changed.update((up, down))
+    for index, net in enumerate(nets):
+        pins = [pin for pin in net[1] if pin[0] not in names or (scan_only and pin[1] not in ("SCD", "Q"))]
+        if len(pins) != len(net[1]):
+            net[1] = pins
+            changed.add(index)
+    lines = []
+    for index, (name, pins, tail, entry) in enumerate(nets):
+        if index not in changed:
+            lines.append(entry)
+        elif pins:
+            lines.append(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + f"{tail}\n")
+    before = re.sub(r"^NETS \d+ ;", f"NETS {len(lines)} ;", before, flags=re.M)
+    return head + "".join(kept) + before + "".join(lines) + after
+
+
+# Spare faults: the cfg cluster left out, as a spare stage that skipped one
+# group; a grid flop off its chain, as a stitch that missed it.
+if len(sys.argv) > 3 and sys.argv[3] == "spares":
+    components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
+    names = set(re.findall(r"^\s*- (spare_cfg_\S+) ", components, re.M))
+    if not names:
+        sys.exit("floorplan_bad: the layout holds no cfg spare cluster")
+    open(target, "w").write(remove_cells(text, names))
+    print(f"floorplan_bad: wrote {target} without the {len(names)} cells of the cfg spare cluster")
+    sys.exit(0)
+if len(sys.argv) > 3 and sys.argv[3] == "chain":
+    components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
+    flops = sorted(re.findall(r"^\s*- (spare_grid_\S+_flop_\d+) ", components, re.M))
+    if not flops:
+        sys.exit("floorplan_bad: the layout holds no grid spare flop")
+    flop = flops[0]
+    open(target, "w").write(remove_cells(text, {flop}, scan_only=True))
+    print(f"floorplan_bad: wrote {target} with {flop} taken off its scan chain")
+    sys.exit(0)
 
 # A second case: the die 110 um wider to the east, as an outline with routing
 # space outside the core; a third: the floorplan report's netlist area 10% low,
