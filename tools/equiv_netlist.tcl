@@ -32,6 +32,37 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
+# ============================================================================
+# Unused spares
+# ============================================================================
+# The placed netlist holds spare cells that serve no function: gates with open
+# outputs, their tie cells, and flops whose D is tied and whose Q reaches
+# only the next flop's scan input. The copy leaves them out and closes each
+# scan chain over its spare flops, so that registers pair one to one. With
+# scan_en at 0 no spare reaches an output or a register, and sign-off's own
+# equivalence check reads the netlist with them.
+set spares 0
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+        set link [$scan_in getNet]
+        set out  [[$inst findITerm Q] getNet]
+        foreach iterm [$out getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $link
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr spares
+}
+puts "unused spares left out: $spares"
+
 write_verilog $folder/in/$file
 
 # ============================================================================
