@@ -76,10 +76,11 @@ $(BUILD)/clamp/$(CLAMP_TOP).v: $(STAMPS)/clamp.sha
 # ============================================================================
 # ECO stage on the base revision's routed database
 # ============================================================================
-# ECO_METHOD=metal rewires the base layout's spares and routes the changed
-# nets on the lower metals alone; ECO_METHOD=all adds, moves and resizes cells
-# and routes on every signal layer.
-ECO_METHOD     ?= metal
+# ECO_METHOD=all adds, moves and resizes cells and routes on every signal
+# layer; it makes the delivered revision. ECO_METHOD=metal rewires the base
+# layout's spares and routes the changed nets on the lower metals alone
+# (README, open items).
+ECO_METHOD     ?= all
 ECO_COMMON      = flow/eco_patch.tcl flow/eco_targets.tcl flow/config/eco_clamp.tcl flow/config/eco.tcl flow/config/scan.tcl \
                   flow/config/cts.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON)
 
@@ -93,7 +94,8 @@ ECO_HELD_LAYERS = $(strip $(if $(filter Metal3,$(ECO_TOP_LAYER)),Metal4 Via4) Me
 ECO_ROUTE_LOG  = $(LOGS)/eco_route.log
 eco_route = @echo "ECO route of the changed nets"; \
     { python3 scripts/eco_route_def.py hold $(BUILD)/eco_patched.def --nets $(BUILD)/eco_nets.txt --lef $(TECH_LEF) \
-          --lost $(BUILD)/eco_nets_lost.txt --out $(BUILD)/eco_scratch.def \
+          --lost $(BUILD)/eco_nets_lost.txt --above $(shell echo $(sort Via4 $(ECO_HELD_LAYERS)) | tr ' ' ,) \
+          --out $(BUILD)/eco_scratch.def \
       && ECO_ROUTE_DEF=$(BUILD)/eco_scratch.def ECO_ROUTE_NETS=$(BUILD)/eco_nets.txt ECO_ROUTE_OUT=$(BUILD)/eco_scratch_routed.def \
          ECO_ROUTE_TOP=$(ECO_TOP_LAYER) $(PNR) flow/eco_route.tcl \
       && python3 scripts/eco_route_def.py splice $(BUILD)/eco_patched.def --routed $(BUILD)/eco_scratch_routed.def --nets $(BUILD)/eco_nets.txt --out $@.new \
@@ -109,7 +111,7 @@ $(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt $(BUILD)/eco_nets_lost.txt &: $(S
 	$(call layout,eco_metal)
 	@grep -h "^cells_\|^nets_" $(BUILD)/eco_metal.rpt
 
-$(BUILD)/routed.def: $(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt flow/eco_route.tcl flow/config/eco_route.tcl scripts/eco_route_def.py $(LAYOUT_HOOKS)
+$(BUILD)/routed.def: $(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt flow/eco_route.tcl flow/config/eco_route.tcl scripts/eco_route_def.py
 	$(eco_route)
 
 $(BUILD)/routed.odb $(BUILD)/placed.def &: $(BUILD)/routed.def flow/eco_load.tcl

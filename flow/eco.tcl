@@ -15,12 +15,6 @@ read_db $build/droute.odb
 source $::env(RC_SETTINGS)
 source flow/spare_layers.tcl
 
-# The keep-outs above the spare outputs go before this route: the router cures
-# no antenna while they stand.
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
-
 # The extraction reaches the timer only through a SPEF. Without the round trip
 # every net that touches an SRAM pin was timed with no wire at all.
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -246,8 +246,7 @@ proc clock_root {inst} { root [[$inst findITerm CLK] getNet] }
 proc same_clock {root inst} { expr {[clock_root $inst] eq $root} }
 
 # A new flop aims at the middle of the cells that it drives and the cell that
-# drives it, so that job_clamp, which copies a register of the job unit,
-# stands by the clamp that reads it.
+# drives it, or at the register that it copies where the settings say so.
 proc flop_target {cell} {
     set places {}
     foreach iterm [$cell getITerms] {
@@ -266,7 +265,7 @@ dict for {name like} $templates {
     set cell  [register $name]
     set like  [register $like]
     set want  [clock_root $like]
-    set aim   [flop_target $cell]
+    set aim   [expr {$name in $spare_flop_at_like ? [location $like] : [flop_target $cell]}]
     dict set targets [$cell getName] $aim
     lassign [take flop $aim [list same_clock $want] $spare_flop_reach] spare away
 

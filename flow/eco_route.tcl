@@ -43,12 +43,9 @@ puts "changed nets [dict size $changed]"
 # ============================================================================
 # Global route
 # ============================================================================
-# Wires that changed nets keep may reach the top signal layer; the routers
-# keep the changed nets' new wires to ECO_ROUTE_TOP and below.
-lassign [split $signal_layers -] bottom_layer top_layer
+lassign [split $signal_layers -] bottom_layer -
+set top_layer $::env(ECO_ROUTE_TOP)
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-source $::env(LAYOUT_HOOKS)
-keep_layers [dict keys $changed] $bottom_layer-$::env(ECO_ROUTE_TOP)
 dict for {layer adjustment} $eco_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

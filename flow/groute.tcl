@@ -17,27 +17,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $repair_dont_use
 
-# ============================================================================
-# Spare outputs
-# ============================================================================
-# A spare's output pin drives nothing, so the router would run Metal2 over it
-# and shut it in for a metal-only change. A via's landing, 0.42 um square, is
-# kept free on Metal2 at the middle of each one until the routed repair is
-# done; a larger keep-out walled in the pins beside it.
-set block  [ord::get_db_block]
-set metal2 [[[ord::get_db] getTech] findLayer Metal2]
-set half   [expr {round(0.21 * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || ![$inst isDoNotTouch]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        odb::dbObstruction_create $block $metal2 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
-    }
-}
-
 source flow/spare_layers.tcl
 
 # ============================================================================

@@ -451,7 +451,10 @@ def hold(arguments):
     for entry in design.entries["NETS"]:
         if entry.name in changed:
             head, wiring = split_net(entry)
-            if wiring and lost is not None and entry.name not in lost:
+            above = arguments.above and any(
+                shape[1] in arguments.above if shape[0] == "wire" else shape[1] in arguments.above
+                for shape in net_shapes(design, technology, entry, special=False))
+            if wiring and lost is not None and entry.name not in lost and not above:
                 kept.append(entry.lines)
                 wired += 1
             elif wiring:
@@ -669,6 +672,8 @@ def main():
     command.add_argument("--lef", nargs="+", required=True, help="technology LEF, then any other")
     command.add_argument("--out", required=True)
     command.add_argument("--lost", help="changed nets that lost a pin; the other changed nets keep their wiring")
+    command.add_argument("--above", type=lambda text: set(text.split(",")), default=set(),
+                         help="layers above the route's top: a changed net with wiring there is laid again")
 
     command = commands.add_parser("splice", help="put the routed changed nets into the patched DEF")
     command.add_argument("def_file", help="patched DEF")

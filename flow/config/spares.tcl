@@ -59,13 +59,13 @@ set spare_clusters {
     cfg {
         anchor   {u_regs.cfg_kd[1]$}
         clock    {u_regs.cfg_kd[1]$}
-        cells    {inv 12 nor2 12 nand2 10 aoi21 8 oai21 8 buf 6 mux2 2 diode 2 flop 5}
+        cells    {inv 30 nor2 12 nand2 15 aoi21 12 oai21 8 buf 6 mux2 2 diode 2 flop 5}
     }
     job {
         anchor   {u_loop.job_ki[2]$}
         channel  1
         clock    {u_loop.job_ki[2]$}
-        cells    {inv 4 nor2 4 nand2 4 aoi21 4 oai21 4 buf 2 mux2 2 diode 2 flop 2}
+        cells    {inv 4 nor2 4 nand2 4 aoi21 4 oai21 4 buf 2 mux2 2 diode 2 flop 5}
     }
 }
 
@@ -79,17 +79,26 @@ set spare_channel_width  40.0
 # Grid for changes not yet known
 # ============================================================================
 # A pitch of 200 um puts a group within 200 um of wire (across and up) of any
-# place between them, the reach that the binding allows. A cell bound that far
-# out adds about 0.15 ns at the slow corner on a drive-1 spare.
+# place between them, the reach that the binding allows. At the slow corner
+# that wire adds 0.2 ns to an inv_1 and 0.45 ns to an o21ai_1.
 set spare_grid_pitch 200.0
 set spare_grid_cells {inv 2 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 mux2 1 xor2 1 flop 1}
+# Points on macros, their halos and blockages are dropped; the floorplan
+# check holds the grid to at least this many groups.
+set spare_grid_min_groups 46
 set spare_reach      200.0
 
 # A changed net whose loads lie further than this from its driver takes spare
 # buffers. It is longer than the all-layer change's 300 um, because a buffer
 # can stand only where a spare does; the longest unbuffered net, 400 um on
-# Metal2 and Metal3, slows a drive-1 cell by about 0.4 ns at the slow corner.
+# Metal2 and Metal3, adds 0.39 ns to an inv_1 and 0.84 ns to an o21ai_1 at
+# the slow corner.
 set spare_buffer_length 400.0
+
+# The job's k is loaded in the cycle that the job starts, whose enable
+# arrives late, so job_clamp stands by the job register that it copies and k
+# runs out to the clamp through spare buffers.
+set spare_flop_at_like {u_loop.job_clamp[0] u_loop.job_clamp[1] u_loop.job_clamp[2]}
 
 # Spare flops stand one to a grid group and in the clusters, so a new
 # register may take one up to this far from the register it copies.
