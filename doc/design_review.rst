@@ -303,6 +303,98 @@ the function. The findings are listed below.
      - Comments of both mode constraints corrected
      - Document change; the change of ``scan_en`` between shift and capture is listed in section 2
 
+The spare cells of the base and the metal-only method of the late change
+(design specification, section 7.1; late change document, section 4) were
+reviewed from the requirements, the specifications and the flow's scripts
+and results alone, apart from their design. The cases asked for were worked
+on the layouts of the release 1.3 development runs. The findings are listed
+below.
+
+.. list-table:: Findings of the spare cell review
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Metal2 keep-outs of pin box plus 0.24 um over the 1,058 spare outputs took the tracks of the tie nets: the base's detailed route ended with 2,906 Metal2 violations, and with the keep-outs in place the router cured no antenna (175 nets)
+     - Serious
+     - Keep-outs removed from the base flow; the way into a spare output is left to the router
+     - Sign-off routing and antenna on the base; the metal-only trials (late change document, section 4.2)
+   * - T2
+     - Paths into ``job_clamp`` on the metal-only patch missed setup by 1.45 ns: the copied ``job_ki`` cone was bound over four groups, about 2.2 mm of wire between registers 775 um apart, with drive-1 gates on 500 um segments
+     - Serious
+     - ``job_clamp`` binds by the register that it copies, and k runs to the clamp through spare buffers; the metal-only revision is not delivered (section 4.2 of the late change document), and the delivered revision sizes its cells
+     - ECO sign-off timing of the delivered revision; open item of the metal-only method
+   * - T3
+     - The buffering step bounded only the detour, so buffers stood 464 to 651 um from their drivers; 400 um of Metal2 and Metal3 adds 0.39 ns on an inv_1 and 0.84 ns on an o21ai_1 at the slow corner, not the 0.15 ns that the settings said for the reach
+     - Moderate
+     - Settings and design specification, section 7.1, give the Liberty's figures; a bound on each buffered segment stays open with the metal-only method
+     - Open item of the metal-only method
+   * - T4
+     - The route step compared the spliced layout with the patched one, so a changed net's base wiring above the top layer could be lost unseen: ``u_loop.rate_sum[1]`` had 21 Metal4, 6 Metal5 and 8 Via4 shapes
+     - Moderate
+     - The comparison against the base is the frozen layers check of sign-off, which the metal-only revision would carry; the rate sum is kept below Metal5 in the base
+     - Late change document, section 4.2, attempt 2
+   * - T5
+     - 78 spare tie nets changed because one of their inputs left them; the trial route's only violation was one of them against ``VSS`` on Metal2
+     - Moderate
+     - Cutting only the freed pin's stub stays open with the metal-only method
+     - Open item of the metal-only method
+   * - T6
+     - A grid flop takes the clock of its nearest flop: of 46, 17 are on free-running ``clk_core``, 25 on nine gated trees and 4 on ``hclk``, and 58% of the free core lies over 200 um from a free-running ``clk_core`` spare flop
+     - Moderate
+     - None: each grid flop serves the domain of its place, as the plan asks; a change on another domain binds no flop of the wrong clock, because binding compares clock roots
+     - ECO stage clock-root check; floorplan check of spare flops on their domain's clock
+   * - T7
+     - The late change document described only the all-layer method, and the ECO configuration named flops that a metal-only layout would not hold
+     - Moderate
+     - Late change document, section 4, rewritten for both methods; the ECO configuration stays that of the delivered all-layer revision
+     - Document change; ECO sign-off frozen check
+   * - T8
+     - The rate cluster, the loop cluster and a channel group take about 8,000 um2 of the 8,630 um2 that the loop-state channel keeps free, leaving the all-layer method little room there
+     - Minor
+     - None needed: the delivered all-layer change moved 10 cells and legalized within the channel windows
+     - ECO stage report of the delivered revision
+   * - T9
+     - The specifications did not describe the spares, which serve no function until a change
+     - Minor
+     - Design specification, section 7.1
+     - Document change; floorplan check of the spare plan
+   * - T10
+     - Spare flops join the chains and the clock tree, but the clock check had not run on a layout with them
+     - Minor
+     - ``make signoff`` runs the clock, scan and reset checks on both revisions
+     - ``make check-clock``, ``make scan-sim``, ``make reset-sim``
+   * - T11
+     - Hold on the change's new short paths, where no cell could be added: worst +0.30 ns at the fast corner (``u_loop.record[236]``), ``xack_rdata[14:12]`` +0.55 to +0.67 ns
+     - Remark
+     - None needed
+     - Sign-off hold on the delivered revision
+   * - T12
+     - Antenna on a changed net held below Metal4: a 0.24 um2 gate allows about 242 um of 0.2 um wire before a diffusion joins it; each cluster holds spare diodes
+     - Remark
+     - None needed: the antenna check decides on the routed layout
+     - Sign-off antenna on both revisions
+   * - T13
+     - Unused spares in the netlists: spare flops are registers fed by a tie cell and seen only through scan, and spare gates have open outputs
+     - Remark
+     - None needed: with ``scan_en`` at 0 no spare reaches an output or a register
+     - Sign-off equivalence and RTL checks on both revisions; ``make equiv`` on the placed base
+   * - T14
+     - Clock power of the spare flops: 6.3 uW each at 140 MHz with D constant, 0.4 mW for 60 flops, 0.8% of the base's power
+     - Remark
+     - None needed
+     - Sign-off power of the release run
+   * - T15
+     - A spare group inside a placement blockage, a routing strip or a macro halo; the LOOP_CFG read path through spares (the OR into ``xack_rdata`` is loaded in the answer's own cycle, so the crossing keeps its qualified scheme)
+     - Remark
+     - None needed
+     - Floorplan check of the spare plan; sign-off crossings on the delivered revision
+
 2 Weaknesses of the testbench
 =============================
 

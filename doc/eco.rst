@@ -107,27 +107,87 @@ synthesized alone for the ECO.
 ===================================
 
 The RTL and testbench change is a patch in ``eco/``, which make applies to
-a copy of the base sources. The ECO stage reads the final base database
-and makes the change in place:
+a copy of the base sources. One patch step builds the change on the final
+base database as new cells: the clamp, synthesized alone and held to the
+spare types (design specification, section 7.1), the write-data and flag
+logic copied from the registers whose logic they follow, the LOOP_CFG
+read-back decode, and seven new registers. Two methods then make it part of
+the layout. ``ECO_METHOD=metal`` is the method for which the base carries
+its spares, and ``ECO_METHOD=all`` makes the delivered revision.
 
-1. The clamp module and the changed write-data and flag logic are taken
-   from synthesis of the patched RTL, as kit cells.
-2. The new cells are placed next to the registers they join. Where
-   legalization needs room, the stage removes the placement blockages of
-   the loop-state channels' middle rows, found by query, which the
-   floorplan keeps free for the change. No base cell is resized or moved
-   unless legalization must.
-3. The seven new flip-flops join existing clock leaves of their domain
+4.1 Metal-only method
+---------------------
+
+1. Every new cell whose type no spare has is mapped by a table to a few
+   gates of the spare types (an AND gate to NAND and inverter, and so on).
+2. Each new register takes the nearest free spare flip-flop whose clock
+   has the same root (port or clock gate) as the register that it copies,
+   within 200 um of its target. Its loads move to the spare's output, which
+   keeps its place in the scan chain, and its D logic to the spare's D pin.
+   The stage reports each one's leaf and chain place.
+3. The other cells are bound in rounds, from the placed pins inwards, each
+   to the free spare of its type nearest to its target, where every um
+   outside the box of the pins that it joins counts three times. The
+   clamp's own cells go nearest to its target alone, so that it stays
+   together in the rate cluster. The stage fails when no spare of a type
+   lies within the reach of 200 um, and reports each binding with its
+   distance, the spares used by type and the nets changed.
+4. A changed net whose loads lie over 400 um from its driver takes spare
+   buffers along the way.
+5. No cell is added, removed, moved or resized; the stage fails
+   otherwise.
+6. The changed nets are routed in a separate session in which every other
+   net is special, so that the router cannot move it, up to a top layer
+   (Metal3, or Metal4 as a fallback). A changed net that only gained pins
+   keeps its wire and gets the way to each new pin; one that lost a pin is
+   laid again. The result is spliced into the patched layout, and a
+   comparison fails if any other net or any shape on the held layers
+   differs.
+
+The ECO revision's frozen checks would then add ``base_layers`` and
+``placement`` to the kept items, with the held layers listed.
+
+4.2 Status of the metal-only method
+-----------------------------------
+
+Three attempts were made on the release 1.3 base, each described in the
+run record of the metal-only change. None gave a layout that signs off:
+
+1. Changed nets laid again on Metal2 and Metal3 alone: the router left
+   over 400 violations in the rate cluster, where Metal2 and Metal3 are
+   full, and the changed nets lost 60 Metal5 and 75 Via4 shapes that they
+   had in the base.
+2. Up to Metal4, with the spare nets and the rate sum kept below Metal5 in
+   the base and changed nets that only gained pins keeping their wires: two
+   to five router violations were left, a few gained nets still used Metal5
+   (so a kept Metal5 needs each such net's new pins joined to its old wire,
+   which the router does not do), and setup missed by 1.4 to 2.9 ns on the
+   paths into ``job_clamp`` and ``rate_new``, through fixed drive-1 spares
+   on wires of 300 to 800 um.
+3. Half of Metal2 and Metal3 kept back over the clusters in the base's
+   global route: the base's own detailed route then left 1,404 violations.
+
+The open items of the README list this with its figures.
+
+4.3 All-layer method (delivered)
+--------------------------------
+
+1. The new cells are placed next to the registers they join. Where
+   legalization needs room, the stage opens windows in the placement
+   blockages of the loop-state channels' middle rows, found by query. No
+   base cell is resized or moved unless legalization must.
+2. The seven new flip-flops join existing clock leaves of their domain
    whose fanout is below the cell library's limit of 8, the nearest such
    leaf first. No clock buffer is added, and the tree's cells and places
    stay. The stage reports each new flop's leaf with its fanout before and
    after, and fails when no leaf within 400 um has room. Insertion delay
    and skew are checked again on the ECO layout.
-4. Each new flip-flop is inserted into the scan chain of its clock that
+3. Each new flip-flop is inserted into the scan chain of its clock that
    holds the nearest flop, after that flop. The stage reports the chain
    lengths before and after.
-5. The changed nets are routed incrementally, and repair runs on them.
-   The SRAMs, the power grid and the clock tree stay as they are.
+4. The changed nets are routed incrementally, and repair runs on them.
+   The SRAMs, the power grid and the clock tree stay as they are. The
+   unused spares stay where they are, tied low.
 
 The change must add or move at most 300 cells. The ECO netlist is proved
 equal to synthesis of the patched RTL and compared with the patched RTL

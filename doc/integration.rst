@@ -198,6 +198,28 @@ can tell them apart by reading LOOP_CFG after a core reset, and writes bits
 14 to 12 as 7 in both, so that one firmware image serves either. At the
 reset value the ECO revision tracks exactly as the base does.
 
+The base layout holds spare cells beside the change (design specification,
+section 7.1), so that a later change can be made by rewiring them. The
+delivered ECO revision is nevertheless made by adding and resizing cells,
+because the metal-only change did not yet sign off (late change document,
+section 4.2). It therefore changes the masks given below, and the chip must
+take every view of the ECO revision again, not only its metal views.
+
+.. table:: Masks that the ECO revision changes
+
+   ============================================ ==========================================
+   Layers                                       ECO revision against the base
+   ============================================ ==========================================
+   Base layers (wells, active, poly, implants,  Changed: cells are added, removed,
+   contacts)                                    moved and resized
+   Metal1 to Metal5, Via1 to Via4               Changed: nets of the change rerouted
+   TopVia1, TopMetal1, TopVia2, TopMetal2       Unchanged: power grid and supply pins
+   ============================================ ==========================================
+
+After a change the chip takes the revision's GDS, LEF, Liberty of each
+corner, netlist, SPEF of each corner and SDC again. The LEF's pins, the
+outline and the supply pins are the same in both revisions.
+
 8 Hand-off views
 ================
 

@@ -548,6 +548,97 @@ southeast and northeast stacks beside the time pins, and the AHB slave along
 the north edge. Channels keep a placement density of at most 60%, and the
 loop-state channels keep 10% of their area free for the late change.
 
+7.1 Spare cells
+---------------
+
+The base layout carries spare cells, so that the late change (section 9)
+can be made by rewiring them without a new base-layer mask. A spare stage
+adds them after the first global placement, at places found from the
+registers, macros and blockages of that placement, and the scan stitching
+and every later stage then treat them as ordinary cells. The types are
+those to which the clamp maps when its synthesis is held to them, with the
+generic gates that an unknown change needs, the scan flip-flop with reset
+of the function and the kit's antenna diode.
+
+.. table:: Spare cell types
+
+   ======== ================== ===============================================
+   Type     Cell               Use
+   ======== ================== ===============================================
+   inv      sg13g2_inv_1       Clamp, polarity of copied registers
+   buf      sg13g2_buf_4       Long nets of the change
+   nand2    sg13g2_nand2_1     Clamp, decodes, mapped AND gates
+   nor2     sg13g2_nor2_1      Clamp, decodes, mapped OR gates
+   aoi21    sg13g2_a21oi_1     Clamp, load multiplexers
+   oai21    sg13g2_o21ai_1     Clamp, load multiplexers
+   mux2     sg13g2_mux2_1      Changes not yet known
+   xor2     sg13g2_xor2_1      Changes not yet known
+   xnor2    sg13g2_xnor2_1     Changes not yet known
+   flop     sg13g2_sdfrbpq_1   New registers
+   diode    sg13g2_antennanp   Antenna cures on changed nets
+   ======== ================== ===============================================
+
+The clamp held to these types maps to 128 cells (inv 34, nand2 17, nor2 42,
+aoi21 18, oai21 16, buf 1). With the write-data, flag and LOOP_CFG read-back
+logic, mapped by table to the same types, the change comes to 194 cells:
+inv 57, nand2 33, nor2 49, aoi21 27, oai21 20, buf 1 and seven flip-flops.
+Spare buffers on nets longer than 400 um come on top.
+
+Clusters stand where the change lands and hold at least 1.5 times the part
+of the change that binds there, within a reach of 200 um of wire. The reach
+follows from the grid below. At the slow corner 200 um of Metal2 and Metal3
+adds 0.2 ns to an inv_1 and 0.45 ns to an o21ai_1, which the paths of the
+change other than the rate path can spend. The rate cluster stands in the blocked middle rows of the
+``u_state[0]``/``u_state[1]`` channel, the free area that this section keeps
+for the change, beside ``rate_sum`` and ``rate_new``, and the clamp binds
+there whole.
+
+.. table:: Clusters beside the change
+
+   ========= ======================================= ======================= ==========================================
+   Cluster   Place                                   Flip-flops on           Cells
+   ========= ======================================= ======================= ==========================================
+   rate      Reserved rows of the loop-state         Loop update, gated      inv 60, nor2 64, nand2 34, aoi21 32,
+             channel, at the mean of ``rate_sum``                            oai21 30, buf 30, mux2 2, xor2 2, xnor2 2,
+             and ``rate_new``                                                diode 6, flop 2
+   loop      Beside the rate cluster                 Loop update, ungated    inv 2, buf 2, flop 5
+   state     ``u_loop.state_din[188]``, the write    (no flip-flop)          inv 8, nor2 6, nand2 6, aoi21 6, oai21 6,
+             data of the loop-state macros                                   buf 2, mux2 2, diode 2
+   cfg       ``u_regs.cfg_kd[1]``, LOOP_CFG          Register unit           inv 30, nor2 12, nand2 15, aoi21 12,
+                                                                             oai21 8, buf 6, mux2 2, diode 2, flop 5
+   job       ``u_loop.job_ki[2]``, in the open rows  Loop update, ungated    inv 4, nor2 4, nand2 4, aoi21 4, oai21 4,
+             of its channel                                                  buf 2, mux2 2, diode 2, flop 5
+   channel   Blocked middle rows at the mouth of     Nearest flip-flop's     inv 4, nor2 4, nand2 4, aoi21 3, oai21 3,
+             each loop-state channel (two groups)    (no flip-flop)          buf 4, diode 2
+   ========= ======================================= ======================= ==========================================
+
+A grid of generic groups covers the rest of the standard-cell area for
+changes not yet known. Its pitch of 200 um puts a group within 200 um of
+wire, across and up, of any place between groups. A point on a macro, its
+halo, a channel or a blockage moves to the nearest free place, and is
+dropped when that lies over half a pitch away or within half a pitch of
+another group. The layout keeps at least 46 groups, each with inv 2,
+nand2 2, nor2 2, buf 1, aoi21 1, oai21 1, mux2 1, xor2 1 and one flip-flop
+on the clock and reset of the nearest scanned flip-flop.
+
+Every spare input and the D pin of every spare flip-flop is tied low
+through a tie cell of its own group, with at most eight loads a tie (the
+library's fanout limit). Outputs are open. Spare logic and ties are
+``dont_touch``, and after detailed placement they are fixed in place.
+Spare flip-flops stay free for the tree builder: each joins the clock and
+reset nets of the register named for its cluster (for the grid, the
+nearest scanned flip-flop), has ``SCE`` on ``scan_en``, and is stitched
+into the eight scan chains like any other scan flip-flop. The tie nets, the
+spare flip-flops' chain links and the rate sum, which the change rewires in
+place, are routed below Metal4 (the rate sum below Metal5).
+
+The spares and their ties come to about 1,280 cells, 2.7% of the placed
+cells, within the limit of 3%. Their clock pins add about 0.4 mW at the
+typical corner. The floorplan check holds the plan: cells by type and
+group, the number of grid groups, ties and their loads, open outputs,
+``dont_touch``, flip-flops on chains and on their domain's clock, no spare
+on a macro, halo or blockage, and the 3% limit.
+
 8 Clock tree and power grid
 ===========================
 
@@ -575,6 +666,15 @@ update. The reset value of ``k`` is 7, the widest clamp. The base revision
 prepares for it: LOOP_CFG sits on an ungated leaf with those bits reserved,
 bit 188 is read, kept, written back and carried in record flag 4, the rate
 write-back path keeps at least 1.5 ns of setup slack at the slow corner,
-and the loop-state channels keep free area. The change adds or moves at
-most 300 cells and keeps the SRAMs, the grid and the clock tree as they
-are.
+the loop-state channels keep free area, and the spare cells of section 7.1
+stand beside the change. The change adds or moves at most 300 cells and
+keeps the SRAMs, the grid and the clock tree as they are.
+
+A metal-only change binds each cell of the mapped change to the nearest
+free spare of its type, within the reach of section 7.1, and each new
+register to a spare flip-flop on the same clock root as the register that
+it copies. It adds, removes, moves and resizes no cell, and routes the
+changed nets with every other wire held. Its target is that only Metal1 to
+Metal3 and Via1 to Via3 change. The delivered ECO revision is made by the
+all-layer method instead (late change document, section 4), for the
+reasons given there.
