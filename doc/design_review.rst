@@ -345,10 +345,10 @@ below.
      - Cutting only the freed pin's stub stays open with the metal-only method
      - Open item of the metal-only method
    * - T6
-     - A grid flop takes the clock of its nearest flop: of 46, 17 are on free-running ``clk_core``, 25 on nine gated trees and 4 on ``hclk``, and 58% of the free core lies over 200 um from a free-running ``clk_core`` spare flop
-     - Moderate
-     - None: each grid flop serves the domain of its place, as the plan asks; a change on another domain binds no flop of the wrong clock, because binding compares clock roots
-     - ECO stage clock-root check; floorplan check of spare flops on their domain's clock
+     - A grid flop took the clock of its nearest flop: of 46, 17 were on free-running ``clk_core``, 25 on nine gated trees and 4 on ``hclk``. A layout with them had 2,861 clock buffers against 1,846 without spares: the tree builder balanced each gated tree's sinks against its far spare flop, which cost 3.35 mW of clock power
+     - Serious
+     - A grid flop takes the clock and reset of the nearest flop on a free-running clock; the layout then has 1,911 clock buffers. A change on a gated domain binds no flop of the wrong clock, because binding compares clock roots
+     - Floorplan check of spare flops on their domain's clock; clock buffers and power of the release run
    * - T7
      - The late change document described only the all-layer method, and the ECO configuration named flops that a metal-only layout would not hold
      - Moderate
@@ -385,9 +385,9 @@ below.
      - None needed: with ``scan_en`` at 0 no spare reaches an output or a register
      - Sign-off equivalence and RTL checks on both revisions; ``make equiv`` on the placed base
    * - T14
-     - Clock power of the spare flops: 6.3 uW each at 140 MHz with D constant, 0.4 mW for 60 flops, 0.8% of the base's power
+     - Clock power of the spare flops themselves: 6.3 uW each at 140 MHz with D constant, 0.4 mW for 63 flops, 0.8% of the base's power; their trees cost more (T6)
      - Remark
-     - None needed
+     - None needed beyond T6
      - Sign-off power of the release run
    * - T15
      - A spare group inside a placement blockage, a routing strip or a macro halo; the LOOP_CFG read path through spares (the OR into ``xack_rdata`` is loaded in the answer's own cycle, so the crossing keeps its qualified scheme)

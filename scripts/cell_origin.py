@@ -29,6 +29,7 @@ REPAIRS = [
     ("restructured logic",    r"^remap\d+$"),
     ("tie per pin",           r"\.u_macro_\d+$|^_\d+_$"),
     ("antenna diodes",        r"^ANTENNA_"),
+    ("spare cells",           r"^spare_"),
 ]
 
 
@@ -36,9 +37,11 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def kind(master):
+def kind(master, name=""):
     if master.startswith(("sg13g2_fill", "sg13g2_decap")) or not master.startswith("sg13g2_"):
         return None
+    if name.startswith("spare_"):
+        return "spare"
     for prefix, label in [("sg13g2_tie", "tie"), ("sg13g2_antenna", "antenna diode"),
                           ("sg13g2_dlygate", "delay"), ("sg13g2_buf", "buffer"),
                           ("sg13g2_clkbuf", "buffer"), ("sg13g2_inv", "inverter")]:
@@ -94,7 +97,7 @@ def main(argv):
     by_repair = Counter()
     unknown = []
     for name, master in final.items():
-        cell_kind = kind(master)
+        cell_kind = kind(master, name)
         if not cell_kind:
             continue
         if name in synth:
@@ -112,7 +115,7 @@ def main(argv):
         print(f"ERROR: {len(unknown)} layout cells with no known origin, such as {', '.join(unknown[:5])}")
         return 1
 
-    kinds = ["logic", "inverter", "buffer", "delay", "tie", "antenna diode"]
+    kinds = ["logic", "inverter", "buffer", "delay", "tie", "antenna diode", "spare"]
     origins = ["synthesis"] + [label for label, _ in stages]
     rows = [["origin"] + kinds + ["total"]]
     for origin in origins:
