@@ -619,18 +619,15 @@ halo, a channel or a blockage moves to the nearest free place, and is
 dropped when that lies over half a pitch away or within half a pitch of
 another group. The layout keeps at least 46 groups, each with inv 2,
 nand2 2, nor2 2, buf 1, aoi21 1, oai21 1, mux2 1, xor2 1 and one flip-flop
-on the clock and reset of the nearest scanned flip-flop on a free-running
-clock (``clk_core`` or ``hclk``). A spare flip-flop on a gated tree, far
-from that tree's other sinks, would have the tree builder balance them all
-against it.
+on the clock and reset of the nearest scanned flip-flop.
 
 Every spare input and the D pin of every spare flip-flop is tied low
 through a tie cell of its own group, with at most eight loads a tie (the
 library's fanout limit). Outputs are open. Spare logic and ties are
 ``dont_touch``, and after detailed placement they are fixed in place.
 Spare flip-flops stay free for the tree builder: each joins the clock and
-reset nets of the register named for its cluster (for the grid, as
-above), has ``SCE`` on ``scan_en``, and is stitched
+reset nets of the register named for its cluster (for the grid, the
+nearest scanned flip-flop), has ``SCE`` on ``scan_en``, and is stitched
 into the eight scan chains like any other scan flip-flop. The tie nets, the
 spare flip-flops' chain links and the rate sum, which the change rewires in
 place, are routed below Metal4 (the rate sum below Metal5).

@@ -154,19 +154,11 @@ proc matching {prefix} {
     if {![llength $found]} { error "no scan flop's name starts with $prefix" }
     return $found
 }
-# Nearest scanned flop on a free-running clock, whose clock net comes straight
-# from a clock port. A spare flop on a gated tree far from that tree's other
-# sinks made the tree builder balance all of them against it: the gated trees
-# of a trial took some 700 more leaf buffers.
-proc free_running {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
-}
 proc nearest_flop {place} {
     set best {}
     foreach entry $::flops {
         set inst [lindex $entry 1]
-        if {[string match spare_* [lindex $entry 0]] || ![free_running $inst]} continue
+        if {[string match spare_* [lindex $entry 0]]} continue
         set away [distance $place [location $inst]]
         if {![llength $best] || $away < [lindex $best 0]} { set best [list $away $inst] }
     }
@@ -399,8 +391,7 @@ set reserved_free 0
 # ============================================================================
 # A point that falls on a macro, its halo or a blockage moves to the nearest
 # free place; one that would then stand within half a pitch of another group
-# is dropped. Each group's flops take the clock and reset of the nearest flop
-# on a free-running clock.
+# is dropped. Each group's flops take the clock and reset of the nearest flop.
 set grid_places {}
 set columns [expr {int(floor(($core_right - $core_left) / $spare_grid_pitch))}]
 set lines   [expr {int(floor(($core_top - $core_bottom) / $spare_grid_pitch))}]
