@@ -632,9 +632,10 @@ into the eight scan chains like any other scan flip-flop. The tie nets, the
 spare flip-flops' chain links and the rate sum, which the change rewires in
 place, are routed below Metal4 (the rate sum below Metal5).
 
-The spares and their ties come to about 1,280 cells, 2.7% of the placed
-cells, within the limit of 3%. Their clock pins add about 0.4 mW at the
-typical corner. The floorplan check holds the plan: cells by type and
+The spares and their ties come to 1,287 cells, 2.6% of the placed cells,
+within the limit of 3%. Their clock pins add about 0.4 mW at the typical
+corner, and the trees that reach the grid's spare flops on gated clocks
+about 3 mW more. The floorplan check holds the plan: cells by type and
 group, the number of grid groups, ties and their loads, open outputs,
 ``dont_touch``, flip-flops on chains and on their domain's clock, no spare
 on a macro, halo or blockage, and the 3% limit.

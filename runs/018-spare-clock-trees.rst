@@ -9,9 +9,8 @@ Grid spare flops and the gated clock trees
 1 Run
 =====
 
-``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
-``6b3b897``, the first candidate for release 1.3, with ``build/`` linked to
-an empty folder. Both revisions passed::
+The release run of commit ``6b3b897`` (run 019, the run record of release
+1.3) passed in both revisions::
 
     SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels,
         faults, record
@@ -47,7 +46,7 @@ base below, and was stopped after the base's sign-off.
 .. table:: Base before and after the fix
 
    ============================= ============ ============
-   Figure                        Run 018      Fix
+   Figure                        Run 019      Fix
    ============================= ============ ============
    Clock-tree buffers            2,861        1,911
    Placed cells                  48,620       47,110
