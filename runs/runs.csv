@@ -34,3 +34,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 013,2026-12-25,690e584,signoff,0.355,,0.065,,0,1000210,59.78,013-power-change.rst
 014,2026-12-25,81e19b6,signoff,0.007,,0.086,376,0,1006145,60.00,014-release-1.2.rst
 015,2026-12-25,7f0dd3a,signoff-timing,0.508,,0.075,134,0,1005568,59.98,015-reset-path.rst
+016,2026-12-25,87c9f22,signoff-partial,0.231,,0.073,,0,,,016-spares.rst
+017,2026-12-25,e6be653,eco-route,-2.87,-45.030,0.256,,4,,,017-metal-eco.rst
+018,2026-12-26,909a68f,signoff,0.344,,0.081,,0,1022376,60.59,018-spare-clock-trees.rst
+019,2026-12-26,6b3b897,signoff,0.231,,0.073,215,0,1052907,61.71,019-release-1.3.rst
