@@ -102,12 +102,19 @@ figure = "die_area_um2"
 max = 3000000
 
 # power on the testbench's workload run at the typical corner, with the activity
-# of the final netlist: 20% below the 75.3 mW of release 1.1, where the slot
-# state of every lane turns through its ring in every cycle
+# of the final netlist: 3% below the 52.65 mW of release 1.3, whose grid spare
+# flops sit on gated clock trees that are balanced against them
 [power]
 workload = "test=workload"
 mode = "func"
 
 [[goal]]
 figure = "power_mw"
-max = 60.0
+max = 51.0
+
+# placed cells of either revision, spares included: 5% below the 48,620 of
+# release 1.3, which holds one tie cell for each constant SRAM pin and hold
+# buffers on most shift-mode scan paths
+[[goal]]
+figure = "placed_cells"
+max = 46000
