@@ -168,6 +168,80 @@ proc clock_of {inst} {
     list [[$inst findITerm CLK] getNet] [[$inst findITerm RESET_B] getNet]
 }
 
+# Nearest scanned flop on a free-running clock, whose clock net carries the port
+proc free_running {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+proc nearest_free_flop {place} {
+    set best {}
+    foreach entry $::flops {
+        set inst [lindex $entry 1]
+        if {[string match spare_* [lindex $entry 0]] || ![free_running $inst]} continue
+        set away [distance $place [location $inst]]
+        if {![llength $best] || $away < [lindex $best 0]} { set best [list $away $inst] }
+    }
+    lindex $best 1
+}
+
+# Synchronized reset of a clock port near PLACE: of the nets behind the
+# synchronizer's last stage and its buffers, the one with reset pins whose
+# driver stands nearest
+proc domain_reset {port place} {
+    if {![dict exists $::spare_domain_resets $port]} { error "no reset synchronizer is named for clock $port" }
+    set sync [dict get $::spare_domain_resets $port]
+    set last {}
+    foreach inst [$::block getInsts] {
+        if {[string first "$sync.stage2" [plain [$inst getName]]] == 0} { set last $inst }
+    }
+    if {$last eq ""} { error "no last stage of synchronizer $sync" }
+    # The bypass multiplexer stands behind the last stage and its buffers
+    set front {}
+    set along [list [[$last findITerm Q] getNet]]
+    while {[llength $along]} {
+        set net [lindex $along 0]
+        set along [lrange $along 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend along [output_net [$iterm getInst]]
+            } elseif {![string match *df* $master]} {
+                lappend front [output_net [$iterm getInst]]
+            }
+        }
+    }
+    set best {}
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set resets 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "RESET_B" && ![string match spare_* [$inst getName]]} { incr resets }
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend front [output_net $inst]
+            }
+        }
+        if {!$resets} continue
+        set source {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        set away [expr {$source eq "" ? 1e9 : [distance $place [location $source]]}]
+        if {![llength $best] || $away < [lindex $best 0]} { set best [list $away $net] }
+    }
+    if {![llength $best]} { error "synchronizer $sync drives no reset pin" }
+    lindex $best 1
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
 # ============================================================================
 # Spares of one group
 # ============================================================================
@@ -391,7 +465,8 @@ set reserved_free 0
 # ============================================================================
 # A point that falls on a macro, its halo or a blockage moves to the nearest
 # free place; one that would then stand within half a pitch of another group
-# is dropped. Each group's flops take the clock and reset of the nearest flop.
+# is dropped. Each group's flop takes the clock port net of the nearest flop
+# on a free-running clock, and that clock's synchronized reset.
 set grid_places {}
 set columns [expr {int(floor(($core_right - $core_left) / $spare_grid_pitch))}]
 set lines   [expr {int(floor(($core_top - $core_bottom) / $spare_grid_pitch))}]
@@ -424,13 +499,15 @@ for {set column 0} {$column < $columns} {incr column} {
             puts $report [format "group %-10s dropped: its nearest free place (%.1f %.1f) is within half a pitch of another group" $group $x $y]
             continue
         }
-        set like  [nearest_flop [list $x $y]]
-        set cells [spare_group $group $spare_grid_cells [clock_of $like]]
+        set like  [nearest_free_flop [list $x $y]]
+        set clock [[$like findITerm CLK] getNet]
+        set reset [domain_reset [[lindex [$clock getBTerms] 0] getName] [list $x $y]]
+        set cells [spare_group $group $spare_grid_cells [list $clock $reset]]
         lassign $size width height
         place_rows $cells [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
         lappend grid_places [list $x $y]
-        puts $report [format "group %-10s grid     %4d cells  at (%7.1f %7.1f), %5.1f um from (%7.1f %7.1f), clock of %s" \
-            $group [llength $cells] $x $y [distance [list $x $y] $point] {*}$point [plain [$like getName]]]
+        puts $report [format "group %-10s grid     %4d cells  at (%7.1f %7.1f), %5.1f um from (%7.1f %7.1f), clock %s of %s, reset %s" \
+            $group [llength $cells] $x $y [distance [list $x $y] $point] {*}$point [$clock getName] [plain [$like getName]] [$reset getName]]
     }
 }
 

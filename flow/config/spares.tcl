@@ -83,6 +83,15 @@ set spare_channel_width  40.0
 # that wire adds 0.2 ns to an inv_1 and 0.45 ns to an o21ai_1.
 set spare_grid_pitch 200.0
 set spare_grid_cells {inv 2 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 mux2 1 xor2 1 flop 1}
+
+# A grid flop hangs on the free-running tree of the nearest scanned flop's
+# clock, since one on a gated tree far from its other sinks makes the tree
+# builder balance the whole tree against it. Its reset is that clock's
+# synchronized reset: a synchronizer's own flops take the reset port.
+set spare_domain_resets {
+    clk_core u_rst_core
+    hclk     u_rst_xhclk
+}
 # Points on macros, their halos and blockages are dropped; the floorplan
 # check holds the grid to at least this many groups.
 set spare_grid_min_groups 46
