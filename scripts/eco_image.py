@@ -183,7 +183,7 @@ def scale_bar(left, y, length, trans, pixel, caption):
     right = left + round(length * units * trans.mag)
     picture.shapes("frame").insert(db.Box(left, y, right, y + round(3 * pixel)))
     picture.text(f"{length:.0f} um", right + round(8 * pixel), y)
-    picture.text(caption, right + round(80 * pixel), y)
+    picture.text(caption, right + round(90 * pixel), y)
 
 
 # ============================================================================
@@ -202,13 +202,31 @@ macros_seen = draw(bounds, whole)
 draw(detail, below)
 picture.shapes("frame").insert(detail)
 
-# Labels in the detail stand at the group's top corner, clear of the macro below.
-for label, box in sorted(groups.items()):
+# Labels in the detail stand at the group's top corner, clear of the macro
+# below. A label that would cover one already placed moves down a line, and
+# a leader joins it to its group.
+taken = []
+line = round(18 * pixel)
+
+
+def place_label(label, x, y, anchor):
+    width = round(10 * pixel) * len(label)
+    while any(x < right and x + width > left and abs(y - other) < line for left, right, other in taken):
+        y -= line
+    taken.append((x, x + width, y))
+    if abs(y - anchor.y) >= line:
+        picture.shapes("frame").insert(db.Box(anchor.x, min(y, anchor.y), anchor.x + round(pixel), max(y, anchor.y)))
+        picture.shapes("frame").insert(db.Box(anchor.x, y, x, y + round(pixel)))
+    picture.text(label, x, y)
+
+
+for label, box in sorted(groups.items(), key=lambda item: -item[1].center().y):
     if detail.contains(box.center()):
         shown_box = box.transformed(below)
-        picture.text(label, shown_box.right + round(6 * pixel), shown_box.top, valign=db.Text.VAlignTop)
+        place_label(label, shown_box.right + round(6 * pixel), shown_box.top - round(8 * pixel),
+                    db.Point(shown_box.right, shown_box.top - round(8 * pixel)))
     else:
-        picture.text(label, box.right + round(6 * pixel), box.center().y)
+        place_label(label, box.right + round(6 * pixel), box.center().y, db.Point(box.right, box.center().y))
 picture.text("detail", detail.left, detail.top + round(8 * pixel))
 
 entries = [
