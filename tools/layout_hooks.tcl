@@ -8,3 +8,9 @@ proc keep_layers {nets layers} {
     if {![llength $nets]} return
     set_net_routing -layers $layers $nets
 }
+
+# repair_hold_missed(MARGIN, UTILIZATION): hold repair that pads only the ends
+# under MARGIN (laypnr otherwise pads ends that meet it too)
+proc repair_hold_missed {margin utilization} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -max_utilization $utilization
+}
