@@ -36,9 +36,151 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 
 # ============================================================================
+# SRAM ties
+# ============================================================================
+# Synthesis drives every constant SRAM input from one tie cell of each level
+# through trees of buffers and inverters, and repair would give each such pin
+# a tie of its own. Instead, each macro's constant pins leave those trees and
+# share ties in groups along the pin edge.
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Constant macro pins by level, traced from every tie but the spares' own
+set constant_pins {}
+set tree_cells    {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] || $master ni [dict values $sram_tie_cells]} continue
+    set frontier [list [list $inst [expr {$master eq [dict get $sram_tie_cells high] ? "high" : "low"}]]]
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier entry]
+        lassign $entry driver level
+        lappend tree_cells $driver
+        set net [[output_iterm $driver] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load   [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[[$load getMaster] isBlock]} {
+                lappend constant_pins [list $iterm $level]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend frontier [list $load $level]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend frontier [list $load [expr {$level eq "high" ? "low" : "high"}]]
+            }
+        }
+    }
+}
+
+set pins_of {}
+foreach entry $constant_pins {
+    lassign $entry iterm level
+    set box [$iterm getBBox]
+    dict lappend pins_of [[$iterm getInst] getName] \
+        [list $level [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    $iterm disconnect
+}
+
+# Buffers, inverters and ties of the trees that now drive nothing go, deepest first.
+set removed 0
+foreach inst [lreverse $tree_cells] {
+    set net [[output_iterm $inst] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    odb::dbInst_destroy $inst
+    incr removed
+}
+
+# Free spot for a tie at X, or up to five tie widths either side, in the
+# nearest row on the pin side of EDGE, clear of blockages and earlier ties
+set tie_boxes [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc tie_spot {x edge below width} {
+    set rows {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {($below ? [$box yMax] > $edge : [$box yMin] < $edge) || [$box xMin] > $x || [$box xMax] < $x} continue
+        lappend rows [list [expr {$below ? $edge - [$box yMax] : [$box yMin] - $edge}] $row]
+    }
+    foreach entry [lsort -integer -index 0 $rows] {
+        set row  [lindex $entry 1]
+        set box  [$row getBBox]
+        set site [[$row getSite] getWidth]
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5} {
+            set left [expr {[$box xMin] + round(($x - $width / 2.0 - [$box xMin]) / $site + $step * ceil(double($width) / $site)) * $site}]
+            set spot [list $left [$box yMin] [expr {$left + $width}] [$box yMax]]
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+            set clear 1
+            foreach taken $::tie_boxes {
+                lassign $taken x1 y1 x2 y2
+                if {$left < $x2 && $left + $width > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} { set clear 0; break }
+            }
+            if {$clear} { return [list $spot [$row getOrient]] }
+        }
+    }
+    error "no row beside the pin edge at x [expr {double($x) / $::dbu}] um"
+}
+
+# Groups in order along the edge, each with one tie at its middle
+set span   [expr {round($sram_tie_span * $dbu)}]
+set added  0
+dict for {macro pins} $pins_of {
+    set box    [[$block findInst $macro] getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set below  [expr {[tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 2 }]] < $middle}]
+    set edge   [expr {$below ? [$box yMin] : [$box yMax]}]
+    set stem   [string map {\\ {} [ {} ] {}} $macro]
+    foreach level {low high} {
+        set master  [$db findMaster [dict get $sram_tie_cells $level]]
+        set groups  {}
+        set group   {}
+        foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $level]] {
+            if {[llength $group] && ([llength $group] >= $sram_tie_loads || [lindex $pin 1] - [lindex $group 0 1] > $span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $pin
+        }
+        if {[llength $group]} { lappend groups $group }
+        # Repair gives every pin of a tie net its own tie unless the net is
+        # dont_touch, and the detailed placer pushed free ties out of the band
+        # of interface flops in front of the macro, so the ties are FIRM.
+        set index 0
+        foreach group $groups {
+            set name "${stem}_tie_${level}_$index"
+            set tie  [odb::dbInst_create $block $master $name]
+            set net  [odb::dbNet_create $block "${name}_net"]
+            [output_iterm $tie] connect $net
+            foreach pin $group { [lindex $pin 3] connect $net }
+            $net setDoNotTouch 1
+            lassign [tie_spot [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}] $edge $below [$master getWidth]] spot orient
+            $tie setOrient $orient
+            $tie setLocation [lindex $spot 0] [lindex $spot 1]
+            $tie setPlacementStatus FIRM
+            lappend tie_boxes $spot
+            incr index
+        }
+        incr added $index
+        puts [format "sram ties %-44s %-4s %3d pins  %2d ties" [string map {\\ {}} $macro] $level \
+            [llength [lsearch -all -index 0 $pins $level]] $index]
+    }
+}
+puts [format "sram ties: %d pins on %d ties, %d cells of the old tie trees removed" [llength $constant_pins] $added $removed]
+
+# ============================================================================
 # Repair
 # ============================================================================
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
 

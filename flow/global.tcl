@@ -11,7 +11,8 @@ read_sdc $::env(SDC_FILE)
 source $::env(RC_SETTINGS)
 set_dont_use $repair_dont_use
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow $placement_keep_repair
 
 write_db  $build/global.odb
 write_def $build/global.def
