@@ -7,6 +7,7 @@ source flow/config/floorplan.tcl
 source flow/config/place.tcl
 source flow/config/cts.tcl
 source flow/report.tcl
+source $::env(LAYOUT_HOOKS)
 set build $::env(BUILD)
 
 read_db $build/placed.odb
@@ -148,10 +149,19 @@ read_sdc $::env(SDC_FILE)
 # ============================================================================
 # Repair
 # ============================================================================
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
 unset_dont_use $hold_cells
+
+# Function-mode hold is repaired first, with the scan data pins held out. The
+# chain hops then get a smaller margin of their own, because none of them
+# misses hold on the built tree.
+set scan_data [get_pins */SCD]
+set_false_path -hold -to $scan_data
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+unset_path_exceptions -hold -to $scan_data
+repair_hold_missed $scan_hold_margin $max_utilization
 detailed_placement
 check_placement -verbose
 global_connect

@@ -34,7 +34,15 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+
+# Function-mode hold first, with the scan data pins held out; the chain hops
+# then get their own smaller margin, and only the hops under it are padded.
+set scan_data [get_pins */SCD]
+set_false_path -hold -to $scan_data
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+unset_path_exceptions -hold -to $scan_data
+repair_hold_missed $scan_hold_margin $max_utilization
+
 # Hold buffers are the weakest of the kit and can land far from an SRAM pin.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
 detailed_placement

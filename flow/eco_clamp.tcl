@@ -8,6 +8,7 @@ proc eco_before_change {} {
     global_route -start_incremental
 }
 source flow/eco_patch.tcl
+source $::env(LAYOUT_HOOKS)
 
 set removed [sweep $released]
 puts $report [format "cells made %d, base cells removed by the change %d" [dict size $new_cells] [llength $removed]]
@@ -435,7 +436,12 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typ fast} { worst_slack -min -corner $corner }]]
     if {$hold_worst < $eco_hold_margin} {
         set held [hold_out min $base_hold [expr {$eco_hold_margin + $eco_hold_band}]]
+        set scan_data [get_pins */SCD]
+        set_false_path -hold -to $scan_data
         repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+        unset_path_exceptions -hold -to $scan_data
+        foreach pin $held { set_false_path -hold -to $pin }
+        repair_hold_missed $scan_hold_margin $max_utilization
         foreach pin $held { unset_path_exceptions -hold -to $pin }
     } else {
         puts $report [format "hold repair left out: worst hold slack %.3f ns against a margin of %.2f ns" $hold_worst $eco_hold_margin]

@@ -33,4 +33,6 @@ set spare_cluster_size 7
 # Delay cells are freed for hold; the SRAM inputs need them at the slow corner.
 set hold_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin        0.10
+# Margin of the chain hops (scan data pins)
+set scan_hold_margin   0.07
 set cts_setup_margin   0.05
