@@ -49,8 +49,8 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin hold-origin power-breakdown versions FORCE \
-        check-floorplan check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad \
+.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin buffer-origin hold-origin scan-hold-report power-breakdown versions FORCE \
+        check-floorplan check-floorplan-final check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad \
         lane-proof lane-proof-bad
 
 # ============================================================================
@@ -137,10 +137,14 @@ $(BUILD)/units.png: $(BUILD)/placed.def scripts/unit_image.py
 # The ECO revision has spent spare cells on the change, so its layout is not
 # held to the spare plan.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --report $(BUILD)/floorplan.rpt --lef $(CELL_LEF) $(MACRO_LEFS) \
-                  $(if $(ECO_REVISION),,--spares $(BUILD)/spares.rpt)
+                  --netlist $(BUILD)/synth/$(TOP).v $(if $(ECO_REVISION),,--spares $(BUILD)/spares.rpt)
 
 check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def
+
+# The spare share is taken of the delivered layout's placed cells.
+check-floorplan-final: $(BUILD)/placed.def $(BUILD)/final.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def --final-def $(BUILD)/final.def
 
 # The bad cases are made from the placed layout and must fail the check.
 check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
@@ -174,6 +178,41 @@ check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	elif ! grep -q "^FAIL spares: 1 spare flops not on a scan chain" $(BUILD)/floorplan_bad_chain.txt; then \
 	    echo "check_floorplan failed a spare flop off its scan chain, but not on the spare flop"; exit 1; \
 	else grep "^FAIL spares: 1 spare flops not on a scan chain" $(BUILD)/floorplan_bad_chain.txt; echo "check_floorplan failed on a spare flop off its scan chain, as it must"; fi
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/placed.def --final-def $(BUILD)/floorplan.def > $(BUILD)/floorplan_bad_share.txt; then \
+	    echo "check_floorplan passed the spares against the floorplan's cells as the delivered layout"; exit 1; \
+	elif ! grep -q "^FAIL spares: .* placed cells of the delivered layout, over 3%" $(BUILD)/floorplan_bad_share.txt; then \
+	    echo "check_floorplan failed the spares against the floorplan's cells, but not on their share"; exit 1; \
+	else grep "^FAIL spares: .* over 3%" $(BUILD)/floorplan_bad_share.txt; echo "check_floorplan failed on a delivered layout too small for the spares, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_gated.def gated
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_gated.def > $(BUILD)/floorplan_bad_gated.txt; then \
+	    echo "check_floorplan passed a grid spare flop on a gated tree"; exit 1; \
+	elif ! grep -q "^FAIL spares: 1 grid spare flops off a free-running clock tree" $(BUILD)/floorplan_bad_gated.txt; then \
+	    echo "check_floorplan failed a grid spare flop on a gated tree, but not on its clock"; exit 1; \
+	else grep "^FAIL spares: 1 grid spare flops off" $(BUILD)/floorplan_bad_gated.txt; echo "check_floorplan failed on a grid spare flop on a gated tree, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_port_reset.def port_reset
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_port_reset.def > $(BUILD)/floorplan_bad_port_reset.txt; then \
+	    echo "check_floorplan passed a grid spare flop on the reset port"; exit 1; \
+	elif ! grep -q "^FAIL spares: 1 grid spare flops on a port reset" $(BUILD)/floorplan_bad_port_reset.txt; then \
+	    echo "check_floorplan failed a grid spare flop on the reset port, but not on its reset"; exit 1; \
+	else grep "^FAIL spares: 1 grid spare flops on a port reset" $(BUILD)/floorplan_bad_port_reset.txt; echo "check_floorplan failed on a grid spare flop on the reset port, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_ties.def ties
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_ties.def > $(BUILD)/floorplan_bad_ties.txt; then \
+	    echo "check_floorplan passed a tie on two macros"; exit 1; \
+	elif ! grep -q "^FAIL ties: 1 ties on pins of two macros" $(BUILD)/floorplan_bad_ties.txt; then \
+	    echo "check_floorplan failed a tie on two macros, but not on the tie"; exit 1; \
+	else grep "^FAIL ties: 1 ties on pins of two macros" $(BUILD)/floorplan_bad_ties.txt; echo "check_floorplan failed on a tie on two macros, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_tie_level.def tie_level
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_tie_level.def > $(BUILD)/floorplan_bad_tie_level.txt; then \
+	    echo "check_floorplan passed a low SRAM pin on a high tie"; exit 1; \
+	elif ! grep -q "^FAIL ties: 1 constant SRAM pins on a tie of the other level" $(BUILD)/floorplan_bad_tie_level.txt; then \
+	    echo "check_floorplan failed a low SRAM pin on a high tie, but not on its level"; exit 1; \
+	else grep "^FAIL ties: 1 constant SRAM pins on a tie of the other level" $(BUILD)/floorplan_bad_tie_level.txt; echo "check_floorplan failed on a low SRAM pin on a high tie, as it must"; fi
+	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_tie_open.def tie_open
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_tie_open.def > $(BUILD)/floorplan_bad_tie_open.txt; then \
+	    echo "check_floorplan passed a constant SRAM pin left open"; exit 1; \
+	elif ! grep -q "^FAIL ties: 1 constant SRAM pins open" $(BUILD)/floorplan_bad_tie_open.txt; then \
+	    echo "check_floorplan failed a constant SRAM pin left open, but not on the pin"; exit 1; \
+	else grep "^FAIL ties: 1 constant SRAM pins open" $(BUILD)/floorplan_bad_tie_open.txt; echo "check_floorplan failed on a constant SRAM pin left open, as it must"; fi
 
 early: $(BUILD)/placed.def
 	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early -j $(THREADS)
@@ -184,7 +223,7 @@ early: $(BUILD)/placed.def
 cts: $(BUILD)/cts.def
 
 $(STAMPS)/cts.sha: $(BUILD)/placed.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/config/cts.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/cts.tcl flow/config/cts.tcl $(LAYOUT_HOOKS) $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.sha
 	$(call layout,cts)
@@ -284,9 +323,43 @@ cell-origin: $(BUILD)/final.def scripts/cell_origin.py
 	@python3 scripts/cell_origin.py $(BUILD)/synth/$(TOP).v global=$(BUILD)/global.def detail=$(BUILD)/placed.def \
 	    cts=$(BUILD)/cts.def eco=$(BUILD)/routed.def final=$(BUILD)/final.def --csv $(BUILD)/cell_origin.csv
 
+# Net buffering of the layout of BUFFER_STAGE by the net it serves and the
+# repair that added it; BUFFER_POWER adds sign-off's power by instance of that layout
+BUFFER_STAGE ?= final
+BUFFER_ORDER := global spares scan_stitch placed cts groute routed final
+BUFFER_POWER ?=
+
+buffer-origin: $(BUILD)/$(BUFFER_STAGE).def scripts/buffer_origin.py
+	@stages=""; for stage in $(BUFFER_ORDER); do \
+	    stages="$$stages $$stage=$(BUILD)/$$stage.def"; [ $$stage = $(BUFFER_STAGE) ] && break; \
+	done; \
+	logs=""; for stage in global:global detail:placed cts:cts groute:groute eco:routed; do \
+	    logs="$$logs $${stage%:*}=$(LOGS)/$${stage%:*}.log"; [ $${stage#*:} = $(BUFFER_STAGE) ] && break; \
+	done; \
+	python3 scripts/buffer_origin.py $(BUILD)/synth/$(TOP).v $$stages --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --lib $(SLOW_LIBS) --log $$logs --split 'u_lane\[' $(if $(BUFFER_POWER),--power $(BUFFER_POWER)) \
+	    --csv $(BUILD)/buffer_origin.csv
+
 # Endpoints and mode of the paths that the hold repair cells serve
 hold-origin: $(BUILD)/final.v scripts/hold_origin.py
 	@python3 scripts/hold_origin.py $(BUILD)/final.v
+
+# Hold of every chain hop and SRAM input on SCAN_HOLD_DB, by clock leaf and
+# tree, with the hold cells of the final netlist on each. For the causes, give
+# a tree without hold repair; a routed database takes its SPEF.
+SCAN_HOLD_DB   ?= $(BUILD)/cts.odb
+SCAN_HOLD_SPEF ?=
+SCAN_HOLD_OUT   = $(BUILD)/scan-hold
+
+scan-hold-report: scripts/scan_hold.tcl scripts/hold_origin.py
+	@mkdir -p $(SCAN_HOLD_OUT)/func $(SCAN_HOLD_OUT)/shift $(LOGS)
+	@for mode in shift func; do \
+	    SCAN_HOLD_DB=$(SCAN_HOLD_DB) SCAN_HOLD_SPEF=$(SCAN_HOLD_SPEF) SCAN_HOLD_SDC=constraints/trk_$$mode.sdc \
+	    SCAN_HOLD_OUT=$(SCAN_HOLD_OUT)/$$mode $(PNR) scripts/scan_hold.tcl > $(LOGS)/scan_hold_$$mode.log 2>&1 \
+	        || { tail -5 $(LOGS)/scan_hold_$$mode.log; exit 1; }; \
+	done
+	@python3 scripts/hold_origin.py $(BUILD)/final.v --hops $(SCAN_HOLD_OUT)/shift/scan_hops.csv \
+	    --srams $(SCAN_HOLD_OUT)/func/sram_inputs.csv
 
 # Power by unit, group and register bank of a sign-off run, typical corner.
 # POWER_FIELDS adds bit fields of register banks: --field LABEL BANK LOW HIGH
@@ -357,8 +430,10 @@ lane-proof-bad: $(LANE_PROOF) tests/cases/lane_proof.sv tests/cases/trk_lane_rin
 SIGNOFF_OUT ?= build/signoff-full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
-OWN_CHECKS  := check-clock check-rate check-topmetal2 check-floorplan scan-sim reset-sim
+OWN_CHECKS  := check-clock check-rate check-topmetal2 check-floorplan-final scan-sim reset-sim
 
+# The scan shift of both revisions runs on the final netlist, whose chain
+# hops carry the hold cells.
 # Both revisions: the base in BUILD, then the ECO revision made on the base's
 # routed database in ECO_BUILD, each with its own sign-off run, own checks and
 # hand-off views. Every step runs, and the target fails at the end if any did.
@@ -374,7 +449,9 @@ signoff: $(BUILD)/final.gds
 	echo "=== base revision"; \
 	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || failed="signoff"; \
 	grep -hE "^(FAIL|ERROR)|^SIGNOFF" $(LOGS)/signoff.log; \
-	for check in $(REVISION_CHECKS) $(BASE_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(REVISION_CHECKS) $(BASE_CHECKS); do \
+	    $(MAKE) --no-print-directory SCAN_NETLIST=$(BUILD)/final.v $$check || failed="$$failed $$check"; \
+	done; \
 	echo "=== ECO revision"; \
 	$(MAKE) --no-print-directory eco-layout || failed="$$failed eco-layout"; \
 	mkdir -p $(ECO_BUILD)/logs; \

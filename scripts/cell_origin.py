@@ -27,6 +27,7 @@ REPAIRS = [
     ("slew and load repair",  r"^(load_slew|max_cap|max_length|wire)\d+$"),
     ("port buffers",          r"^(input\d+|output\d+|\S+_buffer\d*)$"),
     ("restructured logic",    r"^remap\d+$"),
+    ("shared SRAM ties",      r"^u_macro_tie_(low|high)_\d+$"),
     ("tie per pin",           r"\.u_macro_\d+$|^_\d+_$"),
     ("antenna diodes",        r"^ANTENNA_"),
     ("spare cells",           r"^spare_"),

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 """Holds a placed DEF to the flow's settings: outline and utilization, macro
 orientation and halos, channel density, pin edges, scan chains, the scan enable
-tree, the routing layers and the spare cells. Prints one line per finding and
+tree, the routing layers, the SRAM ties and the spare cells. Prints one line per finding and
 exits 1 on any."""
 
 import argparse
@@ -45,6 +45,87 @@ def lef_views(files):
             inputs[macro] = set(re.findall(r"PIN (\S+)\s+DIRECTION INPUT", body))
             outputs[macro] = set(re.findall(r"PIN (\S+)\s+DIRECTION OUTPUT", body))
     return sizes, inputs, outputs
+
+
+def lef_pin_places(files):
+    """Centre of each pin's first shape, in the macro's own frame."""
+    places = {}
+    for name in files:
+        text = open(name).read()
+        for macro, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1", text, re.S | re.M):
+            for pin, shapes in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                rect = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", shapes)
+                if rect:
+                    x1, y1, x2, y2 = map(float, rect.groups())
+                    places[(macro, pin)] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    return places
+
+
+def tie_plan(tcl):
+    """The SRAM tie settings; one that cannot be read stops the check."""
+    try:
+        cells = dict(zip(*[iter(tcl_list(tcl, tcl.eval("set sram_tie_cells")))] * 2))
+        if set(cells) != {"low", "high"}:
+            raise ValueError(f"sram_tie_cells names {sorted(cells)}, not low and high")
+        return {"cells": cells, "loads": int(tcl.eval("set sram_tie_loads")),
+                "span": float(tcl.eval("set sram_tie_span")), "reach": float(tcl.eval("set sram_tie_reach"))}
+    except (tkinter.TclError, ValueError) as error:
+        sys.exit(f"check_floorplan: cannot read the tie settings: {error}")
+
+
+def netlist_constants(name, masters, tie_cells, pins):
+    """The macro inputs that the synthesized netlist NAME holds constant, as
+    {(instance, pin): level}, from the nets of its tie cells and from
+    literal constants. PINS gives each macro's LEF pins, for bus widths."""
+    text = open(name).read()
+    token = re.compile(r"\\\S+|\d+'[bhd][0-9a-fA-F_]+|[A-Za-z_][\w$]*(?:\[\d+\])?|\S")
+    levels = {}
+    for level, master in tie_cells.items():
+        for body in re.findall(rf"^\s*{master}\s+\S+\s*\((.*?)\);\s*$", text, re.S | re.M):
+            parts = token.findall(body)
+            if len(parts) != 5 or parts[0] != "." or parts[2] != "(" or parts[4] != ")":
+                sys.exit(f"check_floorplan: cannot read a {master} of {name}: {body.strip()!r}")
+            levels[parts[3]] = level
+
+    def bits(item):
+        literal = re.fullmatch(r"(\d+)'([bhd])([0-9a-fA-F_]+)", item)
+        if not literal:
+            return [levels.get(item)]
+        width, base, digits = int(literal.group(1)), literal.group(2), literal.group(3).replace("_", "")
+        value = int(digits, {"b": 2, "h": 16, "d": 10}[base])
+        return ["high" if value >> index & 1 else "low" for index in reversed(range(width))]
+
+    constant = {}
+    pattern = rf"^\s*({'|'.join(map(re.escape, masters))})\s+(\S+)\s*\((.*?)\);\s*$"
+    for master, inst, body in re.findall(pattern, text, re.S | re.M):
+        parts = token.findall(body)
+        while parts:
+            if parts[:1] == [","]:
+                parts.pop(0)
+                continue
+            if len(parts) < 4 or parts[0] != "." or parts[2] != "(":
+                sys.exit(f"check_floorplan: cannot read the pins of {inst} in {name}")
+            port, parts = parts[1], parts[3:]
+            items = []
+            if parts[0] == "{":
+                closing = parts.index("}")
+                items, parts = [item for item in parts[1:closing] if item != ","], parts[closing + 1:]
+            elif parts[0] != ")":
+                items, parts = [parts[0]], parts[1:]
+            if parts[:1] != [")"]:
+                sys.exit(f"check_floorplan: cannot read pin {port} of {inst} in {name}")
+            parts = parts[1:]
+            values = [value for item in items for value in bits(item)]
+            width = sum(1 for pin in pins.get(master, ()) if re.fullmatch(rf"{port}\[\d+\]", pin))
+            names = [f"{port}[{index}]" for index in reversed(range(width))] if width else [port]
+            if values and len(values) != len(names):
+                sys.exit(f"check_floorplan: pin {port} of {inst} in {name} has {len(values)} bits, not {len(names)}")
+            for pin, level in zip(names, values):
+                if level:
+                    constant[(inst.lstrip("\\"), pin)] = level
+    if not constant:
+        sys.exit(f"check_floorplan: {name} holds no constant macro input")
+    return constant
 
 
 # ============================================================================
@@ -96,6 +177,7 @@ def spare_plan(tcl):
             "tie_loads": number("spare_tie_loads", tcl.eval("set spare_tie_loads"), int),
             "reach": number("spare_reach", tcl.eval("set spare_reach")),
             "tree_buffers": tcl_list(tcl, tcl.eval("set tree_buffers")),
+            "domain_resets": pairs("spare_domain_resets", tcl.eval("set spare_domain_resets")),
         }
     except (tkinter.TclError, ValueError) as error:
         sys.exit(f"check_floorplan: cannot read the spare settings: {error}")
@@ -203,11 +285,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--report", required=True, help="the floorplan stage's report")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist, whose constant macro inputs are tied")
     parser.add_argument("--spares", help="the spare stage's report; without it the spare cells are not checked")
+    parser.add_argument("--final-def", help="the delivered layout, whose placed cells the spare share is taken of; "
+                                            "without it the share is only reported")
     parser.add_argument("--stage", choices=("placed", "final"),
                         help="placed (before the clock tree) or final; a routed DEF is taken as final")
     parser.add_argument("--settings", nargs="+", default=["flow/config/floorplan.tcl", "flow/config/scan.tcl",
-                                                           "flow/config/spares.tcl", "flow/config/cts.tcl"])
+                                                           "flow/config/spares.tcl", "flow/config/cts.tcl",
+                                                           "flow/config/place.tcl"])
     args = parser.parse_args()
 
     tcl = tcl_settings(args.settings)
@@ -472,6 +558,134 @@ def main():
         faults.append(f"scan: the scan enable tree reaches {reached} of {scan_enables} scan flops")
 
     # ========================================================================
+    # SRAM ties
+    # ========================================================================
+    tie = tie_plan(tcl)
+    pin_places = lef_pin_places(args.lef)
+    tie_levels = {master: level for level, master in tie["cells"].items()}
+    tie_findings = {}
+
+    def tie_note(what, example):
+        tie_findings.setdefault(what, []).append(example)
+
+    def bare(name):
+        return name.replace("\\", "")
+
+    def pin_place(inst, pin):
+        master, x, y, orient = components[inst]
+        width, height = sizes[master]
+        px, py = pin_places[(master, pin)]
+        if orient in ("FN", "S"):
+            px = width - px
+        if orient in ("FS", "S"):
+            py = height - py
+        return (x + px, y + py)
+
+    def tie_root(net):
+        flips = 0
+        for _ in range(64):
+            inst, _pin = driver.get(net, (None, None))
+            if inst is None:
+                return None, None
+            master = components[inst][0]
+            if master in tie_levels:
+                level = tie_levels[master]
+                return inst, level if flips % 2 == 0 else {"low": "high", "high": "low"}[level]
+            if not (BUFFERS.match(master) or INVERTERS.match(master)):
+                return None, None
+            flips += bool(INVERTERS.match(master))
+            net = pin_net.get((inst, "A"))
+        return None, None
+
+    # Constant pins, as the synthesized netlist has them: every one straight
+    # on a tie of its level, and no other macro input open or tied
+    held = netlist_constants(args.netlist, sorted({component[0] for component in macros.values()}), tie["cells"],
+                             {master: inputs[master] | outputs[master] for master in inputs})
+    constant = {}
+    for macro in sorted(macros):
+        master = components[macro][0]
+        for pin in sorted(inputs.get(master, ())):
+            net = pin_net.get((macro, pin))
+            wanted = held.get((bare(macro), pin))
+            root, level = tie_root(net) if net else (None, None)
+            if wanted is None:
+                if net is None:
+                    tie_note("macro inputs open", f"{bare(macro)} {pin}")
+                elif root is not None:
+                    tie_note("macro inputs on a tie that the netlist drives from logic", f"{bare(macro)} {pin} ({bare(root)})")
+                continue
+            constant.setdefault((macro, wanted), []).append(pin_place(macro, pin)[0])
+            if net is None:
+                tie_note("constant SRAM pins open", f"{bare(macro)} {pin}")
+            elif root is None:
+                tie_note("constant SRAM pins on no tie", f"{bare(macro)} {pin} ({net})")
+            elif level != wanted:
+                tie_note("constant SRAM pins on a tie of the other level", f"{bare(macro)} {pin} ({bare(root)}, not {wanted})")
+            elif driver[net][0] != root:
+                tie_note("constant SRAM pins fed through buffers or inverters", f"{bare(macro)} {pin}")
+    missing = sorted(f"{inst} {pin}" for inst, pin in held if inst not in {bare(macro) for macro in macros})
+    if missing:
+        tie_note("constant pins of the netlist on macros that the layout lacks", missing[0])
+
+    # Each tie on one macro and one edge, within its pins, span and reach
+    tie_counts = Counter()
+    most = widest = farthest = 0.0
+    for name, component in sorted(cells.items()):
+        level = tie_levels.get(component[0])
+        if level is None or name.startswith("spare_"):
+            continue
+        net = next((pin_net[(name, pin)] for pin in outputs.get(component[0], ()) if (name, pin) in pin_net), None)
+        fanout = loads.get(net, [])
+        on_macros = sorted({inst for inst, _pin in fanout if inst in macros})
+        if not on_macros:
+            continue
+        if len(on_macros) > 1:
+            tie_note("ties on pins of two macros", f"{bare(name)} ({', '.join(bare(macro) for macro in on_macros)})")
+            continue
+        macro = on_macros[0]
+        strangers = [inst for inst, _pin in fanout if inst != macro]
+        if strangers:
+            tie_note("SRAM ties that also drive other cells", f"{bare(name)} ({bare(strangers[0])})")
+        tie_counts[(macro, level)] += 1
+        spots = [pin_place(macro, pin) for inst, pin in fanout if inst == macro]
+        span = max(x for x, _y in spots) - min(x for x, _y in spots)
+        if max(y for _x, y in spots) - min(y for _x, y in spots) > 1.0:
+            tie_note("ties on pins of two macro edges", bare(name))
+        if len(spots) > tie["loads"]:
+            tie_note(f"ties with over {tie['loads']} pins", f"{bare(name)} ({len(spots)})")
+        if span > tie["span"]:
+            tie_note(f"ties over {tie['span']:g} um of the pin edge", f"{bare(name)} ({span:.1f} um)")
+        most, widest = max(most, len(spots)), max(widest, span)
+        if component[1] is None:
+            continue
+        box = box_of(component, sizes)
+        macro_box = macro_boxes[macro]
+        facing_down = sum(y for _x, y in spots) / len(spots) < (macro_box[1] + macro_box[3]) / 2
+        if (box[3] > macro_box[1] + 1e-3) if facing_down else (box[1] < macro_box[3] - 1e-3):
+            tie_note("ties not on the logic side of their macro's pin edge", f"{bare(name)} ({bare(macro)})")
+        reach = max(abs(x - (box[0] + box[2]) / 2) + abs(y - (box[1] + box[3]) / 2) for x, y in spots)
+        farthest = max(farthest, reach)
+        if reach > tie["reach"]:
+            tie_note(f"ties farther than {tie['reach']:g} um from a pin", f"{bare(name)} ({reach:.1f} um)")
+
+    # Ties per macro and level: no more than the groups of the rule
+    for (macro, level), places in sorted(constant.items()):
+        groups, start, members = 0, None, 0
+        for x in sorted(places):
+            if start is None or members >= tie["loads"] or x - start > tie["span"]:
+                groups, start, members = groups + 1, x, 0
+            members += 1
+        if tie_counts[(macro, level)] > groups:
+            faults.append(f"ties: {bare(macro)} has {tie_counts[(macro, level)]} {level} ties for {len(places)} pins, "
+                          f"over the {groups} groups of at most {tie['loads']} pins in {tie['span']:g} um")
+    for what, examples in tie_findings.items():
+        faults.append(f"ties: {len(examples)} {what}, such as {examples[0]}")
+    tie_figures = (f"sram ties ({stage}): {sum(tie_counts.values())} ties on {sum(len(p) for p in constant.values())} "
+                   f"constant pins of {len({macro for macro, _level in constant})} macros; up to {most:.0f} pins "
+                   f"(at most {tie['loads']}), {widest:.1f} um of edge (at most {tie['span']:g}) and {farthest:.1f} um "
+                   f"to a pin (at most {tie['reach']:g})")
+
+    # ========================================================================
     # Spare cells
     # ========================================================================
     spare_figures = None
@@ -629,6 +843,45 @@ def main():
             return [inst for inst, pin in loads.get(net, []) if pin == "CLK" and inst not in spares
                     and REGISTERS.match(components[inst][0])]
 
+        # A grid flop hangs on a free-running tree and takes the synchronized
+        # reset of that clock, never a port's reset.
+        def reset_source(net):
+            for _ in range(64):
+                if net in port_of:
+                    return "port " + port_of[net]
+                inst, _pin = driver.get(net, (None, None))
+                if inst is None:
+                    return None
+                if not (BUFFERS.match(components[inst][0]) or INVERTERS.match(components[inst][0])):
+                    return inst
+                net = pin_net.get((inst, "A"))
+            return None
+
+        def synchronized(inst, sync):
+            """INST is the bypass multiplexer behind the synchronizer SYNC's last stage."""
+            if REGISTERS.match(components[inst][0]):
+                return False
+            for (owner, pin), net in pin_net.items():
+                if owner != inst or (owner, pin) == driver.get(net):
+                    continue
+                source = reset_source(net)
+                if source and not source.startswith("port ") and plain(source).startswith(f"{sync}.stage2"):
+                    return True
+            return False
+
+        def grid_flop_rules(name, clock_net):
+            root = port_of.get(clock_net) if stage == "placed" else clock_root(clock_net)
+            if root not in plan["domain_resets"]:
+                note("grid spare flops off a free-running clock tree", f"{name} ({clock_net or 'open'}, under {root or 'no port'})")
+                return
+            source = reset_source(pin_net.get((name, "RESET_B")))
+            sync = plan["domain_resets"][root]
+            if source is None or source.startswith("port "):
+                note("grid spare flops on a port reset", f"{name} ({source or 'open'})")
+            elif not synchronized(source, sync):
+                note(f"grid spare flops on another reset than their clock's synchronizer",
+                     f"{name} ({plain(source)}, not {sync})")
+
         cluster_clocks = {}
         for group, spec in plan["clusters"].items():
             like = [name for name, c in cells.items() if c[0] in SCAN_FLOPS and name not in spares
@@ -665,6 +918,8 @@ def main():
                     note("cluster flops under another clock gate than their register", f"{name} ({clock_root(net)})")
                 elif not other_registers(net):
                     note("spare flops on a clock leaf of no other register", f"{name} ({net})")
+            if group not in plan["clusters"]:
+                grid_flop_rules(name, net)
 
         # Placement: keep-outs, reach of the clusters, channels
         for name in spares:
@@ -714,11 +969,26 @@ def main():
                 faults.append(f"spares: channel group {group} shares the channel above {low} with another group")
             used.add(low)
 
-        # Share of the placed cells
-        placed_cells = sum(1 for c in cells.values() if not PHYSICAL.match(c[0]))
+        # Share of the placed cells of the delivered layout. Before the tree
+        # and hold repair the layout lacks some 2,000 to 4,000 of its cells,
+        # so the share there is only reported.
+        if args.final_def:
+            try:
+                final = open(args.final_def).read()
+                section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", final, re.S | re.M).group(1)
+            except (OSError, AttributeError):
+                sys.exit(f"check_floorplan: cannot read the components of {args.final_def}")
+            masters_final = re.findall(r"^\s*- \S+ (\S+)", section, re.M)
+            placed_cells = sum(1 for master in masters_final if not PHYSICAL.match(master) and master in sizes)
+            if len(masters_final) and not placed_cells:
+                sys.exit(f"check_floorplan: no placed cell of known size in {args.final_def}")
+            basis = "placed cells of the delivered layout"
+        else:
+            placed_cells = sum(1 for c in cells.values() if not PHYSICAL.match(c[0]))
+            basis = f"cells at {stage} (limit not applied before the tree)"
         share = len(spares) / placed_cells if placed_cells else 1.0
-        if share > SPARE_SHARE:
-            faults.append(f"spares: {len(spares)} spare and tie cells are {share:.2%} of {placed_cells} placed cells, "
+        if args.final_def and share > SPARE_SHARE:
+            faults.append(f"spares: {len(spares)} spare and tie cells are {share:.2%} of {placed_cells} {basis}, "
                           f"over {SPARE_SHARE:.0%}")
 
         for what, examples in findings.items():
@@ -728,7 +998,7 @@ def main():
         spare_figures = (f"spares ({stage}): {', '.join(f'{kind} {by_type[kind]}' for kind in plan['types'] if by_type[kind])}; "
                          f"{len(spares) - by_type['tie']} cells in {sum(1 for g in plan['clusters'] if g in groups)} clusters, "
                          f"{len(channel_groups)} channel and {len(grid_groups)} grid groups (at least "
-                         f"{plan['grid_min_groups']}); {by_type['tie']} ties; {len(spares)} of {placed_cells} placed cells "
+                         f"{plan['grid_min_groups']}); {by_type['tie']} ties; {len(spares)} of {placed_cells} {basis} "
                          f"({share:.2%}, at most {SPARE_SHARE:.0%}); clusters within {farthest:.1f} um of their anchors "
                          f"(reach {plan['reach']:g} um)")
 
@@ -737,6 +1007,7 @@ def main():
     # ========================================================================
     print(f"core {core_width:.1f} x {core_height:.1f} um, utilization {outline_utilization:.1%} at the floorplan, "
           f"{placed_utilization:.1%} placed; {len(macros)} macros; chains {[n for _, n in lengths.values()]}")
+    print(tie_figures)
     if spare_figures:
         print(spare_figures)
     for fault in faults:

@@ -6,8 +6,12 @@
 first loop-state macro turned R90, tk_epoch moved to the west edge, and one
 cell moved into the halo of the first preamble macro. With a third argument
 it writes one other fault instead: 'aspect' or 'utilization' of the outline,
-'spares' for the cfg spare cluster left out, or 'chain' for one grid spare
-flop taken off its scan chain."""
+'spares' for the cfg spare cluster left out, 'chain' for one grid spare flop
+taken off its scan chain, 'gated' for one grid spare flop on a gated clock
+tree, 'port_reset' for one on the reset port's net, 'ties' for a pin of the
+second loop-state macro on a tie net of the first, 'tie_level' for a low
+pin of the first on its high tie, or 'tie_open' for one of its low pins
+left open."""
 
 import re
 import sys
@@ -87,6 +91,77 @@ if len(sys.argv) > 3 and sys.argv[3] == "chain":
     flop = flops[0]
     open(target, "w").write(remove_cells(text, {flop}, scan_only=True))
     print(f"floorplan_bad: wrote {target} with {flop} taken off its scan chain")
+    sys.exit(0)
+
+# Grid flop faults: one grid spare flop moved onto a clock gate's tree, or
+# onto the reset port's own net, as a spare stage that copied the wrong flop.
+def move_pin(text, inst, pin, target):
+    """Takes the pin (INST PIN) off its net and puts it on the net TARGET."""
+    pair = f"( {inst} {pin} )"
+    before, section, after = re.match(r"(.*?^NETS \d+ ;\n)(.*?)(^END NETS.*)", text, re.S | re.M).groups()
+    entries = re.findall(r"\s*- .*? ;\n", section, re.S)
+    found = [index for index, entry in enumerate(entries) if pair in entry]
+    goal = [index for index, entry in enumerate(entries) if re.match(rf"\s*- {re.escape(target)}\s", entry)]
+    if len(found) != 1 or len(goal) != 1:
+        sys.exit(f"floorplan_bad: cannot move {pair} onto {target}")
+    entries[found[0]] = entries[found[0]].replace(" " + pair, "", 1)
+    entries[goal[0]] = re.sub(r"^(\s*- \S+)", lambda m: f"{m.group(1)} {pair}", entries[goal[0]], count=1)
+    return before + "".join(entries) + after
+
+
+if len(sys.argv) > 3 and sys.argv[3] in ("gated", "port_reset"):
+    components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
+    flops = sorted(re.findall(r"^\s*- (spare_grid_\S+_flop_\d+) ", components, re.M))
+    if not flops:
+        sys.exit("floorplan_bad: the layout holds no grid spare flop")
+    if sys.argv[3] == "gated":
+        gates = re.findall(r"^\s*- (\S+) sg13g2_slgcp_1 ", components, re.M)
+        nets = [re.search(rf"^\s*- (\S+) [^;]*\( {re.escape(gate)} GCLK \)", text, re.M) for gate in gates]
+        target, pin = next(found.group(1) for found in nets if found), "CLK"
+    else:
+        target, pin = re.search(r"^\s*- (\S+) \( PIN rst_core_n \)", text, re.M).group(1), "RESET_B"
+    text = move_pin(text, flops[0], pin, target)
+    open(sys.argv[2], "w").write(text)
+    print(f"floorplan_bad: wrote {sys.argv[2]} with {flops[0]} {pin} on {target}")
+    sys.exit(0)
+
+# Tie faults: a constant pin of the second loop-state macro moved onto a tie
+# net of the first, as a grouping that ran past a macro's end; a low pin of
+# the first moved onto its high tie; or one of its low pins left open.
+if len(sys.argv) > 3 and sys.argv[3] in ("ties", "tie_level", "tie_open"):
+    components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
+    ties = {name: {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}[master]
+            for name, master in re.findall(r"^\s*- (\S+) (sg13g2_tie(?:lo|hi)) ", components, re.M)
+            if not name.startswith("spare_")}
+    nets = re.search(r"^NETS.*?^END NETS", text, re.S | re.M).group(0)
+    found = {}
+    for entry in re.findall(r"^\s*- .*? ;$", nets, re.S | re.M):
+        pins = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ")[0])
+        level = next((ties[inst] for inst, _pin in pins if inst in ties), None)
+        for macro in (r"u_state\[0\]", r"u_state\[1\]"):
+            on_macro = [pin for pin in pins if macro in pin[0]]
+            if level and on_macro and (macro, level) not in found:
+                found[(macro, level)] = (re.match(r"\s*- (\S+)", entry).group(1), on_macro)
+    if len(found) != 4:
+        sys.exit("floorplan_bad: the layout lacks low and high tie nets on the first two loop-state macros")
+    if sys.argv[3] == "ties":
+        tie_net = found[(r"u_state\[0\]", "low")][0]
+        inst, pin = found[(r"u_state\[1\]", "low")][1][0]
+        text = move_pin(text, inst, pin, tie_net)
+        fault = f"{inst} {pin} on {tie_net}"
+    elif sys.argv[3] == "tie_level":
+        tie_net = found[(r"u_state\[0\]", "high")][0]
+        inst, pin = found[(r"u_state\[0\]", "low")][1][0]
+        text = move_pin(text, inst, pin, tie_net)
+        fault = f"{inst} {pin} on {tie_net}"
+    else:
+        inst, pin = found[(r"u_state\[0\]", "low")][1][0]
+        opened = text.replace(f" ( {inst} {pin} )", "", 1)
+        if opened == text:
+            sys.exit(f"floorplan_bad: cannot take {inst} {pin} off its net")
+        text, fault = opened, f"{inst} {pin} open"
+    open(target, "w").write(text)
+    print(f"floorplan_bad: wrote {target} with {fault}")
     sys.exit(0)
 
 # A second case: the die 110 um wider to the east, as an outline with routing
