@@ -416,3 +416,89 @@ surviving mutant of sign-off's draw.
   32 cycles apart, so the five-cycle condition of section 5.1 is not
   exercised, and drops ``hresetn`` inside a record's write at one position
   only.
+
+The release 1.4 layout changes (grid spare flops on free-running trees,
+shared SRAM tie cells, shift-mode hold and net buffering) were reviewed from
+the requirements, the design specification and the plan of the changes,
+before their layout runs. The cases were worked on the release 1.3 layouts
+and reports. The findings are listed below.
+
+.. list-table:: Review of the release 1.4 layout changes
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A lock-up latch ends the chain walks. The scan trace and the ECO stage's chain walk pass only buffers, delay cells and inverters, so a latch between a Q and the next SCD gives no chain load and both stop (the ECO stage with an error). The scan shift simulation also reads the placed database by default, which holds neither the re-stitched order nor the latches
+     - Serious
+     - No latch was added: no chain hop missed hold before repair, so the chains keep their order (run record 021). The scan shift simulation of both revisions now runs on the final netlist
+     - ``make scan-sim`` on the final netlist of both revisions in ``make signoff``
+   * - U2
+     - The ECO stage puts each new flop after the nearest flop on a chain of the same clock port, whatever its tree and leaf. On the re-stitched base a clamp flop on the loop update's gated leaves can land in a hop between two other trees without a latch, or between a launching flop and its lock-up latch, which then no longer sits on its launching clock
+     - Moderate
+     - None needed while the chains keep their location order and have no latch (run record 021). The ECO's new hops take the chain hops' hold margin
+     - ECO sign-off hold in the shift mode at the fast corner
+   * - U3
+     - Leaf order depends on the corner. In the release 1.3 clock check the earliest and latest sinks are ``u_lane[0].u_lane.bank[1][10]`` and ``u_capture.head_epoch[42]`` at the slow corner, but ``u_meas.u_fifo[1]`` (A_CLK) and ``u_lane[1].u_lane.slot_dump[0][107]`` at the fast corner. The plan does not say which corner decides the later leaf, so a hop ordered from late to early at one corner can run from early to late at the other
+     - Moderate
+     - None needed, since the chains are not ordered by leaf. ``make scan-hold-report`` times each hop at all three corners
+     - Sign-off hold in the shift mode at the slow and fast corners; ``make hold-origin`` before and after (run record 021)
+   * - U4
+     - A lock-up latch in shift at 25 MHz. The latch opens 20 ns after the launching edge, so hold at the capture flop gains about 20 ns less the skew (0.370 ns slow, 0.185 ns fast) and setup keeps about 20 ns less the latch delay at both corners. The chain length in simulation is unchanged, because the bit crosses the latch in the same shift cycle. The latch holds only if its clock pin is on the launching flop's own leaf, since on a later leaf the new bit passes the still open latch. The kit's only negative-level latches (sg13g2_dllr_1, sg13g2_dllrq_1) have a reset pin
+     - Minor
+     - None needed, since no latch is used
+     - Sign-off hold in the shift mode; ``make scan-sim``
+   * - U5
+     - The reset rule of the floorplan check, a reset net driven through buffers only by a synchronizer's output flop, fails every correct grid flop. ``core_rst_n`` is the output of the ``test_mode`` bypass multiplexer ``_26484_`` (sg13g2_mux2_2, A0 from ``u_rst_core.stage2``, A1 from ``rst_core_n``), and the hclk side's reset leaves ``_25914_`` (sg13g2_mux2_1). A looser rule, any cell that loads the last stage's Q, passes the chain successor ``u_lane[0].u_lane.slot_dump[2][107]``, whose SCD sits on that net
+     - Moderate
+     - The rule names the bypass multiplexer whose functional input comes from the synchronizer's last stage through buffers, and rejects a register as the source
+     - Floorplan check, bad case with a grid flop on the reset port (``make check-floorplan-bad``); sign-off crossings (run 024)
+   * - U6
+     - Free-running flops with port resets in the release 1.3 placed layout are the synchronizers' own (``u_rst_core`` on ``rst_core_n``, ``u_rst_xcore`` and ``u_rst_xhclk`` on ``rst_core_n & hresetn``) and 48 ``u_ahb`` flops on ``hresetn``. By the new rule ``grid_4_5``, ``grid_5_4`` and ``grid_5_5`` (274, 101 and 119 um away) take their domain from ``u_rst_core.stage2`` and get ``core_rst_n``, which is right. ``grid_6_5`` takes hclk from ``u_ahb.hrdata[26]`` (6 um) and, with ``grid_7_4``, ``grid_8_4`` and ``grid_9_4``, gets the crossing's reset, which a core reset alone also asserts. Every hclk register resets on ``hresetn`` alone (interface specification, section 5.1), so a register of a later change bound to such a spare would clear on ``rst_core_n``
+     - Minor
+     - Not taken. Every grid flop takes its clock's synchronized reset and no port (design specification, section 7.1). A later change that binds an ``hclk`` register, reset by ``hresetn`` alone, to a grid spare flop moves that flop's reset pin to ``hresetn`` as part of the change
+     - Sign-off crossings (run 024)
+   * - U7
+     - A constant SRAM pin left open by the tie step, or tied to the wrong level. With one of ``u_state[0]``'s 139 low pins open the planned count still finds ceil(138 / 8) = 18 low ties and passes. LVS compares the layout with the netlist written from the same database, so it passes too. Only equivalence at the macro pins and gate simulation see it, at sign-off. A router open in a shared tie net is an LVS fault
+     - Moderate
+     - Taken. The floorplan check takes the constant pins and their levels from the synthesized netlist and requires each on a tie of its level and macro
+     - Floorplan check, bad cases with a constant pin left open and one moved to a tie of the other level; ``make equiv`` on the placed base (run 022b); sign-off LVS and equivalence (run 024)
+   * - U8
+     - Ties beside the wrong edge. Five of the nine macros (``u_state[0]``, ``u_state[2]``, ``u_pred[1]``, ``u_bank[0]`` and ``u_bank[1]``) stand mirrored, with their pins on the north edge, so a tie just below the pin edge lands on the macro. In the 110 um channel of ``u_state[0]`` and ``u_state[1]`` both pin edges face each other with pins at the same x, so a displaced tie comes nearer to the other macro's pins. No tie in the plan drives two macros or two edges, because every pin of a macro lies on one edge
+     - Moderate
+     - Taken. Each tie stands on the logic side of its own macro's pin edge, found from the placed orientation, within the reach of the design specification, section 7.2
+     - Floorplan check of each tie's side and reach, with a bad case of a tie on pins of two macros
+   * - U9
+     - The expected tie count ceil(pins / N) holds only while the span L is long. With the release 1.3 pin positions and N = 8, grouping along each edge gives 267 ties at L = 200 um, as the formula does, but 275 at 100 um and 320 at 50 um, because 8 consecutive high pins of a 256x32 macro spread over 236 um. If the derived L is shorter, the check fails a correct layout
+     - Minor
+     - Taken. The check forms the expected groups from the macros' pin positions with the same N and L
+     - Floorplan check on the placed base (runs 022b and 024)
+   * - U10
+     - A lane guide "near the core's utilization". The core's figure counts the macros, 57.0% placed in release 1.3 (923,726 um2 of cells and 637,512 um2 of macros on 2,041 x 1,342 um), while the cells fill 45% of the rows. A region held near 57% is a quarter denser than the rows around it, and no check measures it
+     - Moderate
+     - Not applicable. No guide was written: with the placement's late repairs alone each lane forms in one piece (run record 023)
+     - Unit picture of run 024
+   * - U11
+     - Count limit of the spares. The spares and their ties (1,287 cells) must stay within 3% of the placed cells, so the check fails a correct layout below 42,900 cells. The first two changes bring 48,620 to about 45,900 (950 clock buffers and 1,776 ties fewer, 2.8%), and the 1,729 shift hold cells and 7,105 buffers and inverters of the other two can take off the remaining 3,000
+     - Minor
+     - The limit stays 3% of the placed cells of the delivered layout, the count of the release tables. The floorplan check takes the share there in ``make signoff`` and only reports it at placement (design specification, section 7.1)
+     - ``make check-floorplan-final``, bad case with the floorplan's cells as the delivered layout
+   * - U12
+     - The hold margin set for each class from its measured need. The release 1.3 routed layout holds +0.073 ns with 0.10 ns, and a separate timing of the clock-tree stage read 0.083 ns worse than that stage's own report (finding P2). A scan margin taken from clock-tree stage slacks does not cover the change to the routed layout at the fast corner
+     - Moderate
+     - Taken. The chain hops' margin of 0.07 ns covers their worst fast-corner loss from the tree stage to the routed layout (0.067 ns), and the function-mode margin stays 0.10 ns (design specification, section 8.1)
+     - Sign-off hold in both modes at the slow and fast corners, on both revisions (run 024); ``make hold-origin``
+   * - U13
+     - Clock power when gated trees lose their spare flops. In the release 1.3 tree the 25 grid flops on gated clocks sit on 16 gated trees, not nine. The slot trees of 270 to 272 sinks with a spare average 96 buffers, and those without 76. The builder plans each tree's skew within 171 ps, so one far sink pulls delay buffers into the tree's other branches. The measured move of these flops to free-running leaves (2,861 to 1,911 buffers, 52.65 to 50.05 mW) gives about 2.7 uW a buffer and leaves 0.95 mW under the 51.0 mW goal
+     - Remark
+     - None needed. The tree count is corrected in the run record of the change
+     - Clock buffers and sign-off power of the first run of the change
+   * - U14
+     - Antenna on a shared tie net. An SRAM input has 0.20 um2 of gate (A_DLY 0.34 um2), which allows about 200 um of 0.2 um wire at a ratio of 200 before a diffusion joins it. A tie at the middle of a 200 um group leaves at most 100 um to either side
+     - Remark
+     - None needed
+     - Sign-off antenna on both revisions

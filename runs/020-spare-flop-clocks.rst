@@ -53,5 +53,20 @@ took ``clk_core`` and 3 ``hclk``.
    Setup at the global route    +0.45 ns     +0.61 ns
    ============================ ============ ============
 
-Power was not measured on this run. The whole effect on power is in the
-integrated run (run 024).
+Run 020 was not routed. Run 022a took the flow of the same commit to the
+routed layout on 4 threads (run record 022), and sign-off's power item
+measured it against release 1.3 as below.
+
+.. table:: Workload power, typical corner, before and after the change
+
+   ============================ ============ ============
+   Figure                       Run 019      Run 022a
+   ============================ ============ ============
+   Clock-tree buffers           2,861        1,828
+   Power on the workload        52.65 mW     50.05 mW
+   Clock network power          17.31 mW     14.60 mW
+   ============================ ============ ============
+
+The gated trees that lost their spare flops account for the whole fall of
+the clock network. Run 024 holds this change with the others of the
+release.
