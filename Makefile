@@ -240,13 +240,13 @@ $(BUILD)/groute.odb: $(STAMPS)/groute.sha
 	$(call layout,groute)
 
 $(STAMPS)/droute.sha: $(BUILD)/groute.odb FORCE
-	$(call stamp,$< flow/spare_layers.tcl flow/config/spares.tcl $(LAYOUT_HOOKS) flow/droute.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/parasitics.tcl flow/spare_layers.tcl flow/config/spares.tcl $(LAYOUT_HOOKS) flow/droute.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/droute.odb: $(STAMPS)/droute.sha
 	$(call layout,droute)
 
 $(STAMPS)/eco.sha: $(BUILD)/droute.odb FORCE
-	$(call stamp,$< flow/spare_layers.tcl flow/config/spares.tcl $(LAYOUT_HOOKS) flow/eco.tcl flow/config/eco.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/parasitics.tcl flow/spare_layers.tcl flow/config/spares.tcl $(LAYOUT_HOOKS) flow/eco.tcl flow/config/eco.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
 ifeq ($(ECO_REVISION),)
 $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/eco.sha

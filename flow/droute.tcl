@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
+source flow/parasitics.tcl
 source flow/config/floorplan.tcl
 source flow/config/route.tcl
 source flow/report.tcl
@@ -26,7 +27,7 @@ check_antennas -report_file $build/droute_antenna.rpt
 # ============================================================================
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/droute.spef
-read_spef $build/droute.spef
+read_corner_parasitics $build/droute.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_stage droute

@@ -81,7 +81,7 @@ $(BUILD)/clamp/$(CLAMP_TOP).v: $(STAMPS)/clamp.sha
 # layout's spares and routes the changed nets on the lower metals alone
 # (README, open items).
 ECO_METHOD     ?= all
-ECO_COMMON      = flow/eco_patch.tcl flow/eco_targets.tcl flow/config/eco_clamp.tcl flow/config/eco.tcl flow/config/scan.tcl $(LAYOUT_HOOKS) \
+ECO_COMMON      = flow/eco_patch.tcl flow/parasitics.tcl flow/eco_targets.tcl flow/config/eco_clamp.tcl flow/config/eco.tcl flow/config/scan.tcl $(LAYOUT_HOOKS) \
                   flow/config/cts.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON)
 
 ifeq ($(ECO_METHOD),metal)

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
+source flow/parasitics.tcl
 source flow/config/floorplan.tcl
 source flow/config/place.tcl
 source flow/config/cts.tcl
@@ -19,7 +20,7 @@ source flow/spare_layers.tcl
 # every net that touches an SRAM pin was timed with no wire at all.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/eco_before.spef
-read_spef $build/eco_before.spef
+read_corner_parasitics $build/eco_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $repair_dont_use
@@ -57,7 +58,7 @@ detailed_route -output_drc $build/eco_drc.rpt \
 check_antennas -report_file $build/eco_antenna.rpt
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/routed.spef
-read_spef $build/routed.spef
+read_corner_parasitics $build/routed.spef
 report_stage routed
 
 write_db  $build/routed.odb

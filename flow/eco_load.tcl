@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
+source flow/parasitics.tcl
 source flow/config/route.tcl
 source flow/report.tcl
 set build $::env(BUILD)
@@ -18,7 +19,7 @@ read_sdc $::env(SDC_FILE)
 # The extraction reaches the timer only through a SPEF, as in the base repair.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/routed.spef
-read_spef $build/routed.spef
+read_corner_parasitics $build/routed.spef
 report_stage routed
 report_checks -path_delay max -group_path_count 10 -format end > $build/routed_paths.txt
 report_checks -path_delay max -path_group clk_core -format full_clock_expanded >> $build/routed_paths.txt

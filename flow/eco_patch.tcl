@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
+source flow/parasitics.tcl
 source flow/config/floorplan.tcl
 source flow/config/place.tcl
 source flow/config/cts.tcl
@@ -38,7 +39,7 @@ set inverter_masters {^sg13g2_inv_}
 proc time_layout {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::build/$name.spef
-    read_spef $::build/$name.spef
+    read_corner_parasitics $::build/$name.spef
     report_stage $name
     puts $::report "timing $name"
     foreach corner {slow fast} {

@@ -2,9 +2,9 @@
 # eco.tcl : repair settings on the routed database
 # ----------------------------------------------------------------------------
 
-# Sign-off reads the slow corner with 12% more capacitance than the flow's
-# nominal extraction, which cost up to 0.6 ns of setup and put two SRAM outputs
-# over their 64 fF limit; the margins cover that.
+# The repair reads each corner's capacitance as sign-off scales it. The
+# margins cover the rest, since sign-off extracts the layout again, and they
+# once kept two SRAM outputs under their 64 fF limit.
 set eco_setup_margin   0.40
 set eco_slew_margin    20
 set eco_cap_margin     20
