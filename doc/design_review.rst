@@ -347,7 +347,7 @@ below.
    * - T6
      - A grid flop took the clock of its nearest flop: of 46, 17 were on free-running ``clk_core``, 25 on nine gated trees and 4 on ``hclk``. A layout with them had 2,861 clock buffers against 1,846 without spares: the tree builder balanced each gated tree's sinks against its far spare flop, which cost 3.35 mW of clock power
      - Serious
-     - Open in release 1.3, which meets the power goal with it (52.65 mW). A grid flop on the nearest flop of a free-running clock gave 1,911 clock buffers, but that layout's reset of one spare flop came straight from ``rst_core_n``, which the crossings check fails (run record of the spare clock trees); the fix needs a flop that also has a synchronized reset
+     - Open in release 1.3, which meets the power goal with it (52.65 mW). A grid flop on the nearest flop of a free-running clock gave 1,911 clock buffers, but that layout's reset of one spare flop came straight from ``rst_core_n``, which the crossings check fails (run record of the spare clock trees). Fixed in release 1.4: each grid flop takes the clock port net of the nearest free-running flop and its clock's synchronized reset (design specification, section 7.1); 1,828 clock buffers and 50.05 mW in run 022a, crossings pass in run 024a
      - Run record 018; clock buffers and power of the release run
    * - T7
      - The late change document described only the all-layer method, and the ECO configuration named flops that a metal-only layout would not hold

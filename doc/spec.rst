@@ -618,8 +618,24 @@ wire, across and up, of any place between groups. A point on a macro, its
 halo, a channel or a blockage moves to the nearest free place, and is
 dropped when that lies over half a pitch away or within half a pitch of
 another group. The layout keeps at least 46 groups, each with inv 2,
-nand2 2, nor2 2, buf 1, aoi21 1, oai21 1, mux2 1, xor2 1 and one flip-flop
-on the clock and reset of the nearest scanned flip-flop.
+nand2 2, nor2 2, buf 1, aoi21 1, oai21 1, mux2 1, xor2 1 and one flip-flop.
+The flip-flop joins the free-running clock (``clk_core`` or ``hclk``) of the
+nearest scanned flip-flop on such a clock, so that the tree builder gives it
+a leaf of the free-running tree, and that clock's synchronized reset, from
+the nearest branch of the reset tree. A grid flip-flop on a gated tree, far
+from the tree's other sinks, would make the tree builder balance the whole
+gated tree against it. A reset synchronizer's own flip-flops take the reset
+port, which no spare may take.
+
+.. table:: Synchronized reset of each clock for the grid flip-flops
+
+   ============ ====================== ==================================
+   Clock        Synchronizer           Reset
+   ============ ====================== ==================================
+   ``clk_core`` ``u_rst_core``         ``rst_core_n`` synchronized
+   ``hclk``     ``u_rst_xhclk``        ``hresetn`` and ``rst_core_n``
+                                       synchronized
+   ============ ====================== ==================================
 
 Every spare input and the D pin of every spare flip-flop is tied low
 through a tie cell of its own group, with at most eight loads a tie (the
@@ -627,18 +643,22 @@ library's fanout limit). Outputs are open. Spare logic and ties are
 ``dont_touch``, and after detailed placement they are fixed in place.
 Spare flip-flops stay free for the tree builder: each joins the clock and
 reset nets of the register named for its cluster (for the grid, the
-nearest scanned flip-flop), has ``SCE`` on ``scan_en``, and is stitched
+clock and reset given above), has ``SCE`` on ``scan_en``, and is stitched
 into the eight scan chains like any other scan flip-flop. The tie nets, the
 spare flip-flops' chain links and the rate sum, which the change rewires in
 place, are routed below Metal4 (the rate sum below Metal5).
 
-The spares and their ties come to 1,287 cells, 2.6% of the placed cells,
-within the limit of 3%. Their clock pins add about 0.4 mW at the typical
-corner, and the trees that reach the grid's spare flops on gated clocks
-about 3 mW more. The floorplan check holds the plan: cells by type and
-group, the number of grid groups, ties and their loads, open outputs,
-``dont_touch``, flip-flops on chains and on their domain's clock, no spare
-on a macro, halo or blockage, and the 3% limit.
+The spares and their ties come to 1,287 cells, 2.9% of the placed cells of
+the delivered base (run 024), within the limit of 3% of the placed cells of
+the delivered layout. Their clock pins add about 0.4 mW at the typical
+corner. The floorplan check holds the plan: cells by type and group, the
+number of grid groups, ties and their loads, open outputs, ``dont_touch``,
+flip-flops on chains and on their domain's clock, grid flip-flops on a
+free-running tree with their clock's synchronized reset, no spare on a
+macro, halo or blockage, and the 3% limit. The limit is taken on the final
+layout (``make check-floorplan-final``, part of ``make signoff``). At
+placement, before the tree and hold repair add some 2,000 to 4,000 cells,
+the share is only reported.
 
 8 Clock tree and power grid
 ===========================
@@ -655,6 +675,77 @@ The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps, which are the block's supply pins. The Metal5 straps cross every
 macro and connect to its Metal4 supply pins. TopMetal2 belongs to the chip
 and carries nothing. Static IR drop is at most 3% on VDD and on VSS.
+
+8.1 Hold repair
+---------------
+
+Hold is repaired after the trees are built, on placement estimates, and
+again on the extracted wires of the routed layout. Each repair aims above
+zero slack by a margin, because the estimates differ from sign-off's
+extraction. Both repairs take function-mode paths first, with the scan
+data pins held out, and then the chain hops with a margin of their own,
+padding only the hops below it. The function-mode repair also pads ends
+that meet its margin narrowly, which keeps the SRAM inputs' slack at
+sign-off. The ECO stage repairs in the same order. The margins are derived
+from the release 1.3 layout (run 019) as follows.
+
+.. table:: Hold margins
+
+   ============ ================= ======= ===============================================
+   Class        Endpoints         Margin  Derivation
+   ============ ================= ======= ===============================================
+   Function     Register and      0.10 ns SRAM inputs missed hold by up to 0.04 ns at
+   mode         SRAM inputs               sign-off when the routed repair aimed 0.02 ns
+                                          above zero.
+   Chain hops   Scan data (SCD)   0.07 ns Of the 8,517 hops that took no hold cell, those
+                                          under 0.25 ns at the tree stage lost at most
+                                          0.067 ns of fast-corner slack by the routed
+                                          layout, and those under 0.30 ns on the routed
+                                          extraction lost at most 0.053 ns more at
+                                          sign-off.
+   ============ ================= ======= ===============================================
+
+The chains are stitched by location before the trees exist, so a hop's two
+flip-flops often sit on different trees. Such a hop loses the common-path
+credit of the clock and carries the skew between the trees, while a hop
+within one leaf keeps both. Before hold repair, no hop missed hold at any
+corner, except the first hop of chain 3 (``scan_in[3]``, -0.034 ns at the
+fast corner), whose input is timed against the mean clock arrival. The
+1,732 hold cells that run 019 placed on chain hops therefore served the
+margin alone (506 at the tree stage and 1,226 in the routed repair), and
+nearly all of them stand on hops between trees, as the table below shows.
+Slacks are those of the tree before hold repair, at the fast corner.
+
+.. table:: Chain hops of run 019 by the clock trees of their flip-flops
+
+   ==================== ===== ========== ============== ===================
+   Hop                  Hops  Hold cells Least slack    Capture less launch
+   ==================== ===== ========== ============== ===================
+   Within one leaf      1,871 0          0.169 ns       at most -0.042 ns
+   Leaves of one tree   2,451 16         0.093 ns       at most 0.018 ns
+   Between trees        5,653 1,715      0.021 ns       at most 0.059 ns
+   From ``scan_in``     8     1          -0.034 ns
+   ==================== ===== ========== ============== ===================
+
+Between-tree hops are 5,140 between two gated trees and 513 between a gated
+tree and the free-running one. No hop crosses ``clk_core`` and ``hclk``.
+Ordering each chain by tree within windows of 80 um would cut the
+between-tree hops to about 1,900 for about 91 mm more chain wire (37%),
+an estimate on the placed positions of run 019. Since no hop misses hold,
+the chains keep their location order and no lock-up latch is needed. The
+hops keep their own margin.
+
+The SRAM inputs need hold cells for the macros' own hold time. The
+required time (Liberty hold, uncertainty and clock credit together) reaches
+0.42 ns at the fast corner and 1.01 ns at the slow corner on ``A_DIN``, and
+0.35 and 0.80 ns on the addresses. The macro clock already arrives 0.14 to
+0.22 ns (fast) and 0.37 to 0.57 ns (slow) before the launching flip-flops'.
+Before repair, 232 of the 448 data inputs missed hold at the fast corner
+(worst -0.224 ns) and 230 at the slow corner (worst -0.534 ns), so the
+hold time binds, not the margin. Clocking the macros a further 0.55 ns
+early would take the ``clk_core`` skew, macro clock pins included, from
+0.370 ns beyond its limit of 0.6 ns, so the SRAM inputs keep their hold
+cells.
 
 9 Late change
 =============

@@ -38,3 +38,13 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 017,2026-12-25,e6be653,eco-route,-2.87,-45.030,0.256,,4,,,017-metal-eco.rst
 018,2026-12-26,909a68f,signoff,0.344,,0.081,,0,1022376,60.59,018-spare-clock-trees.rst
 019,2026-12-26,6b3b897,signoff,0.231,,0.073,215,0,1052907,61.71,019-release-1.3.rst
+020,2026-12-26,ddc91d0,groute,0.61,0.000,-0.050,,,1005882,59.99,020-spare-flop-clocks.rst
+021a,2026-12-26,aa7a29d,signoff-partial,0.292,,0.074,,,,,021-hold-margins.rst
+021b,2026-12-26,aa7a29d,signoff-partial,0.298,,0.033,,,,,021-hold-margins.rst
+022a,2026-12-26,ddc91d0,signoff-partial,,,,168,,,,022-sram-ties.rst
+022b,2026-12-26,9755d42,signoff-partial,0.368,,0.056,213,,,,022-sram-ties.rst
+023a,2026-12-26,9755d42,route,,,,815,0,,,023-net-buffering.rst
+023b,2026-12-26,9755d42,signoff-partial,0.384,,0.077,181,0,,,023-net-buffering.rst
+024a,2026-12-26,3f34730,signoff,0.158,,0.043,,0,991216,59.46,024-integration.rst
+024b,2026-12-26,3f34730,signoff-partial,0.158,,0.043,,,991290,59.46,024-integration.rst
+024c,2026-12-26,66d1a32,signoff-partial,0.417,,0.043,,,991992,59.48,024-integration.rst
