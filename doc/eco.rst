@@ -167,7 +167,14 @@ run record of the metal-only change. None gave a layout that signs off:
 3. Half of Metal2 and Metal3 kept back over the clusters in the base's
    global route: the base's own detailed route then left 1,404 violations.
 
-The open items of the README list this with its figures.
+On the release 1.4 base the method's mapping and binding still run, with
+no cell added, moved, resized or removed. Its route of the changed nets was
+tried once and stopped before routing: the router found no access point on
+13 spare output pins (``sg13g2_inv_1`` and ``sg13g2_o21ai_1`` in the rate
+and state clusters and one grid group), shut in by the held wires of their
+neighbours, which the base routed over the unused outputs. A base that
+keeps those pins open was not tried. The open items of the README list
+this with its figures.
 
 4.3 All-layer method (delivered)
 --------------------------------

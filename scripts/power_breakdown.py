@@ -20,9 +20,10 @@ UNITS = [
     ("Registers and AHB", ["u_regs", "u_ahb"]),
 ]
 MACROS       = "SRAM macros"
+SPARES       = "Spare cells"
 SHARED_CLOCK = "Clock network (shared)"
 TOP          = "Top level and other"
-UNIT_ROWS    = [name for name, _ in UNITS] + [MACROS, SHARED_CLOCK, TOP]
+UNIT_ROWS    = [name for name, _ in UNITS] + [MACROS, SPARES, SHARED_CLOCK, TOP]
 UNIT_OF      = {block: name for name, blocks in UNITS for block in blocks}
 
 # The reset synchronizers are instantiated in trk_top itself.
@@ -76,6 +77,8 @@ def block_of(name):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return SPARES
     block = block_of(name)
     if block is None or TOP_BLOCKS.match(block):
         return TOP
@@ -273,7 +276,9 @@ def assign_units(design, trees):
         if kind == "macro":
             unit[name] = MACROS
         elif kind in ("clock buffer", "gate"):
+            # Spare flops hang on the gates of the registers that they copy.
             served = {unit_of(sink[0]) for sink in trees.below[name]}
+            served = served - {SPARES} or served
             unit[name] = served.pop() if len(served) == 1 else SHARED_CLOCK
             if kind == "gate" and unit[name] != unit_of(name):
                 raise InputError(f"clock gate {name} drives registers of another unit")
