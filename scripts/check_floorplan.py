@@ -979,7 +979,9 @@ def main():
             except (OSError, AttributeError):
                 sys.exit(f"check_floorplan: cannot read the components of {args.final_def}")
             masters_final = re.findall(r"^\s*- \S+ (\S+)", section, re.M)
-            placed_cells = sum(1 for master in masters_final if not PHYSICAL.match(master) and master in sizes)
+            macro_masters = {c[0] for c in macros.values()}
+            placed_cells = sum(1 for master in masters_final
+                               if not PHYSICAL.match(master) and master in sizes and master not in macro_masters)
             if len(masters_final) and not placed_cells:
                 sys.exit(f"check_floorplan: no placed cell of known size in {args.final_def}")
             basis = "placed cells of the delivered layout"
