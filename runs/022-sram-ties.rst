@@ -2,9 +2,9 @@
 .. 022-sram-ties.rst : shared tie cells at the SRAM pin edges
 .. ---------------------------------------------------------------------------
 
-=====================================
+======================================
 Shared tie cells at the SRAM pin edges
-=====================================
+======================================
 
 1 Cause
 =======

@@ -2,9 +2,9 @@
 .. 023-net-buffering.rst : net buffering and the split lanes
 .. ---------------------------------------------------------------------------
 
-================================
+=================================
 Net buffering and the split lanes
-================================
+=================================
 
 1 Cause
 =======

@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 024a,2026-12-26,3f34730,signoff,0.158,,0.043,,0,991216,59.46,024-integration.rst
 024b,2026-12-26,3f34730,signoff-partial,0.158,,0.043,,,991290,59.46,024-integration.rst
 024c,2026-12-26,66d1a32,signoff-partial,0.417,,0.043,,,991992,59.48,024-integration.rst
+025,2026-12-26,19f6749,signoff,0.417,,0.043,,0,991992,59.48,025-release-1.4.rst

@@ -159,6 +159,10 @@ for name, master, x, y, orientation in eco.components:
                        cell_box(masters[master]["size"], x, y, orientation, units)))
 
 
+# Labels already placed, as (left, right, y), which later labels keep clear of
+taken = []
+
+
 # draw(AREA, TRANS): every layer inside AREA, moved by TRANS, with a frame
 # around it and the macros labelled; returns the macros in view
 def draw(area, trans):
@@ -174,6 +178,8 @@ def draw(area, trans):
         visible = (box & area).transformed(trans)
         picture.shapes("macro").insert(visible)
         picture.text(label, visible.center().x, visible.center().y, halign=db.Text.HAlignCenter)
+        half = round(5 * pixel) * len(label)
+        taken.append((visible.center().x - half, visible.center().x + half, visible.center().y))
     return seen
 
 
@@ -205,7 +211,6 @@ picture.shapes("frame").insert(detail)
 # Labels in the detail stand at the group's top corner, clear of the macro
 # below. A label that would cover one already placed moves down a line, and
 # a leader joins it to its group.
-taken = []
 line = round(18 * pixel)
 
 
