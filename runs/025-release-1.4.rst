@@ -93,11 +93,14 @@ to ``u_loop.pred_word[39]``), the worst hold a chain hop from
 ``spare_grid_1_4_flop_0`` to ``u_lane[1].u_lane.head[217]`` at the fast
 corner.
 
-The kit's extra DRC rules were started on both layouts side by side, each
-with its own ``--out``, once ``make signoff`` had ended. After 2 hours 10
-minutes neither run had finished, against 40 minutes for the release 1.3
-layouts, and release 1.4 was recorded without their verdict. The extra
-rules are therefore not checked on the release 1.4 layouts.
+The kit's extra DRC rules ran on both layouts side by side, each with its
+own ``--out``, once ``make signoff`` had ended, and passed::
+
+    PASS  drc          3 of 3 items passed, 8188 s     (trk-drc, base)
+    PASS  drc          3 of 3 items passed, 8189 s     (trk-eco-drc, ECO)
+
+They took 2 hours 16 minutes each, against 40 minutes for the release 1.3
+layouts on other cores of the same machine; the cause was not looked into.
 
 CI ran ``bash .ci/run`` on a clean clone of ``19f6749`` with an empty
 ``HOME``: 14 steps passed, 606 s of steps.
@@ -105,7 +108,6 @@ CI ran ``bash .ci/run`` on a clean clone of ``19f6749`` with an empty
 4 Not checked
 =============
 
-The kit's extra DRC rules did not finish on either layout (section 3). The
-metal-only ECO revision was not signed off and is not delivered; on this
-base its route stops before routing (late change document, section 4.2).
-The density rules of the kit's deck were not run.
+The metal-only ECO revision was not signed off and is not delivered; on
+this base its route stops before routing (late change document, section
+4.2). The density rules of the kit's deck were not run.
