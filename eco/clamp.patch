@@ -18,6 +18,25 @@ index a6f05c7..7a79c21 100644
        "+test=random +seed=1",
        "+test=random +seed=2",
        "+test=random +seed=3"
+diff --git a/designs/trk16.json b/designs/trk16.json
+--- a/designs/trk16.json
++++ b/designs/trk16.json
+@@ -13,6 +13,7 @@
+     "rtl/trk_lane.sv",
+     "rtl/trk_loop_order.sv",
+     "rtl/trk_loop_cordic.sv",
++    "rtl/trk_loop_clamp.sv",
+     "rtl/trk_loop.sv",
+     "rtl/trk_meas.sv",
+     "rtl/trk_regs.sv",
+@@ -72,6 +73,7 @@
+       "+test=review",
+       "+test=collisions",
+       "+test=ahb",
++      "+test=clamp",
+       "+test=random +seed=1",
+       "+test=random +seed=2",
+       "+test=random +seed=3"
 diff --git a/rtl/trk_loop.sv b/rtl/trk_loop.sv
 index 5b42821..c928a89 100644
 --- a/rtl/trk_loop.sv

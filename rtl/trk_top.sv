@@ -2,10 +2,16 @@
 // trk_top.sv : LEO burst ranging tracker, top level
 // ----------------------------------------------------------------------------
 
+// Correlator lanes: 3 in the twelve-channel block, 4 in the sixteen-channel
+// derivative, whose design description defines TRK_LANES.
+`ifndef TRK_LANES
+`define TRK_LANES 3
+`endif
+
 module trk_top
   import trk_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = `TRK_LANES
 ) (
   // core clock and reset
   input  logic        clk_core,
