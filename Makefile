@@ -8,7 +8,13 @@
 SHELL       := /bin/bash
 .DEFAULT_GOAL := place
 
-LEVEL       := trk
+# LEVEL=trk16 builds the sixteen-channel derivative, whose design description
+# defines four lanes and whose settings in flow/config/trk16 override the block's.
+LEVEL       ?= trk
+DESIGN      := $(if $(filter trk,$(LEVEL)),design.json,designs/$(LEVEL).json)
+FLOW_CONFIG := $(if $(filter trk,$(LEVEL)),flow/config,flow/config/$(LEVEL))
+# cfg(NAME): the settings file of NAME, and the block's own under an override
+cfg          = $(FLOW_CONFIG)/$(1).tcl $(filter-out $(FLOW_CONFIG)/$(1).tcl,flow/config/$(1).tcl)
 TOP         := trk_top
 BUILD       := build/$(LEVEL)
 STAMPS      := $(BUILD)/stamps
@@ -25,15 +31,16 @@ include eco/eco.mk
 include flow/views.mk
 
 PACKAGES    := $(wildcard rtl/*_pkg.sv)
-RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null), \
                     $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
 
-export TOP BUILD RTL_FILES
+export TOP BUILD RTL_FILES RTL_DEFINES FLOW_CONFIG
 export SDC_FILE := $(FUNC_SDC)
 
 KIT_FILES   := flow/config/kit.mk tools/tools.mk
 PNR_COMMON  := flow/kit.tcl flow/report.tcl $(KIT_FILES) $(FUNC_SDC)
-LAYOUT_CFG  := flow/config/floorplan.tcl flow/config/place.tcl
+LAYOUT_CFG  := $(call cfg,floorplan) $(call cfg,place)
 
 # stamp(FILES, WORDS): hashes of FILES and the WORDS, rewritten only on a change
 define stamp
@@ -59,7 +66,7 @@ endef
 synth: $(BUILD)/synth/$(TOP).v
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(RTL_FILES) $(RTL_DEFINES))
 
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha
 	@echo "synthesis of $(TOP)"
@@ -73,19 +80,19 @@ $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha
 floorplan: $(BUILD)/floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/config/floorplan.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/floorplan.tcl $(call cfg,floorplan) $(call cfg,scan) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call layout,floorplan)
 
 $(STAMPS)/grid.sha: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$< flow/grid.tcl flow/config/grid.tcl $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/grid.tcl $(call cfg,grid) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/grid.odb: $(STAMPS)/grid.sha
 	$(call layout,grid)
 
 $(STAMPS)/scan_swap.sha: $(BUILD)/grid.odb FORCE
-	$(call stamp,$< flow/scan_swap.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/scan_swap.tcl $(call cfg,scan) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sha
 	$(call layout,scan_swap)
@@ -96,25 +103,25 @@ $(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sha
 place: $(BUILD)/placed.def $(BUILD)/placed.png $(BUILD)/units.png
 
 $(STAMPS)/global.sha: $(BUILD)/scan_swap.odb FORCE
-	$(call stamp,$< flow/global.tcl flow/config/place.tcl $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/global.tcl $(call cfg,place) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/global.odb: $(STAMPS)/global.sha
 	$(call layout,global)
 
 $(STAMPS)/spares.sha: $(BUILD)/global.odb FORCE
-	$(call stamp,$< flow/spares.tcl flow/config/spares.tcl flow/config/floorplan.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/spares.tcl $(call cfg,spares) $(call cfg,floorplan) $(call cfg,scan) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/spares.odb: $(STAMPS)/spares.sha
 	$(call layout,spares)
 
 $(STAMPS)/scan_stitch.sha: $(BUILD)/spares.odb FORCE
-	$(call stamp,$< flow/scan_stitch.tcl flow/config/scan.tcl $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/scan_stitch.tcl $(call cfg,scan) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call layout,scan_stitch)
 
 $(STAMPS)/detail.sha: $(BUILD)/scan_stitch.odb FORCE
-	$(call stamp,$< flow/detail.tcl flow/config/place.tcl $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/detail.tcl $(call cfg,place) $(PNR_COMMON),$(THREADS))
 
 ifeq ($(ECO_REVISION),)
 $(BUILD)/placed.odb $(BUILD)/placed.def &: $(STAMPS)/detail.sha
@@ -137,7 +144,8 @@ $(BUILD)/units.png: $(BUILD)/placed.def scripts/unit_image.py
 # The ECO revision has spent spare cells on the change, so its layout is not
 # held to the spare plan.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --report $(BUILD)/floorplan.rpt --lef $(CELL_LEF) $(MACRO_LEFS) \
-                  --netlist $(BUILD)/synth/$(TOP).v $(if $(ECO_REVISION),,--spares $(BUILD)/spares.rpt)
+                  --netlist $(BUILD)/synth/$(TOP).v $(if $(ECO_REVISION),,--spares $(BUILD)/spares.rpt) \
+                  --settings $(foreach name,floorplan scan spares cts place,$(FLOW_CONFIG)/$(name).tcl)
 
 check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def
@@ -214,8 +222,11 @@ check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	    echo "check_floorplan failed a constant SRAM pin left open, but not on the pin"; exit 1; \
 	else grep "^FAIL ties: 1 constant SRAM pins open" $(BUILD)/floorplan_bad_tie_open.txt; echo "check_floorplan failed on a constant SRAM pin left open, as it must"; fi
 
+# Sign-off folders of the derivative carry its name
+SIGNOFF_SUFFIX := $(if $(filter trk,$(LEVEL)),,-$(LEVEL))
+
 early: $(BUILD)/placed.def
-	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early -j $(THREADS)
+	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out build/signoff-early$(SIGNOFF_SUFFIX) -j $(THREADS)
 
 # ============================================================================
 # Clock tree and repair
@@ -223,7 +234,7 @@ early: $(BUILD)/placed.def
 cts: $(BUILD)/cts.def
 
 $(STAMPS)/cts.sha: $(BUILD)/placed.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/config/cts.tcl $(LAYOUT_HOOKS) $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/cts.tcl $(call cfg,cts) $(LAYOUT_HOOKS) $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.sha
 	$(call layout,cts)
@@ -234,19 +245,19 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.sha
 route: $(BUILD)/routed.def $(BUILD)/routed.png
 
 $(STAMPS)/groute.sha: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/spare_layers.tcl flow/config/spares.tcl $(LAYOUT_HOOKS) flow/groute.tcl flow/config/route.tcl flow/config/cts.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/spare_layers.tcl $(call cfg,spares) $(LAYOUT_HOOKS) flow/groute.tcl $(call cfg,route) $(call cfg,cts) $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/groute.odb: $(STAMPS)/groute.sha
 	$(call layout,groute)
 
 $(STAMPS)/droute.sha: $(BUILD)/groute.odb FORCE
-	$(call stamp,$< flow/parasitics.tcl flow/spare_layers.tcl flow/config/spares.tcl $(LAYOUT_HOOKS) flow/droute.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/parasitics.tcl flow/spare_layers.tcl $(call cfg,spares) $(LAYOUT_HOOKS) flow/droute.tcl $(call cfg,route) $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
 $(BUILD)/droute.odb: $(STAMPS)/droute.sha
 	$(call layout,droute)
 
 $(STAMPS)/eco.sha: $(BUILD)/droute.odb FORCE
-	$(call stamp,$< flow/parasitics.tcl flow/spare_layers.tcl flow/config/spares.tcl $(LAYOUT_HOOKS) flow/eco.tcl flow/config/eco.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
+	$(call stamp,$< flow/parasitics.tcl flow/spare_layers.tcl $(call cfg,spares) $(LAYOUT_HOOKS) flow/eco.tcl $(call cfg,eco) $(call cfg,route) $(LAYOUT_CFG) $(PNR_COMMON),$(THREADS))
 
 ifeq ($(ECO_REVISION),)
 $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/eco.sha
@@ -427,7 +438,7 @@ lane-proof-bad: $(LANE_PROOF) tests/cases/lane_proof.sv tests/cases/trk_lane_rin
 # Sign-off
 # ============================================================================
 # Every check runs, and the target fails at the end if any of them failed.
-SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_OUT ?= build/signoff-full$(SIGNOFF_SUFFIX)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
 OWN_CHECKS  := check-clock check-rate check-topmetal2 check-floorplan-final scan-sim reset-sim

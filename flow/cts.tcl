@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/floorplan.tcl
-source flow/config/place.tcl
-source flow/config/cts.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
+source $::env(FLOW_CONFIG)/place.tcl
+source $::env(FLOW_CONFIG)/cts.tcl
 source flow/report.tcl
 source $::env(LAYOUT_HOOKS)
 set build $::env(BUILD)

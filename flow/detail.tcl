@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/place.tcl
+source $::env(FLOW_CONFIG)/place.tcl
 source flow/report.tcl
 set build $::env(BUILD)
 

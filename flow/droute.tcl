@@ -4,8 +4,8 @@
 
 source flow/kit.tcl
 source flow/parasitics.tcl
-source flow/config/floorplan.tcl
-source flow/config/route.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
+source $::env(FLOW_CONFIG)/route.tcl
 source flow/report.tcl
 set build $::env(BUILD)
 

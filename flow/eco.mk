@@ -39,7 +39,7 @@ else
 # ============================================================================
 # Synthesis and the RTL checks of this folder take the patched sources.
 RTL_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                    $(ECO_SRC)/design.json 2>/dev/null)
+                    $(ECO_SRC)/$(DESIGN) 2>/dev/null)
 CLAMP_FILES   = $(filter %/$(CLAMP_TOP).sv,$(RTL_FILES))
 
 # Scan and reset simulations run on the ECO netlist, in this folder, and
@@ -81,8 +81,8 @@ $(BUILD)/clamp/$(CLAMP_TOP).v: $(STAMPS)/clamp.sha
 # layout's spares and routes the changed nets on the lower metals alone
 # (README, open items).
 ECO_METHOD     ?= all
-ECO_COMMON      = flow/eco_patch.tcl flow/parasitics.tcl flow/eco_targets.tcl flow/config/eco_clamp.tcl flow/config/eco.tcl flow/config/scan.tcl $(LAYOUT_HOOKS) \
-                  flow/config/cts.tcl flow/config/route.tcl $(LAYOUT_CFG) $(PNR_COMMON)
+ECO_COMMON      = flow/eco_patch.tcl flow/parasitics.tcl flow/eco_targets.tcl $(call cfg,eco_clamp) $(call cfg,eco) $(call cfg,scan) $(LAYOUT_HOOKS) \
+                  $(call cfg,cts) $(call cfg,route) $(LAYOUT_CFG) $(PNR_COMMON)
 
 ifeq ($(ECO_METHOD),metal)
 
@@ -105,13 +105,13 @@ eco_route = @echo "ECO route of the changed nets"; \
     mv -f $@.new $@; tail -3 $(ECO_ROUTE_LOG)
 
 $(STAMPS)/eco_metal.sha: $(BASE_BUILD)/routed.odb $(BUILD)/synth/$(TOP).v $(BUILD)/clamp/$(CLAMP_TOP).v FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco_metal.tcl flow/config/spares.tcl $(ECO_COMMON),$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_metal.tcl $(call cfg,spares) $(ECO_COMMON),$(THREADS))
 
 $(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt $(BUILD)/eco_nets_lost.txt &: $(STAMPS)/eco_metal.sha
 	$(call layout,eco_metal)
 	@grep -h "^cells_\|^nets_" $(BUILD)/eco_metal.rpt
 
-$(BUILD)/routed.def: $(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt flow/eco_route.tcl flow/config/eco_route.tcl scripts/eco_route_def.py
+$(BUILD)/routed.def: $(BUILD)/eco_patched.def $(BUILD)/eco_nets.txt flow/eco_route.tcl $(call cfg,eco_route) scripts/eco_route_def.py
 	$(eco_route)
 
 $(BUILD)/routed.odb $(BUILD)/placed.def &: $(BUILD)/routed.def flow/eco_load.tcl

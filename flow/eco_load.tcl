@@ -4,7 +4,7 @@
 
 source flow/kit.tcl
 source flow/parasitics.tcl
-source flow/config/route.tcl
+source $::env(FLOW_CONFIG)/route.tcl
 source flow/report.tcl
 set build $::env(BUILD)
 

@@ -2,7 +2,7 @@
 # eco_metal.tcl : rate clamp made by rewiring the base layout's spares
 # ----------------------------------------------------------------------------
 
-source flow/config/spares.tcl
+source $::env(FLOW_CONFIG)/spares.tcl
 
 # The change is built as new cells first, as in the all-layer change, then
 # mapped to the spare types and bound to spares. No base cell is removed.

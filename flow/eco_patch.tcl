@@ -4,13 +4,13 @@
 
 source flow/kit.tcl
 source flow/parasitics.tcl
-source flow/config/floorplan.tcl
-source flow/config/place.tcl
-source flow/config/cts.tcl
-source flow/config/route.tcl
-source flow/config/scan.tcl
-source flow/config/eco.tcl
-source flow/config/eco_clamp.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
+source $::env(FLOW_CONFIG)/place.tcl
+source $::env(FLOW_CONFIG)/cts.tcl
+source $::env(FLOW_CONFIG)/route.tcl
+source $::env(FLOW_CONFIG)/scan.tcl
+source $::env(FLOW_CONFIG)/eco.tcl
+source $::env(FLOW_CONFIG)/eco_clamp.tcl
 source flow/report.tcl
 set build $::env(BUILD)
 file mkdir $build

@@ -2,8 +2,8 @@
 # eco_route.tcl : route changed nets with every other wire held
 # ----------------------------------------------------------------------------
 
-source flow/config/floorplan.tcl
-source flow/config/eco_route.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
+source $::env(FLOW_CONFIG)/eco_route.tcl
 set_thread_count $::env(THREADS)
 
 read_lef $::env(TECH_LEF)

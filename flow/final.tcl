@@ -2,7 +2,7 @@
 # final.tcl : final DEF and netlist of the routed block
 # ----------------------------------------------------------------------------
 
-source flow/config/route.tcl
+source $::env(FLOW_CONFIG)/route.tcl
 set build $::env(BUILD)
 
 read_db $build/routed.odb

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/floorplan.tcl
-source flow/config/scan.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
+source $::env(FLOW_CONFIG)/scan.tcl
 set build $::env(BUILD)
 
 read_lef $::env(TECH_LEF)

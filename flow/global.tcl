@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/place.tcl
+source $::env(FLOW_CONFIG)/place.tcl
 set build $::env(BUILD)
 
 read_db $build/scan_swap.odb

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/grid.tcl
-source flow/config/floorplan.tcl
+source $::env(FLOW_CONFIG)/grid.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
 set build $::env(BUILD)
 
 read_db $build/floorplan.odb

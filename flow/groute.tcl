@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/floorplan.tcl
-source flow/config/place.tcl
-source flow/config/cts.tcl
-source flow/config/route.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
+source $::env(FLOW_CONFIG)/place.tcl
+source $::env(FLOW_CONFIG)/cts.tcl
+source $::env(FLOW_CONFIG)/route.tcl
 source flow/report.tcl
 set build $::env(BUILD)
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/scan.tcl
+source $::env(FLOW_CONFIG)/scan.tcl
 set build $::env(BUILD)
 
 read_db $build/spares.odb

@@ -5,7 +5,7 @@
 # Tie nets, the spare flops' chain links and the nets that the planned change
 # rewires stay on the lower metals, so that a metal-only change can lay them
 # again there and keep every mask above.
-source flow/config/spares.tcl
+source $::env(FLOW_CONFIG)/spares.tcl
 source $::env(LAYOUT_HOOKS)
 set spare_nets    {}
 set rewired_nets  {}

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/floorplan.tcl
-source flow/config/place.tcl
-source flow/config/scan.tcl
-source flow/config/spares.tcl
+source $::env(FLOW_CONFIG)/floorplan.tcl
+source $::env(FLOW_CONFIG)/place.tcl
+source $::env(FLOW_CONFIG)/scan.tcl
+source $::env(FLOW_CONFIG)/spares.tcl
 set build $::env(BUILD)
 
 read_db $build/global.odb

@@ -331,7 +331,10 @@ def main():
     if abs(core_width - fixed_width) > site_width / 2 or abs(core_height - fixed_height) > row_height / 2:
         faults.append(f"outline: core {core_width:.2f} x {core_height:.2f} um, not the fixed "
                       f"{fixed_width:.2f} x {fixed_height:.2f} um")
-    netlist_area = float(report["cell_area_um2"]) + float(report["macro_area_um2"])
+    # Spare cells and their ties count towards the outline too; they come in
+    # after the floorplan, so their area is taken from the layout.
+    spare_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for name, c in components.items() if name.startswith("spare_"))
+    netlist_area = float(report["cell_area_um2"]) + float(report["macro_area_um2"]) + spare_area
     outline_utilization = netlist_area / (core_width * core_height)
     if outline_utilization < utilization - 1e-4:
         faults.append(f"outline: starting utilization {outline_utilization:.4f}, below the set {utilization}")

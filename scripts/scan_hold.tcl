@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source flow/kit.tcl
-source flow/config/scan.tcl
-source flow/config/cts.tcl
+source $::env(FLOW_CONFIG)/scan.tcl
+source $::env(FLOW_CONFIG)/cts.tcl
 set out $::env(SCAN_HOLD_OUT)
 file mkdir $out
 

@@ -4,7 +4,7 @@
 
 include tools/sim.mk
 
-SIM_BUILD   := build/sim
+SIM_BUILD   := $(BUILD)/sim
 SIM_TIMES   := $(SIM_BUILD)/times.txt
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(SRAM_DIR)/verilog
@@ -48,7 +48,7 @@ flush = printf '%s\n' +incdir+$(SCAN_RUN) tests/scan/scan_tb.sv $(1) $(MODEL_LIS
     grep -h "^SCAN" $(2) || echo "SCAN FAIL no result, exit $$status"; \
     grep -q "^SCAN PASS" $(2) && test $$status -eq 0
 
-$(SCAN_RUN)/chains.svh: $(SCAN_NETLIST) tests/scan/trace_chains.tcl flow/config/scan.tcl
+$(SCAN_RUN)/chains.svh: $(SCAN_NETLIST) tests/scan/trace_chains.tcl $(call cfg,scan)
 	@mkdir -p $(SIM_BUILD)
 	@( $(call trace,$<,$(@D)) ) || { rm -f $@; exit 1; }
 
@@ -78,7 +78,7 @@ scan-sim-bad: $(SCAN_RUN)/chains.svh tests/cases/scan_break.tcl
 # reset first, or hresetn first. Each reset then comes alone during a read.
 RESET_BUILD   := $(SIM_BUILD)/reset
 RESET_ORDERS  := together core_first hclk_first
-RESET_SOURCES  = $(RTL_FILES) -y rtl +libext+.sv
+RESET_SOURCES  = $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) -y rtl +libext+.sv
 
 # resets(LABEL, SIMULATOR, SOURCES): every order, one line each and a summary
 resets = mkdir -p $(RESET_BUILD)/$(1); \

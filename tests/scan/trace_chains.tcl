@@ -2,7 +2,7 @@
 # trace_chains.tcl : scan chains traced through a netlist
 # ----------------------------------------------------------------------------
 
-source flow/config/scan.tcl
+source $::env(FLOW_CONFIG)/scan.tcl
 set netlist $::env(SCAN_NETLIST)
 set out     $::env(SCAN_OUT)
 
