@@ -37,7 +37,8 @@ equiv-inputs: $(BUILD)/placed.odb
 	$(call equiv_netlist,synth,$(TOP).v)
 	$(call equiv_netlist,placed,placed.v)
 	@$(PIN) $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	    --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/synth/in/findings.txt -o $(EQUIV_DIR)/synth/in/ref.v $(RTL_FILES) \
+	    --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/synth/in/findings.txt -o $(EQUIV_DIR)/synth/in/ref.v \
+	    $(addprefix -D ,$(RTL_DEFINES)) $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -25 $(EQUIV_DIR)/ref.log; exit 1; }
 	@rm -rf $(EQUIV_DIR)/synth/in/stages $(EQUIV_DIR)/synth/bad/in/stages
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/synth/in/

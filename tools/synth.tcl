@@ -42,7 +42,11 @@ set_design_rules -same_polarity
 # ============================================================================
 # Design and constraints
 # ============================================================================
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # The stages guide the equivalence proof and leave the netlist unchanged.
