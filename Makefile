@@ -56,9 +56,9 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff early image unit-image cell-origin buffer-origin hold-origin scan-hold-report power-breakdown versions FORCE \
+.PHONY: synth floorplan place cts route final gds signoff signoff-level early image unit-image cell-origin buffer-origin hold-origin scan-hold-report power-breakdown versions FORCE \
         check-floorplan check-floorplan-final check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad \
-        lane-proof lane-proof-bad
+        lane-proof lane-proof-bad check-release-gds check-release-gds-bad
 
 # ============================================================================
 # Synthesis
@@ -395,6 +395,24 @@ check-rate-bad: $(BUILD)/final.def scripts/rate_slack.tcl
 	else echo "rate_slack failed on a 3 ns target, as it must"; fi
 
 # ============================================================================
+# Released layouts
+# ============================================================================
+# A rebuilt released layout must equal the release's, header write times aside.
+RELEASE_GDS    := tests/cases/release_gds.txt
+RELEASE_DIGEST  = $(shell awk '$$1 == "$(notdir $(BUILD))" { print $$2 }' $(RELEASE_GDS))
+
+check-release-gds: $(BUILD)/final.gds scripts/gds_compare.py
+	@test -n "$(RELEASE_DIGEST)" || { echo "no released layout of $(notdir $(BUILD)) in $(RELEASE_GDS)"; exit 1; }
+	python3 scripts/gds_compare.py $< --digest $(RELEASE_DIGEST)
+
+# A copy with one point moved by one unit must fail the comparison.
+check-release-gds-bad: $(BUILD)/final.gds scripts/gds_compare.py tests/cases/gds_moved.py
+	python3 tests/cases/gds_moved.py $< $(BUILD)/final_moved.gds
+	@if python3 scripts/gds_compare.py $(BUILD)/final_moved.gds $<; then \
+	    echo "gds_compare passed a moved point"; exit 1; \
+	else echo "gds_compare failed on a moved point, as it must"; fi
+
+# ============================================================================
 # Lane proof
 # ============================================================================
 # The banked lane against the release 1.1 ring lane, cycle by cycle from
@@ -453,14 +471,27 @@ ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-eco
 REVISION_CHECKS := $(OWN_CHECKS) views check-views
 
 # The ECO revision has no placed netlist of its own: sign-off proves its final one.
-BASE_CHECKS     := equiv equiv-bad
+# The released block's layouts are compared with the release's.
+BASE_CHECKS     := equiv equiv-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad)
+RELEASED_CHECKS := $(if $(filter trk,$(LEVEL)),check-release-gds)
 
-signoff: $(BUILD)/final.gds
+# make signoff judges every product; make signoff-level only that of LEVEL.
+SIGNOFF_LEVELS ?= trk trk16
+
+signoff:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    echo "=== $$level"; \
+	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed for:$$failed"; exit 1; fi
+
+signoff-level: $(BUILD)/final.gds
 	@failed=""; \
 	echo "=== base revision"; \
 	$(PIN) signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || failed="signoff"; \
 	grep -hE "^(FAIL|ERROR)|^SIGNOFF" $(LOGS)/signoff.log; \
-	for check in $(REVISION_CHECKS) $(BASE_CHECKS); do \
+	for check in $(REVISION_CHECKS) $(RELEASED_CHECKS) $(BASE_CHECKS); do \
 	    $(MAKE) --no-print-directory SCAN_NETLIST=$(BUILD)/final.v $$check || failed="$$failed $$check"; \
 	done; \
 	echo "=== ECO revision"; \
@@ -469,7 +500,7 @@ signoff: $(BUILD)/final.gds
 	$(PIN) signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1 \
 	    || failed="$$failed eco:signoff"; \
 	grep -hE "^(FAIL|ERROR)|^SIGNOFF" $(ECO_BUILD)/logs/signoff.log; \
-	for check in $(REVISION_CHECKS); do \
+	for check in $(REVISION_CHECKS) $(RELEASED_CHECKS); do \
 	    $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $$check || failed="$$failed eco:$$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi

@@ -50,5 +50,9 @@ if empty:
     print(f"FAIL {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
     sys.exit(1)
 
-layout.write(args.out)
+# No write time in the headers, so that a rebuild gives the same file
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"wrote {args.out}: top {top.name}, {len(list(top.each_child_cell()))} cell masters")
