@@ -278,3 +278,60 @@ corner. A model of another corner is off by several hundred picoseconds on
 most arcs, and one without the block's on-chip variation by up to 140 ps.
 ``make check-views-bad`` renames one LEF pin and scales one arc by 1.5, and
 the check must fail on that copy.
+
+9 Sixteen-channel derivative
+============================
+
+The sixteen-channel derivative (level ``trk16``) is a hard block of its own,
+built from the same RTL with four correlator lanes (design specification,
+section 10). It keeps the module name ``trk_top``, the ports, pin order,
+pin layers, clocks, modes, port budgets and chip obligations of the block
+(sections 2, 5 and 6), and comes in a base and an ECO revision that differ
+as in section 7. A chip takes one product or the other. The outline, pin
+spans and supply straps differ in size only, as listed below from the
+sizing run (run record 026). The LEF of the derivative's release run is the
+reference for every pin position.
+
+.. table:: Outline and pins of the derivative
+
+   =========================================== ==============================================
+   Item                                        Value
+   =========================================== ==============================================
+   Die                                         2,272.32 x 1,512.00 um
+   Core                                        2,221.44 x 1,459.08 um
+   Core offset                                 25.44 um west, 26.46 um south
+   West pins, sample bus                       y 563 to 596 um
+   North pins, ``clk_core`` and ``rst_core_n`` x 59 to 60 um
+   North pins, ``hclk``, AHB-Lite and ``irq``  x 80 to 1,524 um
+   East pins, time count                       y 612 to 1,003 um
+   South pins, scan                            x 748 to 1,382 um
+   TopMetal1 straps                            30 of ``VDD`` and 30 of ``VSS``, 1,512 um long
+   =========================================== ==============================================
+
+The TopMetal1 straps keep the block's width, pitch and offsets, with the
+first ``VSS`` strap at x = 44.34 um and the first ``VDD`` strap 7.2 um east
+of it. The chip feeds them by the rule of section 3: ``VDD`` and ``VSS``
+TopMetal2 straps that alternate, each net at a pitch of 150 um from y = 50
+um and y = 125 um. Ten chip straps of each net then cross the die, which
+gives 300 feed points on ``VDD`` and 300 on ``VSS``. The current for each um
+of strap is about the block's (design specification, section 10.5), so the
+choice of pitch in section 3 holds for the derivative, and TM2.bR is met as
+there.
+
+The hand-off views are those of section 8 (GDS, LEF abstract, Liberty of
+each corner, final netlist, SPEF of each corner and SDC of each mode), built
+by the commands below from each revision's final routed database and checked
+by ``make LEVEL=trk16 check-views``.
+
+.. table:: Hand-off views of the derivative
+
+   ======== ================================================ =========================
+   Revision Command                                          Folder
+   ======== ================================================ =========================
+   Base     ``make LEVEL=trk16 views``                       ``build/trk16/views``
+   ECO      ``make LEVEL=trk16 views BUILD=build/trk16-eco`` ``build/trk16-eco/views``
+   ======== ================================================ =========================
+
+The derivative's insertion delay, skew, IR drop and timing models come from
+its own release run. None of them has been measured yet, and the block's
+figures in sections 3 and 4 do not apply to it.

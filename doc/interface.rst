@@ -9,13 +9,16 @@ Jostaberry-TRK interface specification
 1 Overview
 ==========
 
-Jostaberry-TRK (level ``trk``, top module ``trk_top``) is seen by the SoC
-through four groups of ports: the sample bus from the decimator, the
-receiver time count, an AHB-Lite slave with its interrupt, and the scan
-port. This document states what is seen at those ports and in the
-registers, fully enough to verify the block from its ports. The signal
-processing that produces each record field is defined in the Jostaberry-TRK
-design specification, section 4.
+Jostaberry-TRK (top module ``trk_top``) is built as two products from the
+same RTL: the twelve-channel block (level ``trk``, three correlator lanes)
+and the sixteen-channel derivative (level ``trk16``, four lanes). Both have
+the ports, clocks, resets and register map given here, and section 7 states
+where they differ. The block is seen by the SoC through four groups of
+ports: the sample bus from the decimator, the receiver time count, an
+AHB-Lite slave with its interrupt, and the scan port. This document states
+what is seen at those ports and in the registers, fully enough to verify the
+block from its ports. The signal processing that produces each record field
+is defined in the Jostaberry-TRK design specification, section 4.
 
 Throughout, ``clk_core`` runs at 140 MHz and ``hclk`` at 100 MHz, and the
 two clocks are asynchronous. A cycle is a ``clk_core`` cycle unless it is
@@ -180,7 +183,7 @@ those after a core reset.
    SEARCH_CFG   31:16   RW     0x0400  Start window W in cycles
    PRED_SAT     5:0     RW     0       Satellite that PRED_W3 commits to
    PRED_W0..W3  31:0    WO     0       Staging register, 128 bits
-   BURST_PUSH   3:0     WO     \-      Channel, 0 to 11
+   BURST_PUSH   3:0     WO     \-      Channel, 0 to 11 (0 to 15 in the derivative)
    BURST_PUSH   13:8    WO     \-      Satellite, 0 to 63
    BURST_PUSH   23:16   WO     \-      Dump intervals in the payload, 1 to 255
    SAT_RESTART  5:0     WO     \-      Satellite whose loop state is discarded
@@ -206,10 +209,10 @@ refused with ERROR, and STATUS bit 0 set, while that satellite is busy
 
 A write to BURST_PUSH appends the burst to the queue. It is refused with
 ERROR, STATUS bit 1 set and nothing queued, when the queue holds eight
-bursts, when the satellite is busy, when the channel number is 12 to 15
-(this revision has three lanes, 12 channels), or when the dump count is
-zero. Channels 12 to 15 therefore never start a burst, never appear in a
-record and hold no state that a register shows.
+bursts, when the satellite is busy, when the product has no such channel (12
+to 15 in the twelve-channel block, section 7), or when the dump count is
+zero. A channel that the product lacks therefore never starts a burst, never
+appears in a record and holds no state that a register shows.
 
 A write to SAT_RESTART clears the satellite's valid bit, so that its next
 loop update starts from the prediction alone (section 6.3).
@@ -235,7 +238,7 @@ A record is four 64-bit FIFO entries, written as entry 0 to 3. The FIFO has
    0      63:56   seq             Record sequence number, wrapping
    0      55:48   flags           See the flag table
    0      47:0    dump_stamp      Time stamp of the dump register's load
-   1      63:60   channel         Channel, 0 to 11
+   1      63:60   channel         Channel, 0 to 11 (0 to 15 in the derivative)
    1      59:54   satellite       Satellite, 0 to 63
    1      53:48   dump_index      Dump number within the burst, modulo 64
    1      47:0    write_stamp     Time stamp of the loop-state write
@@ -457,3 +460,55 @@ the same cycle, the loop update's record is written first.
 For a dump that did not wait, ``write_stamp - dump_stamp`` is at most 28.
 The NCO load of that update leaves the loop update unit no later than the
 loop-state write.
+
+7 Products
+==========
+
+The twelve-channel block and the sixteen-channel derivative differ only in
+the number of correlator lanes. Their ports, port timing, clocks, resets,
+register map, field widths and reset values, record layout and the
+outcomes of section 6 are the same. No register shows the lane count, and
+ID reads 0x4A54524B in both. What differs is given below.
+
+.. table:: Differences between the products
+
+   =================================== ==================== ==========================
+   Item                                Twelve-channel block Sixteen-channel derivative
+   =================================== ==================== ==========================
+   Correlator lanes                    3                    4
+   Channels                            0 to 11              0 to 15
+   BURST_PUSH bits 3:0 accepted        0 to 11              0 to 15
+   Record channel field                0 to 11              0 to 15
+   Bursts tracked at once              12                   16
+   Records for every dump (CTRL bit 1) Up to 12 in each     Up to 16 in each
+                                       dump interval        dump interval
+   =================================== ==================== ==========================
+
+With a record for every dump, the FIFO of 64 records holds the records of
+at most four dump intervals of the derivative, against five of the block,
+so firmware drains it sooner.
+
+A channel number is carried only by a write to BURST_PUSH, and every
+other channel number inside the block comes from a burst that was queued.
+A request that names a channel that the product lacks (12 to 15 in the
+block) has the outcomes below. The sixteen-channel derivative has every
+channel that a 4-bit field can name.
+
+.. table:: Requests naming a missing channel
+
+   =================================== ================================================
+   Request                             Outcome in a product without the channel
+   =================================== ================================================
+   BURST_PUSH write naming the channel ERROR, STATUS bit 1 set. Nothing is queued,
+                                       so the queue level, the satellite's busy state,
+                                       MISSED_COUNT and the record stream do not change
+   Search, acquisition, NCO load, dump Never formed: each comes from a queued burst
+   Tracked or missed-burst record      Never written with such a channel, for the same
+                                       reason
+   =================================== ================================================
+
+A push that names a missing channel is refused whatever its other fields
+hold, and a push that also has a zero dump count, a busy satellite or a
+full queue gives the same outcome. SAT_RESTART, PRED_SAT and the
+prediction words carry a satellite (0 to 63), never a channel, and every
+satellite exists in both products.

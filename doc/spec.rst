@@ -16,13 +16,14 @@ correlator lanes, closes one PLL and one DLL for each of 64 satellites from
 burst to burst, and hands measurement records to firmware over AHB-Lite.
 
 The block is one flat level named ``trk`` with top module ``trk_top``, built
-in IHP SG13G2 with nine SRAM macros. ``clk_core`` runs at 140 MHz, four
-cycles per sample, and the AHB side runs on ``hclk`` at 100 MHz,
-asynchronous to it. Ports, registers, records and resets are specified in
-the Jostaberry-TRK interface specification. This document defines the
-function bit by bit, so that a reference model built from it gives records
-equal to the block's, and derives the main sizes, the floorplan and the
-clock plan.
+in IHP SG13G2 with nine SRAM macros. The same RTL with four correlator lanes
+is the sixteen-channel derivative, level ``trk16`` (section 10).
+``clk_core`` runs at 140 MHz, four cycles per sample, and the AHB side runs
+on ``hclk`` at 100 MHz, asynchronous to it. Ports, registers, records and
+resets are specified in the Jostaberry-TRK interface specification. This
+document defines the function bit by bit, so that a reference model built
+from it gives records equal to the block's, and derives the main sizes, the
+floorplan and the clock plan.
 
 2 Units
 =======
@@ -32,29 +33,31 @@ with their instance names.
 
 .. table:: Units
 
-   ============== ==================== ================================================
-   Instance       Unit                 Function
-   ============== ==================== ================================================
-   u_capture      Capture              Sample input, burst queue, start judgement,
-                                       preamble ping-pong buffer
-   u_search       Window search        Doppler and delay grid over the preamble, peak
-   u_lane[0..2]   Correlator lanes     Four channel slots each: carrier and code NCOs,
-                                       wipe-off, early, prompt and late accumulators,
-                                       one dump register per slot
-   u_loop         Loop update          Loop-state and prediction memories, CORDIC,
-                                       discriminators, PLL and DLL filters, NCO loads
-   u_meas         Measurement          Time input, record formatting, measurement FIFO
-   u_regs         Core registers       Configuration and status behind the AHB crossing
-   u_ahb          AHB-Lite slave       hclk registers, interrupt, FIFO read side
-   ============== ==================== ================================================
+   ================== ==================== ================================================
+   Instance           Unit                 Function
+   ================== ==================== ================================================
+   u_capture          Capture              Sample input, burst queue, start judgement,
+                                           preamble ping-pong buffer
+   u_search           Window search        Doppler and delay grid over the preamble, peak
+   u_lane[0..LANES-1] Correlator lanes     Four channel slots each: carrier and code NCOs,
+                                           wipe-off, early, prompt and late accumulators,
+                                           one dump register per slot
+   u_loop             Loop update          Loop-state and prediction memories, CORDIC,
+                                           discriminators, PLL and DLL filters, NCO loads
+   u_meas             Measurement          Time input, record formatting, measurement FIFO
+   u_regs             Core registers       Configuration and status behind the AHB crossing
+   u_ahb              AHB-Lite slave       hclk registers, interrupt, FIFO read side
+   ================== ==================== ================================================
 
-The number of lanes is the parameter ``LANES``, set to 3, the lane count
-whose placed size lies nearest the planned cell count (run record "First
-synthesis and the lane count"). Channel ``c`` is slot ``c mod 4`` of lane
-``c div 4``, so three lanes give 12 channels. Channel numbers are four bits
-wide in every register and record, and a burst pushed to channel 12 to 15
-is refused (interface specification, section 3.2). The RTL can be built
-with three or four lanes, not five; this revision is built with three.
+The number of lanes is the parameter ``LANES``. The twelve-channel block
+sets it to 3, the lane count whose placed size lies nearest the planned cell
+count (run record "First synthesis and the lane count"), and the
+sixteen-channel derivative sets it to 4 (section 10). Channel ``c`` is slot
+``c mod 4`` of lane ``c div 4``, so the block has 12 channels and the
+derivative 16. Channel numbers are four bits wide in every register and
+record, and the block refuses a burst pushed to channel 12 to 15 (interface
+specification, section 3.2). The RTL can be built with three or four lanes,
+not five, because a channel number holds a lane number of two bits.
 
 3 Operation and sizes
 =====================
@@ -83,13 +86,29 @@ NCO words and gives a record.
 One preamble holds the capture unit for 4,096 cycles, and the search of the
 other bank ends within 3,200 cycles, so a new preamble can start every 4,096
 cycles. A burst whose payload lasts N dump intervals holds its channel for
-about 2,560 + 256 N samples. With 12 channels and preambles 4,096 cycles
-apart, the 12th burst starts 45,056 cycles (11,264 samples) after the first,
-so 12 payloads run at once when each lasts at least 45 intervals. A channel
-comes round again after 12 preambles (12,288 samples), so bursts can follow
-each other at the full preamble rate without a miss while each payload lasts
-at most 38 intervals. Longer payloads need a gap before the channel's next
-burst, or the burst is missed because its channel is busy.
+about 2,560 + 256 N samples. With C = 4 ``LANES`` channels and preambles
+4,096 cycles apart, the last of C bursts starts 4,096 (C - 1) cycles after
+the first, so C payloads run at once when each lasts more than 4 (C - 1)
+intervals. A channel comes round again after C preambles (1,024 C samples).
+It stays busy until the update of the burst's last dump, a few samples after
+its last interval, so bursts can follow each other at the full preamble rate
+without a miss while each payload lasts fewer than 4 C - 10 intervals.
+Longer payloads need a gap before the channel's next burst, or the burst is
+missed because its channel is busy. The figures of both products are given
+below.
+
+.. table:: Throughput by lane count
+
+   ================================== ===================== =====================
+   Figure                             Block, 3 lanes        Derivative, 4 lanes
+   ================================== ===================== =====================
+   Channels C, bursts tracked at once 12                    16
+   Start of the last of C bursts      45,056 cycles         61,440 cycles
+                                      (11,264 samples)      (15,360 samples)
+   Payload for C bursts at once       45 intervals or more  61 intervals or more
+   A channel comes round after        12,288 samples        16,384 samples
+   Payload for bursts back to back    37 intervals or fewer 53 intervals or fewer
+   ================================== ===================== =====================
 
 3.3 Loop update budget
 ----------------------
@@ -121,15 +140,15 @@ The rate register ``rate_new`` is loaded from ``rate_sum`` alone, and the
 sum of ``rate_new`` with the predicted rate is split into two halves, so
 that the paths into and out of ``rate_new`` keep at least 1.5 ns of setup
 slack at the slow corner for the Doppler-rate clamp (section 9). The clamp
-takes no cycle of its own. Dumps whose registers load in the same cycle all carry the
-queued flag, including the one served first. An update also waits before
-its write while the measurement unit still holds its previous record, which
-takes about six cycles, so that wait never occurs when the FIFO drains
-normally. A dump interval of 256 samples is 1,024 cycles, and the
-longest queue is 11 dumps of 28 cycles plus one acquisition of 5, 313
-cycles.
-Every load therefore reaches its slot within the interval after the dump
-that caused it.
+takes no cycle of its own. Dumps whose registers load in the same cycle all
+carry the queued flag, including the one served first. An update also waits
+before its write while the measurement unit still holds its previous record,
+which takes about six cycles, so that wait never occurs when the FIFO drains
+normally. A dump interval of 256 samples is 1,024 cycles. The longest queue
+is C - 1 dumps of 28 cycles plus one acquisition of 5, which is 313 cycles
+in the block (C = 12) and 425 cycles in the derivative (C = 16). Every load
+therefore reaches its slot within the interval after the dump that caused
+it, in either product.
 
 3.4 Payload start
 -----------------
@@ -310,8 +329,9 @@ and takes effect at the boundary after it. A lane can hold a load for up to
 two turns of its slots before the slot takes it, so a tracking load must
 reach the lane at least three samples before the boundary, and an
 acquisition at least three samples before its start index. The loop update
-keeps both about 700 cycles ahead, since the longest queue is 313
-cycles of the 1,024 in an interval (section 3.3). The frequency of interval ``k``
+keeps both about 700 cycles ahead in the block and about 600 in the
+derivative, since the longest queue is 313 or 425 cycles of the 1,024 in an
+interval (section 3.3). The frequency of interval ``k``
 is therefore ``F_acq`` for ``k`` = 0 and 1, and the filter output of update
 ``k - 2`` from then on, whatever the order in which the loop update unit
 served the dumps.
@@ -660,6 +680,72 @@ layout (``make check-floorplan-final``, part of ``make signoff``). At
 placement, before the tree and hold repair add some 2,000 to 4,000 cells,
 the share is only reported.
 
+7.2 Tie cells
+-------------
+
+The nine macros have 2,036 inputs held constant: the BIST inputs, the bit
+masks, the delay selects and the unused write side of the two-port macros.
+Synthesis drives them from one tie cell of each level through trees of
+buffers and inverters, and repair would give each pin a tie of its own.
+Detailed placement therefore builds these nets itself, before repair. For
+each macro and level the pins are taken in order along the pin edge and cut
+into groups of at most N pins spanning at most L of the edge. Each group
+gets one tie (``sg13g2_tielo`` or ``sg13g2_tiehi``) at its middle, in the
+first free row on the logic side of the edge. That side is found from the
+placed orientation, so the ties of a mirrored macro stand above its north
+edge. The tie nets are ``dont_touch`` and the ties are fixed, so that repair
+and legalization keep the groups whole. The limits are derived below.
+
+.. table:: Limits of the SRAM tie groups
+
+   ================== ====== =================================================
+   Limit              Value  Derivation
+   ================== ====== =================================================
+   N, pins on a tie   8      The kit's Liberty default fanout limit, which
+                             sign-off holds on every net. Eight SRAM inputs
+                             load a tie far below its 0.3 pF limit.
+   L, span of a group 180 um The smallest SRAM input gate (0.20 um2) at the
+                             kit's cumulative antenna ratio of 200 allows
+                             40.2 um2 of metal. The pin's own metal inside the
+                             macro takes up to 4.2 um2, which leaves 36 um2,
+                             or 180 um of 0.20 um wire.
+   R, reach of a tie  110 um L / 2 = 90 um along the edge, up to five tie
+                             widths (9.6 um) off the group's middle, and
+                             9.7 um to the centre of the first row outside
+                             the 4 um halo, rounded up to 110 um.
+   ================== ====== =================================================
+
+A group thus holds at most about L of wire along the edge, and a pin's route
+to its tie is at most R, both within the 180 um that one gate allows before
+the tie's diffusion joins the net. With these limits the 2,036 pins share
+267 ties, where release 1.3 had one tie a pin (runs 019 and 022b), and the
+worst tie net carries 8 loads and 0.077 pF (run 022b). The floorplan check
+forms the expected groups from the pin positions with the same N and L, and
+holds every tie to one macro, one edge, its level, the logic side and the
+reach R.
+
+7.3 Net repair
+--------------
+
+Net repair at detailed placement keeps 20% of each slew and capacitance
+limit in hand for the wire that routing adds to the placement's estimate. It
+sets no wire-length limit, because such a limit only cuts nets that already
+meet every limit. The fanout limit of 8 places most of its buffers. The
+reset and scan-enable trees hold about 1,700 each, near the least number
+that the limit allows plus 20% (run record 023).
+
+Timing-driven global placement repairs the netlist during its passes and
+keeps only the repairs made at an overflow of 0.2 or less. The repairs of
+its first pass, at an overflow of 0.29, cut each lane's turn-step decodes
+(245 to 272 loads each) into buffer trees while the cells were still far
+from their places. In release 1.3 (run 019) lanes 0 and 1 then formed in two
+parts each, 716 and 656 um apart, and their gated slot trees reached both
+parts with 2,078 buffers. With the late pass's repairs alone, made near an
+overflow of 0.18, every lane forms in one piece and the slot trees hold
+1,015 buffers (run 023b). Keeping no repair of the placement overflowed the
+mouths of the loop-state channels (815 tracks of global route overflow
+against 181, run 023a).
+
 8 Clock tree and power grid
 ===========================
 
@@ -770,3 +856,262 @@ changed nets with every other wire held. Its target is that only Metal1 to
 Metal3 and Via1 to Via3 change. The delivered ECO revision is made by the
 all-layer method instead (late change document, section 4), for the
 reasons given there.
+
+
+10 Sixteen-channel derivative
+=============================
+
+The sixteen-channel derivative is the same RTL built with ``LANES`` = 4. Its
+design description defines ``TRK_LANES`` = 4 for the RTL and the testbench,
+and its level ``trk16`` is signed off in the configurations ``trk16`` and
+``trk16-eco`` against limits of its own. These are the block's targets,
+except that at least 16 bursts must be tracked at once, the die may cover
+3,450,000 um2, and power and placed cells are recorded without a limit.
+Sections 1 to 9 hold for the derivative except where this section differs.
+Ports, clocks, resets, modes, memories and the register map are those of the
+block. The interface specification, section 7, states what differs at the
+ports and registers.
+
+10.1 Lanes and throughput
+-------------------------
+
+With four lanes every 4-bit channel field uses all sixteen values 0 to 15,
+and sixteen bursts are tracked at once. The rules of sections 3.2 and 3.3
+then give the figures below, beside the block's.
+
+.. table:: Lane count and loop update load
+
+   ===================================== =========== ===========
+   Figure                                Block       Derivative
+   ===================================== =========== ===========
+   Lanes (LANES)                         3           4
+   Channels, values of a channel field   12, 0 to 11 16, 0 to 15
+   Bursts tracked at once                12          16
+   Longest queue ahead of a dump         313 cycles  425 cycles
+   Last write after C dumps of one cycle 336 cycles  448 cycles
+   Loop update without contention        28 cycles   28 cycles
+   ===================================== =========== ===========
+
+The longest queue ahead of a dump is 15 dumps of 28 cycles plus one
+acquisition of 5 cycles, and sixteen dumps of one cycle are all written
+within 16 x 28 = 448 cycles. Both lie within the shortest dump interval of
+256 samples (1,024 cycles), so every NCO load reaches its slot within the
+interval after its dump, about 600 cycles ahead (section 4.7). The 28-cycle
+bound holds for updates without contention, and the record's queued flag
+marks the others (interface specification, section 6.7).
+
+10.2 Outline
+------------
+
+The outline follows the rule of section 7: a die 1.5 wide to 1 tall with 25
+um margins around a core at a starting utilization of 52%. It is derived
+from the derivative's own first placement, the sizing run (run record 026).
+The scan-inserted standard cells, with flip-flops counted as their scan
+twins, cover 1,031,260 um2 at the floorplan, against 859,632 um2 for the
+three-lane netlist at the same stage, so a lane adds 171,628 um2 of cell
+area. The spare cells and ties on the sizing run's provisional outline cover
+16,792 um2. The derivation is given below.
+
+.. table:: Outline of the derivative
+
+   ============================================ ======================================
+   Item                                         Value
+   ============================================ ======================================
+   Standard cells, scan twins, at the floorplan 1,031,260 um2
+   Spare cells and ties, provisional outline    16,792 um2 (1,467 cells)
+   Macros                                       637,512 um2
+   Core area at 52%                             3,241,469 um2
+   Core                                         2,221.44 x 1,459.08 um
+                                                (4,628 sites by 386 rows)
+   Margins                                      25.44 um (53 sites), 26.46 um (7 rows)
+   Die                                          2,272.32 x 1,512.00 um
+   Die area                                     3,435,748 um2
+   ============================================ ======================================
+
+The core area is (1,031,260 + 16,792 + 637,512) / 0.52 = 3,241,469 um2. The
+margins are rounded up to the site (0.48 um) and row (3.78 um) grid. A die
+1.5 wide to 1 tall around that core has a core 386.4 rows high, taken as 386
+rows, and the width is the whole number of sites nearest to the area, so the
+die is 1.503 wide to 1 tall. It lies within the limit of 3,450,000 um2 and
+2.6% above the estimate of about 3.35 mm2, because a lane adds more than the
+150,000 um2 first assumed. On the fixed outline the spare grid holds more
+groups (section 10.6), 1,542 spare cells and ties of 17,745 um2, which gives
+a starting utilization of 52.03%. The outline is fixed before closure, and
+the floorplan check holds it by the block's rule.
+
+10.3 Floorplan
+--------------
+
+The three macro stacks keep the block's members, orientations, 110 um
+channels and the southeast stack's 60 um setback from the east core edge,
+and the floorplan places them by query from the new core. Their positions in
+the sizing run, absolute on the die, are given below.
+
+.. table:: Macro positions of the derivative
+
+   ========= ========== =========== ================== ==================
+   Stack     Macro      Orientation x (um)             y (um)
+   ========= ========== =========== ================== ==================
+   Southwest u_bank[0]  MX          25.4 to 728.3      26.5 to 163.4
+             u_bank[1]  MX          25.4 to 728.3      273.4 to 410.4
+   Southeast u_state[0] MX          1,402.4 to 2,186.9 26.5 to 90.8
+             u_state[1] R0          1,402.4 to 2,186.9 200.8 to 265.2
+             u_state[2] MX          1,402.4 to 2,186.9 265.2 to 329.5
+             u_pred[0]  R0          1,402.4 to 2,186.9 439.5 to 503.9
+             u_pred[1]  MX          1,402.4 to 2,186.9 503.9 to 568.3
+   Northeast u_fifo[1]  R0          1,544.0 to 2,246.9 1,101.6 to 1,238.6
+             u_fifo[0]  R0          1,544.0 to 2,246.9 1,348.6 to 1,485.5
+   ========= ========== =========== ================== ==================
+
+Against the block, the southeast and northeast stacks move 180 um east, and
+the northeast stack also 117.2 um north. The southwest stack keeps its
+place. The four lanes fill the centre between the search region (west, above
+the southwest stack) and the southeast stack, each in one piece. The loop
+update unit lies at the mouths of the southeast channels, and each lane
+keeps its NCO-load and dump connections to it short. The pins stand on the
+same edges as in the block, in spans found from the stacks in the same way.
+
+The sample bus is registered at the west edge and re-registered in each
+lane, by the registers listed below.
+
+.. table:: Sample bus registers
+
+   ========= ================================================= =============================
+   Stage     Registers                                         Place
+   ========= ================================================= =============================
+   Port      ``u_capture.edge_valid``, ``edge_i``, ``edge_q``  West edge, beside the pins
+   Broadcast ``u_capture.smp_bus`` (valid, I, Q, 24-bit index) West, beside the capture unit
+   Lane      ``u_lane[n].u_lane.sample_i``, ``sample_q``,      In each lane
+             ``sample_index``
+   ========= ================================================= =============================
+
+Each lane's sample register (32 flip-flops on the ungated clock) loads when
+``smp_bus.valid`` is 1. That strobe itself is not re-registered in the lane.
+It drives the sample register's enable and the lane's turn control directly,
+so it runs from the capture unit to all four lanes within one cycle.
+
+10.4 Clock tree
+---------------
+
+The clock plan is that of section 8 with the same settings. ``clk_core``
+enters at the northwest corner, and a trunk of ``sg13g2_buf_16`` cells, one
+at least every 600 um, carries it to a tap near the centroid of its sinks.
+The larger core adds 180 um in x and 117 um in y to the reach from the entry
+to the farthest southeast macro, about 300 um of wire, where the plan
+allowed 150 um. The insertion delay is estimated below from the block's
+measured figures and the delay of its trunk.
+
+.. table:: clk_core insertion estimate of the derivative
+
+   =============================== =========================== ===============
+   Item                            Value                       Source
+   =============================== =========================== ===============
+   Block insertion, skew, slow     2.007 ns, 0.391 ns          Run 025
+   Block trunk, port to tap        1,372 um, three segments    Run 024c layout
+                                   of about 457 um
+   Trunk delay, port to tap output 0.508 ns, 0.37 ns a mm      Run 024c, slow,
+                                                               without derates
+   Added reach                     180 + 117 = about 300 um    Outline
+   Added delay                     about 0.11 ns               Estimate
+   Insertion, slow                 about 2.12 ns (at most 2.7) Estimate
+   Skew, slow                      at most about 0.50 ns       Estimate
+                                   (at most 0.6)
+   =============================== =========================== ===============
+
+The trunk grows by about half the added reach, since its tap follows the
+sinks' centroid, so at about 1,520 um it keeps three segments of less than
+600 um. Wire driven by the tree's smaller buffers is slower than the
+trunk's, but a whole further tree level, about 0.2 ns at the slow corner
+(run 024c), would still leave the insertion near 2.3 ns. The skew bound
+assumes that the added delay falls on the latest sink alone. Both figures
+are estimates, and the derivative's release run measures them (``make
+check-clock``).
+
+10.5 Power grid
+---------------
+
+The grid is that of section 8 with the same settings: Metal1 rails,
+TopMetal1 vertical straps 3.2 um wide with one strap of each net every 75.6
+um, and Metal5 straps across the macros. The core holds 30 straps of each
+net (the block 27 of ``VDD`` and 28 of ``VSS``), each 1,512 um long against
+1,394.82 um, counted in the sizing run's grid. The chip feeds the straps
+where its TopMetal2 straps cross them (integration notes, section 3), and
+the same strap rule gives ten chip straps of each net over the die and 300
+feed points on each net.
+
+The block's static IR drop is 0.06% (run 025). The derivative draws about
+1.20 times the block's current, taken as the ratio of standard-cell area at
+the floorplan (1,031,260 against 859,632 um2), spread over 30 straps instead
+of 27, each 1.084 times as long. Scaling the drop along a strap by its
+current and length gives 0.06% x 1.20 x 27 / 30 x 1.084 = 0.07%, an estimate
+against the limit of 3% on each rail. The current for each um of strap stays
+that of the block (1.20 x 27 / 30 / 1.084 = 1.00), so the drop between the
+chip's feeds does not change either. The derivative's release run measures
+the drop.
+
+10.6 Spare cells and ties
+-------------------------
+
+The spare plan is that of section 7.1 over the whole die, with the same
+types, clusters, grid pitch, ties and rules. The loop-state channel groups
+take a window 48 um wide instead of 40 um, because their 30 cells fill about
+46 um of each of their two rows, and with 40 um the legalizer moved one of
+them out of the channel. The plans of both products are given below, from
+run 025 for the block and from the sizing run on the fixed outline for the
+derivative.
+
+.. table:: Spare cells of both products
+
+   ================================= ============== =====================
+   Item                              Block          Derivative
+   ================================= ============== =====================
+   Clusters                          5              5
+   Loop-state channel groups, window 2, 40 um       2, 48 um
+   Grid groups at a 200 um pitch     46             63
+   Spare cells                       1,034          1,238
+   Spare ties                        253            304
+   Spare cells and ties              1,287          1,542
+   Placed cells at placement         41,418 (3.11%) 48,472 (3.18%)
+   Placed cells, delivered           44,161 (2.91%) about 51,700 (2.98%),
+                                                    an estimate
+   ================================= ============== =====================
+
+The 3% limit is taken on the delivered layout, whose cell count grows by
+repair and the clock tree. The block grew 6.6% from placement to its
+delivered layout, which would give the derivative about 51,700 placed cells
+and a share of 2.98%, an estimate. The limit holds if the delivered layout
+has at least 51,400 placed cells. The delivered figure comes from the
+derivative's release run. The floorplan check holds the derivative to at
+least the block's 46 grid groups. The SRAM ties follow section 7.2, with 267
+ties on the same 2,036 pins (run record 026).
+
+10.7 Scan chains
+----------------
+
+The derivative keeps eight chains, seven of ``clk_core`` and one of
+``hclk``, stitched by location over the larger die. Their lengths in the
+sizing run are given below. The ``clk_core`` chains differ by one flip-flop.
+
+.. table:: Scan chains of the derivative
+
+   ===== ======== ===============
+   Chain Clock    Scan flip-flops
+   ===== ======== ===============
+   0     clk_core 1,703
+   1     clk_core 1,703
+   2     clk_core 1,704
+   3     clk_core 1,703
+   4     clk_core 1,704
+   5     clk_core 1,703
+   6     clk_core 1,704
+   7     hclk     204
+   ===== ======== ===============
+
+10.8 Late change
+----------------
+
+The ECO revision of the derivative carries the same change on the four-lane
+base (section 9), made by the same patch and stage. The rate path keeps at
+least 1.5 ns of setup slack into and out of ``u_loop.rate_new`` at the slow
+corner, and the change adds or moves at most 300 cells, in both products.
+The derivative's figures for both come from its release run.
