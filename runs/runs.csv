@@ -49,3 +49,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 024b,2026-12-26,3f34730,signoff-partial,0.158,,0.043,,,991290,59.46,024-integration.rst
 024c,2026-12-26,66d1a32,signoff-partial,0.417,,0.043,,,991992,59.48,024-integration.rst
 025,2026-12-26,19f6749,signoff,0.417,,0.043,,0,991992,59.48,025-release-1.4.rst
+026a,2026-12-26,87ca158,place,0.61,0.000,-0.668,,,1096028,54.81,026-derivative-sizing.rst
+026b,2026-12-26,fc0db79,place,0.57,0.000,,,,,53.54,026-derivative-sizing.rst
+026c,2026-12-26,fc0db79,place-failed,,,,,,,,026-derivative-sizing.rst
