@@ -85,7 +85,13 @@ the net buffering change of release 1.4 (run record 023).
 Run 026c tried a region for each lane round the middle 90% of its
 registers after the first global placement. Only registers carry a lane's
 name, and their 90% box spanned up to 1,364 um, so the four boxes overlapped
-and detailed placement stopped (``DPL-0036``). The regions were taken out.
+and detailed placement stopped (``DPL-0036``). Run 026d kept only each
+lane's slot dump and dump registers (565 a lane) in a region over the middle
+half of the lane's registers. It showed that these registers stand at the
+edge of every lane that faces the loop update (540, 496, 459 and 444 of them
+outside the middle half of lanes 0 to 3), and detailed placement again
+stopped, 646 sites short inside the regions. Both trials were taken out,
+and lane 3's 80 registers stay beside the dump selection.
 
 4 Not checked
 =============

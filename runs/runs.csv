@@ -52,3 +52,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 026a,2026-12-26,87ca158,place,0.61,0.000,-0.668,,,1096028,54.81,026-derivative-sizing.rst
 026b,2026-12-26,fc0db79,place,0.57,0.000,,,,,53.54,026-derivative-sizing.rst
 026c,2026-12-26,fc0db79,place-failed,,,,,,,,026-derivative-sizing.rst
+026d,2026-12-26,06ce764,place-failed,,,,,,,,026-derivative-sizing.rst
