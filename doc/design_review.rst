@@ -395,6 +395,103 @@ below.
      - None needed
      - Floorplan check of the spare plan; sign-off crossings on the delivered revision
 
+The sixteen-channel derivative (design specification, section 10, interface
+specification, section 7, and integration notes, section 9) was reviewed
+from the requirements, the plan and those documents, before its layout runs.
+The RTL was read only to settle a case, and a section named alone below is
+one of the design specification. Wire delays are estimates for a net
+buffered with sg13g2_buf_4 every 400 um on Metal3 and Metal4 at the slow
+corner, from the kit's Liberty and the platform's layer resistance and
+capacitance with the capacitance 12% higher: about 0.28 ns a stage, or 0.7
+ns a mm. A register costs 0.5 ns from clock to output and 0.3 ns of setup
+(sg13g2_sdfrbpq_1, slow corner). The findings of the review of the
+sixteen-channel derivative are listed below.
+
+.. list-table:: Review of the sixteen-channel derivative
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Sample bus to the farthest lane at 7.142 ns. The pins (y 563 to 596 um) load ``u_capture.edge_*`` beside them, which leaves 7.142 - 2.5 - 0.2 = 4.4 ns for a few tens of um. ``u_capture.smp_bus`` at the west edge is then the single hop to every lane's sample register, and ``smp_bus.valid``, not re-registered, drives each lane's enable and turn control in the same hop. The farthest lane reaches at most about 2,600 um from the west edge (to x 2,187, y 1,101 um): 1.8 ns of wire, plus 0.5 ns clock to output, 0.5 ns for the strobe's fanout of about 140 loads, 0.25 ns of enable, 0.3 ns setup, 0.2 ns uncertainty, 0.2 ns variation and 0.4 ns skew, about 4.2 ns of 7.142 ns. One hop reaches about 6.8 mm
+     - Remark
+     - None needed
+     - Sign-off setup and input budgets of the derivative's release run, ``smp_*`` to ``u_capture`` and ``u_capture.smp_bus`` to the sample registers of every lane
+   * - V2
+     - NCO-load and dump buses from the farthest lane. The budget of section 3.3 spends 28 of 28 cycles and gives the transport four one-cycle hops with no spare cycle: the request from a full dump register through the age matrix (120 pairs at 16 channels) to the job and SRAM address registers, the selection out to the lane, the dump register back into the loop update, and the NCO load out with the write. From the northwest corner of the lane area (about x 728, y 1,400 um) to those registers inside the southeast channels (up to x 1,790 um) is about 2,300 um, 1.6 ns of wire. The request hop, the longest, adds about 3.0 ns of logic and 1.7 ns of clock to output, setup, uncertainty, variation and skew, 6.3 ns of 7.142 ns (about 0.8 ns of slack, an estimate). The other three hops keep about 3 ns
+     - Remark
+     - None needed
+     - Sign-off setup of the derivative's release run on the paths from ``u_lane[0..3]`` to ``u_loop`` and back, the request path read by name; bench ``+test=workload`` at four lanes, ``FIGURE loop_update_cycles`` at most 28
+   * - V3
+     - Clock from the entry (x 60 um, north edge) to ``u_state[0]`` A_CLK (x 1,789, y 91 um): 3,151 um of Manhattan reach against 2,853 um in the block, 297 um more. Section 10.4 costs all of it at the trunk's 0.37 ns a mm (0.11 ns), although only about half is trunk. The other 150 um lies below the tap, at about 0.7 ns a mm. That gives 0.16 ns, an insertion of about 2.17 ns (2.37 ns with a further level) against 2.7 ns, and by the section's own assumption a skew of 0.391 + 0.16 = 0.55 ns against 0.6 ns, half the margin stated
+     - Minor
+     - Section 10.4 takes the wire below the tap at the tree's rate. The clock check also runs on the clock-tree stage of the derivative's first layout, so that a skew above 0.5 ns is seen before routing
+     - ``make LEVEL=trk16 check-clock`` at every corner on the base and ECO revisions of the release run
+   * - V4
+     - Sixteen dumps in one cycle. No queue memory is needed: each slot's dump register waits, and the age matrix serves them by arrival, lowest lane and slot first within a cycle. A job takes 28 cycles (taken in step 0, written in step 27, the next taken in the following cycle), so the sixteenth is taken 421 cycles after the load and written at 448. An acquisition ahead adds 5 (453) and a record wait about 6 more, against a dump interval of 1,024 cycles, so the NCO load leaves about 565 cycles before the slot's next boundary, where it needs 12. A slot's register loads again only 1,024 cycles later and is cleared in step 1 of its job, within 427 cycles, so no dump is lost or overwritten, and the loop update's wait assertion (604 cycles) holds. The queued flag is taken when the request rises, from a running job, a waiting acquisition or any other full dump register, so all sixteen are flagged, a dump taken at once is not, and one that loads in the running job's write cycle waits one cycle and is flagged
+     - Remark
+     - None needed
+     - Bench ``+test=review`` and ``+test=collisions`` at four lanes, all 16 channels dumping within four cycles with the order-of-service check and the lane's overwrite assertion; ``FIGURE loop_update_cycles`` of ``+test=workload`` at four lanes
+   * - V5
+     - A BURST_PUSH naming channel 15 in the derivative and channel 12 in the block. The interface specification (sections 3.2 and 7) accepts 0 to 15 in the derivative and refuses 12 to 15 in the block with ERROR and STATUS bit 1, queueing nothing. The RTL does this: ``trk_regs`` refuses a push whose bits 3:0 are at least ``CHANNELS`` = 4 x ``LANES``, passed down from ``trk_top``, so 12 to 15 at three lanes and none at four. Channel 15 reaches slot 3 of ``u_lane[3]`` through bits 3:2 and 1:0, and the capture unit's busy vector and the order logic are sized by ``CHANNELS``
+     - Remark
+     - None needed
+     - Bench ``+test=collisions`` at three lanes (pushes to 12 to 15 refused) and at four lanes (a burst on channel 15 tracked, with channel 15 in its records)
+   * - V6
+     - Spare share of the delivered layout. The fixed outline holds 63 grid groups (46 in the block), 1,542 spares and ties. Section 10.6 estimates 51,700 delivered cells (2.98%) from the block's growth of 6.6% and needs at least 51,400. The SRAM inputs' hold cells are the same in both products, so the growth need not scale. If the derivative grows by the block's 2,743 cells (41,418 to 44,161), it delivers 51,215 cells and 3.01%, which ``make LEVEL=trk16 check-floorplan-final`` fails only after the release run. The floorplan check holds the derivative to the block's 46 groups, so a grid that lost 17 groups would pass it
+     - Moderate
+     - Before the layout runs, plan the grid for at most 59 groups (1,482 spares and ties, 2.89% of 51,215 cells), dropping places whose area a cluster or a neighbouring group already reaches within 200 um, and hold the derivative's floorplan check to its own group count
+     - Floorplan check of the derivative; ``make LEVEL=trk16 check-floorplan-final`` in the release run
+   * - V7
+     - Grid pitch against the reach, and the ties. At a pitch of 200 um a place between four groups lies at most 100 + 100 = 200 um of wire from one, as in the block, which adds 0.2 ns to an inv_1 and 0.45 ns to an o21ai_1 at the slow corner (section 7.1). A grid group has 23 tied inputs on 3 ties of at most 8 loads, so 63 groups and the clusters give 304 spare ties. The macros, orientations and pin edges are the block's, so the SRAM ties stay 267 on 2,036 pins with N = 8, L = 180 um and R = 110 um
+     - Remark
+     - None needed
+     - Floorplan check of the derivative (groups, ties and their loads, SRAM tie groups)
+   * - V8
+     - Scan chains on the larger die. Seven ``clk_core`` chains of 1,703 or 1,704 flip-flops differ by one (0.06% against 10%), and the ``hclk`` chain holds 204. No chain crosses a domain. The ``clk_core`` chains are about a fifth longer than the block's (9,983 hops in run 019, section 8.1), which changes no hop: at 25 MHz each hop has 40 ns less 0.2 ns uncertainty and at most 0.6 ns of skew, and its hold depends on its two leaves, with the margin of 0.07 ns. A chain load takes 1,704 shifts, 68.2 us
+     - Remark
+     - None needed
+     - ``make LEVEL=trk16 scan-sim`` on the final netlists of both revisions; sign-off hold in the shift mode at the slow and fast corners
+   * - V9
+     - IR drop on the derivative's grid. It keeps the block's straps: 30 TopMetal1 straps of each net, 1,512 um long, at 75.6 um. The current is about 1.20 times the block's, which gives the same current for each um of strap (1.20 x 27 / 30 / 1.084 = 1.00), so the drop between feeds 150 um apart stays about 0.03 mV. The drop of the rails and vias follows the current per area, 1.20 / 1.183 = 1.01 times the block's. Both ways give about 0.07% (0.8 mV) against 3% on each rail
+     - Remark
+     - None needed
+     - Sign-off static IR drop of the derivative's release run
+   * - V10
+     - Feed points of that run. Section 10.5 and the integration notes, section 9, count 30 x 10 = 300 feed points on each net. By the block's own count (integration notes, section 3) ``VDD`` has 243 = 27 x 9 but ``VSS`` only 244 of 28 x 9 = 252, because the straps over the southeast stack are cut, so the same rule gives fewer than 300 on ``VSS`` in the derivative. A source list written as the full lattice puts ``VSS`` sources where no strap is drawn
+     - Minor
+     - The derivative's supply sources are written from its drawn straps by the block's script, and both documents give the counts
+     - Sign-off static IR drop of the derivative's release run, with its supply sources
+   * - V11
+     - Late change on the four-lane base. ``rate_sum`` is formed from the CORDIC angle and the loop-state capture registers beside the ``u_state`` pins, and ``rate_new`` feeds the split sum, all inside the loop update. The southeast stack and its channels keep the block's geometry and the loop update stays at their mouths, so the paths into and out of ``rate_new`` see the block's placement, not the larger die. The loop-state channel is the block's (784.5 x 110 um), so its 10% (8,630 um2) stays free. The change is 194 mapped cells. Its ``k`` field crosses from the register unit to the loop update, about 12 spare buffers at 400 um (an estimate), and the block's change moved 10 cells (finding T8), about 220 of 300
+     - Remark
+     - None needed
+     - ``make LEVEL=trk16 check-rate`` on both revisions; ECO stage report of cells added and moved; sign-off of ``trk16-eco``
+   * - V12
+     - Time base across the die. ``u_meas.time_now``, registered beside the time pins (y 612 to 1,003 um), reaches ``u_capture.judge_time`` at the west edge (48 bits, about 2,100 um) and the dump registers of all 16 slots (16 bits) in one cycle each, 180 um farther than in the block. About 1.5 ns of wire and 1.7 ns of register and clock overhead leave about 4 ns. Section 10.3 lists only the sample bus among the broadcasts
+     - Remark
+     - None needed
+     - Sign-off setup of the derivative's release run
+   * - V13
+     - Records for every dump in the derivative: 16 records each 1,024 cycles (7.31 us) are 128 FIFO reads. At the four wait states that the interface allows a FIFO read, they take 640 ``hclk`` cycles (6.4 us, 88% of the slave's time, against 66% in the block). Interface specification, section 7, says only that firmware drains the FIFO sooner, and a slower reader loses whole, counted records
+     - Minor
+     - Interface specification, section 7, gives the read rate that CTRL bit 1 needs in each product (96 and 128 FIFO reads each 1,024 cycles)
+     - Bench ``+test=workload`` at four lanes with CTRL bit 1 set and a reader at four wait states, ``DROP_COUNT`` 0
+   * - V14
+     - Section 7 places the southeast stack at core width - 784.5 um, flush with the east core edge, while section 10.3 keeps the block's 60 um setback and gives x = 1,402.4 um on the derivative's die, core width - 844.5 um. A floorplan drawn from section 7 puts the stack, its channels and the loop update 60 um further east than the layouts have them
+     - Minor
+     - Section 7's table gives core width - 844.5 um and the setback
+     - Document change; floorplan check of both products
+   * - V15
+     - The integration notes give the block's clock as 1.921 ns of insertion and 0.294 ns of skew at the slow corner and its IR drop as 0.86 mV (0.07%), while section 10 of the design specification starts the derivative's estimates from run 025 (2.007 ns, 0.391 ns and 0.06%). The chip budgets the decimator's launch against the integration notes' figure, which then differs from the delivered block by 0.086 ns of insertion and 0.097 ns of spread
+     - Minor
+     - The integration notes take the delivered block's figures and name the run, and section 9 adds the derivative's when measured
+     - Document change; ``make check-clock`` of the block's release run
+
 2 Weaknesses of the testbench
 =============================
 
