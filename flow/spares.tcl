@@ -396,6 +396,7 @@ proc mean {places} {
 # A channel lies between two macros stacked at the same x. Its mouth is the
 # end that faces the core's middle, and the group takes a window of its
 # middle rows there, cut out of their blockages.
+set change_places {}
 set channel_index 0
 foreach channel $channels {
     lassign $channel low_name high_name low_x1 low_y2 low_x2 high_y1
@@ -433,6 +434,7 @@ foreach channel $channels {
     set center [list [expr {($window_x1 + $window_x2) / 2}] [expr {($bottom + $top) / 2}]]
     set cells  [spare_group $group $spare_channel_cells [clock_of [nearest_flop $center]]]
     place_rows $cells [list $window_x1 $bottom $window_x2 $top]
+    lappend change_places $center
     puts $report [format "group %-10s channel  %4d cells  in rows %.2f to %.2f um, x %.2f to %.2f um, beside %s" \
         $group [llength $cells] $bottom $top $window_x1 $window_x2 $low_name]
     incr channel_index
@@ -453,6 +455,7 @@ dict for {group spec} $spare_clusters {
     set like   [lindex [matching [dict get $spec clock]] 0]
     set cells  [spare_group $group [dict get $spec cells] [clock_of $like]]
     set placed [place_group $cells $anchor]
+    lappend change_places $placed
     if {$reserved_free} { cut_blockages [lindex $group_boxes end] }
     puts $report [format "group %-10s cluster  %4d cells  at (%7.1f %7.1f), %5.1f um from its anchor (%7.1f %7.1f), clock of %s" \
         $group [llength $cells] {*}$placed [distance $placed $anchor] {*}$anchor [plain [$like getName]]]
@@ -498,6 +501,15 @@ for {set column 0} {$column < $columns} {incr column} {
         if {$crowded} {
             puts $report [format "group %-10s dropped: its nearest free place (%.1f %.1f) is within half a pitch of another group" $group $x $y]
             continue
+        }
+        if {[info exists spare_grid_clear_of_change] && $spare_grid_clear_of_change} {
+            foreach other $change_places {
+                if {[distance [list $x $y] $other] < $spare_grid_pitch / 2} { set crowded 1 }
+            }
+            if {$crowded} {
+                puts $report [format "group %-10s dropped: its nearest free place (%.1f %.1f) is within half a pitch of a cluster or channel group" $group $x $y]
+                continue
+            }
         }
         set like  [nearest_free_flop [list $x $y]]
         set clock [[$like findITerm CLK] getNet]

@@ -13,6 +13,7 @@ UNITS = [
     ("Lane 0",            ["u_lane[0]"]),
     ("Lane 1",            ["u_lane[1]"]),
     ("Lane 2",            ["u_lane[2]"]),
+    ("Lane 3",            ["u_lane[3]"]),
     ("Window search",     ["u_search"]),
     ("Capture",           ["u_capture"]),
     ("Loop update",       ["u_loop"]),
@@ -364,7 +365,8 @@ def main():
     header = ["Unit", "Flops", "Clock network", "Clock pins", "Register data", "Combinational", "Macros",
               "Leakage", "Total", "Share"]
     rows = [[row, flops_in[row] or "-"] + [mw(table[row][group]) for group in GROUPS]
-            + [mw(unit_total[row]), percent(unit_total[row], total)] for row in UNIT_ROWS]
+            + [mw(unit_total[row]), percent(unit_total[row], total)] for row in UNIT_ROWS
+            if flops_in[row] or unit_total[row] or not row.startswith("Lane ")]
     rows.append(["Total", len(flops)] + [mw(group_total[group]) for group in GROUPS]
                 + [mw(unit_sum), percent(unit_sum, total)])
     out.append(rst_table("Power by unit (mW)", header, rows))

@@ -12,3 +12,13 @@ source flow/config/spares.tcl
 # the window is widened to hold them all; the block's 40 um left two cells to
 # the legalizer, which here put one outside the channel.
 set spare_channel_width 48.0
+
+# ============================================================================
+# Grid
+# ============================================================================
+# A grid point within half a pitch of a cluster or a channel group is dropped
+# as well, since that group already serves it. This keeps the spare share of
+# the larger die under 3%: 58 grid groups stay of the 63 that the block's
+# rule gives here, and the floorplan check holds the grid to them.
+set spare_grid_clear_of_change 1
+set spare_grid_min_groups      58
