@@ -429,7 +429,7 @@ sixteen-channel derivative are listed below.
    * - V3
      - Clock from the entry (x 60 um, north edge) to ``u_state[0]`` A_CLK (x 1,789, y 91 um): 3,151 um of Manhattan reach against 2,853 um in the block, 297 um more. Section 10.4 costs all of it at the trunk's 0.37 ns a mm (0.11 ns), although only about half is trunk. The other 150 um lies below the tap, at about 0.7 ns a mm. That gives 0.16 ns, an insertion of about 2.17 ns (2.37 ns with a further level) against 2.7 ns, and by the section's own assumption a skew of 0.391 + 0.16 = 0.55 ns against 0.6 ns, half the margin stated
      - Minor
-     - Section 10.4 takes the wire below the tap at the tree's rate. The clock check also runs on the clock-tree stage of the derivative's first layout, so that a skew above 0.5 ns is seen before routing
+     - Section 10.4 takes the wire below the tap at 0.7 ns a mm and gives an insertion of about 2.17 ns and a skew of about 0.55 ns, both estimates, and states that the clock check also runs on the derivative's clock-tree stage before routing, with its figures in run record 028
      - ``make LEVEL=trk16 check-clock`` at every corner on the base and ECO revisions of the release run
    * - V4
      - Sixteen dumps in one cycle. No queue memory is needed: each slot's dump register waits, and the age matrix serves them by arrival, lowest lane and slot first within a cycle. A job takes 28 cycles (taken in step 0, written in step 27, the next taken in the following cycle), so the sixteenth is taken 421 cycles after the load and written at 448. An acquisition ahead adds 5 (453) and a record wait about 6 more, against a dump interval of 1,024 cycles, so the NCO load leaves about 565 cycles before the slot's next boundary, where it needs 12. A slot's register loads again only 1,024 cycles later and is cleared in step 1 of its job, within 427 cycles, so no dump is lost or overwritten, and the loop update's wait assertion (604 cycles) holds. The queued flag is taken when the request rises, from a running job, a waiting acquisition or any other full dump register, so all sixteen are flagged, a dump taken at once is not, and one that loads in the running job's write cycle waits one cycle and is flagged
@@ -444,7 +444,7 @@ sixteen-channel derivative are listed below.
    * - V6
      - Spare share of the delivered layout. The fixed outline holds 63 grid groups (46 in the block), 1,542 spares and ties. Section 10.6 estimates 51,700 delivered cells (2.98%) from the block's growth of 6.6% and needs at least 51,400. The SRAM inputs' hold cells are the same in both products, so the growth need not scale. If the derivative grows by the block's 2,743 cells (41,418 to 44,161), it delivers 51,215 cells and 3.01%, which ``make LEVEL=trk16 check-floorplan-final`` fails only after the release run. The floorplan check holds the derivative to the block's 46 groups, so a grid that lost 17 groups would pass it
      - Moderate
-     - Before the layout runs, plan the grid for at most 59 groups (1,482 spares and ties, 2.89% of 51,215 cells), dropping places whose area a cluster or a neighbouring group already reaches within 200 um, and hold the derivative's floorplan check to its own group count
+     - Taken in the flow: the derivative alone drops a grid point within half a pitch (100 um across and up) of a cluster or channel group. Its placement then holds 61 grid groups and 1,512 spares and ties, 3.12% of 48,391 placed cells, and the share at delivery is about 2.9% (2.96% with the block's 2,743 cells of growth), an estimate. The floorplan check holds the grid to at least 58 groups, to be raised to 61 (section 10.6)
      - Floorplan check of the derivative; ``make LEVEL=trk16 check-floorplan-final`` in the release run
    * - V7
      - Grid pitch against the reach, and the ties. At a pitch of 200 um a place between four groups lies at most 100 + 100 = 200 um of wire from one, as in the block, which adds 0.2 ns to an inv_1 and 0.45 ns to an o21ai_1 at the slow corner (section 7.1). A grid group has 23 tied inputs on 3 ties of at most 8 loads, so 63 groups and the clusters give 304 spare ties. The macros, orientations and pin edges are the block's, so the SRAM ties stay 267 on 2,036 pins with N = 8, L = 180 um and R = 110 um
@@ -464,7 +464,7 @@ sixteen-channel derivative are listed below.
    * - V10
      - Feed points of that run. Section 10.5 and the integration notes, section 9, count 30 x 10 = 300 feed points on each net. By the block's own count (integration notes, section 3) ``VDD`` has 243 = 27 x 9 but ``VSS`` only 244 of 28 x 9 = 252, because the straps over the southeast stack are cut, so the same rule gives fewer than 300 on ``VSS`` in the derivative. A source list written as the full lattice puts ``VSS`` sources where no strap is drawn
      - Minor
-     - The derivative's supply sources are written from its drawn straps by the block's script, and both documents give the counts
+     - None needed. The derivative's supply sources were written by the block's script from the TopMetal1 straps drawn in its placed layout, which keeps only points on a drawn strap. None of its 30 straps of each net is cut, so both nets have 300 points. The block's 244 on ``VSS`` come from a 28th strap, near the east core edge, that is drawn only in part, not from straps cut over the southeast stack. Section 10.5 and the integration notes, sections 3 and 9, now give these counts
      - Sign-off static IR drop of the derivative's release run, with its supply sources
    * - V11
      - Late change on the four-lane base. ``rate_sum`` is formed from the CORDIC angle and the loop-state capture registers beside the ``u_state`` pins, and ``rate_new`` feeds the split sum, all inside the loop update. The southeast stack and its channels keep the block's geometry and the loop update stays at their mouths, so the paths into and out of ``rate_new`` see the block's placement, not the larger die. The loop-state channel is the block's (784.5 x 110 um), so its 10% (8,630 um2) stays free. The change is 194 mapped cells. Its ``k`` field crosses from the register unit to the loop update, about 12 spare buffers at 400 um (an estimate), and the block's change moved 10 cells (finding T8), about 220 of 300
@@ -479,17 +479,17 @@ sixteen-channel derivative are listed below.
    * - V13
      - Records for every dump in the derivative: 16 records each 1,024 cycles (7.31 us) are 128 FIFO reads. At the four wait states that the interface allows a FIFO read, they take 640 ``hclk`` cycles (6.4 us, 88% of the slave's time, against 66% in the block). Interface specification, section 7, says only that firmware drains the FIFO sooner, and a slower reader loses whole, counted records
      - Minor
-     - Interface specification, section 7, gives the read rate that CTRL bit 1 needs in each product (96 and 128 FIFO reads each 1,024 cycles)
-     - Bench ``+test=workload`` at four lanes with CTRL bit 1 set and a reader at four wait states, ``DROP_COUNT`` 0
+     - Interface specification, section 7, gives the read rate that CTRL bit 1 needs in each product (96 and 128 FIFO reads each 1,024 cycles, 65.6% and 87.5% of the slave's time at four wait states), and section 3.1 refers to it
+     - Bench ``+test=workload`` at four lanes with CTRL bit 1 set, ``DROP_COUNT`` 0, every FIFO read held to at most four wait states
    * - V14
      - Section 7 places the southeast stack at core width - 784.5 um, flush with the east core edge, while section 10.3 keeps the block's 60 um setback and gives x = 1,402.4 um on the derivative's die, core width - 844.5 um. A floorplan drawn from section 7 puts the stack, its channels and the loop update 60 um further east than the layouts have them
      - Minor
-     - Section 7's table gives core width - 844.5 um and the setback
+     - Section 7 gives the southeast stack at core width - 844.5 um and its 60 um setback, as the floorplan settings have it for both products
      - Document change; floorplan check of both products
    * - V15
      - The integration notes give the block's clock as 1.921 ns of insertion and 0.294 ns of skew at the slow corner and its IR drop as 0.86 mV (0.07%), while section 10 of the design specification starts the derivative's estimates from run 025 (2.007 ns, 0.391 ns and 0.06%). The chip budgets the decimator's launch against the integration notes' figure, which then differs from the delivered block by 0.086 ns of insertion and 0.097 ns of spread
      - Minor
-     - The integration notes take the delivered block's figures and name the run, and section 9 adds the derivative's when measured
+     - Integration notes, sections 3 and 4: the release 1.4 figures of run 025 (insertion 2.007 ns, skew 0.391 ns, IR drop 0.06%, with the run's power for the feed pitch). Section 9 says that the derivative's figures come from its own release run
      - Document change; ``make check-clock`` of the block's release run
 
 2 Weaknesses of the testbench

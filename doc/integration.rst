@@ -11,9 +11,10 @@ Jostaberry-TRK integration notes
 
 Jostaberry-TRK is delivered as one hard block, ``trk_top``, in IHP SG13G2,
 in two revisions that share one outline, one pin map and one power grid
-(section 7). It holds about 42,600 standard cells and nine SRAM macros, is
-routed on Metal1 to Metal5, and brings its supplies out on TopMetal1.
-TopMetal2 is left to the chip. The outline is given below.
+(section 7). Its base revision holds 44,161 placed standard cells and nine
+SRAM macros (release 1.4, run 025). It is routed on Metal1 to Metal5 and
+brings its supplies out on TopMetal1. TopMetal2 is left to the chip. The
+outline is given below.
 
 .. table:: Outline
 
@@ -65,28 +66,32 @@ The port budgets are those of the requirements: 2.5 ns on the sample bus,
 The straps run north to south, 3.2 um wide, with one strap of each net every
 75.6 um (27 of ``VDD`` and 28 of ``VSS``). The first ``VSS`` strap is
 centred at x = 44.34 um and the first ``VDD`` strap 7.2 um east of it. The
-straps over the southeast SRAM stack are cut where the stack's own grid
-takes over, so a chip strap finds a block strap under it only where one is
-drawn.
+28th ``VSS`` strap stands off that pitch at x = 2,039.78 um, near the east
+core edge, and is drawn only in part, so a chip strap finds a block strap
+under it only where one is drawn.
 
 The chip feeds the block from horizontal TopMetal2 straps that cross these
 TopMetal1 straps, with a via at each crossing of the same net. The
 sign-off IR-drop run places its feed points there. It assumes ``VDD`` and
 ``VSS`` straps that alternate, each net at a pitch of 150 um, the first
-``VDD`` strap at y = 50 um and the first ``VSS`` strap at y = 125 um. That
-gives 243 feed points on ``VDD`` and 244 on ``VSS``, listed in the sign-off
-configuration and written by ``scripts/power_sources.py``.
+``VDD`` strap at y = 50 um and the first ``VSS`` strap at y = 125 um. Nine
+chip straps of each net then cross the die. The sign-off supply sources are
+written by ``scripts/power_sources.py`` from the TopMetal1 straps drawn in
+the layout, keeping only points that lie on a drawn strap. That gives 243
+feed points on ``VDD`` (27 x 9) and 244 on ``VSS``, nine on each of the 27
+straps on the pitch and one on the 28th.
 
 The pitch is derived from the TopMetal1 share of the drop. The block draws
-75.3 mW at the typical corner on the testbench's workload (63 mA at 1.2 V),
-shared by 27 straps of 1,395 um, which is 1.7 uA for each um of strap. A
-TopMetal1 strap of 3.2 um at 0.021 ohm a square has 6.6 mohm for each um,
-and between feeds p apart its drop peaks midway at i r p^2 / 8. At p = 150
-um that is 0.03 mV, so the pitch is free for the chip to choose from its
-own needs. The block's own drop comes from its Metal1 rails and vias:
-sign-off read 0.86 mV (0.07%) from these feed points, the block's IR share
-against the 3% limit of each rail. The chip's TopMetal2 grid and pads add
-their own drop on top, and the chip must budget that separately.
+48.79 mW at the typical corner on the testbench's workload (41 mA at 1.2 V,
+release 1.4, run 025), shared by 27 straps of 1,395 um, which is 1.1 uA for
+each um of strap. A TopMetal1 strap of 3.2 um at 0.021 ohm a square has 6.6
+mohm for each um, and between feeds p apart its drop peaks midway at
+i r p^2 / 8. At p = 150 um that is 0.02 mV, so the pitch is free for the chip to
+choose from its own needs. The block's own drop comes from its Metal1 rails
+and vias: the release 1.4 sign-off read a static IR drop of 0.06% from these
+feed points (run 025), the block's IR share against the 3% limit of each
+rail. The chip's TopMetal2 grid and pads add their own drop on top, and the
+chip must budget that separately.
 
 TopMetal2 straps over the block must follow TM2.bR of the kit: where a
 strap is wider than 5 um and runs beside another for over 50 um, the two
@@ -98,30 +103,30 @@ meets it with room to spare.
 
 ``clk_core`` enters at the north edge, 60 um from the west corner. A trunk
 of ``sg13g2_buf_16`` cells on Metal4 and Metal5, at twice the default width
-and spacing, carries it to a tap near the centroid of its 8,935 sinks, and
-the tree below the tap reaches every register and SRAM clock pin. ``hclk``
+and spacing, carries it to a tap near the centroid of its sinks, and the
+tree below the tap reaches every register and SRAM clock pin. ``hclk``
 enters at x = 1,288 um on the north edge and has its own tree. The two
 clocks are asynchronous.
 
-Insertion delay and skew of ``clk_core`` on the routed base revision, over
-every register and SRAM clock pin without derates, are listed below
-(``make check-clock``). Both modes give the same figures. The ECO revision
-adds seven flops to existing leaves and changes no clock cell; its figures
-are given in the ECO run record.
+Insertion delay and skew of ``clk_core`` on the routed layouts of release
+1.4, over every register and SRAM clock pin without derates, are listed
+below (``make check-clock``, run 025). The check ran in both modes at the
+slow, typical and fast corners and met the limits at each. Run 025 records
+the slow corner's figures, which the chip budgets against. The ECO revision
+adds seven flops to existing leaves and changes no clock cell.
 
-.. table:: clk_core insertion and skew, base revision
+.. table:: clk_core insertion and skew at the slow corner, run 025
 
-   ======== =============== ========== ============
-   Corner   Insertion (ns)  Skew (ns)  Limits (ns)
-   ======== =============== ========== ============
-   slow     1.921           0.294      2.7 and 0.6
-   typ      1.233           0.200      2.7 and 0.6
-   fast     0.860           0.154      2.7 and 0.6
-   ======== =============== ========== ============
+   ============== ======== ============ =======
+   Figure         Base     ECO revision Limit
+   ============== ======== ============ =======
+   Insertion      2.007 ns 2.007 ns     2.7 ns
+   Skew           0.391 ns 0.391 ns     0.6 ns
+   ============== ======== ============ =======
 
 The decimator's launch into ``smp_i``, ``smp_q`` and ``smp_valid`` is
 budgeted against the slow-corner insertion delay, which the chip must
-match within the spread of 0.294 ns.
+match within the spread of 0.391 ns.
 
 5 Modes and timing views
 ========================
@@ -312,11 +317,13 @@ The TopMetal1 straps keep the block's width, pitch and offsets, with the
 first ``VSS`` strap at x = 44.34 um and the first ``VDD`` strap 7.2 um east
 of it. The chip feeds them by the rule of section 3: ``VDD`` and ``VSS``
 TopMetal2 straps that alternate, each net at a pitch of 150 um from y = 50
-um and y = 125 um. Ten chip straps of each net then cross the die, which
-gives 300 feed points on ``VDD`` and 300 on ``VSS``. The current for each um
-of strap is about the block's (design specification, section 10.5), so the
-choice of pitch in section 3 holds for the derivative, and TM2.bR is met as
-there.
+um and y = 125 um. Ten chip straps of each net then cross the die. The
+derivative's sign-off supply sources are written by the same script from the
+straps drawn in its placed layout. None of its straps is cut, so every
+crossing lies on a drawn strap, which gives 300 feed points on ``VDD`` and
+300 on ``VSS`` (30 x 10 each). The current for each um of strap is about the
+block's (design specification, section 10.5), so the choice of pitch in
+section 3 holds for the derivative, and TM2.bR is met as there.
 
 The hand-off views are those of section 8 (GDS, LEF abstract, Liberty of
 each corner, final netlist, SPEF of each corner and SDC of each mode), built

@@ -158,7 +158,8 @@ A read of FIFO_LO or FIFO_HI takes at most four wait states. When no entry is
 available, both answer ERROR and nothing is popped. A FIFO read that is cut
 by a reset of the crossing answers ERROR. Firmware reads each
 entry as FIFO_LO then FIFO_HI, and reads the four entries of a record in
-order.
+order. With a record for every dump (CTRL bit 1), firmware must read at
+the rate that section 7 gives for the product.
 
 3.2 Core-domain registers
 -------------------------
@@ -482,11 +483,25 @@ ID reads 0x4A54524B in both. What differs is given below.
    Bursts tracked at once              12                   16
    Records for every dump (CTRL bit 1) Up to 12 in each     Up to 16 in each
                                        dump interval        dump interval
+   FIFO reads for every dump, each     Up to 96             Up to 128
+   1,024 cycles
+   AHB slave time of those reads at    65.6%                87.5%
+   four wait states
+   Dump intervals that the FIFO holds  5                    4
    =================================== ==================== ==========================
 
-With a record for every dump, the FIFO of 64 records holds the records of
-at most four dump intervals of the derivative, against five of the block,
-so firmware drains it sooner.
+With a record for every dump, each channel that tracks a burst gives one
+record in each dump interval of 1,024 cycles (7.31 us, 731 ``hclk`` cycles).
+A record is four entries, read as eight FIFO reads, so with every channel
+tracking, firmware keeps up only if it makes 96 FIFO reads in each interval
+in the block and 128 in the derivative. At the four wait states that a FIFO
+read may take (section 3.1), each read holds the slave for five ``hclk``
+cycles, so these reads take 480 and 640 ``hclk`` cycles, 65.6% and 87.5% of
+the slave's time. In the derivative that leaves about 91 ``hclk`` cycles of
+each interval for every other access to the block. The FIFO of 64 records
+holds the records of four dump intervals of the derivative and five of the
+block. A slower reader fills it, and each record that then finds it full is
+dropped whole and counted (section 6.5).
 
 A channel number is carried only by a write to BURST_PUSH, and every
 other channel number inside the block comes from a burst that was queued.

@@ -544,17 +544,20 @@ utilization but never lower it below 52%.
 Macros keep orientation R0 or MX, so their pins lie on one long edge, which
 faces the logic that they serve. They block Metal1 to Metal4, and no
 vertical signal layer lies above them, so they are placed in three stacks
-against the south and east edges and the centre stays open. The first
-positions, from the core's lower-left corner, are given below.
+against the south and east edges and the centre stays open. The southeast
+stack stands 60 um in from the east core edge. That strip holds no cells,
+and the wires from the loop update to the far ends of the southeast channels
+run round the stack through it. The positions in um from the core's
+lower-left corner, the same in both products, are given below.
 
 .. table:: Macro stacks
 
    ========== ===================== ================================================
    Stack      x                     Macros, orientation, lower-left y
    ========== ===================== ================================================
-   Southeast  core width - 784.5    u_state[0] MX 0, u_state[1] R0 174.4,
-                                    u_state[2] MX 238.8, u_pred[0] R0 413.1,
-                                    u_pred[1] MX 477.5
+   Southeast  core width - 844.5    u_state[0] MX 0, u_state[1] R0 174.4,
+                                    u_state[2] MX 238.7, u_pred[0] R0 413.1,
+                                    u_pred[1] MX 477.4
    Southwest  0                     u_bank[0] MX 0, u_bank[1] MX 247.0
    Northeast  core width - 702.8    u_fifo[1] R0 core height - 383.9,
                                     u_fifo[0] R0 core height - 137.0
@@ -934,10 +937,11 @@ margins are rounded up to the site (0.48 um) and row (3.78 um) grid. A die
 rows, and the width is the whole number of sites nearest to the area, so the
 die is 1.503 wide to 1 tall. It lies within the limit of 3,450,000 um2 and
 2.6% above the estimate of about 3.35 mm2, because a lane adds more than the
-150,000 um2 first assumed. On the fixed outline the spare grid holds more
-groups (section 10.6), 1,542 spare cells and ties of 17,745 um2, which gives
-a starting utilization of 52.03%. The outline is fixed before closure, and
-the floorplan check holds it by the block's rule.
+150,000 um2 first assumed. On the fixed outline the block's spare rules
+gave 63 grid groups, 1,542 spare cells and ties of 17,745 um2, and a
+starting utilization of 52.03% (run 026b). The derivative's own grid rule
+(section 10.6) drops two of those groups. The outline is fixed before
+closure, and the floorplan check holds it by the block's rule.
 
 10.3 Floorplan
 --------------
@@ -996,10 +1000,17 @@ so it runs from the capture unit to all four lanes within one cycle.
 The clock plan is that of section 8 with the same settings. ``clk_core``
 enters at the northwest corner, and a trunk of ``sg13g2_buf_16`` cells, one
 at least every 600 um, carries it to a tap near the centroid of its sinks.
-The larger core adds 180 um in x and 117 um in y to the reach from the entry
-to the farthest southeast macro, about 300 um of wire, where the plan
-allowed 150 um. The insertion delay is estimated below from the block's
-measured figures and the delay of its trunk.
+The farthest sink is the clock pin of ``u_state[0]`` (x 1,789 um, y 91 um on
+the die). Its Manhattan reach from the entry (x 60 um, north edge) is 3,151
+um, against 2,853 um in the block, so the larger core adds 297 um, where the
+plan allowed 150 um. The trunk grows by about half of that, since its tap
+follows the sinks' centroid, and at about 1,520 um it keeps three segments
+of less than 600 um. The other half lies below the tap, where the tree's
+smaller buffers drive it at about 0.7 ns a mm, the rate of a net buffered
+with ``sg13g2_buf_4`` every 400 um on Metal3 and Metal4 at the slow corner
+(about 0.28 ns a stage, from the kit's Liberty and the layers' resistance
+and capacitance, with the capacitance 12% higher). The insertion delay is
+estimated below from the block's measured figures and these rates.
 
 .. table:: clk_core insertion estimate of the derivative
 
@@ -1011,21 +1022,22 @@ measured figures and the delay of its trunk.
                                    of about 457 um
    Trunk delay, port to tap output 0.508 ns, 0.37 ns a mm      Run 024c, slow,
                                                                without derates
-   Added reach                     180 + 117 = about 300 um    Outline
-   Added delay                     about 0.11 ns               Estimate
-   Insertion, slow                 about 2.12 ns (at most 2.7) Estimate
-   Skew, slow                      at most about 0.50 ns       Estimate
-                                   (at most 0.6)
+   Added reach to ``u_state[0]``   3,151 - 2,853 = 297 um      Outline
+   Added trunk                     about 150 um, 0.06 ns       Estimate
+   Added wire below the tap        about 150 um, 0.10 ns       Estimate
+   Added delay                     about 0.16 ns               Estimate
+   Insertion, slow                 about 2.17 ns (at most 2.7) Estimate
+   Skew, slow                      about 0.55 ns (at most 0.6) Estimate
    =============================== =========================== ===============
 
-The trunk grows by about half the added reach, since its tap follows the
-sinks' centroid, so at about 1,520 um it keeps three segments of less than
-600 um. Wire driven by the tree's smaller buffers is slower than the
-trunk's, but a whole further tree level, about 0.2 ns at the slow corner
-(run 024c), would still leave the insertion near 2.3 ns. The skew bound
-assumes that the added delay falls on the latest sink alone. Both figures
-are estimates, and the derivative's release run measures them (``make
-check-clock``).
+A whole further tree level, about 0.2 ns at the slow corner (run 024c),
+would give an insertion of about 2.37 ns. The skew estimate assumes that the
+added delay falls on the latest sink alone, which leaves 0.05 ns of the
+limit. Both figures are estimates. The clock check is therefore also run on
+the layout of the derivative's clock-tree stage, before routing, so that a
+skew near the limit is seen before the layout is routed. Run record 028 will
+give that check's figures. The routed layouts of the derivative's release
+run give the figures that count (``make check-clock``).
 
 10.5 Power grid
 ---------------
@@ -1036,8 +1048,13 @@ um, and Metal5 straps across the macros. The core holds 30 straps of each
 net (the block 27 of ``VDD`` and 28 of ``VSS``), each 1,512 um long against
 1,394.82 um, counted in the sizing run's grid. The chip feeds the straps
 where its TopMetal2 straps cross them (integration notes, section 3), and
-the same strap rule gives ten chip straps of each net over the die and 300
-feed points on each net.
+the same strap rule puts ten chip straps of each net over the die. The
+sign-off supply sources of the derivative are written by the block's script
+from the TopMetal1 straps drawn in its placed layout, and keep only points
+that lie on a drawn strap. None of the derivative's straps is cut, so each
+net has 30 x 10 = 300 feed points. The block has 243 on ``VDD`` and 244 on
+``VSS``, because its 28th ``VSS`` strap, near the east core edge, is drawn
+only in part (integration notes, section 3).
 
 The block's static IR drop is 0.06% (run 025). The derivative draws about
 1.20 times the block's current, taken as the ratio of standard-cell area at
@@ -1053,12 +1070,16 @@ the drop.
 -------------------------
 
 The spare plan is that of section 7.1 over the whole die, with the same
-types, clusters, grid pitch, ties and rules. The loop-state channel groups
-take a window 48 um wide instead of 40 um, because their 30 cells fill about
-46 um of each of their two rows, and with 40 um the legalizer moved one of
-them out of the channel. The plans of both products are given below, from
-run 025 for the block and from the sizing run on the fixed outline for the
-derivative.
+types, clusters, grid pitch, ties and rules, and one rule more for the grid.
+A grid point whose nearest free place lies within half a pitch (100 um) of a
+cluster or a loop-state channel group is dropped as well, since that group
+already serves it. The distance is taken across and up, as the reach of
+section 7.1 is. Only the derivative turns this rule on, so the block's grid
+is unchanged. The loop-state channel groups take a window 48 um wide instead
+of 40 um, because their 30 cells fill about 46 um of each of their two rows,
+and with 40 um the legalizer moved one of them out of the channel. The plans
+of both products are given below, from run 025 for the block and from the
+derivative's placement with the rule above, which no run record holds yet.
 
 .. table:: Spare cells of both products
 
@@ -1067,23 +1088,30 @@ derivative.
    ================================= ============== =====================
    Clusters                          5              5
    Loop-state channel groups, window 2, 40 um       2, 48 um
-   Grid groups at a 200 um pitch     46             63
-   Spare cells                       1,034          1,238
-   Spare ties                        253            304
-   Spare cells and ties              1,287          1,542
-   Placed cells at placement         41,418 (3.11%) 48,472 (3.18%)
-   Placed cells, delivered           44,161 (2.91%) about 51,700 (2.98%),
+   Grid groups at a 200 um pitch     46             61
+   Grid groups dropped beside        \-             2
+   clusters
+   Spare cells                       1,034          1,214
+   Spare ties                        253            298
+   Spare cells and ties              1,287          1,512
+   Placed cells at placement         41,418 (3.11%) 48,391 (3.12%)
+   Placed cells, delivered           44,161 (2.91%) about 51,600 (2.93%),
                                                     an estimate
    ================================= ============== =====================
 
 The 3% limit is taken on the delivered layout, whose cell count grows by
-repair and the clock tree. The block grew 6.6% from placement to its
-delivered layout, which would give the derivative about 51,700 placed cells
-and a share of 2.98%, an estimate. The limit holds if the delivered layout
-has at least 51,400 placed cells. The delivered figure comes from the
-derivative's release run. The floorplan check holds the derivative to at
-least the block's 46 grid groups. The SRAM ties follow section 7.2, with 267
-ties on the same 2,036 pins (run record 026).
+repair and the clock tree. The block grew 6.6% (2,743 cells) from placement
+to its delivered layout. The same growth would give the derivative about
+51,600 placed cells and a share of 2.93%, and the same number of cells would
+give 51,134 and 2.96%, so the share is expected near 2.9%, an estimate. The
+limit holds if the delivered layout has at least 50,400 placed cells, 2,009
+more than at placement. The delivered figure comes from the derivative's
+release run. By the kit's cell sizes the two grid groups fewer hold 381 um2
+of cells and ties, so the starting utilization falls from 52.03% to 52.02%,
+still above the 52% of section 7. The floorplan check holds the derivative's
+grid to at least 58 groups, and that bound is to be raised to the 61 of this
+plan. The SRAM ties follow section 7.2, with 267 ties on the same 2,036 pins
+(run record 026).
 
 10.7 Scan chains
 ----------------
