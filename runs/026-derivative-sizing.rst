@@ -49,8 +49,8 @@ The die is 2.6% above the plan's estimate of about 3.35 mm2, within the
 ===============
 
 On the fixed outline (run 026b) the spare grid at its 200 um pitch holds 63
-groups instead of 52, since fewer grid points fall on macros, so the spare
-cells and ties come to 1,542 (17,745 um2) and the starting utilization to
+groups, more than on the provisional outline, so the spare cells and ties
+come to 1,542 (17,745 um2) and the starting utilization to
 52.03%. The floorplan check now counts spare cells and ties in the starting
 utilization, as the rule for the derivative says.
 
