@@ -331,8 +331,8 @@ index dc3e72f..e4262b6 100644
 +++ b/tb/trk_bench_tests.svh
 @@ -47,6 +47,8 @@
  
-     // Twelve bursts on the twelve channels, preambles 4,160 cycles apart and
-     // 64 intervals each, every dump recorded. It is also the power workload.
+     // One burst on each channel, preambles 4,160 cycles apart and 64 intervals
+     // each, every dump recorded. It is also the power workload.
 +    // LOOP_CFG keeps its reset value, so the rate clamp is at k = 7, where no
 +    // update clamps and every record must equal the base revision's.
      task test_workload();

@@ -45,8 +45,8 @@
     // Workload
     // ======================================================================
 
-    // Twelve bursts on the twelve channels, preambles 4,160 cycles apart and
-    // 64 intervals each, every dump recorded. It is also the power workload.
+    // One burst on each channel, preambles 4,160 cycles apart and 64 intervals
+    // each, every dump recorded. It is also the power workload.
     task test_workload();
       logic [47:0] start;
       logic [47:0] epochs [CHANNELS];
@@ -217,7 +217,7 @@
       end
     endtask
 
-    // R4: all twelve channels with payloads that start on one sample modulo
+    // R4: a burst on every channel, the payloads starting on one sample modulo
     // 256, so that they all dump within four cycles. The samples are zero while
     // a preamble is captured, which makes every search pick its first
     // hypothesis and aligns the payloads, and random after that.
@@ -437,54 +437,69 @@
       end
     endtask
 
-    // Channels 12 to 15 lie beyond the last lane. Each push to them is refused
-    // behind a queued burst of channel 11, with an epoch in that burst's
-    // preamble, so that a burst queued by mistake would be missed behind the
-    // busy capture unit and give a record.
+    // Channels 12 to 15 are those of lane 3. Each is pushed behind a queued
+    // burst of channel 11, with an epoch in that burst's preamble. With three
+    // lanes the push is refused, and a burst queued by mistake would be missed
+    // behind the busy capture unit and give a record. With four lanes each
+    // push is queued and holds its satellite, and the burst is missed there
+    // with reason 2.
     task test_channel_range();
       logic [47:0] epoch;
       logic [31:0] missed;
       int          queued;
+      int          level;
 
       reg_read(MISSED_COUNT, missed);
       set_ctrl(32'h2);
       epoch = sample_epoch(9000);
-      schedule(CHANNELS - 1, 51, epoch, 3, 7, 1, random_doppler(), 300, 2.0);
+      schedule(3 * SLOTS - 1, 51, epoch, 3, 7, 1, random_doppler(), 300, 2.0);
       reg_expect(STATUS, 32'h100, "push to channel 11", 32'hf0f);
+      level = 1;
 
-      for (int c = CHANNELS; c < 16; c++) begin
+      for (int c = 3 * SLOTS; c < 4 * SLOTS; c++) begin
         int sat;
-        sat    = 52 + c - CHANNELS;
+        bit exists;
+        sat    = 52 + c - 3 * SLOTS;
+        exists = c < CHANNELS;
         queued = model.bursts.size();
-        commit(sat, make_prediction(epoch + 48'(400 * (c - CHANNELS + 1)), random_doppler(),
+        commit(sat, make_prediction(epoch + 48'(400 * (c - 3 * SLOTS + 1)), random_doppler(),
                                     24'h0, 16'd6));
         push(c, sat, 3);
-        if (model.bursts.size() != queued)
-          fail($sformatf("model: push to channel %0d queued a burst", c));
-        reg_expect(STATUS, 32'h102, $sformatf("push to channel %0d", c), 32'hf0f);
-        reg_write(STATUS, 32'h2);
+        if (exists) begin
+          level++;
+          if (model.bursts.size() != queued + 1)
+            fail($sformatf("model: push to channel %0d queued no burst", c));
+          reg_expect(STATUS, 32'(level) << 8, $sformatf("push to channel %0d", c), 32'hf0f);
+        end else begin
+          if (model.bursts.size() != queued)
+            fail($sformatf("model: push to channel %0d queued a burst", c));
+          reg_expect(STATUS, 32'h102, $sformatf("push to channel %0d", c), 32'hf0f);
+          reg_write(STATUS, 32'h2);
+        end
 
-        // the satellite stays free, so its prediction can still change
-        commit(sat, make_prediction(epoch + 48'(400 * (c - CHANNELS + 1)), random_doppler(),
-                                    24'h0, 16'd6));
+        // the satellite stays free unless its burst was queued
+        commit(sat, make_prediction(epoch + 48'(400 * (c - 3 * SLOTS + 1)), random_doppler(),
+                                    24'h0, 16'd6), exists);
+        if (exists) check_status_flag(0, $sformatf("commit behind the push to channel %0d", c));
       end
 
       set_ctrl(32'h3);
       evaluate_now();
-      reg_expect(MISSED_COUNT, missed, "channels 12 to 15, MISSED_COUNT");
+      reg_expect(MISSED_COUNT, missed + 32'(level - 1), "channels 12 to 15, MISSED_COUNT");
+      if (level > 1) check_status_flag(2, "channels 12 to 15 missed behind channel 11");
       reg_expect(STATUS, 32'h0, "channels 12 to 15 after the burst of channel 11");
       reg_expect(SAT_VALID_HI, 32'h0008_0000, "channels 12 to 15, SAT_VALID_HI", 32'h00f8_0000);
     endtask
 
     // Dumps are served in order of arrival. The payloads are offset so that
-    // the twelve channels dump a few cycles apart in the order below, and the
-    // bursts start in channel order, so every start adds its channel to that
-    // order and the waiting dumps meet in new pairs, in one lane and across
-    // lanes, with the lower channel ahead and behind. Silent preambles make
-    // each search take its first hypothesis, so the offset follows from the
-    // delay.
+    // the channels dump a few cycles apart in the order below, less the
+    // channels that the block lacks, and the bursts start in channel order,
+    // so every start adds its channel to that order and the waiting dumps meet
+    // in new pairs, in one lane and across lanes, with the lower channel ahead
+    // and behind. Silent preambles make each search take its first
+    // hypothesis, so the offset follows from the delay.
     task test_arrival_order();
-      int          order [CHANNELS] = '{1, 0, 5, 4, 10, 11, 6, 7, 8, 3, 9, 2};
+      int          order [16] = '{1, 0, 5, 4, 13, 12, 10, 11, 6, 7, 14, 8, 3, 15, 9, 2};
       int          offset [CHANNELS];
       int          arrival;
       logic [47:0] start;
@@ -492,6 +507,7 @@
 
       arrival = -1;
       foreach (order[p]) begin
+        if (order[p] >= CHANNELS) continue;
         arrival++;
         while (arrival % SLOTS != order[p] % SLOTS) arrival++;
         offset[order[p]] = arrival / SLOTS;
@@ -583,7 +599,8 @@
     endtask
 
     // A core reset while every slot of two lanes tracks leaves no slot
-    // running: no loop-state write and no record follow it.
+    // running: no loop-state write and no record follow it. The first and
+    // the last two lanes are taken, which covers every lane.
     task reset_all_slots(int lane);
       logic [47:0] start;
       logic [31:0] data;
@@ -817,7 +834,7 @@
       traffic(0, busy);
       evaluate_now();
       reset_all_slots(0);
-      reset_all_slots(1);
+      reset_all_slots(LANES - 2);
       set_ctrl(32'h3);
 
       // hresetn alone in mid-traffic: the core keeps tracking, records made

@@ -2,6 +2,12 @@
 // trk_model_pkg.sv : untimed reference model of the tracker
 // ----------------------------------------------------------------------------
 
+// Correlator lanes, as the RTL takes them: 3 unless the design description
+// defines TRK_LANES.
+`ifndef TRK_LANES
+`define TRK_LANES 3
+`endif
+
 package trk_model_pkg;
 
   // ========================================================================
@@ -9,7 +15,7 @@ package trk_model_pkg;
   // ========================================================================
 
   localparam int SATS        = 64;
-  localparam int LANES       = 3;
+  localparam int LANES       = `TRK_LANES;
   localparam int SLOTS       = 4;
   localparam int CHANNELS    = LANES * SLOTS;
   localparam int PREAMBLE    = 1024;
@@ -410,8 +416,8 @@ package trk_model_pkg;
   // ========================================================================
 
   // Samples between an event and the latest point at which the block can act
-  // on it: the loop update queue (12 jobs of 28 cycles) plus transport, with
-  // margin.
+  // on it: the longest loop update queue (an acquisition and one job for each
+  // channel, 28 cycles each, 119 samples with four lanes) plus transport.
   localparam int LATENCY = 160;
 
   // Samples from a burst reaching the queue head to its first judgement: the
