@@ -56,7 +56,7 @@ define layout
     || { tail -25 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff signoff-level early image unit-image cell-origin buffer-origin hold-origin scan-hold-report power-breakdown versions FORCE \
+.PHONY: synth floorplan place cts route final gds signoff signoff-level early image unit-image cell-origin unit-area unit-area-final buffer-origin hold-origin scan-hold-report power-breakdown versions FORCE \
         check-floorplan check-floorplan-final check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad \
         lane-proof lane-proof-bad check-release-gds check-release-gds-bad
 
@@ -333,6 +333,16 @@ worst-paths: $(BUILD)/final.def scripts/worst_paths.tcl
 cell-origin: $(BUILD)/final.def scripts/cell_origin.py
 	@python3 scripts/cell_origin.py $(BUILD)/synth/$(TOP).v global=$(BUILD)/global.def detail=$(BUILD)/placed.def \
 	    cts=$(BUILD)/cts.def eco=$(BUILD)/routed.def final=$(BUILD)/final.def --csv $(BUILD)/cell_origin.csv
+
+# Cells and area by unit of the block against the derivative, from files already built
+unit_area = python3 scripts/unit_area.py $(foreach level,trk trk16,--$(1) build/$(level)/$(2) --label $(level)) \
+    --lef $(CELL_LEF) $(MACRO_LEFS) --out build/unit-area-$(3).rst
+
+unit-area: scripts/unit_area.py scripts/unit_rule.py
+	@$(call unit_area,netlist,synth/$(TOP).v,synth)
+
+unit-area-final: scripts/unit_area.py scripts/unit_rule.py
+	@$(call unit_area,def,final.def,final)
 
 # Net buffering of the layout of BUFFER_STAGE by the net it serves and the
 # repair that added it; BUFFER_POWER adds sign-off's power by instance of that layout

@@ -4,7 +4,6 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import re
 import sys
 import time
 from collections import Counter, defaultdict
@@ -12,6 +11,7 @@ from collections import Counter, defaultdict
 import klayout.db as db
 
 from layout_picture import Picture, cell_box, read_def, read_masters
+from unit_rule import CONNECTION, SYNTHESIS_NAME, neighbours_of, unit_of, vote
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
@@ -35,25 +35,6 @@ MACRO_EDGE  = 0x303030
 CORE_EDGE   = 0x808080
 DIE_EDGE    = 0x000000
 TEXT        = 0x000000
-
-UNIT_NAME       = re.compile(r"(u_[a-z]+(\[\d+\])?)[./]")
-SYNTHESIS_NAME  = re.compile(r"_\d+_$")
-CONNECTION      = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-
-# Scan, clock and reset pins and wide nets (enables, selects) join cells of
-# different units, so they carry no unit.
-UNRELATED_PINS  = {"SCD", "SCE", "CLK", "RESET_B", "SET_B", "GATE"}
-MAX_FANOUT      = 32
-
-
-def unit_of(name):
-    match = UNIT_NAME.match(name.replace("\\", ""))
-    if not match:
-        return None
-    unit = match.group(1)
-    if unit in UNIT_COLOUR or unit.startswith("u_lane["):
-        return unit
-    return None
 
 
 def short_name(name):
@@ -84,28 +65,9 @@ for name, master, _, _, _ in components:
     if found:
         unit[name] = found
 
-neighbours = defaultdict(list)
-for net in nets:
-    cells = [cell for cell, pin in CONNECTION.findall(net) if cell != "PIN" and pin not in UNRELATED_PINS]
-    if len(cells) > MAX_FANOUT:
-        continue
-    for cell in cells:
-        neighbours[cell].extend(other for other in cells if other != cell)
-
+neighbours = neighbours_of(CONNECTION.findall(net) for net in nets)
 unnamed = [name for name, _, _, _, _ in components if SYNTHESIS_NAME.match(name) and name not in unit]
-inferred = 0
-while True:
-    found = {}
-    for name in unnamed:
-        if name in unit:
-            continue
-        votes = Counter(unit[other] for other in neighbours[name] if other in unit)
-        if votes:
-            found[name] = max(votes.items(), key=lambda item: (item[1], item[0]))[0]
-    if not found:
-        break
-    unit.update(found)
-    inferred += len(found)
+inferred = vote(unit, unnamed, neighbours)
 
 lanes = sorted({value for value in unit.values() if value.startswith("u_lane[")},
                key=lambda lane: int(lane[7:-1]))
