@@ -86,10 +86,38 @@ proc open_window {blockage x} {
     }
     puts $::report [format "opened channel row %.2f to %.2f um at x %.2f to %.2f um" \
         [expr {double($y1) / $::dbu}] [expr {double($y2) / $::dbu}] [expr {double($left) / $::dbu}] [expr {double($right) / $::dbu}]]
+    lappend ::opened_window [list [expr {double($left) / $::dbu}] [expr {double($right) / $::dbu}]]
     incr ::windows
 }
 
 set windows 0
+
+# Where the clamp's own target has no room, eco_clamp_rows opens a window in
+# that many blocked channel rows nearest to it, and the clamp's cells aim at
+# the middle of the block so opened, so that they stay together.
+if {[info exists eco_clamp_rows] && $eco_clamp_rows > 0} {
+    set clamp_cells [lsearch -all -inline -glob [dict keys $new_cells] "$clamp_instance.*"]
+    if {![llength $clamp_cells]} { error "no new cell lies below $clamp_instance" }
+    set aim [dict get $targets [lindex $clamp_cells 0]]
+    set rows [lsort -real -index 0 [lmap blockage $channel_rows { list [row_distance $aim $blockage] $blockage }]]
+    if {[llength $rows] < $eco_clamp_rows} { error "only [llength $rows] blocked channel rows for the clamp" }
+    set before [llength $channel_rows]
+    set box {}
+    foreach entry [lrange $rows 0 [expr {$eco_clamp_rows - 1}]] {
+        set blockage [lindex $entry 1]
+        lassign [microns [$blockage getBBox]] - y1 - y2
+        open_window $blockage [lindex $aim 0]
+        lassign [lindex $::opened_window end] left right
+        set box [expr {[llength $box] ? [list [expr {min([lindex $box 0], $left)}] [expr {min([lindex $box 1], $y1)}] \
+                                              [expr {max([lindex $box 2], $right)}] [expr {max([lindex $box 3], $y2)}]] \
+                                       : [list $left $y1 $right $y2]}]
+    }
+    set middle [list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+    foreach name $clamp_cells { dict set targets $name $middle }
+    puts $report [format "clamp block: %d cells aim at (%.1f %.1f), in %d channel rows at x %.1f to %.1f, y %.1f to %.1f um" \
+        [llength $clamp_cells] {*}$middle $eco_clamp_rows {*}[lmap index {0 2 1 3} { lindex $box $index }]]
+}
+
 for {set round 1} {$round <= $eco_legalize_rounds} {incr round} {
     dict for {name inst} $new_cells {
         lassign [dict get $targets $name] x y

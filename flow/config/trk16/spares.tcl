@@ -18,7 +18,7 @@ set spare_channel_width 48.0
 # ============================================================================
 # A grid point within half a pitch of a cluster or a channel group is dropped
 # as well, since that group already serves it. This keeps the spare share of
-# the larger die under 3%: 58 grid groups stay of the 63 that the block's
+# the larger die under 3%: 61 grid groups stay of the 63 that the block's
 # rule gives here, and the floorplan check holds the grid to them.
 set spare_grid_clear_of_change 1
-set spare_grid_min_groups      58
+set spare_grid_min_groups      61
