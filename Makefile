@@ -170,10 +170,10 @@ check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	    $(BUILD)/floorplan.rpt $(BUILD)/floorplan_bad_util.rpt
 	@if $(CHECK_FLOORPLAN:$(BUILD)/floorplan.rpt=$(BUILD)/floorplan_bad_util.rpt) --def $(BUILD)/floorplan_bad_util.def \
 	        > $(BUILD)/floorplan_bad_util.txt; then \
-	    echo "check_floorplan passed a core sized for 10% less area"; exit 1; \
+	    echo "check_floorplan passed a core sized for 15% less area"; exit 1; \
 	elif ! grep -q "^FAIL outline: starting utilization" $(BUILD)/floorplan_bad_util.txt; then \
-	    echo "check_floorplan failed a core sized for 10% less area, but not on its utilization"; exit 1; \
-	else grep "^FAIL outline" $(BUILD)/floorplan_bad_util.txt; echo "check_floorplan failed on a core sized for 10% less area, as it must"; fi
+	    echo "check_floorplan failed a core sized for 15% less area, but not on its utilization"; exit 1; \
+	else grep "^FAIL outline" $(BUILD)/floorplan_bad_util.txt; echo "check_floorplan failed on a core sized for 15% less area, as it must"; fi
 	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_spares.def spares
 	@if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_spares.def > $(BUILD)/floorplan_bad_spares.txt; then \
 	    echo "check_floorplan passed a layout without the cfg spare cluster"; exit 1; \

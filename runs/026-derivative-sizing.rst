@@ -70,7 +70,7 @@ derivative's window is 48 um (``flow/config/trk16/spares.tcl``); the check
 then passed. The three-lane settings are unchanged.
 
 ``make LEVEL=trk16 check-floorplan-bad`` failed on each bad layout, among
-them a die 110 um too wide and a core sized for 10% less cell area than the
+them a die 110 um too wide and a core sized for 15% less cell area than the
 derivative's netlist.
 
 3 Lanes

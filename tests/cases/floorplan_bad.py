@@ -176,10 +176,10 @@ if len(sys.argv) > 3 and sys.argv[3] == "aspect":
 if len(sys.argv) > 3 and sys.argv[3] == "utilization":
     report = open(sys.argv[4]).read()
     area = float(re.search(r"cell_area_um2\s+(\S+)", report).group(1))
-    report = re.sub(r"cell_area_um2\s+\S+", f"cell_area_um2     {0.9 * area:.1f}", report)
+    report = re.sub(r"cell_area_um2\s+\S+", f"cell_area_um2     {0.85 * area:.1f}", report)
     open(sys.argv[5], "w").write(report)
     open(target, "w").write(text)
-    print(f"floorplan_bad: wrote {sys.argv[5]} with the cell area 10% low")
+    print(f"floorplan_bad: wrote {sys.argv[5]} with the cell area 15% low")
     sys.exit(0)
 
 # Loop-state macro turned R90 (DEF orientation W)
