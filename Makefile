@@ -481,8 +481,9 @@ ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-eco
 REVISION_CHECKS := $(OWN_CHECKS) views check-views
 
 # The ECO revision has no placed netlist of its own: sign-off proves its final one.
-# The released block's layouts are compared with the release's.
-BASE_CHECKS     := equiv equiv-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad)
+# The released block's layouts are compared with the release's; the derivative's
+# bad layouts, which CI leaves out, run here.
+BASE_CHECKS     := equiv equiv-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad,check-floorplan-bad)
 RELEASED_CHECKS := $(if $(filter trk,$(LEVEL)),check-release-gds)
 
 # make signoff judges every product; make signoff-level only that of LEVEL.
