@@ -972,7 +972,12 @@ the northeast stack also 117.2 um north. The southwest stack keeps its
 place. The four lanes fill the centre between the search region (west, above
 the southwest stack) and the southeast stack, each in one piece. The loop
 update unit lies at the mouths of the southeast channels, and each lane
-keeps its NCO-load and dump connections to it short. The pins stand on the
+keeps its NCO-load and dump connections to it short. The 16-bit stamp field
+of each lane's dump registers (``stamp_lo`` of the four slot dumps and of
+the dump register, 80 registers a lane) is placed apart from its lane,
+between the time base ``u_meas.time_now`` that loads it and the loop
+update's record path that reads it, since no path of the field starts or
+ends in the lane. The block places its stamp fields the same way. The pins stand on the
 same edges as in the block, in spans found from the stacks in the same way.
 
 The sample bus is registered at the west edge and re-registered in each

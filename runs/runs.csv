@@ -53,3 +53,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 026b,2026-12-26,fc0db79,place,0.57,0.000,,,,,53.54,026-derivative-sizing.rst
 026c,2026-12-26,fc0db79,place-failed,,,,,,,,026-derivative-sizing.rst
 026d,2026-12-26,06ce764,place-failed,,,,,,,,026-derivative-sizing.rst
+028a,2026-12-26,2be6851,signoff-partial,0.378,,0.001,,0,1195400,,028-derivative-closure.rst
+028b,2026-12-26,2be6851,eco-failed,-4.29,,,,,,,028-derivative-closure.rst
+028c,2026-12-26,2be6851,eco,0.23,,,,,,,028-derivative-closure.rst
+028d,2026-12-26,c2d3742,signoff-partial,0.464,,0.052,,0,1197700,,028-derivative-closure.rst
