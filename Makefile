@@ -33,7 +33,8 @@ include flow/views.mk
 PACKAGES    := $(wildcard rtl/*_pkg.sv)
 RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null), \
                     $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
-RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
+# Taken afresh in every make, since a make for another LEVEL exports its own
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
 
 export TOP BUILD RTL_FILES RTL_DEFINES FLOW_CONFIG
 export SDC_FILE := $(FUNC_SDC)
@@ -487,13 +488,15 @@ BASE_CHECKS     := equiv equiv-bad $(if $(filter trk,$(LEVEL)),check-release-gds
 RELEASED_CHECKS := $(if $(filter trk,$(LEVEL)),check-release-gds)
 
 # make signoff judges every product; make signoff-level only that of LEVEL.
+# Each product's make starts without the variables that the other exports.
 SIGNOFF_LEVELS ?= trk trk16
 
 signoff:
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    echo "=== $$level"; \
-	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed="$$failed $$level"; \
+	    env -u RTL_FILES -u RTL_DEFINES -u BASE_BUILD $(MAKE) --no-print-directory LEVEL=$$level signoff-level \
+	        || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed for:$$failed"; exit 1; fi
 

@@ -5,7 +5,7 @@
 # The ECO revision is built in its own folder from the base revision's routed
 # database: make eco-layout, or any target with BUILD=$(ECO_BUILD) to work on
 # that folder. Its stages there replace the base layout stages.
-BASE_BUILD   ?= build/$(LEVEL)
+BASE_BUILD   := build/$(LEVEL)
 ECO_BUILD    ?= build/$(LEVEL)-eco
 ECO_REVISION := $(filter $(ECO_BUILD),$(BUILD))
 CLAMP_TOP    := trk_loop_clamp
