@@ -86,7 +86,7 @@ sign-off (``build/so16-run2``) again passed every check but the record.
    SIGNOFF FAIL trk16 (not signed off): 29 passed; failed: record
 
 The ECO revision of run 028d added 193 cells, moved none, removed 5 and
-resized 1, and rerouted 311 nets. Its clock, TopMetal2, floorplan, scan
+resized 1, and rerouted 280 nets. Its clock, TopMetal2, floorplan, scan
 shift, reset and hand-off view checks passed; its insertion is 2.184 ns and
 its skew 0.409 ns at the slow corner. Its sign-off (``build/so16eco-run2``)
 passed every check but the record as well.

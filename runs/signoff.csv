@@ -32,3 +32,36 @@ trk-eco,setup_slack_ns,0.41659
 trk-eco,synth_cells,34141
 trk-eco,timed_endpoints,59428
 trk-eco,wire_length_um,3.13945e+06
+trk16,bench_bursts_tracked,16
+trk16,bench_loop_update_cycles,28
+trk16,cell_area_um2,1.19773e+06
+trk16,core_area_um2,3.24126e+06
+trk16,die_area_um2,3.43575e+06
+trk16,excepted_endpoints,23590
+trk16,exceptions,16
+trk16,hold_slack_ns,0.052257
+trk16,max_delays_ns,47.142
+trk16,period_ns,7.142
+trk16,power_mw,55.9738
+trk16,setup_slack_ns,0.464427
+trk16,synth_cells,39906
+trk16,timed_endpoints,72236
+trk16,wire_length_um,3.75484e+06
+trk16-eco,bench_bursts_tracked,16
+trk16-eco,bench_loop_update_cycles,28
+trk16-eco,cell_area_um2,1.19957e+06
+trk16-eco,core_area_um2,3.24126e+06
+trk16-eco,die_area_um2,3.43575e+06
+trk16-eco,eco_cells_added_or_moved,193
+trk16-eco,eco_cells_removed,5
+trk16-eco,eco_cells_resized,1
+trk16-eco,excepted_endpoints,23604
+trk16-eco,exceptions,16
+trk16-eco,hold_slack_ns,0.046663
+trk16-eco,max_delays_ns,47.142
+trk16-eco,period_ns,7.142
+trk16-eco,power_mw,56.0431
+trk16-eco,setup_slack_ns,0.310068
+trk16-eco,synth_cells,39906
+trk16-eco,timed_endpoints,72278
+trk16-eco,wire_length_um,3.78018e+06
