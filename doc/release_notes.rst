@@ -9,44 +9,52 @@ Jostaberry-TRK release notes
 1 Products and revisions
 ========================
 
-Jostaberry-TRK is built as one hard block (level ``trk``, top module
-``trk_top``) in IHP SG13G2. Releases 1.0 to 1.4 deliver the twelve-channel
-block, whose three correlator lanes each serve four channel slots. Three is
-the lane count whose placed size lies nearest the planned size (run record
-*First synthesis and lane count*). Release 1.5 is to add the sixteen-channel
-derivative, the same RTL with four lanes (configurations ``trk16`` and
-``trk16-eco``), which has not been built yet.
+Jostaberry-TRK is built as one hard block (top module ``trk_top``) in IHP
+SG13G2, in two products of the same RTL. The twelve-channel block (level
+``trk``) has three correlator lanes, each serving four channel slots, and
+is delivered in every release. Three is the lane count whose placed size
+lies nearest the planned size (run record *First synthesis and lane
+count*). The sixteen-channel derivative (level ``trk16``) has four lanes.
+It is built and signed off from release 1.5 on, in the configurations
+``trk16`` and ``trk16-eco``.
 
 The releases are listed below with the commit and the sign-off run of each.
 
 .. table:: Releases
 
-   ======== =========== ========== =====================
+   ======== =========== ========== ======================================
    Release  Commit      Run record Signed off
-   ======== =========== ========== =====================
-   1.4      ``19f6749`` 025        Base and ECO revision
-   1.3      ``6b3b897`` 019        Base and ECO revision
-   1.2      ``81e19b6`` 014        Base and ECO revision
-   1.1      ``65301a6`` 011        Base revision only
+   ======== =========== ========== ======================================
+   1.5      ``44e4ae8`` 029        Base and ECO revision of both products
+   1.4      ``19f6749`` 025        Base and ECO revision of the block
+   1.3      ``6b3b897`` 019        Base and ECO revision of the block
+   1.2      ``81e19b6`` 014        Base and ECO revision of the block
+   1.1      ``65301a6`` 011        Base revision of the block only
    1.0      ``810a19f`` 010        Neither revision
-   ======== =========== ========== =====================
+   ======== =========== ========== ======================================
 
-Every release holds the same two revisions, built by ``make signoff`` (or
-``make views``) with their views in ``build/trk/views`` and
-``build/trk-eco/views``. The views are the GDS, LEF abstract, Liberty at the
+Every release holds the block's base and ECO revisions, and release 1.5
+adds those of the derivative. ``make signoff`` (or ``make views``, with
+``LEVEL=trk16`` for the derivative) builds them with their views in the
+folders listed below. The views are the GDS, LEF abstract, Liberty at the
 slow, typical and fast corners, final netlist, SPEF of each corner, and the
 SDC of each mode (integration notes, section 8). The revisions are listed
 below.
 
 .. table:: Revisions
 
-   ========= ============================= ===============================================
-   Revision  Sign-off configuration        Content
-   ========= ============================= ===============================================
-   Base      ``signoff/trk.toml``          The block without the Doppler-rate clamp
-   ECO       ``signoff/trk-eco.toml``      The base layout with the clamp added by the
-                                           scripted ECO (late change document)
-   ========= ============================= ===============================================
+   ========== ======== ========================== ========================= ===================================
+   Product    Revision Sign-off configuration     Views                     Content
+   ========== ======== ========================== ========================= ===================================
+   Block      Base     ``signoff/trk.toml``       ``build/trk/views``       Three lanes, without the
+                                                                            Doppler-rate clamp
+   Block      ECO      ``signoff/trk-eco.toml``   ``build/trk-eco/views``   The block's base layout with the
+                                                                            clamp added by the scripted ECO
+                                                                            (late change document)
+   Derivative Base     ``signoff/trk16.toml``     ``build/trk16/views``     Four lanes, without the clamp
+   Derivative ECO      ``signoff/trk16-eco.toml`` ``build/trk16-eco/views`` The derivative's base layout with
+                                                                            the clamp added by the same ECO
+   ========== ======== ========================== ========================= ===================================
 
 1.1 Contents
 ------------
@@ -68,9 +76,11 @@ A release is a commit of the repository, whose folders are listed below.
    ``tests/``        Own checks: scan shift and reset simulations, test cases
    ``constraints/``  SDC of the ``func`` and ``shift`` modes
    ``flow/``         Layout stages in Tcl, the ECO stage, hand-off views, and
-                     their settings by stage
+                     their settings by stage (``flow/config``, with the
+                     derivative's own in ``flow/config/trk16``)
    ``scripts/``      Floorplan, clock, rate path, TopMetal2 and view checks,
-                     pictures, GDS merge, IR feed points
+                     pictures, GDS merge and comparison, IR feed points,
+                     cells and area by unit
    ``signoff/``      Sign-off configurations of every product and revision,
                      locked limits
    ``designs/``      Design description of the sixteen-channel derivative
@@ -86,41 +96,339 @@ A release is built and checked by the make targets below.
 
 .. table:: Make targets
 
-   ========================= ====================================================
-   Target                    Result
-   ========================= ====================================================
-   ``make place``            Synthesis through detailed placement, with pictures
-   ``make gds``              Clock tree, routing, routed repair, final views, GDS
-   ``make eco-layout``       The ECO revision on the base's routed database.
-                             ``ECO_METHOD=metal`` makes it from the spares alone
-   ``make signoff``          Both revisions from a clean checkout: layouts, the
-                             sign-off run of each, every own check, hand-off views
-   ``make views``            GDS, LEF, Liberty at three corners, netlist, SPEF and
-                             SDC of a revision (``BUILD=build/trk-eco`` for the
-                             ECO revision)
-   ``make check-views``      The views against the final database
-   ``make check-clock``      Insertion delay and skew on the routed layout
-   ``make check-rate``       Setup slack into and out of the rate register
-   ``make equiv``            Equivalence of the placed netlist with the RTL, in
-                             two linked proofs through the synthesized netlist
-   ``make lane-proof``       The lane against the release 1.1 lane at its ports,
-                             every cycle, by induction
-   ``make cell-origin``      Placed cells by kind and by the stage that added them
-   ``make buffer-origin``    Buffers and inverters of net buffering by net class
-                             and by the limit or repair that needs them
-   ``make hold-origin``      Endpoints and mode of the hold repair cells' paths
-   ``make scan-hold-report`` Hold of every chain hop and SRAM input by clock
-                             leaf, before hold repair (``SCAN_HOLD_DB``)
-   ``make check-floorplan``  Floorplan, scan, spare and tie plan on the placed
-                             layout. ``check-floorplan-final`` adds the spare
-                             share of the delivered layout
-   ``make power-breakdown``  Power by unit, group and register bank of a
-                             sign-off run (``POWER_DIR``)
-   ``make scan-sim``         Scan shift through every chain of a netlist
-   ``make reset-sim``        Four-state reset simulation
-   ========================= ====================================================
+   ========================== ====================================================
+   Target                     Result
+   ========================== ====================================================
+   ``make place``             Synthesis through detailed placement, with pictures
+   ``make gds``               Clock tree, routing, routed repair, final views, GDS
+   ``make eco-layout``        The ECO revision on the base's routed database.
+                              ``ECO_METHOD=metal`` makes it from the spares alone
+   ``make signoff``           Both revisions of both products from a clean
+                              checkout: layouts, the sign-off run of each, every
+                              own check, hand-off views
+   ``make views``             GDS, LEF, Liberty at three corners, netlist, SPEF and
+                              SDC of a revision (``BUILD=build/trk-eco`` for the
+                              ECO revision)
+   ``make check-views``       The views against the final database
+   ``make check-clock``       Insertion delay and skew on the routed layout
+   ``make check-rate``        Setup slack into and out of the rate register
+   ``make equiv``             Equivalence of the placed netlist with the RTL, in
+                              two linked proofs through the synthesized netlist
+   ``make lane-proof``        The lane against the release 1.1 lane at its ports,
+                              every cycle, by induction
+   ``make cell-origin``       Placed cells by kind and by the stage that added them
+   ``make buffer-origin``     Buffers and inverters of net buffering by net class
+                              and by the limit or repair that needs them
+   ``make hold-origin``       Endpoints and mode of the hold repair cells' paths
+   ``make scan-hold-report``  Hold of every chain hop and SRAM input by clock
+                              leaf, before hold repair (``SCAN_HOLD_DB``)
+   ``make check-floorplan``   Floorplan, scan, spare and tie plan on the placed
+                              layout. ``check-floorplan-final`` adds the spare
+                              share of the delivered layout
+   ``make power-breakdown``   Power by unit, group and register bank of a
+                              sign-off run (``POWER_DIR``)
+   ``make unit-area``         Cells, registers and area by unit of both products'
+                              synthesized netlists. ``unit-area-final`` counts
+                              their final layouts
+   ``make check-release-gds`` The block's rebuilt GDS against the content digests
+                              of release 1.4
+   ``make scan-sim``          Scan shift through every chain of a netlist
+   ``make reset-sim``         Four-state reset simulation
+   ========================== ====================================================
 
-2 Release 1.4
+2 Release 1.5
+=============
+
+Release 1.5 is commit ``44e4ae8``. It adds the sixteen-channel derivative,
+whose four lanes track 16 bursts at once, beside the twelve-channel block
+of release 1.4. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean
+checkout (run 029) built both revisions of both products and ended SIGNOFF
+PASS for all four configurations. The block's rebuilt layouts are those of
+release 1.4 (section 2.7).
+
+2.1 Changes
+-----------
+
+The changes from release 1.4 are listed below.
+
+* The top's lane count is taken from the define ``TRK_LANES``, 3 unless
+  defined, so the block's RTL and netlist are unchanged. The design
+  description ``designs/trk16.json`` defines it as 4, and the define
+  reaches synthesis, the equivalence reference, the reset simulation and
+  the testbench, whose channel counts all follow from it. The derivative
+  is signed off in ``trk16`` and ``trk16-eco`` against
+  ``signoff/trk16.limits.toml``, and the part that every configuration
+  shares stands in ``signoff/trk-common.toml``.
+* ``make LEVEL=trk16`` builds the derivative in ``build/trk16`` and
+  ``build/trk16-eco``. The stage scripts read their settings from
+  ``flow/config``, and the files of ``flow/config/trk16`` override the
+  block's for the derivative. Each of them sources the block's file, so
+  only the derivative's differences stand there.
+* The outline was fixed from the derivative's sizing run (run record 026).
+  A lane adds 171,628 um2 of scan-inserted cell area at the floorplan,
+  which gives a core of 2,221.44 x 1,459.08 um at 52% and a die of
+  2,272.32 x 1,512.00 um (3,435,748 um2, limit 3,450,000 um2). The
+  loop-state channel spare groups take a window 48 um wide.
+* In the derivative alone, a spare grid point within half a pitch (100 um)
+  of a cluster or a channel group is dropped, which takes its grid from 63
+  to 61 groups and its spare cells and ties from 1,542 to 1,512. The
+  delivered base holds them in 2.90% of its placed cells.
+* The derivative's ECO stage places the clamp in a block of windows 60 um
+  wide in the twelve blocked channel rows nearest its target. At the
+  crowded target itself, legalization had spread the clamp over about 200
+  um and left the rate paths 0.12 ns short after repair (run record 028).
+* The derivative's scan chain hops are padded to a hold margin of 0.10 ns,
+  where the block keeps 0.07 ns, because sign-off read one hop between two
+  branches of the tree at +0.001 ns against the routed repair's +0.076 ns
+  (run record 028).
+* The floorplan check counts spare cells and ties in the starting
+  utilization, holds the derivative's grid to its 61 groups, and takes the
+  cell area of its bad outline 15% low, on which it fails for both
+  products.
+* The GDS merge writes no header times, so a rebuild gives the same file.
+  ``make check-release-gds`` holds the block's rebuilt layouts to the
+  content digests of release 1.4 and fails on a copy with one point moved.
+* ``make unit-area`` and ``make unit-area-final`` count cells, registers
+  and area by unit in the synthesized netlists and the final layouts of
+  both products (``scripts/unit_area.py``).
+* CI also runs the derivative's lock, design, bench, coverage and mutants,
+  its flow through placement with the floorplan check and the early
+  sign-off, and the proof of its placed netlist. Its bad layouts and bad
+  netlists run in ``make signoff``, to keep CI within 20 minutes.
+* ``make signoff`` judges both products. The first release run, of commit
+  ``3474b36``, synthesized the derivative with the block's empty defines
+  (34,003 cells, three lanes), because the block's make exported its file
+  list, defines and base folder to the derivative's. Sign-off's RTL and
+  gate-level checks failed on it and the run was stopped. The project's
+  own proof and reset simulation would have read the same three-lane RTL.
+  Commit ``44e4ae8`` starts each product's make without those variables
+  and takes the defines and base folder afresh.
+
+The block's layouts, power grid, clock tree and spare plan are those of
+release 1.4. The ECO revisions of both products are made by the all-layer
+method, and the metal-only change stays open (README, section 3).
+
+2.2 Figures of both products
+----------------------------
+
+The figures of both products are given below from run 029, at the slow
+corner for setup, clock and the rate path, and at the fast corner for
+hold. Power is sign-off's figure for the testbench's workload run at the
+typical corner.
+
+.. table:: Figures of both products, run 029
+
+   =============================== ============== ============== ============== ==============
+   Product                         Derivative                    Block
+   ------------------------------- ----------------------------- -----------------------------
+   Figure                          Base           ECO            Base           ECO
+   =============================== ============== ============== ============== ==============
+   Worst setup slack, slow         +0.464 ns      +0.310 ns      +0.417 ns      +0.417 ns
+   Worst hold slack, fast          +0.052 ns      +0.047 ns      +0.043 ns      +0.043 ns
+   clk_core insertion, slow        2.163 ns       2.184 ns       2.007 ns       2.007 ns
+   clk_core skew, slow             0.388 ns       0.409 ns       0.391 ns       0.391 ns
+   Power on the workload, typical  55.97 mW       56.04 mW       48.79 mW       48.85 mW
+   Placed cells                    52,149         52,337         44,161         44,336
+   Die area                        3,435,748 um2  3,435,748 um2  2,918,410 um2  2,918,410 um2
+   Cell area                       1,197,729 um2  1,199,571 um2  991,992 um2    993,799 um2
+   Utilization                     56.6%          56.7%          59.5%          59.5%
+   Spare cells and ties            1,512 (2.90%)  1,512, none    1,287 (2.91%)  1,287, none
+                                                  used                          used
+   Static IR drop, VDD and VSS     0.06%, 0.13%   0.06%, 0.13%   0.06%, 0.06%   0.06%, 0.06%
+   Rate path, into and out of      3.237,         0.874,         2.241,         0.480,
+                                   1.861 ns       1.839 ns       2.390 ns       2.328 ns
+   ECO cells added, moved          \-             193, 0         \-             180, 10
+   ECO cells resized, removed      \-             1, 5           \-             16, 5
+   ECO nets rerouted               \-             280            \-             329
+   Bursts tracked at once          16             16             12             12
+   Loop update cycles              28             28             28             28
+   Line and branch coverage        99.5%, 99.3%   99.5%, 99.3%   99.5%, 99.3%   99.5%, 99.3%
+   Mutants caught, all and control 90%, 100%      87%, 100%      90%, 100%      87%, 100%
+   =============================== ============== ============== ============== ==============
+
+The block's figures are those of release 1.4 (run 025) in every row.
+Neither ECO revision uses a spare cell, since every spare cell keeps the
+connections of its base in the final DEF. The derivative's clock insertion
+and skew lie within the estimates of the design specification, section
+10.4 (about 2.17 and 0.55 ns), and its spare share within the 2.9%
+expected in section 10.6. Its static IR drop on ``VSS``, 0.13%, is above
+the estimate of about 0.07% in section 10.5 and far within the limit of 3%
+on each rail.
+
+2.3 Cells and area by unit
+--------------------------
+
+The placed cells, their area and their power are given below by unit. The
+cells and areas come from ``make unit-area-final`` on the final layouts of
+runs 025 and 028d, and the power from ``make power-breakdown`` on the
+sign-off runs of the same layouts (run 025 for the block, run 028d for the
+derivative). Run 029 rebuilt both base layouts byte for byte, so the
+figures hold for release 1.5. Areas are the LEF sizes of the cells.
+
+.. table:: Cells, area and power by unit, base revisions
+
+   ===================== ====== ========== ===== ====== ========== =====
+   Product               Block                   Derivative
+   --------------------- ----------------------- -----------------------
+   Unit                  Cells  Area (um2) mW    Cells  Area (um2) mW
+   ===================== ====== ========== ===== ====== ========== =====
+   Capture               3,187  66,338     4.52  3,200  67,207     4.51
+   Window search         5,538  94,616     3.30  4,808  89,410     3.74
+   Lane 0                5,801  176,982    7.80  5,871  178,548    7.09
+   Lane 1                5,879  177,831    8.01  6,246  181,019    7.23
+   Lane 2                5,967  178,648    7.67  6,000  179,606    7.09
+   Lane 3                \-     \-         \-    6,040  179,791    6.92
+   Loop update           11,684 195,609    6.87  14,351 221,166    7.84
+   Measurement           2,307  40,133     2.34  1,629  35,844     2.35
+   Registers and AHB     2,217  44,745     2.91  2,361  46,251     2.97
+   SRAM macros           9      637,512    0.10  9      637,512    0.13
+   Spare cells and ties  1,287  14,506     0.38  1,512  17,364     0.50
+   Shared clock network  \-     \-         4.68  \-     \-         5.34
+   Top level and other   294    2,586      0.22  131    1,524      0.28
+   Total                 44,170 1,629,505  48.79 52,158 1,835,241  55.97
+   ===================== ====== ========== ===== ====== ========== =====
+
+The totals include the nine SRAM macros. The two counts give a layout
+cell to a unit by different rules. The area count takes the most common
+unit of the cells on its small signal nets, as the unit picture does, so
+most clock buffers join a unit. The power breakdown gives a clock buffer
+to a unit only when every clock pin below it lies there, and the rest form
+the shared clock network.
+
+The placement of the derivative's base by unit is shown below.
+
+.. figure:: ../runs/trk16-units.png
+   :width: 600
+
+   Units of the release 1.5 derivative's base revision (layout of runs
+   028d and 029)
+
+2.4 A lane against the block's
+------------------------------
+
+A lane of each product is compared below. The areas come from ``make
+unit-area`` and ``make unit-area-final``, the power from the breakdowns of
+section 2.3.
+
+.. table:: A lane of each product
+
+   =============================== ================= ================= ===============
+   Figure                          Block             Derivative        Change
+   =============================== ================= ================= ===============
+   Lanes                           3                 4                 +1
+   Mean lane area, synthesis       131,913 um2       132,209 um2       +296 um2, +0.2%
+   Mean lane area, placed          177,820 um2       179,741 um2       +1,921 um2,
+                                                                       +1.1%
+   Lane area, placed               176,982 to        178,548 to
+                                   178,648 um2       181,019 um2
+   Mean lane cells, placed         5,882             6,039             +157
+   Lane power                      7.67 to 8.01 mW   6.92 to 7.23 mW
+   Mean lane power                 7.83 mW           7.08 mW           -0.75 mW, -9.5%
+   Mean lane energy, workload run  7.28 uJ           7.42 uJ           +2.0%
+   Lane clock gate open            62.3%             55.3%
+   Slot clock gates open           13.2%             11.7%
+   All lanes, power                23.48 mW          28.32 mW          +4.84 mW
+   Power on the workload           48.79 mW          55.97 mW          +7.18 mW, +14.7%
+   Workload run                    929.6 us          1,048.2 us        +12.8%
+   =============================== ================= ================= ===============
+
+A lane of the derivative covers 1.1% more placed area than a lane of the
+block and draws 9.5% less power. The workload run tracks one burst on
+every channel and lasts 12.8% longer in the derivative (sign-off's run
+lengths). Each lane does the same work in it, so the lane's gated clocks
+are open for a smaller share of the run and its power falls, while its
+energy over the run, the mean power times the run's length, rises by
+2.0%.
+
+2.5 Placed cells by origin
+--------------------------
+
+The placed cells of both base layouts are counted below by the stage that
+added them and by kind (``make cell-origin`` on the layouts of runs 025 and
+028d). Detailed placement includes the spare stage, with the spare cells,
+their ties and the 267 SRAM ties.
+
+.. table:: Placed cells by origin and kind, base revisions
+
+   ============================== ======== ========== ========
+   Cells                          Block    Derivative Change
+   ============================== ======== ========== ========
+   From synthesis                 32,663   38,245     +5,582
+   Added by global placement      5,368    6,455      +1,087
+   Added by detailed placement    2,867    3,264      +397
+   Added by the clock tree stage  2,803    3,517      +714
+   Added by the routed repair     460      668        +208
+   Logic                          28,786   33,784     +4,998
+   Inverters                      5,203    6,257      +1,054
+   Buffers                        8,091    9,788      +1,697
+   Delay cells                    525      539        +14
+   Ties, antenna diodes           268, 1   268, 1     \-
+   Spare cells and their ties     1,287    1,512      +225
+   Placed cells                   44,161   52,149     +7,988
+   Cells of the function          31,937   37,398     +5,461
+   ============================== ======== ========== ========
+
+Cells of the function are the logic and the inverters from synthesis. The
+derivative has 18.1% more placed cells than the block and 17.1% more cells
+of the function.
+
+2.6 Die and lane against the plan
+---------------------------------
+
+The plan's estimates for the derivative are compared below with the
+delivered base (design specification, section 10.2, and run record 026).
+
+.. table:: The derivative against the plan's estimate
+
+   ============================= ================== ============= ======
+   Figure                        Estimate           Delivered     Change
+   ============================= ================== ============= ======
+   Die area                      about 3.35 mm2     3,435,748 um2 +2.6%
+   Mean lane, placed cell area   about 150,000 um2  179,741 um2   +19.8%
+   Mean lane at synthesis,       \-                 132,209 um2   \-
+   without scan
+   ============================= ================== ============= ======
+
+The die was fixed from the sizing run before closure (run record 026). It
+lies 2.6% above the estimate and within its limit of 3,450,000 um2. The
+mean lane of the delivered layout covers 19.8% more than the estimate.
+About 29,600 um2 of it is the scan twins of the lane's 2,038 flip-flops,
+and the rest is the buffers, hold cells and clock tree that the layout
+adds and the unit count assigns to the lane. At synthesis, without scan,
+a lane covers 132,209 um2.
+
+2.7 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean checkout of
+commit ``44e4ae8`` (run 029) built and judged both revisions of both
+products and ended with exit status 0. Its verdicts are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trk-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS trk16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trk16-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The own checks passed on all four revisions: clock insertion and skew,
+the rate path, TopMetal2, the floorplan check with the spare share of the
+delivered layout, scan shift, the reset simulation and the hand-off views.
+On each base, the equivalence proofs of the synthesized and placed
+netlists passed, and both failed on a netlist with one gate flipped. The
+block's rebuilt layouts matched the content digests of release 1.4, as
+shown below, and the comparison failed on a copy with one point moved.
+The derivative's floorplan check failed on each of its bad layouts.
+
+.. code-block:: text
+
+   PASS build/trk/final.gds: content sha256 02e19bd4448c31cde01a4c5dfacb4dc44284434bd67d4309398a47f8000c1233, 6291648 records
+   PASS build/trk-eco/final.gds: content sha256 35e8c41c52f04d6b6aa9f842a9f551db0c9a58d194bbb9fb3acb8bdca7904895, 6330318 records
+
+The release runs (``signoff run --release``) and the kit's extra DRC rules
+on the derivative's layouts are given in run record 029.
+
+3 Release 1.4
 =============
 
 Release 1.4 is commit ``19f6749``. It recovers the area and power that the
@@ -129,7 +437,7 @@ free-running clock trees, the SRAMs' constant pins share tie cells, the
 scan chain hops get no hold cells that they do not need, and placement
 keeps each lane in one piece.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Each change was judged at placement and global route before the changes
@@ -172,7 +480,7 @@ stands in one piece.
 
    Units of the release 1.4 base revision (run 025)
 
-2.2 Figures against release 1.3
+3.2 Figures against release 1.3
 -------------------------------
 
 The figures before and after are given below, from the sign-off runs of
@@ -232,7 +540,7 @@ The worst hold slack fell from +0.073 to +0.043 ns, since the chain hops
 now keep 0.07 ns in the flow where they kept 0.10 ns. It is a chain hop at
 the fast corner in both revisions.
 
-2.3 Placed cells by kind
+3.3 Placed cells by kind
 ------------------------
 
 The base of release 1.4 holds 44,161 placed cells in a core of 2,041.44 x
@@ -265,7 +573,7 @@ placed cells are listed below by kind.
 The buffers come to 8,091. The ECO revision's cells are not counted by
 kind. It adds 180 cells, moves 10, resizes 16 and removes 5.
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit ``19f6749`` (run 025)
@@ -276,7 +584,7 @@ both layouts. Both revisions are signed off. The metal-only ECO revision
 was not signed off and is not delivered, and the density rules of the
 kit's deck were not run (run record 025).
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is commit ``6b3b897``. Its base carries 1,034 spare cells and
@@ -332,7 +640,7 @@ spare flops (run record 018), and 2.6% of the placed cells. ``signoff run
 --release`` ran on both configurations after ``make signoff`` and passed on
 each (run record 019). Both revisions are signed off.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit ``81e19b6``. It lowers the power on the testbench's
@@ -406,7 +714,7 @@ gates' deeper trees raise insertion and skew, all within their limits.
 signoff`` and passed on each (run record 014). Both revisions are signed
 off.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit ``65301a6``. Its RTL, the ECO patch's RTL and both
@@ -436,7 +744,7 @@ same byte for byte. The changes between the releases are listed below.
 signoff`` (run record 011). The base revision passes and is signed off.
 The ECO revision fails on its mutant score alone, so it is not signed off.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit ``810a19f``. ``signoff run --release`` was run on
