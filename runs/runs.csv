@@ -57,3 +57,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 028b,2026-12-26,2be6851,eco-failed,-4.29,,,,,,,028-derivative-closure.rst
 028c,2026-12-26,2be6851,eco,0.23,,,,,,,028-derivative-closure.rst
 028d,2026-12-26,c2d3742,signoff-partial,0.464,,0.052,,0,1197700,,028-derivative-closure.rst
+029,2026-12-26,44e4ae8,signoff,0.464,,0.052,,0,1197729,56.62,029-release-1.5.rst
