@@ -144,3 +144,12 @@ after the other, each with its own ``--out``, were started after run 029 on
 8 CPUs. The kit's extra DRC rules were started on the derivative's two
 layouts side by side, each with ``-j 4`` on its own CPUs, so that the
 sign-off command splits the extra rule set (run record 027).
+
+.. code-block:: text
+
+   SIGNOFF PASS trk16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trk16-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules passed on the derivative's base layout, 3 of 3
+items in 3,359 s, with the rule set split over the four CPUs; density was
+not checked.
