@@ -149,7 +149,9 @@ sign-off command splits the extra rule set (run record 027).
 
    SIGNOFF PASS trk16: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS trk16-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The kit's extra DRC rules passed on the derivative's base layout, 3 of 3
-items in 3,359 s, with the rule set split over the four CPUs; density was
-not checked.
+The kit's extra DRC rules passed on both of the derivative's layouts, 3 of
+3 items each, in 3,359 s (base) and 4,071 s (ECO), with the rule set split
+over four CPUs each and the release runs beside them; density was not
+checked.
