@@ -425,8 +425,13 @@ The derivative's floorplan check failed on each of its bad layouts.
    PASS build/trk/final.gds: content sha256 02e19bd4448c31cde01a4c5dfacb4dc44284434bd67d4309398a47f8000c1233, 6291648 records
    PASS build/trk-eco/final.gds: content sha256 35e8c41c52f04d6b6aa9f842a9f551db0c9a58d194bbb9fb3acb8bdca7904895, 6330318 records
 
-The release runs (``signoff run --release``) and the kit's extra DRC rules
-on the derivative's layouts are given in run record 029.
+``signoff run --release`` then ran on the four configurations, one after
+the other with their own output folders, and each ended SIGNOFF PASS
+(``trk16`` 30 passed, ``trk16-eco`` 31, ``trk`` 30, ``trk-eco`` 31).
+The kit's extra DRC rules passed on both of the derivative's layouts (3 of
+3 items each, 3,359 s and 4,071 s, density not checked); the block's results
+of run 025 stand, since its GDS content equals release 1.4's (run record
+029).
 
 3 Release 1.4
 =============

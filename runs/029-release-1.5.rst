@@ -142,16 +142,18 @@ power-breakdown``), the same layout, at the typical corner.
 The release runs, ``signoff run --release`` on the four configurations one
 after the other, each with its own ``--out``, were started after run 029 on
 8 CPUs. The kit's extra DRC rules were started on the derivative's two
-layouts side by side, each with ``-j 4`` on its own CPUs, so that the
-sign-off command splits the extra rule set (run record 027).
+layouts side by side with ``-j 4``, pinned to four CPUs (base) and three
+(ECO), so that the sign-off command splits the extra rule set (run record
+027).
 
 .. code-block:: text
 
    SIGNOFF PASS trk16: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS trk16-eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trk-eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The kit's extra DRC rules passed on both of the derivative's layouts, 3 of
 3 items each, in 3,359 s (base) and 4,071 s (ECO), with the rule set split
-over four CPUs each and the release runs beside them; density was not
+over those CPUs and the release runs beside them; density was not
 checked.
