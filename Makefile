@@ -9,7 +9,8 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := place
 
 # LEVEL=trk16 builds the sixteen-channel derivative, whose design description
-# defines four lanes and whose settings in flow/config/trk16 override the block's.
+# defines four lanes, and LEVEL=trk160 the 160 MHz grade of the block, with its
+# own function-mode constraints; the settings in flow/config/LEVEL override the block's.
 LEVEL       ?= trk
 DESIGN      := $(if $(filter trk,$(LEVEL)),design.json,designs/$(LEVEL).json)
 FLOW_CONFIG := $(if $(filter trk,$(LEVEL)),flow/config,flow/config/$(LEVEL))
@@ -19,7 +20,7 @@ TOP         := trk_top
 BUILD       := build/$(LEVEL)
 STAMPS      := $(BUILD)/stamps
 LOGS        := $(BUILD)/logs
-FUNC_SDC    := constraints/trk_func.sdc
+FUNC_SDC    := $(firstword $(wildcard constraints/$(LEVEL)_func.sdc) constraints/trk_func.sdc)
 SHIFT_SDC   := constraints/trk_shift.sdc
 
 include tools/tools.mk
@@ -29,6 +30,13 @@ include flow/eco.mk
 -include tests/sim.mk
 include eco/eco.mk
 include flow/views.mk
+
+# The grade's base revision adds its rate write-back target to the constraints
+# of synthesis and layout; sign-off, the views and the ECO revision take FUNC_SDC.
+RATE_SDC    := $(if $(ECO_REVISION),,$(wildcard constraints/$(LEVEL)_rate.sdc))
+ifneq ($(RATE_SDC),)
+export SDC_FILE := $(BUILD)/layout.sdc
+endif
 
 PACKAGES    := $(wildcard rtl/*_pkg.sv)
 RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null), \
@@ -40,7 +48,7 @@ export TOP BUILD RTL_FILES RTL_DEFINES FLOW_CONFIG
 export SDC_FILE := $(FUNC_SDC)
 
 KIT_FILES   := flow/config/kit.mk tools/tools.mk
-PNR_COMMON  := flow/kit.tcl flow/report.tcl $(KIT_FILES) $(FUNC_SDC)
+PNR_COMMON   = flow/kit.tcl flow/report.tcl $(KIT_FILES) $(FUNC_SDC) $(RATE_SDC)
 LAYOUT_CFG  := $(call cfg,floorplan) $(call cfg,place)
 
 # stamp(FILES, WORDS): hashes of FILES and the WORDS, rewritten only on a change
@@ -59,7 +67,7 @@ endef
 
 .PHONY: synth floorplan place cts route final gds signoff signoff-level early image unit-image cell-origin unit-area unit-area-final buffer-origin hold-origin scan-hold-report power-breakdown versions FORCE \
         check-floorplan check-floorplan-final check-floorplan-bad check-rate check-rate-bad check-topmetal2 check-topmetal2-bad check-clock check-clock-bad \
-        lane-proof lane-proof-bad check-release-gds check-release-gds-bad
+        lane-proof lane-proof-bad check-release-gds check-release-gds-bad grade-sdc check-grade-sdc check-grade-sdc-bad
 
 # ============================================================================
 # Synthesis
@@ -67,9 +75,13 @@ endef
 synth: $(BUILD)/synth/$(TOP).v
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(RTL_FILES) $(RTL_DEFINES))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(RATE_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(RTL_FILES) $(RTL_DEFINES))
 
-$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha
+$(BUILD)/layout.sdc: $(FUNC_SDC) $(RATE_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha $(if $(RATE_SDC),$(BUILD)/layout.sdc)
 	@echo "synthesis of $(TOP)"
 	@/usr/bin/time -f "synth %e s" -a -o $(LOGS)/times.txt $(SYNTH) $(BUILD)/synth > $(LOGS)/synth.log 2>&1 \
 	    || { tail -25 $(LOGS)/synth.log; exit 1; }
@@ -303,7 +315,7 @@ CLOCK_RUN    = $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/clock_
 clock_check  = rm -f $(1); failed=0; \
     for mode in func shift; do for corner in slow typ fast; do \
         CLOCK_DEF=$(BUILD)/final.def CLOCK_REPORT=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
-        CLOCK_SDC=constraints/trk_$$mode.sdc $(2) $(CLOCK_RUN) > $(LOGS)/clock_$${mode}_$${corner}.log 2>&1 || failed=1; \
+        CLOCK_SDC=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) $(2) $(CLOCK_RUN) > $(LOGS)/clock_$${mode}_$${corner}.log 2>&1 || failed=1; \
         grep -q "^[A-Z]* *$$mode *$$corner " $(1) 2>/dev/null || echo "FAIL $$mode $$corner no result, see $(LOGS)/clock_$${mode}_$${corner}.log" >> $(1); \
     done; done; cat $(1); test $$failed -eq 0
 
@@ -335,9 +347,11 @@ cell-origin: $(BUILD)/final.def scripts/cell_origin.py
 	@python3 scripts/cell_origin.py $(BUILD)/synth/$(TOP).v global=$(BUILD)/global.def detail=$(BUILD)/placed.def \
 	    cts=$(BUILD)/cts.def eco=$(BUILD)/routed.def final=$(BUILD)/final.def --csv $(BUILD)/cell_origin.csv
 
-# Cells and area by unit of the block against the derivative, from files already built
-unit_area = python3 scripts/unit_area.py $(foreach level,trk trk16,--$(1) build/$(level)/$(2) --label $(level)) \
-    --lef $(CELL_LEF) $(MACRO_LEFS) --out build/unit-area-$(3).rst
+# Cells and area by unit of the block against the derivative (or the grade,
+# with UNIT_LEVELS="trk trk160"), from files already built
+UNIT_LEVELS ?= trk trk16
+unit_area = python3 scripts/unit_area.py $(foreach level,$(UNIT_LEVELS),--$(1) build/$(level)/$(2) --label $(level)) \
+    --lef $(CELL_LEF) $(MACRO_LEFS) --out build/unit-area-$(3)$(if $(filter trk160,$(UNIT_LEVELS)),-trk160).rst
 
 unit-area: scripts/unit_area.py scripts/unit_rule.py
 	@$(call unit_area,netlist,synth/$(TOP).v,synth)
@@ -376,7 +390,7 @@ SCAN_HOLD_OUT   = $(BUILD)/scan-hold
 scan-hold-report: scripts/scan_hold.tcl scripts/hold_origin.py
 	@mkdir -p $(SCAN_HOLD_OUT)/func $(SCAN_HOLD_OUT)/shift $(LOGS)
 	@for mode in shift func; do \
-	    SCAN_HOLD_DB=$(SCAN_HOLD_DB) SCAN_HOLD_SPEF=$(SCAN_HOLD_SPEF) SCAN_HOLD_SDC=constraints/trk_$$mode.sdc \
+	    SCAN_HOLD_DB=$(SCAN_HOLD_DB) SCAN_HOLD_SPEF=$(SCAN_HOLD_SPEF) SCAN_HOLD_SDC=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
 	    SCAN_HOLD_OUT=$(SCAN_HOLD_OUT)/$$mode $(PNR) scripts/scan_hold.tcl > $(LOGS)/scan_hold_$$mode.log 2>&1 \
 	        || { tail -5 $(LOGS)/scan_hold_$$mode.log; exit 1; }; \
 	done
@@ -404,6 +418,28 @@ check-rate-bad: $(BUILD)/final.def scripts/rate_slack.tcl
 	@if ( $(call rate_check,$(BUILD)/rate_slack_bad.rpt,RATE_MIN_SLACK=3.0) ); then \
 	    echo "rate_slack passed a 3 ns target"; exit 1; \
 	else echo "rate_slack failed on a 3 ns target, as it must"; fi
+
+# ============================================================================
+# Constraints of the 160 MHz grade
+# ============================================================================
+# Written from the block's function-mode file with clk_core at GRADE_PERIOD;
+# the check fails when the committed file is not what the block's file gives.
+GRADE_SDC    := constraints/trk160_func.sdc
+GRADE_PERIOD := 6.25
+
+grade-sdc: scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py constraints/trk_func.sdc $(GRADE_PERIOD) $(GRADE_SDC)
+
+check-grade-sdc: scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py constraints/trk_func.sdc $(GRADE_PERIOD) $(GRADE_SDC) --check
+
+# A grade file with the block's crossing bound left in must fail the check.
+check-grade-sdc-bad: scripts/grade_sdc.py
+	@mkdir -p build
+	@sed 's/^set crossing_bound .*/set crossing_bound 7.142/' $(GRADE_SDC) > build/trk160_func_bad.sdc
+	@if python3 scripts/grade_sdc.py constraints/trk_func.sdc $(GRADE_PERIOD) build/trk160_func_bad.sdc --check; then \
+	    echo "grade_sdc passed a file with the block's crossing bound"; exit 1; \
+	else echo "grade_sdc failed on a file with the block's crossing bound, as it must"; fi
 
 # ============================================================================
 # Released layouts
@@ -489,7 +525,7 @@ RELEASED_CHECKS := $(if $(filter trk,$(LEVEL)),check-release-gds)
 
 # make signoff judges every product; make signoff-level only that of LEVEL.
 # Each product's make starts without the variables that the other exports.
-SIGNOFF_LEVELS ?= trk trk16
+SIGNOFF_LEVELS ?= trk trk16 trk160
 
 signoff:
 	@failed=""; \

@@ -37,6 +37,25 @@ diff --git a/designs/trk16.json b/designs/trk16.json
        "+test=random +seed=1",
        "+test=random +seed=2",
        "+test=random +seed=3"
+diff --git a/designs/trk160.json b/designs/trk160.json
+--- a/designs/trk160.json
++++ b/designs/trk160.json
+@@ -13,6 +13,7 @@
+     "rtl/trk_lane.sv",
+     "rtl/trk_loop_order.sv",
+     "rtl/trk_loop_cordic.sv",
++    "rtl/trk_loop_clamp.sv",
+     "rtl/trk_loop.sv",
+     "rtl/trk_meas.sv",
+     "rtl/trk_regs.sv",
+@@ -66,6 +67,7 @@
+       "+test=review +period_ns=6.25",
+       "+test=collisions +period_ns=6.25",
+       "+test=ahb +period_ns=6.25",
++      "+test=clamp +period_ns=6.25",
+       "+test=random +seed=1 +period_ns=6.25",
+       "+test=random +seed=2 +period_ns=6.25",
+       "+test=random +seed=3 +period_ns=6.25"
 diff --git a/rtl/trk_loop.sv b/rtl/trk_loop.sv
 index 5b42821..c928a89 100644
 --- a/rtl/trk_loop.sv

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 # The base RTL, bench and design descriptions stay as committed, so that the
 # base rebuilds unchanged. The copy in build/eco/src is made again whenever the
-# base files, the patch or this file change. Both products' ECO revisions take
-# their sources from it: design.json for trk-eco, designs/trk16.json for trk16-eco.
+# base files, the patch or this file change. The products' ECO revisions take
+# their sources from it: design.json for trk-eco, designs/trk16.json for trk16-eco
+# and designs/trk160.json for trk160-eco.
 
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src

@@ -140,6 +140,45 @@ clock_tree_synthesis -clk_nets [list [$tap_net getName] [get_name [get_nets -of_
 detailed_placement
 
 # ============================================================================
+# SRAM clock lead
+# ============================================================================
+# A grade that sets macro_clock_lead takes each SRAM clock pin one buffer up
+# the tree, to the input net of its leaf buffer, so that the macro's clock
+# arrives ahead of its capture flops; a leaf buffer left without loads goes.
+set lead_report {}
+if {[info exists macro_clock_lead] && $macro_clock_lead} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macro_masters} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { error "SRAM clock lead: [$net getName] has no driver" }
+            set leaf [$driver getInst]
+            if {[[$leaf getMaster] getName] ni $tree_buffers} {
+                error "SRAM clock lead: [$inst getName]/[[$iterm getMTerm] getName] is driven by [$leaf getName], no tree buffer"
+            }
+            set parent [[$leaf findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $parent
+            set left [expr {[llength [$net getITerms]] - 1}]
+            lappend lead_report [format "%-48s %-6s from %-36s to %-36s %d loads left" [$inst getName] \
+                [[$iterm getMTerm] getName] [$net getName] [$parent getName] $left]
+            if {$left == 0} {
+                odb::dbInst_destroy $leaf
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    if {![llength $lead_report]} { error "SRAM clock lead: no SRAM clock pin found" }
+    detailed_placement
+}
+set report [open $build/cts_lead.rpt w]
+puts $report [join $lead_report \n]
+close $report
+
+# ============================================================================
 # Constraints against the built tree
 # ============================================================================
 set ::clock_tree_built 1

@@ -271,6 +271,64 @@ foreach box $placed {
     dict set interface [$inst getName] [list $stack $x1 $x2 $edge [$inst getOrient] [lsort -unique $flops]]
 }
 
+# A grade that sets capture_group keeps each SRAM's read-capture flops in
+# front of their data-out pins, capture_group pins to a region, and leaves the
+# rest of the interface flops to the mouths and bands below.
+set capture_report {}
+set capture_depth  {}
+if {[info exists capture_group] && $capture_group > 0} {
+    foreach box $placed {
+        lassign $box stack inst x1 y1 x2 y2
+        set name [$inst getName]
+        set taken {}
+        set pins  {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+            set flops [lsort -unique [interface_flops $iterm 2]]
+            if {![llength $flops]} continue
+            set pin_box [$iterm getBBox]
+            lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $flops]
+            lappend taken {*}$flops
+        }
+        if {![llength $pins]} continue
+        set entry [dict get $interface $name]
+        dict set interface $name [lreplace $entry 5 5 [lmap flop [lindex $entry 5] {
+            if {$flop in $taken} continue
+            set flop
+        }]]
+        # whole rows next to the halo
+        set edge  [lindex $entry 3]
+        set depth [expr {$capture_rows * $row_height}]
+        if {[$inst getOrient] eq "R0"} {
+            set high [expr {$core_bottom + floor(($edge - $macro_halo - $core_bottom) / $row_height + 1e-6) * $row_height}]
+            set low  [expr {$high - $depth}]
+            dict set capture_depth $name $low
+        } else {
+            set low  [expr {$core_bottom + ceil(($edge + $macro_halo - $core_bottom) / $row_height - 1e-6) * $row_height}]
+            dict set capture_depth $name [expr {$low + $depth}]
+        }
+        # neighbouring regions meet halfway between their outer pins
+        set pins [lsort -real -index 0 $pins]
+        set cuts {}
+        for {set first $capture_group} {$first < [llength $pins]} {incr first $capture_group} {
+            lappend cuts [expr {round(([lindex $pins $first-1 0] + [lindex $pins $first 0]) / 2.0 / $site_width) * $site_width}]
+        }
+        for {set first 0} {$first < [llength $pins]} {incr first $capture_group} {
+            set index [expr {$first / $capture_group}]
+            set group [lrange $pins $first [expr {$first + $capture_group - 1}]]
+            set left  [expr {max($x1, floor(([lindex $group 0 0] - $capture_pad) / $site_width) * $site_width)}]
+            set right [expr {min($x2, ceil(([lindex $group end 0] + $capture_pad) / $site_width) * $site_width)}]
+            if {$index > 0} { set left [expr {max($left, [lindex $cuts $index-1])}] }
+            if {$index < [llength $cuts]} { set right [expr {min($right, [lindex $cuts $index])}] }
+            set flops [concat {*}[lmap pin $group { lindex $pin 1 }]]
+            set region [string map {\\ {} . _ [ _ ] {}} "capture_${name}_[expr {$first / $capture_group}]"]
+            keep_in_region $region [list $left $low $right [expr {$low + $depth}]] $flops
+            lappend capture_report [format "%-40s %4d flops %8.1f um2  capture %s" $name [llength $flops] \
+                [flop_area $flops] [lmap value [list $left $low $right [expr {$low + $depth}]] { format %.1f $value }]]
+        }
+    }
+}
+
 # Where two SRAMs face one channel, their flops stand just outside its mouth,
 # in the channel's own rows. Each SRAM pin then has one net through the mouth,
 # and the flops' other nets never enter the channel.
@@ -303,13 +361,21 @@ foreach channel $channels {
         [flop_area $flops] [lmap value $box { format %.1f $value }]]
 }
 
-# An SRAM whose pins face open rows keeps its flops in a band in front of them.
+# An SRAM whose pins face open rows keeps its flops in a band in front of them,
+# in whole rows behind its capture regions where it has them.
 dict for {name entry} $interface {
     lassign $entry stack x1 x2 edge orientation flops
     if {![llength $flops]} continue
     set area  [flop_area $flops]
     set depth [expr {max($interface_min_rows, ceil($area / $interface_density / ($x2 - $x1) / $row_height)) * $row_height}]
-    if {$orientation eq "R0"} {
+    if {[dict exists $capture_depth $name]} {
+        set behind [dict get $capture_depth $name]
+        if {$orientation eq "R0"} {
+            set box [list $x1 [expr {$behind - $depth}] $x2 $behind]
+        } else {
+            set box [list $x1 $behind $x2 [expr {$behind + $depth}]]
+        }
+    } elseif {$orientation eq "R0"} {
         set box [list $x1 [expr {$edge - $macro_halo - $depth}] $x2 [expr {$edge - $macro_halo}]]
     } else {
         set box [list $x1 [expr {$edge + $macro_halo}] $x2 [expr {$edge + $macro_halo + $depth}]]
@@ -388,7 +454,7 @@ puts $report [format "die_um            %.2f %.2f" $die_width $die_height]
 puts $report [format "utilization       %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
 set report [open $build/floorplan_interface.rpt w]
-puts $report [join $interface_report \n]
+puts $report [join [concat $interface_report $capture_report] \n]
 close $report
 
 write_db  $build/floorplan.odb

@@ -53,7 +53,7 @@ $(VIEWS)/$(TOP).lef $(VIEW_SPEFS) &: $(STAMPS)/views.sha
 	    || { tail -25 $(LOGS)/views_abstract.log; exit 1; }
 
 $(VIEW_SDCS) $(BUILD)/views_model.sdc &: $(STAMPS)/views.sha $(VIEW_SPEFS)
-	$(call sessions,constraints,VIEW_MODE,$(VIEW_MODES),VIEW_SDC=constraints/trk_$$value.sdc)
+	$(call sessions,constraints,VIEW_MODE,$(VIEW_MODES),VIEW_SDC=$$([ $$value = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)))
 
 $(VIEW_LIBS) &: $(STAMPS)/views.sha $(VIEW_SPEFS) $(BUILD)/views_model.sdc
 	$(call sessions,model,VIEW_CORNER,$(VIEW_CORNERS))

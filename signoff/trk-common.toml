@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
 # trk-common.toml : what every sign-off configuration of the block shares
 # ----------------------------------------------------------------------------
-# Included by trk, trk-eco, trk16 and trk16-eco: the SRAM macros, the modes,
-# scan, the clock-domain crossings and the inputs that the design does not read.
-# Both products have the same ports, clocks, resets, memories and register map.
+# Included by every configuration of the three products: the SRAM macros, scan,
+# the clock-domain crossings and the inputs that the design does not read. The
+# products have the same ports, clocks, resets, memories and register map; the
+# modes' constraints come from trk-modes.toml, or trk160-modes.toml for the
+# 160 MHz grade.
 
 # ============================================================================
 # SRAM macros of the kit
@@ -20,17 +22,6 @@ fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/trk_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/trk_shift.sdc"]
 
 # ============================================================================
 # Scan inputs in function mode

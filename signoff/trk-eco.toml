@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 name    = "trk-eco"
-include = ["signoff/trk.limits.toml", "signoff/trk-common.toml", "signoff/trk-power.toml"]
+include = ["signoff/trk.limits.toml", "signoff/trk-common.toml", "signoff/trk-modes.toml", "signoff/trk-power.toml"]
 design  = "build/eco/src/design.json"
 
 # ============================================================================

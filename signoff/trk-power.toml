@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# trk-power.toml : supply sources of the twelve-channel layout (trk, trk-eco)
+# trk-power.toml : supply sources of the twelve-channel layout (trk, trk-eco, trk160, trk160-eco)
 # ----------------------------------------------------------------------------
 
 # ============================================================================

@@ -2,7 +2,7 @@
 # trk.toml : sign-off of the trk level
 # ----------------------------------------------------------------------------
 
-include = ["signoff/trk.limits.toml", "signoff/trk-common.toml", "signoff/trk-power.toml"]
+include = ["signoff/trk.limits.toml", "signoff/trk-common.toml", "signoff/trk-modes.toml", "signoff/trk-power.toml"]
 design  = "design.json"
 
 # A layout built in another folder of build/ is judged with -D layout=FOLDER.

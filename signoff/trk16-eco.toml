@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 name    = "trk16-eco"
-include = ["signoff/trk16.limits.toml", "signoff/trk-common.toml", "signoff/trk16-power.toml"]
+include = ["signoff/trk16.limits.toml", "signoff/trk-common.toml", "signoff/trk-modes.toml", "signoff/trk16-power.toml"]
 design  = "build/eco/src/designs/trk16.json"
 
 # ============================================================================

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # The same RTL as trk, elaborated with TRK_LANES = 4 by its design description.
 
-include = ["signoff/trk16.limits.toml", "signoff/trk-common.toml", "signoff/trk16-power.toml"]
+include = ["signoff/trk16.limits.toml", "signoff/trk-common.toml", "signoff/trk-modes.toml", "signoff/trk16-power.toml"]
 design  = "designs/trk16.json"
 
 # A layout built in another folder of build/ is judged with -D layout=FOLDER.

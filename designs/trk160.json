@@ -1,0 +1,96 @@
+{
+  "top": "trk_top",
+  "files": [
+    "rtl/trk_pkg.sv",
+    "rtl/trk_sync.sv",
+    "rtl/trk_reset_sync.sv",
+    "rtl/trk_clock_gate.sv",
+    "rtl/trk_sram_sp64x64.sv",
+    "rtl/trk_sram_dp256x32.sv",
+    "rtl/trk_capture.sv",
+    "rtl/trk_search.sv",
+    "rtl/trk_lane_wipe.sv",
+    "rtl/trk_lane.sv",
+    "rtl/trk_loop_order.sv",
+    "rtl/trk_loop_cordic.sv",
+    "rtl/trk_loop.sv",
+    "rtl/trk_meas.sv",
+    "rtl/trk_regs.sv",
+    "rtl/trk_ahb.sv",
+    "rtl/trk_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "trk_tb",
+    "files": [
+      "tb/trk_model_pkg.sv",
+      "tb/trk_stim_pkg.sv",
+      "tb/trk_check_pkg.sv",
+      "tb/trk_port_if.sv",
+      "tb/trk_ahb_master.sv",
+      "tb/trk_bench_pkg.sv",
+      "tb/trk_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +period_ns=6.25",
+      "+test=resets +period_ns=6.25",
+      "+test=review +period_ns=6.25",
+      "+test=collisions +period_ns=6.25",
+      "+test=ahb +period_ns=6.25",
+      "+test=random +seed=1 +period_ns=6.25",
+      "+test=random +seed=2 +period_ns=6.25",
+      "+test=random +seed=3 +period_ns=6.25"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/trk_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config",
+    "sdc": [
+      "constraints/trk160_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bursts_tracked",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

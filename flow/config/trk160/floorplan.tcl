@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : outline, macro stacks, channels and pins, 160 MHz grade
+# ----------------------------------------------------------------------------
+
+# The grade takes the block's settings unchanged
+source flow/config/floorplan.tcl
+
+# ============================================================================
+# SRAM read capture
+# ============================================================================
+# At 6.25 ns a read leaves about 0.25 ns (single-port) and 0.14 ns (two-port)
+# with balanced clocks, so each read-capture flop stands in front of its
+# data-out pin: capture_group pins to a region, capture_rows rows deep, the
+# region capture_pad um wider than its pins on each side
+set capture_group  8
+set capture_rows   3
+set capture_pad    12.0
