@@ -342,3 +342,73 @@ by ``make LEVEL=trk16 check-views``.
 The derivative's insertion delay, skew, IR drop and timing models come from
 its own release run. None of them has been measured yet, and the block's
 figures in sections 3 and 4 do not apply to it.
+
+10 160 MHz speed grade
+======================
+
+The 160 MHz grade (level ``trk160``) is the block built for a 40 MS/s
+decimator, with ``clk_core`` at 160 MHz (design specification, section 11).
+It is the block's RTL with three lanes and takes the block's place in the
+chip unchanged. It keeps the module name ``trk_top``, the outline, the pins,
+pin order and pin layers, the port budgets in nanoseconds, the modes, the
+macro stacks and the power grid with its supply feed points (sections 1 to
+3), and comes in a base and an ECO revision that differ as in section 7. A
+chip takes one product or another. What differs for the integrator is
+listed below.
+
+.. table:: The grade against the block
+
+   ================================ ============================= =============================
+   Item                             Block                         160 MHz grade
+   ================================ ============================= =============================
+   ``clk_core``                     140 MHz, 7.142 ns             160 MHz, 6.25 ns
+   ``clk_core`` against ``hclk``    1.4                           1.6
+   ``hclk``, scan shift             100 MHz, 25 MHz               100 MHz, 25 MHz
+   Function-mode constraints        ``constraints/trk_func.sdc``  ``constraints/trk160_func.sdc``
+   Shift-mode constraints           ``constraints/trk_shift.sdc`` ``constraints/trk_shift.sdc``
+   Insertion delay and skew, slow   2.007 and 0.391 ns (run 025)  From its release run, within
+                                                                  2.7 and 0.6 ns
+   Power on the workload, typical   48.79 mW (run 029)            About 55.8 mW (estimate),
+                                                                  at most 58.3 mW
+   Static IR drop                   0.06% (run 029)               About 0.07% (estimate)
+   Build folders                    ``build/trk``,                ``build/trk160``,
+                                    ``build/trk-eco``             ``build/trk160-eco``
+   ================================ ============================= =============================
+
+The chip's obligations are those of section 6, except that ``clk_core``
+runs at 160 MHz from the sample-clock PLL. The decimator's launch into the
+sample bus is budgeted against the grade's own slow-corner insertion delay,
+which its release run gives. The block's figures of section 4 do not apply,
+because the grade's tree takes each SRAM clock pin one buffer level up, so
+that the macro's clock leads the registers that capture its read data. The
+skew over every register and SRAM clock pin is therefore expected at about
+0.49 to 0.59 ns at the slow corner (design specification, section 11.2, an
+estimate).
+
+The chip feeds the grade exactly as the block, from the same TopMetal2
+crossings of section 3. The grade's sign-off takes the block's supply
+sources, 243 feed points on ``VDD`` and 244 on ``VSS``. Its current for
+each um of strap is 160/140 of the block's, and the TopMetal1 share of the
+drop stays near 0.02 mV, so the choice of pitch in section 3 holds.
+
+The hand-off views are those of section 8, with the same file names:
+``trk_top.gds``, ``trk_top.v``, ``trk_top.lef``, ``trk_top_CORNER.lib``,
+``trk_top_CORNER.spef`` and ``trk_top_MODE.sdc``. The Liberty models and
+``trk_top_func.sdc`` of the grade are timed at 6.25 ns, and the LEF has the
+block's outline and pins. Because the names are the block's, the chip must
+take every view from the folder of the product that it builds. The views
+are built from each revision's final routed database by the commands below
+and checked by ``make LEVEL=trk160 check-views`` (with
+``BUILD=build/trk160-eco`` for the ECO revision).
+
+.. table:: Hand-off views of the grade
+
+   ======== ================================================== ===========================
+   Revision Command                                            Folder
+   ======== ================================================== ===========================
+   Base     ``make LEVEL=trk160 views``                        ``build/trk160/views``
+   ECO      ``make LEVEL=trk160 views BUILD=build/trk160-eco`` ``build/trk160-eco/views``
+   ======== ================================================== ===========================
+
+The grade's insertion delay, skew, power, IR drop and timing models come
+from its own release run, and none of them has been measured yet.

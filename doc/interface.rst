@@ -9,19 +9,20 @@ Jostaberry-TRK interface specification
 1 Overview
 ==========
 
-Jostaberry-TRK (top module ``trk_top``) is built as two products from the
-same RTL: the twelve-channel block (level ``trk``, three correlator lanes)
-and the sixteen-channel derivative (level ``trk16``, four lanes). Both have
-the ports, clocks, resets and register map given here, and section 7 states
-where they differ. The block is seen by the SoC through four groups of
+Jostaberry-TRK (top module ``trk_top``) is built as three products from the
+same RTL: the twelve-channel block (level ``trk``, three correlator lanes),
+the sixteen-channel derivative (level ``trk16``, four lanes) and the 160 MHz
+grade of the block (level ``trk160``, three lanes). All have the ports,
+clocks, resets and register map given here, and section 7 states where they
+differ. The block is seen by the SoC through four groups of
 ports: the sample bus from the decimator, the receiver time count, an
 AHB-Lite slave with its interrupt, and the scan port. This document states
 what is seen at those ports and in the registers, fully enough to verify the
 block from its ports. The signal processing that produces each record field
 is defined in the Jostaberry-TRK design specification, section 4.
 
-Throughout, ``clk_core`` runs at 140 MHz and ``hclk`` at 100 MHz, and the
-two clocks are asynchronous. A cycle is a ``clk_core`` cycle unless it is
+Throughout, ``clk_core`` runs at 140 MHz (160 MHz in the grade) and
+``hclk`` at 100 MHz, and the two clocks are asynchronous. A cycle is a ``clk_core`` cycle unless it is
 called an ``hclk`` cycle. ``tk_time(c)`` means the value presented on
 ``tk_time`` in cycle ``c``.
 
@@ -465,48 +466,73 @@ loop-state write.
 7 Products
 ==========
 
-The twelve-channel block and the sixteen-channel derivative differ only in
-the number of correlator lanes. Their ports, port timing, clocks, resets,
-register map, field widths and reset values, record layout and the
-outcomes of section 6 are the same. No register shows the lane count, and
-ID reads 0x4A54524B in both. What differs is given below.
+The three products differ only in the number of correlator lanes and in
+the ``clk_core`` frequency. Their ports, port timing in nanoseconds,
+resets, register map, field widths and reset values, record layout and the
+outcomes of section 6 are the same. No register shows the lane count or the
+clock frequency, and ID reads 0x4A54524B in all three. What differs is
+given below.
 
 .. table:: Differences between the products
 
-   =================================== ==================== ==========================
-   Item                                Twelve-channel block Sixteen-channel derivative
-   =================================== ==================== ==========================
-   Correlator lanes                    3                    4
-   Channels                            0 to 11              0 to 15
-   BURST_PUSH bits 3:0 accepted        0 to 11              0 to 15
-   Record channel field                0 to 11              0 to 15
-   Bursts tracked at once              12                   16
-   Records for every dump (CTRL bit 1) Up to 12 in each     Up to 16 in each
-                                       dump interval        dump interval
-   FIFO reads for every dump, each     Up to 96             Up to 128
+   =================================== ================ ================ ================
+   Item                                Twelve-channel   Sixteen-channel  160 MHz grade
+                                       block            derivative
+   =================================== ================ ================ ================
+   Level                               ``trk``          ``trk16``        ``trk160``
+   Correlator lanes                    3                4                3
+   ``clk_core``                        140 MHz          140 MHz          160 MHz
+   ``clk_core`` against ``hclk``       1.4              1.4              1.6
+   Sample rate, one sample in four     35 MS/s          35 MS/s          40 MS/s
+   cycles
+   Channels                            0 to 11          0 to 15          0 to 11
+   BURST_PUSH bits 3:0 accepted        0 to 11          0 to 15          0 to 11
+   Record channel field                0 to 11          0 to 15          0 to 11
+   Bursts tracked at once              12               16               12
+   Dump interval of 1,024 cycles       7.31 us, 731     7.31 us, 731     6.40 us, 640
+                                       ``hclk`` cycles  ``hclk`` cycles  ``hclk`` cycles
+   Records for every dump (CTRL bit 1) Up to 12 in each Up to 16 in each Up to 12 in each
+                                       dump interval    dump interval    dump interval
+   FIFO reads for every dump, each     Up to 96         Up to 128        Up to 96
    1,024 cycles
-   AHB slave time of those reads at    65.6%                87.5%
+   AHB slave time of those reads at    65.6%            87.5%            75.0%
    four wait states
-   Dump intervals that the FIFO holds  5                    4
-   =================================== ==================== ==========================
+   Dump intervals that the FIFO holds  5                4                5
+   =================================== ================ ================ ================
 
 With a record for every dump, each channel that tracks a burst gives one
-record in each dump interval of 1,024 cycles (7.31 us, 731 ``hclk`` cycles).
-A record is four entries, read as eight FIFO reads, so with every channel
-tracking, firmware keeps up only if it makes 96 FIFO reads in each interval
-in the block and 128 in the derivative. At the four wait states that a FIFO
-read may take (section 3.1), each read holds the slave for five ``hclk``
-cycles, so these reads take 480 and 640 ``hclk`` cycles, 65.6% and 87.5% of
-the slave's time. In the derivative that leaves about 91 ``hclk`` cycles of
-each interval for every other access to the block. The FIFO of 64 records
+record in each dump interval of 1,024 cycles. A record is four entries,
+read as eight FIFO reads, so with every channel tracking, firmware keeps up
+only if it makes 96 FIFO reads in each interval in the block and the grade
+and 128 in the derivative. At the four wait states that a FIFO read may
+take (section 3.1), each read holds the slave for five ``hclk`` cycles, so
+these reads take 480 and 640 ``hclk`` cycles. In the block and the
+derivative the interval is 731 ``hclk`` cycles, and the reads take 65.6%
+and 87.5% of the slave's time. That leaves about 91 ``hclk`` cycles of
+each interval in the derivative for every other access to the block. In
+the grade the interval is 640 ``hclk`` cycles, so the block's 96 reads take
+75.0% of the slave and leave 160 ``hclk`` cycles. The FIFO of 64 records
 holds the records of four dump intervals of the derivative and five of the
-block. A slower reader fills it, and each record that then finds it full is
-dropped whole and counted (section 6.5).
+block and the grade. A slower reader fills it, and each record that then
+finds it full is dropped whole and counted (section 6.5).
+
+The 160 MHz grade serves a 40 MS/s decimator, with ``clk_core`` at 1.6
+times ``hclk``. Nothing in its register map changes. Every figure that this
+document counts in ``clk_core`` cycles keeps its count, such as the 28
+cycles of the loop update, the start window W, the 64-cycle lead of a push
+and the stamps, so in time it is 7/8 of the block's. ``tk_time`` counts
+160 MHz cycles, and the 28 cycles of section 6.7 take 175 ns. A frequency
+word keeps its format of 2^-24 cycle per sample, which is 2.384 Hz at
+40 MS/s against 2.086 Hz at 35 MS/s, and firmware converts with the grade's
+sample rate. The reset lengths of section 5.1 hold unchanged, since they
+cover eight ``hclk`` cycles. The grade is handed off with the block's views
+and file names, with its Liberty models and function-mode SDC at 6.25 ns
+(integration notes, section 10).
 
 A channel number is carried only by a write to BURST_PUSH, and every
 other channel number inside the block comes from a burst that was queued.
 A request that names a channel that the product lacks (12 to 15 in the
-block) has the outcomes below. The sixteen-channel derivative has every
+block and the grade) has the outcomes below. The sixteen-channel derivative has every
 channel that a 4-bit field can name.
 
 .. table:: Requests naming a missing channel
@@ -526,4 +552,4 @@ A push that names a missing channel is refused whatever its other fields
 hold, and a push that also has a zero dump count, a busy satellite or a
 full queue gives the same outcome. SAT_RESTART, PRED_SAT and the
 prediction words carry a satellite (0 to 63), never a channel, and every
-satellite exists in both products.
+satellite exists in every product.

@@ -17,7 +17,9 @@ burst to burst, and hands measurement records to firmware over AHB-Lite.
 
 The block is one flat level named ``trk`` with top module ``trk_top``, built
 in IHP SG13G2 with nine SRAM macros. The same RTL with four correlator lanes
-is the sixteen-channel derivative, level ``trk16`` (section 10).
+is the sixteen-channel derivative, level ``trk16`` (section 10), and the
+block's RTL with ``clk_core`` at 160 MHz is the 160 MHz grade, level
+``trk160`` (section 11).
 ``clk_core`` runs at 140 MHz, four cycles per sample, and the AHB side runs
 on ``hclk`` at 100 MHz, asynchronous to it. Ports, registers, records and
 resets are specified in the Jostaberry-TRK interface specification. This
@@ -1071,6 +1073,24 @@ that of the block (1.20 x 27 / 30 / 1.084 = 1.00), so the drop between the
 chip's feeds does not change either. The derivative's release run measures
 the drop.
 
+Sign-off measured 0.06% on ``VDD`` and 0.13% on ``VSS`` (run 029), so the
+estimate held for ``VDD`` and missed on ``VSS``. It scaled the block's
+figure as if the drop were spread along the straps, while the IR check
+reports the drop at the worst single node, and that drop is local. The mean
+drop over all cell pins did follow the estimate (0.16 mV in the derivative
+against 0.17 mV in the block), but most of a node's drop falls in the via
+stack that feeds its Metal1 rail and along that rail (section 11.7), and the
+straps take about 0.02 mV. The derivative's worst ``VSS`` node lies on the
+rail at y 1,349.46 um on the die, which ends at the west halo of
+``u_fifo[0]`` 59 um past its last via stack (x 1,480.7 um). Five clock
+buffers (three ``hclk`` leaves, an ``hclk`` branch buffer and a ``clk_core``
+buffer, 65 uA together) stand in the two rows that share that rail. The
+stack carries 42 uA, which takes 0.48 mV, and the check's mesh passes the
+buffers' current through one short link at x 1,486.1 um, across which
+0.93 mV falls, so the node reads 1.516 mV. The block's worst node (``VDD``,
+0.694 mV) also lies beside clock buffers, behind a stack that carries
+57 uA (0.64 mV). Section 11.7 gives the method that replaces this estimate.
+
 10.6 Spare cells and ties
 -------------------------
 
@@ -1148,3 +1168,404 @@ base (section 9), made by the same patch and stage. The rate path keeps at
 least 1.5 ns of setup slack into and out of ``u_loop.rate_new`` at the slow
 corner, and the change adds or moves at most 300 cells, in both products.
 The derivative's figures for both come from its release run.
+11 160 MHz speed grade
+======================
+
+The 160 MHz grade is the twelve-channel block built for a 40 MS/s
+decimator, with ``clk_core`` at 160 MHz (6.25 ns). It is the block's RTL
+with ``LANES`` = 3, built by ``make LEVEL=trk160`` and signed off in the
+configurations ``trk160`` and ``trk160-eco`` against limits of its own.
+These are the block's targets at the 6.25 ns period, with every port delay
+in nanoseconds as the block's, the insertion and skew caps of 2.7 and
+0.6 ns, and at most 58.3 mW on the workload, which is the block's 51.0 mW
+at the same energy per cycle. ``hclk`` stays at 100 MHz and scan shift at
+25 MHz. The grade keeps the block's outline, pins, macro stacks and grid
+(core 2,041.44 x 1,341.90 um, die 2,918,410 um2), so that it takes the
+block's place in the SoC. Sections 1 to 9 hold for the grade except where
+this section differs.
+
+The grade's function-mode constraints are written from the block's by
+``scripts/grade_sdc.py``, which changes the period, the scan port budget (a
+quarter of the period) and the crossing bound (the shorter of the two
+periods) and nothing else. Derates and uncertainties are the block's: 5%
+on cells and nets, 0.2 ns of setup uncertainty on ``clk_core``, 0.3 ns on
+``hclk`` and 0.05 ns of hold uncertainty. The measured figures below come
+from the released block's layout (release 1.5) timed with these constraints
+and sign-off's parasitics, one corner to a session (run 030).
+
+11.1 Clock and port budgets
+---------------------------
+
+Every port budget keeps its value in nanoseconds, so each ``clk_core`` port
+leaves 0.892 ns less inside the block. The budgets are given below as the
+period less the budget, before uncertainty and setup.
+
+.. table:: Port budgets at both periods
+
+   ================================ ============== ============== ==============
+   Ports                            Budget         Left inside,   Left inside,
+                                                   7.142 ns       6.25 ns
+   ================================ ============== ============== ==============
+   ``smp_i``, ``smp_q``,            2.5 ns in      4.642 ns       3.750 ns
+   ``smp_valid``
+   ``tk_time``, ``tk_epoch``        3.6 ns in      3.542 ns       2.650 ns
+   ``scan_in``, ``scan_out`` 0 to   a quarter of   5.357 ns       4.688 ns
+   6, function mode                 the period
+   AHB-Lite inputs and outputs      5.0 ns         5.0 ns         5.0 ns
+                                                   (``hclk``)     (``hclk``)
+   ``scan_in[7]``, ``scan_out[7]``  2.5 ns         7.5 ns         7.5 ns
+                                                   (``hclk``)     (``hclk``)
+   ``hresetn`` into                 5.0 ns in,     2.142 ns       1.250 ns
+   ``u_rst_xcore``                  crossing bound
+   ``rst_core_n`` and the           crossing bound 7.142 ns       6.250 ns
+   crossings between clocks
+   ================================ ============== ============== ==============
+
+The sample bus and the time count are registered at their pins, as in the
+block, and no port path fails on the block's layout at 6.25 ns (run 030).
+
+The ``hresetn`` crossing fails there by 0.411 ns at the slow corner, on the
+reset pins of ``u_rst_xcore``. Its bound falls from 7.142 to 6.25 ns while
+the AHB input budget stays 5.0 ns, which leaves 1.25 ns. That budget counts
+from the ``hclk`` arrival at the registers, and the first flip-flop of the
+synchronizer needs its recovery time, so only about 0.25 ns of the 1.25 ns
+is left for cells. The path of the block's layout is broken down below.
+
+.. table:: hresetn to u_rst_xcore at the slow corner, run 030
+
+   ================================================= ========
+   Item                                              Delay
+   ================================================= ========
+   ``hclk`` arrival at the budget's reference        0.762 ns
+   register
+   AHB input budget                                  5.000 ns
+   Pin and two hold buffers (``sg13g2_buf_1``)       0.207 ns
+   Port buffer (``sg13g2_buf_2``, 0.033 pF)          0.177 ns
+   Reset AND of ``hresetn`` and ``rst_core_n``       0.277 ns
+   (``sg13g2_and2_2``, 0.033 pF), and wire
+   Recovery of ``u_rst_xcore.stage1``                0.237 ns
+   Total, against the bound of 6.25 ns               6.660 ns
+   ================================================= ========
+
+The crossing's synchronizers (``u_rst_xcore`` and ``u_rst_xhclk``) and the
+gate that joins the two resets therefore stay in a box at the ``hresetn``
+pin, as in the block, and the path from the pin to their reset pins holds
+the port buffer and that gate alone. No hold cell stands on it. The hold
+cells that the removal checks of the ``hclk`` registers need go on the
+branches to those registers. With light loads the kit's Liberty gives the
+pin, the port buffer and the gate about 0.31 ns at the slow corner with the
+late derate, and a sharp reset edge brings the recovery time to about
+0.21 ns. The path then closes only while the ``hclk`` reference arrival
+stays below about 0.73 ns (0.762 ns in the block's tree). These are estimates from
+Liberty, and this is the tightest budget of the grade.
+
+11.2 SRAM reads
+---------------
+
+Every read is captured by a register with no logic before it (section 5).
+The read budget at the slow corner is derived below from the kit's Liberty
+files of the two macros and of the capture flip-flop
+(``sg13g2_sdfrbpq_1``), for a capture register at the pin edge, where a few
+um of wire load the data-out pin with about 0.005 pF and the data slew is
+about 0.07 ns. The clock slew at the macro is taken as 0.04 to 0.10 ns. The
+late derate on the macro clock and the early derate on the capture clock
+act only on the parts of the two clock paths that are not shared, about one
+leaf stage of 0.2 ns each, which costs about 0.02 ns. Every figure of the
+table rests on Liberty alone and is an estimate.
+
+.. table:: Read budget at the slow corner (estimate)
+
+   ============================================ ================== ==================
+   Item                                         Single-port 64x64  Two-port 256x32
+   ============================================ ================== ==================
+   Clock to read data, clock slew 0.04 to       5.185 to 5.239 ns  5.287 to 5.341 ns
+   0.10 ns, load 0.005 to 0.02 pF
+   Clock to read data at 0.005 pF               5.185 to 5.202 ns  5.287 to 5.305 ns
+   The same with the late derate of 1.05        5.444 to 5.462 ns  5.551 to 5.570 ns
+   Capture flip-flop setup, data slew 0.07 ns   0.331 to 0.352 ns  0.331 to 0.352 ns
+   Setup uncertainty                            0.200 ns           0.200 ns
+   Derates on the unshared clock paths          about 0.02 ns      about 0.02 ns
+   Wire from the pin (a few um)                 below 0.01 ns      below 0.01 ns
+   Slack with balanced clocks                   0.21 to 0.25 ns    0.10 to 0.14 ns
+   Slack with a clock lead of 0.10 to 0.20 ns   0.31 to 0.45 ns    0.20 to 0.34 ns
+   ============================================ ================== ==================
+
+A capture flip-flop away from its pin costs far more than this slack. The
+block keeps the interface flip-flops of two macros facing one channel at the
+channel's mouth (section 7), up to about 780 um from the pin. Its worst
+read at 6.25 ns (``u_pred[0]`` ``A_DOUT[39]`` to ``u_loop.pred_word[39]``)
+starts with the macro clock at 1.697 ns and the capture clock at 1.800 ns,
+a lead of 0.10 ns already. The macro takes 5.445 ns, a ``sg13g2_buf_1``
+then drives 0.134 pF in 0.684 ns, and the flip-flop's setup at the
+resulting 0.85 ns slew is 0.531 ns, against 0.33 to 0.35 ns at a sharp
+slew. The reads that fail on that layout are listed below.
+
+.. table:: SRAM reads failing at 6.25 ns, slow corner, run 030
+
+   ======================== ================= =========
+   Macro                    Failing endpoints Worst
+   ======================== ================= =========
+   ``u_loop.u_pred[0]``     48                -0.475 ns
+   ``u_loop.u_state[0]``    59                -0.453 ns
+   ``u_loop.u_state[1]``    55                -0.416 ns
+   ``u_loop.u_state[2]``    31                -0.320 ns
+   ``u_loop.u_pred[1]``     1                 -0.203 ns
+   ``u_capture.u_bank[0]``  13                -0.147 ns
+   Total                    207               TNS -37.06 ns
+   ======================== ================= =========
+
+Each macro's read-capture flip-flops are therefore placed in regions
+directly in front of groups of eight adjacent data-out pins, in the open
+rows beside the pin edge. In the channels the rows beside each macro edge
+stay open and the middle rows stay blocked, as in the block. Eight adjacent
+pins span 79 um of the single-port macro's edge (``A_DOUT`` at an 11.2 um
+pitch) and 124 um of the two-port macro's (``B_DOUT`` at a 17.7 um pitch),
+so a region covers about 100 um and 150 um of the pin edge. The write-side
+flip-flops (address, write data and enables) stay where the block keeps
+them. The capture registers of each macro are listed below.
+
+.. table:: Read-capture registers
+
+   ========================== ========== ============================ ============
+   Macro                      Read pins  Capture registers            Clock
+   ========================== ========== ============================ ============
+   ``u_loop.u_state[0..2]``   ``A_DOUT`` ``u_loop.stored_*``          ``clk_core``
+   ``u_loop.u_pred[0..1]``    ``A_DOUT`` ``u_loop.pred_word``         ``clk_core``
+   ``u_capture.u_bank[0..1]`` ``B_DOUT`` ``u_capture.read_capture``   ``clk_core``
+   ``u_meas.u_fifo[0..1]``    ``B_DOUT`` ``u_meas.fifo_rd_data``      ``hclk``
+   ========================== ========== ============================ ============
+
+The FIFO macros are read on ``hclk``, whose 10 ns period leaves about 3.8 ns
+of slack on a read (estimate from Liberty), so their reads need no lead.
+
+Balanced clocks leave a two-port read 0.10 to 0.14 ns, little more than the
+gap allowed between the layout's estimate and sign-off's parasitics (0.1 ns,
+section 11.4). Each macro clock therefore arrives early against its capture
+registers, by a lead of 0.10 to 0.20 ns at the slow corner. The clock tree
+builds it by taking each macro clock pin one buffer level up the tree, so
+that the pin skips its leaf buffer. The lead of a macro is the mean arrival
+at its capture registers less the arrival at its clock pin, on the routed
+layout without derates. The clock check (``make check-clock``,
+``scripts/clock_latency.tcl``) reports it for every macro clock pin whose
+read data is captured on ``clk_core`` and holds it to at least 0.10 ns at
+the slow corner, where the reads bind. At the fast corner one buffer level
+gives about half as much, and a read there keeps over 3 ns of slack.
+
+The macro clock pins are already the earliest ``clk_core`` sinks
+(``u_pred[0]`` ``A_CLK`` in the block's layout, run 029), so the lead adds
+to the skew, which counts them. The block's skew of 0.391 ns at the slow
+corner grows to about 0.49 to 0.59 ns (estimate), within the cap of 0.6 ns,
+and that cap is what bounds the lead at 0.20 ns. Insertion delay is set by
+the latest register and does not change.
+
+11.3 Macro inputs
+-----------------
+
+The lead also moves each macro clock ahead of the write-side flip-flops
+that launch into its inputs. Setup at those inputs loses the lead and hold
+gains it. The macros' setup and hold times are given below from the kit's
+Liberty at the slow and fast corners, for a clock slew of 0.04 to 0.10 ns
+and a data slew of 0.03 to 0.20 ns. The ``A_`` and ``B_`` pins of the
+two-port macro have the same times. The bit masks, the two-port macros'
+``A_REN``, ``B_WEN`` and ``B_DIN`` and the BIST inputs are tied in the
+wrappers and are not timed. The bit masks have the times of the data
+inputs.
+
+.. table:: Setup and hold at the macro inputs (Liberty)
+
+   ========================== ================ ============== ================ ==============
+   Inputs                     Setup, slow      Hold, slow     Setup, fast      Hold, fast
+   ========================== ================ ============== ================ ==============
+   ``A_DIN``, single-port     -0.83 to -0.66   0.89 to 1.06   -0.26 to -0.11   0.26 to 0.41
+   ``A_DIN``, two-port        -0.87 to -0.69   0.87 to 1.04   -0.27 to -0.11   0.24 to 0.40
+   ``A_ADDR``, ``B_ADDR``     -0.66 to -0.45   0.70 to 0.91   -0.24 to -0.05   0.20 to 0.40
+   ``A_WEN``, ``A_MEN``,      0.38 to 0.59     0.23 to 0.44   0.15 to 0.34     0.04 to 0.24
+   ``B_MEN``
+   ``A_REN``, ``B_REN``       0.06 to 0.26     0.26 to 0.47   0.03 to 0.21     0.05 to 0.25
+   ========================== ================ ============== ================ ==============
+
+All times are in ns. Setup does not bind. With the largest setup time
+(0.59 ns, the enables at the slow corner), the uncertainty and a lead of
+0.20 ns, an input path may take 5.26 ns from its clock edge to the pin, and
+no SRAM input fails at any corner on the block's layout at 6.25 ns, where
+the write-side flip-flops stand up to about 780 um from the pins (run 030).
+
+Hold at the data and address inputs binds at the slow corner, where the
+macros' hold time reaches 1.06 ns against 0.41 ns at the fast corner. A
+launching flip-flop's clock to output (``sg13g2_sdfrbpq_1``, about 0.31 ns
+at slow and 0.14 ns at fast) and the macro clock's existing lead over the
+launching flip-flops (section 8.1) do not cover it. Before repair the
+block's worst data input missed hold by 0.534 ns at the slow corner and
+0.224 ns at the fast corner (release 1.3 layout, run record 021). The
+grade's lead of 0.10 to 0.20 ns at the slow corner, and about half that at
+the fast corner, takes at most that much off, so the worst input still
+misses by 0.33 to 0.43 ns at the slow corner before repair. The SRAM input
+hold cells are therefore set by the slow corner, as in the block, and the
+lead does not remove them. The block carries 880 hold cells at SRAM inputs
+(release 1.4, release notes, section 3.2). The grade is expected to need
+somewhat fewer, an estimate, and its release run gives the count.
+
+11.4 Rate write-back margin
+---------------------------
+
+The late change puts the rate clamp on the paths into ``u_loop.rate_new``
+(section 9). In the block the clamp took 1.761 ns of their setup slack,
+2.241 ns in the base and 0.480 ns in the ECO revision (run 029), which is
+more than the 1.5 ns that section 9 keeps. Timed at 6.25 ns, the block's
+base layout keeps 1.349 ns into ``rate_new`` and 1.498 ns out of it
+(run 030), so an ECO revision on it would miss by about 0.41 ns. The
+grade's base therefore keeps 1.8 ns of setup slack into ``rate_new`` at the
+slow corner, which is the clamp's 1.76 ns and 0.04 ns to spare, and 1.5 ns
+out of it, as the block does, since the clamp adds nothing after the
+register.
+
+The grade gives those paths a tighter target of their own in synthesis and
+placement, because the late change keeps the SRAMs, the grid and the clock
+tree and can only add cells on them. A constraint file of the grade's base
+alone (``constraints/trk160_rate.sdc``) sets a maximum delay of 4.35 ns on
+the paths into the data pins of ``rate_new``, which is the period less
+1.8 ns and 0.1 ns for the gap between the layout's estimate and sign-off's
+parasitics. Synthesis and the layout stages read it after the function-mode
+constraints. Sign-off, the hand-off views and the ECO revision take the
+function-mode constraints alone. The rate path check (``make check-rate``)
+holds the grade's base to 1.8 ns into ``rate_new`` and 1.5 ns out of it.
+The clamp's cost depends on where it is placed. In the derivative it took
+2.363 ns (3.237 and 0.874 ns, release notes, section 2.2), and the grade's
+ECO stage keeps the block's settings.
+
+11.5 Logic paths
+----------------
+
+Every unit keeps its cycle counts. The loop update keeps one CORDIC
+micro-rotation a cycle and 28 cycles without contention, which take 175 ns
+at 6.25 ns against 200 ns in the block. The logic endpoints that fail on
+the block's layout at 6.25 ns are given below by unit, at the slow corner.
+
+.. table:: Logic paths failing at 6.25 ns, slow corner, run 030
+
+   ============== ========= ========= ========= ==================================================
+   Unit           Endpoints Worst     TNS       Worst paths
+   ============== ========= ========= ========= ==================================================
+   ``u_loop``     73        -0.445 ns -16.95 ns ``job_valid`` to ``rate_sum`` through a decode of
+                                                11 cells, the write data (-0.433 ns), the CORDIC
+                                                registers (-0.34 to -0.39 ns)
+   ``u_lane[1]``  241       -0.313 ns -24.25 ns Head register to the slot banks and dump registers
+   ``u_search``   11        -0.276 ns -1.42 ns  Window sign to the correlation sums
+   ``u_lane[2]``  131       -0.268 ns -12.88 ns As ``u_lane[1]``
+   ``u_capture``  5         -0.252 ns -0.79 ns  Head epoch to the start judgement
+   ``u_lane[0]``  174       -0.251 ns -13.39 ns As ``u_lane[1]``
+   ``u_meas``     1         -0.098 ns -0.10 ns  FIFO write pointer
+   Total          636       -0.445 ns -69.79 ns
+   ============== ========= ========= ========= ==================================================
+
+The block's layout was synthesized and placed for 7.142 ns, and each of
+these paths misses by less than a tenth of its delay. The lanes' slot-state
+paths are the same in every lane and hold 546 of the 636 endpoints, at
+-0.25 to -0.31 ns. The CORDIC micro-rotation, the step that the
+architecture fixes to one cycle, misses by up to 0.39 ns. Synthesis at
+6.25 ns met the period by its own estimate with 0.009 ns to spare, with
+34,495 cells against the block's 34,003 (run 030). Synthesis and
+timing-driven placement at 6.25 ns therefore close these paths, and the RTL
+stays as it is. An RTL change that the grade would need is made once for
+every product, keeps every testbench run and the 28-cycle bound, and every
+configuration is then rebuilt and signed off again.
+
+11.6 FIFO drain in every-dump mode
+----------------------------------
+
+With a record for every dump (CTRL bit 1), each channel that tracks a
+burst gives one record in each dump interval of 1,024 cycles, and a record
+is read as eight FIFO reads (interface specification, section 7). Twelve
+channels need 96 reads in each interval at either clock. A FIFO read may
+take four wait states (interface specification, section 3.1), so each read
+holds the slave for five ``hclk`` cycles, 480 ``hclk`` cycles an interval.
+The interval is shorter at 160 MHz, as shown below.
+
+.. table:: FIFO drain with a record for every dump
+
+   ======================================= ======================== ========================
+   Figure                                  Block, 140 MHz           Grade, 160 MHz
+   ======================================= ======================== ========================
+   Dump interval of 1,024 cycles           7.31 us, 731 ``hclk``    6.40 us, 640 ``hclk``
+                                           cycles                   cycles
+   FIFO reads in each interval             96                       96
+   Slave time of those reads               480 ``hclk`` cycles,     480 ``hclk`` cycles,
+                                           65.6%                    75.0%
+   ``hclk`` cycles left for other accesses 251                      160
+   Dump intervals that the FIFO holds      5 (36.6 us)              5 (32.0 us)
+   ======================================= ======================== ========================
+
+11.7 Power and IR drop
+----------------------
+
+At the same energy per cycle the workload's power scales with the clock.
+The block drew 48.79 mW (base) and 48.85 mW (ECO revision) on the
+testbench's workload at the typical corner at 140 MHz (run 029). Scaled by
+160/140, the grade would draw about 55.76 and 55.83 mW against its limit of
+58.3 mW, an estimate. The scaling takes the ``hclk`` domain and leakage
+(0.014 mW) along with the rest, which puts the estimate on the high side,
+and it leaves out the cells that synthesis at 6.25 ns adds (34,495 against
+34,003, 1.4%).
+
+The IR check reports the static drop at the worst node of each net, and
+that drop is local (section 10.5). Each Metal1 rail (0.44 um wide at
+0.135 ohm a square, 0.31 ohm a um) is fed at every TopMetal1 strap of its
+net through one via stack of 11.3 ohm (four via levels of eight cuts at
+20 ohm and three TopVia1 cuts at 4 ohm), which carries the current of the
+cells on the rail on both sides of the strap. The drop at a node is the
+stack's current times 11.3 ohm plus the drop along the rail from the stack,
+and the TopMetal1 straps add about 0.02 mV (integration notes, section 3).
+The drop of a product is therefore estimated on a placed layout, rail by
+rail. Each rail is solved as a chain with its stacks and the current of
+every placed cell at the workload's power (the power check's figure for
+each instance), and the largest node drop is kept. A rail that a macro halo
+cuts is fed from one side only, and clock buffers, which switch in every
+cycle, draw the largest local currents, so the worst nodes of both products
+lie beside clock buffers at such rail ends or behind the most loaded
+stacks. The method gives the figures below from the layouts and instance
+powers of run 029, beside sign-off's.
+
+.. table:: Worst static drop by the rail method and by sign-off
+
+   ===================================== ========= ================ ====================
+   Layout                                Power     Rail method,     Sign-off,
+                                                   VDD and VSS      VDD and VSS
+   ===================================== ========= ================ ====================
+   Block, run 029                        48.79 mW  0.75, 0.78 mV    0.694, 0.667 mV
+   Derivative, run 029                   55.97 mW  0.89, 1.07 mV    0.711, 1.516 mV
+   Grade, the block's layout at 160/140  55.76 mW  0.86, 0.89 mV    \-
+   (estimate)                                      (0.074%)
+   ===================================== ========= ================ ====================
+
+The method runs 0.06 to 0.2 mV high where the check's mesh follows the
+rail, and it runs low at the derivative's buffer cluster, where the check's
+mesh adds 0.93 mV at one link (section 10.5). The grade keeps the block's
+grid, stacks and rail ends. Its drop is therefore estimated at about 0.07%
+on each net, and at most about 0.15% if its tree puts a cluster of clock
+buffers at a rail end as the derivative's did (1.516 mV x 160/140). Both
+are estimates against the limit of 3% on each rail, and the grade's
+release run measures the drop.
+
+11.8 Hand-off views
+-------------------
+
+Each revision of the grade is handed off with the block's set of views and
+file names (integration notes, section 8): GDS, LEF abstract, Liberty of
+the slow, typical and fast corners, final netlist, SPEF of each corner and
+SDC of the ``func`` and ``shift`` modes. The Liberty models and the
+function-mode SDC are written from the grade's function-mode constraints
+at 6.25 ns, without the rate target of section 11.4. The shift-mode SDC is
+the block's, and the LEF has the block's outline, pins and supply pins. The
+views are built by the commands below.
+
+.. table:: Hand-off views of the grade
+
+   ======== ================================================== ===========================
+   Revision Command                                            Folder
+   ======== ================================================== ===========================
+   Base     ``make LEVEL=trk160 views``                        ``build/trk160/views``
+   ECO      ``make LEVEL=trk160 views BUILD=build/trk160-eco`` ``build/trk160-eco/views``
+   ======== ================================================== ===========================
+
+``make LEVEL=trk160 check-views`` compares the views with the final DEF of
+the same revision (with ``BUILD=build/trk160-eco`` for the ECO revision).
