@@ -31,12 +31,6 @@ include flow/eco.mk
 include eco/eco.mk
 include flow/views.mk
 
-# The grade's base revision adds its rate write-back target to the constraints
-# of synthesis and layout; sign-off, the views and the ECO revision take FUNC_SDC.
-RATE_SDC    := $(if $(ECO_REVISION),,$(wildcard constraints/$(LEVEL)_rate.sdc))
-ifneq ($(RATE_SDC),)
-export SDC_FILE := $(BUILD)/layout.sdc
-endif
 
 PACKAGES    := $(wildcard rtl/*_pkg.sv)
 RTL_FILES   ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null), \
@@ -47,8 +41,15 @@ RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 export TOP BUILD RTL_FILES RTL_DEFINES FLOW_CONFIG
 export SDC_FILE := $(FUNC_SDC)
 
+# The grade's base revision adds its rate write-back target to the constraints
+# of synthesis and layout; sign-off, the views and the ECO revision take FUNC_SDC.
+RATE_SDC    := $(if $(ECO_REVISION),,$(wildcard constraints/$(LEVEL)_rate.sdc))
+ifneq ($(RATE_SDC),)
+export SDC_FILE := $(BUILD)/layout.sdc
+endif
+
 KIT_FILES   := flow/config/kit.mk tools/tools.mk
-PNR_COMMON   = flow/kit.tcl flow/report.tcl $(KIT_FILES) $(FUNC_SDC) $(RATE_SDC)
+PNR_COMMON  := flow/kit.tcl flow/report.tcl $(KIT_FILES) $(SDC_FILE)
 LAYOUT_CFG  := $(call cfg,floorplan) $(call cfg,place)
 
 # stamp(FILES, WORDS): hashes of FILES and the WORDS, rewritten only on a change
@@ -75,7 +76,7 @@ endef
 synth: $(BUILD)/synth/$(TOP).v
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(RATE_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(RTL_FILES) $(RTL_DEFINES))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(RATE_SDC) $(SYNTH_SCRIPT) $(KIT_FILES),$(SYNTH_EFFORT) $(THREADS) $(RTL_FILES) $(RTL_DEFINES)$(if $(RATE_SDC), $(SDC_FILE)))
 
 $(BUILD)/layout.sdc: $(FUNC_SDC) $(RATE_SDC)
 	@mkdir -p $(@D)
@@ -179,6 +180,15 @@ check-floorplan-bad: $(BUILD)/placed.def tests/cases/floorplan_bad.py
 	elif ! grep -q "^FAIL outline: die" $(BUILD)/floorplan_bad_aspect.txt; then \
 	    echo "check_floorplan failed a die 110 um too wide, but not on its aspect ratio"; exit 1; \
 	else grep "^FAIL outline" $(BUILD)/floorplan_bad_aspect.txt; echo "check_floorplan failed on a die 110 um too wide, as it must"; fi
+	@if grep -q "^set die_exact" $(FLOW_CONFIG)/floorplan.tcl; then \
+	    python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_grown.def grown; \
+	    if $(CHECK_FLOORPLAN) --def $(BUILD)/floorplan_bad_grown.def > $(BUILD)/floorplan_bad_grown.txt; then \
+	        echo "check_floorplan passed a die 2.7% larger than the block's"; exit 1; \
+	    elif ! grep -q "^FAIL outline: die .* not the block's" $(BUILD)/floorplan_bad_grown.txt; then \
+	        echo "check_floorplan failed a die 2.7% larger than the block's, but not on its die"; exit 1; \
+	    else grep "^FAIL outline: die" $(BUILD)/floorplan_bad_grown.txt; \
+	        echo "check_floorplan failed on a die 2.7% larger than the block's, as it must"; fi; \
+	fi
 	python3 tests/cases/floorplan_bad.py $(BUILD)/placed.def $(BUILD)/floorplan_bad_util.def utilization \
 	    $(BUILD)/floorplan.rpt $(BUILD)/floorplan_bad_util.rpt
 	@if $(CHECK_FLOORPLAN:$(BUILD)/floorplan.rpt=$(BUILD)/floorplan_bad_util.rpt) --def $(BUILD)/floorplan_bad_util.def \
@@ -319,8 +329,11 @@ clock_check  = rm -f $(1); failed=0; \
         grep -q "^[A-Z]* *$$mode *$$corner " $(1) 2>/dev/null || echo "FAIL $$mode $$corner no result, see $(LOGS)/clock_$${mode}_$${corner}.log" >> $(1); \
     done; done; cat $(1); test $$failed -eq 0
 
+# A grade with an SRAM clock lead holds each SRAM clock pin to it.
+CLOCK_LEAD := $(shell sed -n 's/^set macro_clock_min_lead *\([0-9.]*\).*/\1/p' $(FLOW_CONFIG)/cts.tcl)
+
 check-clock: $(BUILD)/final.def scripts/clock_latency.tcl
-	@$(call clock_check,$(BUILD)/clock_latency.rpt,)
+	@$(call clock_check,$(BUILD)/clock_latency.rpt,$(if $(CLOCK_LEAD),CLOCK_MIN_LEAD=$(CLOCK_LEAD)))
 
 # A skew target of 50 ps, which the tree cannot meet, must fail the check.
 check-clock-bad: $(BUILD)/final.def scripts/clock_latency.tcl
@@ -410,8 +423,12 @@ power-breakdown: scripts/power_breakdown.tcl scripts/power_breakdown.py
 	@python3 scripts/power_breakdown.py $(BUILD)/power-breakdown --report $(POWER_DIR)/report.json $(POWER_FIELDS) \
 	    --out $(BUILD)/power-breakdown/breakdown.rst
 
+# The grade's base keeps 1.8 ns into the register for the clamp and the block's
+# 1.5 ns out of it (design specification, section 11.4).
+RATE_TARGETS := $(if $(RATE_SDC),RATE_MIN_SLACK=1.8 RATE_MIN_SLACK_OUT=1.5)
+
 check-rate: $(BUILD)/final.def scripts/rate_slack.tcl
-	@$(call rate_check,$(BUILD)/rate_slack.rpt,)
+	@$(call rate_check,$(BUILD)/rate_slack.rpt,$(RATE_TARGETS))
 
 # A 3 ns target, which the path does not keep, must fail the check.
 check-rate-bad: $(BUILD)/final.def scripts/rate_slack.tcl
@@ -518,10 +535,11 @@ ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-eco
 REVISION_CHECKS := $(OWN_CHECKS) views check-views
 
 # The ECO revision has no placed netlist of its own: sign-off proves its final one.
-# The released block's layouts are compared with the release's; the derivative's
-# bad layouts, which CI leaves out, run here.
+# The released layouts of the block and the derivative are compared with their
+# releases'; the derivative's and the grade's bad layouts, which CI leaves out,
+# run here.
 BASE_CHECKS     := equiv equiv-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad,check-floorplan-bad)
-RELEASED_CHECKS := $(if $(filter trk,$(LEVEL)),check-release-gds)
+RELEASED_CHECKS := $(if $(filter trk trk16,$(LEVEL)),check-release-gds)
 
 # make signoff judges every product; make signoff-level only that of LEVEL.
 # Each product's make starts without the variables that the other exports.

@@ -14,3 +14,8 @@
 # Rate register data pins
 set rate_new_pins [get_pins {u_loop.rate_new\[*\]*/D}]
 set_max_delay [expr {6.25 - 1.8 - 0.1}] -to $rate_new_pins
+
+# The paths out of the register keep the block's 1.5 ns (design
+# specification, section 11.4), with the same 0.1 ns for sign-off's parasitics.
+set rate_new_cells [get_cells {u_loop.rate_new\[*\]*}]
+set_max_delay [expr {6.25 - 1.5 - 0.1}] -from $rate_new_cells

@@ -147,8 +147,10 @@ detailed_placement
 # arrives ahead of its capture flops; a leaf buffer left without loads goes.
 set lead_report {}
 if {[info exists macro_clock_lead] && $macro_clock_lead} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set srams [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] in $macro_masters ? $inst : ""}
+    }] ""]
+    foreach inst $srams {
         foreach iterm [$inst getITerms] {
             if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]

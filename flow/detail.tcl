@@ -179,6 +179,14 @@ puts [format "sram ties: %d pins on %d ties, %d cells of the old tie trees remov
 # ============================================================================
 # Repair
 # ============================================================================
+# A grade that sets spares_held_in_repair legalizes the spare logic where the
+# spare stage put it and holds it there while repair adds its buffers.
+if {[info exists spares_held_in_repair] && $spares_held_in_repair} {
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} { $inst setPlacementStatus FIRM }
+    }
+}
 repair_design -max_utilization $max_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
     -max_wire_length $repair_max_wire
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

@@ -331,6 +331,12 @@ def main():
     if abs(core_width - fixed_width) > site_width / 2 or abs(core_height - fixed_height) > row_height / 2:
         faults.append(f"outline: core {core_width:.2f} x {core_height:.2f} um, not the fixed "
                       f"{fixed_width:.2f} x {fixed_height:.2f} um")
+    # A product that takes another's place in the SoC floorplan has its die exactly.
+    if tcl.eval("info exists die_exact") == "1":
+        exact_width, exact_height = (float(value) for value in tcl_list(tcl, tcl.eval("set die_exact")))
+        if abs(die_width - exact_width) > 0.005 or abs(die_height - exact_height) > 0.005:
+            faults.append(f"outline: die {die_width:.2f} x {die_height:.2f} um, not the block's "
+                          f"{exact_width:.2f} x {exact_height:.2f} um")
     # Spare cells and their ties count towards the outline too; they come in
     # after the floorplan, so their area is taken from the layout.
     spare_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for name, c in components.items() if name.startswith("spare_"))

@@ -81,7 +81,46 @@ set latency [lindex $latest 0]
 set skew    [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set verdict [expr {$latency <= $max_latency && $skew <= $max_skew ? "PASS" : "FAIL"}]
 
+# ============================================================================
+# SRAM clock lead
+# ============================================================================
+# With CLOCK_MIN_LEAD set, each SRAM clock pin must arrive at least that much
+# ahead of the mean arrival at the flops that capture its read data, at the
+# slow corner of function mode, where the reads are timed.
+set lead_lines {}
+if {[info exists ::env(CLOCK_MIN_LEAD)] && $mode eq "func" && $corner eq "slow"} {
+    set min_lead $::env(CLOCK_MIN_LEAD)
+    set macros 0
+    foreach clock_pin $sinks {
+        set macro [get_cells -of_objects $clock_pin]
+        if {![string match RM_IHPSG13_* [get_property $macro ref_name]]} continue
+        set port [string index [get_property $clock_pin lib_pin_name] 0]
+        set outputs [get_pins -quiet -of_objects $macro -filter "direction == output && lib_pin_name =~ ${port}_DOUT*"]
+        set captures {}
+        foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
+            set flop [get_cells -of_objects $endpoint]
+            set flop_clock [get_pins -quiet -of_objects $flop -filter "direction == input && name == CLK"]
+            if {[llength $flop_clock]} { lappend captures [lindex $flop_clock 0] }
+        }
+        if {![llength $captures]} continue
+        incr macros
+        set total 0.0
+        foreach pin $captures { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+        set mean  [expr {$total / [llength $captures]}]
+        set lead  [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+        set lead_verdict [expr {$lead >= $min_lead ? "PASS" : "FAIL"}]
+        if {$lead_verdict eq "FAIL"} { set verdict FAIL }
+        lappend lead_lines [format "%-4s %-5s %-4s lead %6.3f ns (min %.2f)  %s, %d capture flops at %.3f ns" \
+            $lead_verdict $mode $corner $lead $min_lead [get_full_name $clock_pin] [llength $captures] $mean]
+    }
+    if {!$macros} {
+        lappend lead_lines [format "FAIL %-5s %-4s lead: no SRAM clock pin with capture flops found" $mode $corner]
+        set verdict FAIL
+    }
+}
+
 set report [open $report_file a]
+foreach line $lead_lines { puts $report $line }
 puts $report [format "%-4s %-5s %-4s sinks %5d  insertion %6.3f ns (max %.2f)  skew %6.3f ns (max %.2f)  earliest %s  latest %s" \
     $verdict $mode $corner [llength $sinks] $latency $max_latency $skew $max_skew [lindex $earliest 1] [lindex $latest 1]]
 close $report

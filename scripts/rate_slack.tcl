@@ -14,6 +14,8 @@ set spef_file   $::env(RATE_SPEF)
 set sdc_file    $::env(RATE_SDC)
 set report_file $::env(RATE_REPORT)
 set target      [expr {[info exists ::env(RATE_MIN_SLACK)] ? $::env(RATE_MIN_SLACK) : 1.5}]
+# The paths out of the register may have a target of their own
+set target_out  [expr {[info exists ::env(RATE_MIN_SLACK_OUT)] ? $::env(RATE_MIN_SLACK_OUT) : $target}]
 set register    u_loop.rate_new
 
 foreach file [list $def_file $spef_file $sdc_file] {
@@ -42,9 +44,9 @@ if {![llength $data_pins] || ![llength $clock_pins]} {
 }
 
 set channel [open $report_file w]
-puts $channel "# rate register $register, [llength $cells] bits, slow corner, target $target ns"
+puts $channel "# rate register $register, [llength $cells] bits, slow corner, target $target ns into, $target_out ns out of"
 set failed 0
-foreach {name option pins} [list into -to $data_pins out_of -from $clock_pins] {
+foreach {name option pins goal} [list into -to $data_pins $target out_of -from $clock_pins $target_out] {
     set paths [find_timing_paths $option $pins -path_delay max -group_path_count 1]
     if {![llength $paths]} {
         puts $channel "FAIL $name no path found"
@@ -55,7 +57,7 @@ foreach {name option pins} [list into -to $data_pins out_of -from $clock_pins] {
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
-    set verdict [expr {$slack >= $target ? "PASS" : "FAIL"}]
+    set verdict [expr {$slack >= $goal ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { set failed 1 }
     puts $channel [format "%s %-7s slack %.3f ns  from %s  to %s" $verdict $name $slack $start $end]
     report_checks $option $pins -path_delay max -format full_clock_expanded -digits 3 > [file rootname $report_file]_$name.txt

@@ -5,7 +5,7 @@
 """Copies a placed DEF with three faults that check_floorplan must find: the
 first loop-state macro turned R90, tk_epoch moved to the west edge, and one
 cell moved into the halo of the first preamble macro. With a third argument
-it writes one other fault instead: 'aspect' or 'utilization' of the outline,
+it writes one other fault instead: 'aspect', 'grown' or 'utilization' of the outline,
 'spares' for the cfg spare cluster left out, 'chain' for one grid spare flop
 taken off its scan chain, 'gated' for one grid spare flop on a gated clock
 tree, 'port_reset' for one on the reset port's net, 'ties' for a pin of the
@@ -172,6 +172,16 @@ if len(sys.argv) > 3 and sys.argv[3] == "aspect":
     wider = f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(die.group(3)) + 110 * units} {die.group(4)} )"
     open(target, "w").write(text.replace(die.group(0), wider))
     print(f"floorplan_bad: wrote {target} with the die 110 um wider")
+    sys.exit(0)
+# For the 160 MHz grade: a die 2.7% larger in area at the same aspect ratio,
+# which the locked die bar alone would pass.
+if len(sys.argv) > 3 and sys.argv[3] == "grown":
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    scale = 1.027 ** 0.5
+    x1, y1, x2, y2 = (int(value) for value in die.groups())
+    grown = f"DIEAREA ( {x1} {y1} ) ( {x1 + round((x2 - x1) * scale)} {y1 + round((y2 - y1) * scale)} )"
+    open(target, "w").write(text.replace(die.group(0), grown))
+    print(f"floorplan_bad: wrote {target} with the die 2.7% larger")
     sys.exit(0)
 if len(sys.argv) > 3 and sys.argv[3] == "utilization":
     report = open(sys.argv[4]).read()

@@ -11,3 +11,16 @@ source flow/config/cts.tcl
 # Each SRAM clock pin skips its leaf buffer, so that the macro's clock arrives
 # one buffer ahead of its capture flops (0.10 to 0.20 ns at the slow corner)
 set macro_clock_lead 1
+# Lead that the clock check holds every SRAM clock pin to, routed, against
+# the mean arrival at its capture flops
+set macro_clock_min_lead 0.10
+
+# ============================================================================
+# Tree below the tap
+# ============================================================================
+# The read-capture flops in the southeast channels lie far from the rest of
+# their trees; at the block's 0.25 ns the tree builder left 0.75 ns between
+# the tap tree's sinks and 0.39 ns within the loop's gated tree, and at
+# 0.10 ns 0.38 and 0.26 ns (run record 031)
+set tree_max_skew      0.10
+

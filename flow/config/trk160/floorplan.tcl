@@ -15,3 +15,10 @@ source flow/config/floorplan.tcl
 set capture_group  8
 set capture_rows   3
 set capture_pad    12.0
+
+# ============================================================================
+# Outline
+# ============================================================================
+# The grade takes the block's place in the SoC floorplan, so the floorplan
+# check holds its die to the block's exactly (um, on the site and row grid)
+set die_exact {2092.32 1394.82}

@@ -4,3 +4,14 @@
 
 # The grade takes the block's settings unchanged
 source flow/config/place.tcl
+
+# ============================================================================
+# Spare groups in the loop-state channels
+# ============================================================================
+# Placement repair at 6.25 ns put its buffers for the read-capture flops'
+# outputs into the window at each loop-state channel's mouth, the only open
+# sites in the channel's middle rows, and legalization pushed 34 of the two
+# groups' cells out of the channels, 23 still with a window of 48 um (run
+# record 031), so the spare logic is legalized first and held there through
+# that repair.
+set spares_held_in_repair 1
