@@ -526,47 +526,47 @@ review of the 160 MHz grade are listed below.
    * - W1
      - SRAM reads at the slow corner with the planned distance and lead. A capture region spans about 100 um (single-port) or 150 um (two-port) of pin edge, so a register can stand 50 to 75 um from its pin and load it with about 0.016 to 0.018 pF, not 0.005 pF. Clock to data is then 5.217 to 5.234 ns (single-port) and 5.319 to 5.337 ns (two-port), and the flip-flop's setup, at the 0.105 ns data slew, 0.332 to 0.364 ns. The derate line of section 11.2 (0.02 ns, one leaf stage unshared) does not match run 030. Its worst read has the two clocks at 1.697 ns (late) and 1.800 ns (early), 1.616 and 1.895 ns without derates, and a slack of -0.475 ns against -0.507 ns from the listed items, so the common-path credit is about 0.03 ns and the derates on the unshared clock paths cost about 0.14 ns. With that cost and the check's least lead of 0.10 ns, taken without derates, a two-port read keeps about 0.03 to 0.09 ns, inside the 0.1 ns kept for sign-off's parasitics. A single-port read keeps 0.14 to 0.20 ns
      - Serious
-     - Open. Proposed: the clock check holds each macro's worst read slack at the slow corner, with the derates and the common-path credit, to at least 0.1 ns on the tree-stage and routed layouts, in place of a lead without derates. Each macro's capture registers hang on leaves of the branch that drives its clock pin. Section 11.2 gives the budget at 0.018 pF with the measured common path and sets the two-port macros' least lead to 0.15 ns
+     - Partly taken: the read-capture flops stand in front of their pins and the clock check holds each macro's lead at the slow corner to 0.10 ns (run record 031); no read fails on the routed base of run 031d-2. The check does not yet hold each read's slack. Proposed: the clock check holds each macro's worst read slack at the slow corner, with the derates and the common-path credit, to at least 0.1 ns on the tree-stage and routed layouts, in place of a lead without derates. Each macro's capture registers hang on leaves of the branch that drives its clock pin. Section 11.2 gives the budget at 0.018 pF with the measured common path and sets the two-port macros' least lead to 0.15 ns
      - Open. ``make LEVEL=trk160 check-clock`` on the tree-stage layout; sign-off setup of ``trk160`` at the slow corner
    * - W2
      - Lead of the loop-state macros. ``u_loop.stored_*`` load on the loop update's gated clock (its clock gate of section 6), while the ``A_CLK`` pins of ``u_state[0..2]`` sit on the free-running ``clk_core``, as the RTL has it. Taking a macro pin one buffer level up the free-running tree skips a leaf that no capture register shares, so it sets no lead against ``stored_*``, whose arrival is that of the gate and the gated subtree, balanced by the tree builder on its own. The derates then act on the gate (sg13g2_slgcp_1, 0.29 ns at the slow corner) and the whole gated subtree. These three macros hold 145 of the 207 failing reads of run 030
      - Serious
-     - Open. Proposed: section 11.2 names the clock of each macro's capture registers, and the tree stage joins each macro clock pin, by query, to the net of the tree whose arrival lies 0.10 to 0.20 ns before the mean arrival of its capture registers, not to a fixed level. Moving ``stored_*`` to the free-running clock would also serve, but 172 flip-flops clocked in every cycle draw about 1.2 mW at 160 MHz (6.3 uW each at 140 MHz, finding T14), most of the margin of W9
+     - Open. Run 031c measured the loop-state leads at 0.76 to 0.81 ns with the block's tree bound and run 031d-2 at 0.21 to 0.27 ns with a bound of 0.10 ns, so the gated tree sets them, not the moved pin. Proposed: section 11.2 names the clock of each macro's capture registers, and the tree stage joins each macro clock pin, by query, to the net of the tree whose arrival lies 0.10 to 0.20 ns before the mean arrival of its capture registers, not to a fixed level. Moving ``stored_*`` to the free-running clock would also serve, but 172 flip-flops clocked in every cycle draw about 1.2 mW at 160 MHz (6.3 uW each at 140 MHz, finding T14), most of the margin of W9
      - Open. Clock check of each macro's lead against its own capture registers; sign-off setup of ``trk160`` on ``u_state[0..2]``
    * - W3
      - Insertion and skew from the northwest entry with the lead. In run 030, 1.697 / 1.05 = 1.616 ns is the block's earliest sink (2.007 - 0.391 ns, ``u_pred[0]`` ``A_CLK``) and 1.800 / 0.95 = 1.895 ns its capture register, so by the check's definition the lead of ``u_pred[0]`` in the block is already 0.28 ns, not the 0.10 ns that section 11.2 reads from derated arrivals. Taking every macro pin one level up lowers that earliest sink by a leaf stage, about 0.2 ns at the slow corner (section 10.4), and gives it a lead of about 0.48 ns. The capture registers then move to the pin edges. The farthest ``u_state[0]`` data-out pin lies about 780 um east of the channel mouth (run 030), near x 2,000 um and y 91 um on the die, about 3,250 um from the clock entry against the 2,853 um of the block's farthest sink, which adds about 0.27 ns below the tap. By the method of section 10.4 insertion becomes about 2.3 ns, not unchanged as section 11.2 says, and skew 0.391 + 0.27 + 0.2 = 0.86 ns against the cap of 0.6 ns
      - Serious
-     - Open. Proposed: a macro pin moves up only where its lead on the tree-stage layout is under 0.10 ns, and the clock check bounds the lead to 0.10 to 0.20 ns besides the skew. The check runs on the grade's tree-stage layout before routing, as for the derivative (run record 028). Section 11.2 and the integration notes, section 10, give the insertion estimate with the channel-end registers and the skew estimate from leads taken without derates
+     - Partly taken: the grade bounds the tree's skew at 0.10 ns, which brought the clk_core sinks from 0.42-3.06 ns to 0.61-2.21 ns at the tree stage (run record 031). The routed clock check has not run on the grade. Proposed: a macro pin moves up only where its lead on the tree-stage layout is under 0.10 ns, and the clock check bounds the lead to 0.10 to 0.20 ns besides the skew. The check runs on the grade's tree-stage layout before routing, as for the derivative (run record 028). Section 11.2 and the integration notes, section 10, give the insertion estimate with the channel-end registers and the skew estimate from leads taken without derates
      - Open. ``make LEVEL=trk160 check-clock`` at every corner on the tree-stage layout and on both routed revisions
    * - W4
      - The hop after the read capture. Moving a capture register from the channel mouth to its pin moves up to about 780 um of wire from the read onto the next hop, from ``stored_*`` through the ``job_valid`` selects and the adders into ``rate_sum``, ``used_freq`` and the write data ``state_din`` (PH, CP, DUMPS and CR), which stay at the mouth. That is about 0.55 ns buffered, or the 0.684 ns of run 030's single ``sg13g2_buf_1``. These cones already fail on the block's layout at 6.25 ns (``rate_sum`` -0.445 ns from ``job_valid``, the write data -0.433 ns), and ``job_valid`` and ``stored_*`` meet at the same select gate, so one of the two inputs takes the new wire. Section 11.2 budgets only the read
      - Serious
-     - Open. Proposed: the captured word is used from the pre-rotation step to the rate sum, so an RTL change gives these hops a second cycle inside the CORDIC's 16 steps, for example by re-registering the captured fields at the mouth or by loading ``stored_*`` in the capture step alone with a written two-cycle exception after it, at no cycle of the 28. It is made once for every product (section 11.5), and section 11.2 budgets the hop
+     - Open. Run 031d-2 fails on this hop by 0.757 ns (job_valid to state_din); no RTL change is made until placement, sizing and the write-side regions have been tried. Proposed: the captured word is used from the pre-rotation step to the rate sum, so an RTL change gives these hops a second cycle inside the CORDIC's 16 steps, for example by re-registering the captured fields at the mouth or by loading ``stored_*`` in the capture step alone with a written two-cycle exception after it, at no cycle of the 28. It is made once for every product (section 11.5), and section 11.2 budgets the hop
      - Open. Sign-off setup of ``trk160`` on ``u_loop``; bench, all runs, after the RTL change
    * - W5
      - ``hresetn`` into ``u_rst_xcore`` at 6.25 ns. The check counts the ``hclk`` arrival at the reference register (0.762 ns in the block) on the launch side and ignores the ``clk_core`` latency on the capture side. By the plan's own figures the path closes only while that arrival stays below 0.73 ns, and section 11.1 names no step that brings it under the block's 0.762 ns. From the kit's Liberty the port buffer (sg13g2_buf_2, about 0.012 pF) takes 0.123 ns and the gate (sg13g2_and2_2 driving the four reset pins of both synchronizers, about 0.023 pF) 0.210 ns, 0.35 ns with the late derate, not 0.31 ns, and the recovery of sg13g2_sdfrbpq_1 at a 0.10 ns reset slew is 0.217 ns. That leaves 1.25 - 0.35 - 0.22 = 0.68 ns for the reference arrival, so the path misses by about 0.08 ns on the block's tree. Run 030 also names a test-mode multiplexer on this path, which the table of section 11.1 leaves out and which would add about 0.2 ns
      - Serious
-     - Open. Proposed: the release is one bit into a two-flip-flop synchronizer, and the outcome table of the interface specification, section 5.1, needs it at the first stage within one ``clk_core`` period of the pin. Time it from the pin, as the capture side is timed, with a bound of its own and the reason written, since the crossing bound serves the Gray pointers and the held data. The path then needs about 0.57 ns of 1.25 ns. Otherwise the plan needs a step that holds the ``hclk`` mean arrival below 0.68 ns, with no port buffer on ``hresetn``
+     - Open. The crossing misses by 0.060 ns on the routed base of run 031d-2. Proposed: the release is one bit into a two-flip-flop synchronizer, and the outcome table of the interface specification, section 5.1, needs it at the first stage within one ``clk_core`` period of the pin. Time it from the pin, as the capture side is timed, with a bound of its own and the reason written, since the crossing bound serves the Gray pointers and the held data. The path then needs about 0.57 ns of 1.25 ns. Otherwise the plan needs a step that holds the ``hclk`` mean arrival below 0.68 ns, with no port buffer on ``hresetn``
      - Open. Sign-off crossings and setup of ``trk160`` on ``hresetn``; bench ``+test=resets`` release sweep
    * - W6
      - Logic paths of run 030 at 6.25 ns. The 636 endpoints fail by up to 0.445 ns on the block's layout, and the evidence that synthesis and timing-driven placement close them is synthesis's own estimate, met with 0.009 ns to spare. That estimate has no placed wires or propagated clocks, and, unless synthesis applies them, no 5% derates, which alone cost about 0.27 ns on a 5.5 ns path. The lanes' 546 endpoints run from the head register into slot banks and dump registers that sit behind gates of their own, where the common clock path ends. No figure shows that placement recovers 0.45 ns, and the plan sets no point at which the RTL change of section 11.5 is decided
      - Minor
-     - Open. Proposed: synthesis at 6.25 ns with a written layout allowance in its setup uncertainty (about 0.4 ns), and section 11.5 gives the decision point, the grade's first timing-driven placement, with the worst logic slack after placement repair that calls for the RTL change
+     - Open. Logic of the lanes and capture misses by at most 0.074 ns on run 031d-2; the loop update's misses are W4's. Proposed: synthesis at 6.25 ns with a written layout allowance in its setup uncertainty (about 0.4 ns), and section 11.5 gives the decision point, the grade's first timing-driven placement, with the worst logic slack after placement repair that calls for the RTL change
      - Open. Placement timing and sign-off setup of ``trk160``
    * - W7
      - Late change on the 160 MHz base. ``rate_new`` loads from ``rate_sum`` alone, a hop of a register and the load multiplexer, yet run 030 reads only 1.349 ns of slack into it at 6.25 ns, about 4.4 ns of data path, so its worst path is the step decode that selects the load, as into ``rate_sum``. The 1.761 ns that the block's clamp took is the change of the worst slack into the register, whichever path carries it, and the derivative's clamp took 2.363 ns. A maximum delay of 4.35 ns on every path into ``rate_new`` shortens the decode path, while the hop that the clamp lengthens keeps what placement gives it, so the 0.04 ns to spare does not show that the ECO revision closes. The plan also tries the clamp at 6.25 ns before the grade's netlist is fixed, but section 11.4 has no such step
      - Serious
-     - Open. Proposed: section 11.4 takes that trial, the late change's patch and ECO stage run on the grade's placed base at 6.25 ns before the netlist is fixed, with at least 0.1 ns of rate path slack as its gate. The target is set from the larger measured cost (2.363 ns) on the paths that the clamp lengthens, and ``rate_sum``, ``rate_new``, the copy of ``k`` and the rate cluster are placed together
+     - Open. The trial of run 031e closed at -2.98 ns: the clamp's 13 drive-1 cells took 8.30 ns of data, spread up to 101.7 um from their target at the crowded mouth. Proposed: section 11.4 takes that trial, the late change's patch and ECO stage run on the grade's placed base at 6.25 ns before the netlist is fixed, with at least 0.1 ns of rate path slack as its gate. The target is set from the larger measured cost (2.363 ns) on the paths that the clamp lengthens, and ``rate_sum``, ``rate_new``, the copy of ``k`` and the rate cluster are placed together
      - Open. Rate path check on both revisions of ``trk160``; sign-off of ``trk160-eco``
    * - W8
      - Setup at the macro inputs with the lead. Section 11.3 allows 6.25 - 0.59 - 0.2 - 0.2 = 5.26 ns from the launching clock edge to the pin but leaves out the macro clock's existing lead over the launching flip-flops, 0.37 to 0.57 ns at the slow corner (section 8.1), to which the grade's lead adds. The allowance is about 6.25 - 0.59 - 0.2 - 0.57 - 0.21 = 4.68 ns, the last term being the lead of 0.20 ns with the derate. The write-side paths (up to about 780 um, with about 0.5 ns of hold cells at the slow corner) still fit, and hold at the slow and fast corners only gains the lead, so no input fails
      - Note
-     - Open. Proposed: section 11.3 gives 4.68 ns
+     - Open. No input failed setup on the block's layout; on run 031d-2 four loop-state inputs fail by up to 0.606 ns through hold cells that drive the wire to the pin. Proposed: section 11.3 gives 4.68 ns
      - Open. Sign-off setup and hold of ``trk160`` at the SRAM inputs
    * - W9
      - Power on the workload. Section 11.7 scales run 029's 48.79 mW by 160/140 to 55.76 mW and calls the estimate high because the ``hclk`` domain and leakage scale with it. Leakage is 0.014 mW and the ``hclk`` domain adds a seventh of its own power, while the items left out weigh more. The 1.4% more cells from synthesis at 6.25 ns add about 0.78 mW at the same mix, and the tree that reaches the channel ends (W3) adds clock buffers at about 3.1 uW each at 160 MHz (2.7 uW at 140 MHz, finding U13), about 0.3 mW for a hundred. The estimate is then about 56.8 mW, 1.5 mW under 58.3 mW, and re-clocking ``stored_*`` (W2) would take 1.2 mW of it
      - Note
-     - Open. Proposed: section 11.7 and the integration notes, section 10, give about 57 mW with these items, and the loop-state lead is built on the tree (W2), not by re-clocking
+     - Open. No power figure of the grade yet. Proposed: section 11.7 and the integration notes, section 10, give about 57 mW with these items, and the loop-state lead is built on the tree (W2), not by re-clocking
      - Open. Sign-off power of the grade's release run
 
 2 Weaknesses of the testbench

@@ -58,3 +58,16 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 028c,2026-12-26,2be6851,eco,0.23,,,,,,,028-derivative-closure.rst
 028d,2026-12-26,c2d3742,signoff-partial,0.464,,0.052,,0,1197700,,028-derivative-closure.rst
 029,2026-12-26,44e4ae8,signoff,0.464,,0.052,,0,1197729,56.62,029-release-1.5.rst
+030,2026-12-26,e8f84b2,timing-only,-0.475,-107.67,0.043,,,,,030-grade-timing.rst
+031a,2026-12-26,78b5284+,place-failed,,,,,,,,031-grade-layout.rst
+031b,2026-12-26,78b5284+,place,-0.11,-0.160,,,,920492,56.87,031-grade-layout.rst
+031c,2026-12-26,78b5284+,groute,-0.10,-0.140,-0.056,948,,1010276,60.15,031-grade-layout.rst
+031d-1,2026-12-26,78b5284+,groute,-0.94,-1.120,-0.098,298,,,,031-grade-layout.rst
+031d-2,2026-12-26,78b5284+,route,-0.69,-7.340,0.083,290,0,,,031-grade-layout.rst
+031e,2026-12-26,78b5284+,eco,-2.98,-69.110,0.033,,,,,031-grade-layout.rst
+031f,2026-12-26,78b5284+,route,-1.26,-6.320,0.055,301,,,,031-grade-layout.rst
+031g,2026-12-26,77faa0a+,place,,,,,,,,031-grade-layout.rst
+031h,2026-12-26,77faa0a+,place,,,,,,,,031-grade-layout.rst
+031i,2026-12-26,77faa0a+,place-failed,,,,,,,,031-grade-layout.rst
+031j,2026-12-26,77faa0a+,place,,,,,,,,031-grade-layout.rst
+031k,2026-12-26,77faa0a+,place,0.17,0.000,,,,,,031-grade-layout.rst
