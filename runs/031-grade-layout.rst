@@ -177,3 +177,14 @@ The grade keeps the last (``flow/config/trk160/place.tcl`` and
 ``spares.tcl``). ``flow/detail.tcl`` takes the hold as an option that the
 block and the derivative leave unset; their layouts rebuilt with it equal
 to their releases' GDS content digests.
+
+8 The committed settings routed (run 031l)
+==========================================
+
+Commit 7275753's settings (run 031d-2's, with the spare groups held and
+the target on the paths out of ``rate_new``) routed worse than run 031d-2:
+-1.00 ns after the tree, -1.89 ns and an overflow of 1,267 tracks (no edge
+short) at global route, no router violation, and -3.09 ns after detailed
+routing, against -0.13 ns and 290 tracks in run 031d-2. The cause was not
+looked into in this run; the spare hold moves the repair's buffers out of
+the channel windows, and the out-of target adds repair round ``rate_new``.

@@ -71,3 +71,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 031i,2026-12-26,77faa0a+,place-failed,,,,,,,,031-grade-layout.rst
 031j,2026-12-26,77faa0a+,place,,,,,,,,031-grade-layout.rst
 031k,2026-12-26,77faa0a+,place,0.17,0.000,,,,,,031-grade-layout.rst
+031l,2026-12-26,7275753,route,-3.09,-55.090,-0.055,1267,0,,,031-grade-layout.rst
