@@ -87,6 +87,26 @@ set verdict [expr {$latency <= $max_latency && $skew <= $max_skew ? "PASS" : "FA
 # With CLOCK_MIN_LEAD set, each SRAM clock pin must arrive at least that much
 # ahead of the mean arrival at the flops that capture its read data, at the
 # slow corner of function mode, where the reads are timed.
+# The flops that an SRAM output reaches through at most DEPTH buffers or
+# inverters, read from the netlist (the timer here has no fanout command)
+proc capture_flops {pin depth} {
+    set found {}
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return {} }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set ref  [get_property $cell ref_name]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "name == CLK"]]} {
+            lappend found $cell
+        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|inv)_} $ref]} {
+            foreach next [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                lappend found {*}[capture_flops $next [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
 set lead_lines {}
 if {[info exists ::env(CLOCK_MIN_LEAD)] && $mode eq "func" && $corner eq "slow"} {
     set min_lead $::env(CLOCK_MIN_LEAD)
@@ -97,10 +117,11 @@ if {[info exists ::env(CLOCK_MIN_LEAD)] && $mode eq "func" && $corner eq "slow"}
         set port [string index [get_property $clock_pin lib_pin_name] 0]
         set outputs [get_pins -quiet -of_objects $macro -filter "direction == output && lib_pin_name =~ ${port}_DOUT*"]
         set captures {}
-        foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
-            set flop [get_cells -of_objects $endpoint]
-            set flop_clock [get_pins -quiet -of_objects $flop -filter "direction == input && name == CLK"]
-            if {[llength $flop_clock]} { lappend captures [lindex $flop_clock 0] }
+        foreach output $outputs {
+            foreach flop [capture_flops $output 3] {
+                set flop_clock [get_pins -quiet -of_objects $flop -filter "direction == input && name == CLK"]
+                if {[llength $flop_clock]} { lappend captures [lindex $flop_clock 0] }
+            }
         }
         if {![llength $captures]} continue
         incr macros
