@@ -176,6 +176,60 @@ if {[info exists macro_clock_lead] && $macro_clock_lead} {
     if {![llength $lead_report]} { error "SRAM clock lead: no SRAM clock pin found" }
     detailed_placement
 }
+# A grade that sets write_clock_stages clocks the flops that drive SRAM
+# inputs that many buffers below their leaf. The macros' inputs hold about
+# 0.9 ns at the slow corner and take data up to 0.7 ns after their clock, so a
+# later write clock serves their hold in place of delay cells, which found no
+# room at the pins (run record 032); the write flops stay earlier than the
+# loop update's gated tree, the latest sinks.
+proc drives_sram {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} { return 1 }
+        if {$depth > 0 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            if {$output ne "NULL" && [drives_sram $output [expr {$depth - 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+if {[info exists write_clock_stages] && $write_clock_stages > 0} {
+    set by_net {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        set q     [$inst findITerm Q]
+        if {$clock eq "NULL" || $q eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {[drives_sram $q 2]} { dict lappend by_net [[$clock getNet] getName] $clock }
+    }
+    set added 0
+    set moved 0
+    dict for {name pins} $by_net {
+        set net [$block findNet $name]
+        set xs [lmap pin $pins { lindex [[$pin getInst] getLocation] 0 }]
+        set ys [lmap pin $pins { lindex [[$pin getInst] getLocation] 1 }]
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+        set from $net
+        for {set stage 0} {$stage < $write_clock_stages} {incr stage} {
+            set buffer [odb::dbInst_create $block [$db findMaster $write_clock_buffer] "write_clock_$added"]
+            set to [odb::dbNet_create $block "write_clock_${added}_net"]
+            $to setSigType CLOCK
+            [$buffer findITerm A] connect $from
+            [$buffer findITerm X] connect $to
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set from $to
+            incr added
+        }
+        foreach pin $pins { $pin disconnect; $pin connect $from; incr moved }
+    }
+    lappend lead_report [format "write clock: %d flops that drive SRAM inputs on %d leaf nets, %d buffers of %s added" \
+        $moved [dict size $by_net] $added $write_clock_buffer]
+    detailed_placement
+}
 set report [open $build/cts_lead.rpt w]
 puts $report [join $lead_report \n]
 close $report

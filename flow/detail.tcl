@@ -177,6 +177,66 @@ dict for {macro pins} $pins_of {
 puts [format "sram ties: %d pins on %d ties, %d cells of the old tie trees removed" [llength $constant_pins] $added $removed]
 
 # ============================================================================
+# Read-capture drivers
+# ============================================================================
+# A grade that sets capture_buffer_cell gives each read-capture flop in a
+# capture region a buffer of that cell beside it, in its region, for every
+# load but the scan chain's, and the buffer stays as placed. The flops are the
+# smallest scan flops, and their outputs cross the channel to the logic; left
+# to repair, the first buffer stood up to 500 um away, and the flop drove that
+# wire at 1.4 ns of slew (run record 032).
+proc first_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} { return $iterm }
+    }
+    return NULL
+}
+proc read_capture {inst} {
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} { return 0 }
+    set source [[$d getNet] getFirstOutput]
+    for {set depth 0} {$depth < 3 && $source ne "NULL"} {incr depth} {
+        set master [[$source getInst] getMaster]
+        if {[$master isBlock]} { return 1 }
+        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} { return 0 }
+        set input [first_input [$source getInst]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set source [[$input getNet] getFirstOutput]
+    }
+    return 0
+}
+if {[info exists capture_buffer_cell] && $capture_buffer_cell ne ""} {
+    set buffer_master [$db findMaster $capture_buffer_cell]
+    set buffered 0
+    foreach group [$block getGroups] {
+        if {![string match capture_* [$group getName]]} continue
+        foreach inst [$group getInsts] {
+            if {![read_capture $inst]} continue
+            set q [$inst findITerm Q]
+            if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+            set loads {}
+            foreach iterm [[$q getNet] getITerms] {
+                if {$iterm eq $q || [[$iterm getMTerm] getName] eq "SCD"} continue
+                lappend loads $iterm
+            }
+            if {![llength $loads]} continue
+            set name "capture_buffer_$buffered"
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set net    [odb::dbNet_create $block "${name}_net"]
+            foreach iterm $loads { $iterm disconnect; $iterm connect $net }
+            [$buffer findITerm A] connect [$q getNet]
+            [$buffer findITerm X] connect $net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            $group addInst $buffer
+            set_dont_touch [get_cells $name]
+            incr buffered
+        }
+    }
+    puts "read capture: $buffered flops get a $capture_buffer_cell beside them"
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 # A grade that sets spares_held_in_repair legalizes the spare logic where the
@@ -189,6 +249,33 @@ if {[info exists spares_held_in_repair] && $spares_held_in_repair} {
 }
 repair_design -max_utilization $max_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
     -max_wire_length $repair_max_wire
+
+# A grade that sets reset_tree_held keeps the trees that net repair has just
+# built from each reset synchronizer to the reset pins as they are, through
+# every later repair. Left open, timing repair strung buffers of drive 1 and 2
+# along them, and the routed repair cut those nets into chains of sixty
+# buffers against crosstalk, which no limit asks for: recovery into the
+# read-capture flops then missed by 4.85 ns (run record 032).
+if {[info exists reset_tree_held] && $reset_tree_held} {
+    set held_nets  {}
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm RESET_B]
+        if {$pin eq "NULL"} continue
+        set net [$pin getNet]
+        while {$net ne "NULL" && ![dict exists $held_nets $net]} {
+            dict set held_nets $net 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} break
+            dict set held_cells [$driver getInst] 1
+            set input [first_input [$driver getInst]]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+    foreach net  [dict keys $held_nets]  { $net setDoNotTouch 1 }
+    foreach inst [dict keys $held_cells] { $inst setDoNotTouch 1 }
+    puts "reset trees: [dict size $held_nets] nets and [dict size $held_cells] buffers held"
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
 

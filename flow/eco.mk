@@ -9,7 +9,8 @@ BASE_BUILD   := build/$(LEVEL)
 ECO_BUILD    ?= build/$(LEVEL)-eco
 ECO_REVISION := $(filter $(ECO_BUILD),$(BUILD))
 CLAMP_TOP    := trk_loop_clamp
-CLAMP_SDC    := constraints/trk_loop_clamp.sdc
+# A product with a clamp budget of its own has constraints/LEVEL_loop_clamp.sdc
+CLAMP_SDC    := $(firstword $(wildcard constraints/$(LEVEL)_loop_clamp.sdc) constraints/trk_loop_clamp.sdc)
 
 export BASE_BUILD
 

@@ -162,6 +162,12 @@ proc touch {net} {
 }
 proc attach {iterm net} {
     set old [$iterm getNet]
+    # held nets and cells, such as a grade's reset trees, take the change and
+    # stay held
+    set held {}
+    foreach object [list $old $net [$iterm getInst]] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} { $object setDoNotTouch 0; lappend held $object }
+    }
     if {$old ne "NULL"} {
         $iterm disconnect
         touch $old
@@ -169,6 +175,7 @@ proc attach {iterm net} {
     }
     $iterm connect $net
     touch $net
+    foreach object $held { $object setDoNotTouch 1 }
 }
 proc new_net {{name ""}} {
     if {$name eq ""} { set name "eco_net_[incr ::counter]" }
@@ -414,6 +421,9 @@ proc sweep {nets} {
             }
             lappend removed [$inst getName]
             dict unset ::new_cells [$inst getName]
+            # a held buffer, such as a grade's read-capture driver, that now
+            # drives nothing goes too
+            if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
             odb::dbInst_destroy $inst
         }
         if {!$::sweep_base_cells && [llength [$net getITerms]]} continue

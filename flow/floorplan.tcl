@@ -291,11 +291,30 @@ if {[info exists capture_group] && $capture_group > 0} {
             lappend taken {*}$flops
         }
         if {![llength $pins]} continue
+        # With capture_inputs, the flops that drive each data or control input
+        # of this SRAM alone follow their pin into the region in front of it.
+        set inputs {}
+        if {[info exists capture_inputs] && $capture_inputs} {
+            set drives {}
+            dict for {other_name other_entry} $interface {
+                if {$other_name eq $name} continue
+                foreach flop [lindex $other_entry 5] { dict set drives $flop 1 }
+            }
+            set seen {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+                set pin_box [$iterm getBBox]
+                set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+                foreach flop [lsort -unique [interface_flops $iterm 2]] {
+                    if {$flop in $taken || [dict exists $drives $flop]} continue
+                    dict lappend seen $flop $x
+                }
+            }
+            dict for {flop xs} $seen {
+                lappend inputs [list [expr {[tcl::mathfunc::min {*}$xs]}] $flop]
+            }
+        }
         set entry [dict get $interface $name]
-        dict set interface $name [lreplace $entry 5 5 [lmap flop [lindex $entry 5] {
-            if {$flop in $taken} continue
-            set flop
-        }]]
         # whole rows next to the halo
         set edge  [lindex $entry 3]
         set depth [expr {$capture_rows * $row_height}]
@@ -321,11 +340,29 @@ if {[info exists capture_group] && $capture_group > 0} {
             if {$index > 0} { set left [expr {max($left, [lindex $cuts $index-1])}] }
             if {$index < [llength $cuts]} { set right [expr {min($right, [lindex $cuts $index])}] }
             set flops [concat {*}[lmap pin $group { lindex $pin 1 }]]
+            # input flops whose pin lies in this region's span, nearest to its
+            # middle first, while the region's flops stay under capture_density
+            set from [expr {$index > 0 ? [lindex $cuts $index-1] : -1e9}]
+            set to   [expr {$index < [llength $cuts] ? [lindex $cuts $index] : 1e9}]
+            set middle [expr {($left + $right) / 2.0}]
+            set room [expr {($right - $left) * $depth * $capture_density - [flop_area $flops]}]
+            foreach input [lsort -real -index 2 [lmap input $inputs { list {*}$input [expr {abs([lindex $input 0] - $middle)}] }]] {
+                if {[lindex $input 0] < $from || [lindex $input 0] >= $to} continue
+                set area [flop_area [list [lindex $input 1]]]
+                if {$area > $room} continue
+                set room [expr {$room - $area}]
+                lappend flops [lindex $input 1]
+                lappend taken [lindex $input 1]
+            }
             set region [string map {\\ {} . _ [ _ ] {}} "capture_${name}_[expr {$first / $capture_group}]"]
             keep_in_region $region [list $left $low $right [expr {$low + $depth}]] $flops
             lappend capture_report [format "%-40s %4d flops %8.1f um2  capture %s" $name [llength $flops] \
                 [flop_area $flops] [lmap value [list $left $low $right [expr {$low + $depth}]] { format %.1f $value }]]
         }
+        dict set interface $name [lreplace $entry 5 5 [lmap flop [lindex $entry 5] {
+            if {$flop in $taken} continue
+            set flop
+        }]]
     }
 }
 

@@ -24,3 +24,15 @@ set macro_clock_min_lead 0.10
 # 0.10 ns 0.38 and 0.26 ns (run record 031)
 set tree_max_skew      0.10
 
+
+
+# ============================================================================
+# Write clock
+# ============================================================================
+# The flops that drive SRAM inputs are clocked three buffers below their leaf,
+# about 0.4 ns later at the slow corner, which serves most of the macro
+# inputs' hold (run record 032). Buffers of drive 8 gave an overflow of 640
+# tracks and a routed repair whose route did not close; drive 4 leaves three
+# write flops with up to 177 ps of clock slew at the typical corner, over 150.
+set write_clock_stages 3
+set write_clock_buffer sg13g2_buf_4

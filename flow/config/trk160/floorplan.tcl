@@ -13,8 +13,18 @@ source flow/config/floorplan.tcl
 # data-out pin: capture_group pins to a region, capture_rows rows deep, the
 # region capture_pad um wider than its pins on each side
 set capture_group  8
-set capture_rows   3
+set capture_rows   4
 set capture_pad    12.0
+# The flops that drive each SRAM's data and control inputs stand in the same
+# regions, in front of their pins, so that the hold cells at the macro inputs
+# drive a few microns of wire and not the channel (run record 032)
+set capture_inputs 1
+# Share of a region's rows that its flops may take before the rest of the
+# write flops stay at the channel mouth
+set capture_density 0.60
+# Four open rows on each side of a channel take the write flops too; six
+# overflowed the strip east of the southeast stack (run record 032)
+set channel_density 40
 
 # ============================================================================
 # Outline
@@ -22,3 +32,4 @@ set capture_pad    12.0
 # The grade takes the block's place in the SoC floorplan, so the floorplan
 # check holds its die to the block's exactly (um, on the site and row grid)
 set die_exact {2092.32 1394.82}
+

@@ -15,3 +15,11 @@ source flow/config/place.tcl
 # record 031), so the spare logic is legalized first and held there through
 # that repair.
 set spares_held_in_repair 1
+
+# ============================================================================
+# Read-capture drivers and reset trees
+# ============================================================================
+# Each read-capture flop drives the channel through a buffer beside it
+set capture_buffer_cell sg13g2_buf_8
+# The reset trees that net repair builds at placement stay as built
+set reset_tree_held 1
