@@ -29,10 +29,9 @@ set tree_max_skew      0.10
 # ============================================================================
 # Write clock
 # ============================================================================
-# The flops that drive SRAM inputs are clocked three buffers below their leaf,
-# about 0.4 ns later at the slow corner, which serves most of the macro
-# inputs' hold (run record 032). Buffers of drive 8 gave an overflow of 640
-# tracks and a routed repair whose route did not close; drive 4 leaves three
-# write flops with up to 177 ps of clock slew at the typical corner, over 150.
-set write_clock_stages 3
-set write_clock_buffer sg13g2_buf_4
+# The flops that drive SRAM inputs are clocked one buffer below their leaf,
+# which serves part of the macro inputs' hold (run record 032). Three
+# buffers of drive 4 served most of it but took the latest sink to 2.821 ns
+# and the skew to 1.061 ns at the slow corner, against 2.7 and 0.6 ns.
+set write_clock_stages 1
+set write_clock_buffer sg13g2_buf_8
