@@ -541,12 +541,12 @@ review of the 160 MHz grade are listed below.
    * - W4
      - The hop after the read capture. Moving a capture register from the channel mouth to its pin moves up to about 780 um of wire from the read onto the next hop, from ``stored_*`` through the ``job_valid`` selects and the adders into ``rate_sum``, ``used_freq`` and the write data ``state_din`` (PH, CP, DUMPS and CR), which stay at the mouth. That is about 0.55 ns buffered, or the 0.684 ns of run 030's single ``sg13g2_buf_1``. These cones already fail on the block's layout at 6.25 ns (``rate_sum`` -0.445 ns from ``job_valid``, the write data -0.433 ns), and ``job_valid`` and ``stored_*`` meet at the same select gate, so one of the two inputs takes the new wire. Section 11.2 budgets only the read
      - Serious
-     - Open. Run 031d-2 fails on this hop by 0.757 ns (job_valid to state_din); no RTL change is made until placement, sizing and the write-side regions have been tried. Proposed: the captured word is used from the pre-rotation step to the rate sum, so an RTL change gives these hops a second cycle inside the CORDIC's 16 steps, for example by re-registering the captured fields at the mouth or by loading ``stored_*`` in the capture step alone with a written two-cycle exception after it, at no cycle of the 28. It is made once for every product (section 11.5), and section 11.2 budgets the hop
+     - Open. Run 031d-2 fails on this hop by 0.757 ns (job_valid to state_din); no RTL change is made until placement, sizing and the write-side regions have been tried. Proposed: the captured word is used from the pre-rotation step to the rate sum, so an RTL change gives these hops a second cycle inside the CORDIC's 16 steps, for example by re-registering the captured fields at the mouth or by loading ``stored_*`` in the capture step alone with a written two-cycle exception after it, at no cycle of the 28. It is made once for every product (section 11.5), and section 11.2 budgets the hop Run record 032 took the write-side flops to their pins too, with a drive-8 buffer beside each read-capture flop and the write flops clocked three buffers later; sign-off of run 032l still misses by 0.910 ns on 79 endpoints of the write data, whose last gates drive 0.15 to 0.17 pF across the channel, and no placement, margin, repair round or buffering of run record 032 closed it. Layout has therefore not closed this hop in three attempts; the RTL change proposed here is the next step, made once for every product.
      - Open. Sign-off setup of ``trk160`` on ``u_loop``; bench, all runs, after the RTL change
    * - W5
      - ``hresetn`` into ``u_rst_xcore`` at 6.25 ns. The check counts the ``hclk`` arrival at the reference register (0.762 ns in the block) on the launch side and ignores the ``clk_core`` latency on the capture side. By the plan's own figures the path closes only while that arrival stays below 0.73 ns, and section 11.1 names no step that brings it under the block's 0.762 ns. From the kit's Liberty the port buffer (sg13g2_buf_2, about 0.012 pF) takes 0.123 ns and the gate (sg13g2_and2_2 driving the four reset pins of both synchronizers, about 0.023 pF) 0.210 ns, 0.35 ns with the late derate, not 0.31 ns, and the recovery of sg13g2_sdfrbpq_1 at a 0.10 ns reset slew is 0.217 ns. That leaves 1.25 - 0.35 - 0.22 = 0.68 ns for the reference arrival, so the path misses by about 0.08 ns on the block's tree. Run 030 also names a test-mode multiplexer on this path, which the table of section 11.1 leaves out and which would add about 0.2 ns
      - Serious
-     - Open. The crossing misses by 0.060 ns on the routed base of run 031d-2. Proposed: the release is one bit into a two-flip-flop synchronizer, and the outcome table of the interface specification, section 5.1, needs it at the first stage within one ``clk_core`` period of the pin. Time it from the pin, as the capture side is timed, with a bound of its own and the reason written, since the crossing bound serves the Gray pointers and the held data. The path then needs about 0.57 ns of 1.25 ns. Otherwise the plan needs a step that holds the ``hclk`` mean arrival below 0.68 ns, with no port buffer on ``hresetn``
+     - Open. The crossing misses by 0.060 ns on the routed base of run 031d-2. Proposed: the release is one bit into a two-flip-flop synchronizer, and the outcome table of the interface specification, section 5.1, needs it at the first stage within one ``clk_core`` period of the pin. Time it from the pin, as the capture side is timed, with a bound of its own and the reason written, since the crossing bound serves the Gray pointers and the held data. The path then needs about 0.57 ns of 1.25 ns. Otherwise the plan needs a step that holds the ``hclk`` mean arrival below 0.68 ns, with no port buffer on ``hresetn`` Sign-off passed it at +0.11 ns on run 032a-6 and missed by 0.119 ns on run 032l (run record 032); moving the gate ahead of the port buffer was tried only together with another change (run 032j) and is not judged.
      - Open. Sign-off crossings and setup of ``trk160`` on ``hresetn``; bench ``+test=resets`` release sweep
    * - W6
      - Logic paths of run 030 at 6.25 ns. The 636 endpoints fail by up to 0.445 ns on the block's layout, and the evidence that synthesis and timing-driven placement close them is synthesis's own estimate, met with 0.009 ns to spare. That estimate has no placed wires or propagated clocks, and, unless synthesis applies them, no 5% derates, which alone cost about 0.27 ns on a 5.5 ns path. The lanes' 546 endpoints run from the head register into slot banks and dump registers that sit behind gates of their own, where the common clock path ends. No figure shows that placement recovers 0.45 ns, and the plan sets no point at which the RTL change of section 11.5 is decided
@@ -556,12 +556,12 @@ review of the 160 MHz grade are listed below.
    * - W7
      - Late change on the 160 MHz base. ``rate_new`` loads from ``rate_sum`` alone, a hop of a register and the load multiplexer, yet run 030 reads only 1.349 ns of slack into it at 6.25 ns, about 4.4 ns of data path, so its worst path is the step decode that selects the load, as into ``rate_sum``. The 1.761 ns that the block's clamp took is the change of the worst slack into the register, whichever path carries it, and the derivative's clamp took 2.363 ns. A maximum delay of 4.35 ns on every path into ``rate_new`` shortens the decode path, while the hop that the clamp lengthens keeps what placement gives it, so the 0.04 ns to spare does not show that the ECO revision closes. The plan also tries the clamp at 6.25 ns before the grade's netlist is fixed, but section 11.4 has no such step
      - Serious
-     - Open. The trial of run 031e closed at -2.98 ns: the clamp's 13 drive-1 cells took 8.30 ns of data, spread up to 101.7 um from their target at the crowded mouth. Proposed: section 11.4 takes that trial, the late change's patch and ECO stage run on the grade's placed base at 6.25 ns before the netlist is fixed, with at least 0.1 ns of rate path slack as its gate. The target is set from the larger measured cost (2.363 ns) on the paths that the clamp lengthens, and ``rate_sum``, ``rate_new``, the copy of ``k`` and the rate cluster are placed together
+     - Open. The trial of run 031e closed at -2.98 ns: the clamp's 13 drive-1 cells took 8.30 ns of data, spread up to 101.7 um from their target at the crowded mouth. Proposed: section 11.4 takes that trial, the late change's patch and ECO stage run on the grade's placed base at 6.25 ns before the netlist is fixed, with at least 0.1 ns of rate path slack as its gate. The target is set from the larger measured cost (2.363 ns) on the paths that the clamp lengthens, and ``rate_sum``, ``rate_new``, the copy of ``k`` and the rate cluster are placed together On the committed base of run 032l the clamp, taken as a block into twelve channel rows beside the loop-state mouth, left the write data at -3.64 ns and added 459 and moved 151 cells, over the 300 allowed (run record 032).
      - Open. Rate path check on both revisions of ``trk160``; sign-off of ``trk160-eco``
    * - W8
      - Setup at the macro inputs with the lead. Section 11.3 allows 6.25 - 0.59 - 0.2 - 0.2 = 5.26 ns from the launching clock edge to the pin but leaves out the macro clock's existing lead over the launching flip-flops, 0.37 to 0.57 ns at the slow corner (section 8.1), to which the grade's lead adds. The allowance is about 6.25 - 0.59 - 0.2 - 0.57 - 0.21 = 4.68 ns, the last term being the lead of 0.20 ns with the derate. The write-side paths (up to about 780 um, with about 0.5 ns of hold cells at the slow corner) still fit, and hold at the slow and fast corners only gains the lead, so no input fails
      - Note
-     - Open. No input failed setup on the block's layout; on run 031d-2 four loop-state inputs fail by up to 0.606 ns through hold cells that drive the wire to the pin. Proposed: section 11.3 gives 4.68 ns
+     - Open. No input failed setup on the block's layout; on run 031d-2 four loop-state inputs fail by up to 0.606 ns through hold cells that drive the wire to the pin. Proposed: section 11.3 gives 4.68 ns With the write flops at the pins and clocked three buffers below their leaf (run record 032), no SRAM input fails setup on run 032l; 29 inputs break the macros' slew limit at sign-off where hold cells of the routed repair stood far from the pins.
      - Open. Sign-off setup and hold of ``trk160`` at the SRAM inputs
    * - W9
      - Power on the workload. Section 11.7 scales run 029's 48.79 mW by 160/140 to 55.76 mW and calls the estimate high because the ``hclk`` domain and leakage scale with it. Leakage is 0.014 mW and the ``hclk`` domain adds a seventh of its own power, while the items left out weigh more. The 1.4% more cells from synthesis at 6.25 ns add about 0.78 mW at the same mix, and the tree that reaches the channel ends (W3) adds clock buffers at about 3.1 uW each at 160 MHz (2.7 uW at 140 MHz, finding U13), about 0.3 mW for a hundred. The estimate is then about 56.8 mW, 1.5 mW under 58.3 mW, and re-clocking ``stored_*`` (W2) would take 1.2 mW of it

@@ -1405,6 +1405,18 @@ lead does not remove them. The block carries 880 hold cells at SRAM inputs
 (release 1.4, release notes, section 3.2). The grade is expected to need
 somewhat fewer, an estimate, and its release run gives the count.
 
+The grade's layout (run record 032) places the flops that drive each
+macro's own data and control inputs in the capture regions in front of
+their pins, beside the read-capture flops, so that their hold cells drive
+a few microns of wire and not the channel; flops that drive several macros,
+such as the loop-state address, stay at the channel mouths. The inputs take
+data up to 0.73 ns after their clock (the negative setup times above), so a
+write flop may be clocked after its macro without setup cost there: the
+grade clocks the write flops one buffer below their leaf, which takes part
+of the hold off the delay cells. Three such buffers served most of it, but
+took the latest sink to 2.821 ns and the skew to 1.061 ns at the slow
+corner, over the caps of 2.7 and 0.6 ns.
+
 11.4 Rate write-back margin
 ---------------------------
 
@@ -1466,7 +1478,14 @@ architecture fixes to one cycle, misses by up to 0.39 ns. Synthesis at
 6.25 ns met the period by its own estimate with 0.009 ns to spare, with
 34,495 cells against the block's 34,003 (run 030). Synthesis and
 timing-driven placement at 6.25 ns therefore close these paths, and the RTL
-stays as it is. An RTL change that the grade would need is made once for
+stays as it is. The layouts of run records 031 and 032 close the lanes, the
+CORDIC registers and the rate sum, but not the loop-state write data:
+with the read-capture and write flops at the pins, the path from
+``job_valid`` and the captured words through the write logic to
+``state_din`` crosses the southeast channels twice, and its last gates
+drive 0.15 to 0.17 pF; it misses by about 0.9 to 1.1 ns at sign-off.
+Finding W4 of the design review proposes the RTL change that gives this
+hop a second cycle. An RTL change that the grade would need is made once for
 every product, keeps every testbench run and the 28-cycle bound, and every
 configuration is then rebuilt and signed off again.
 

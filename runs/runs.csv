@@ -72,3 +72,16 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 031j,2026-12-26,77faa0a+,place,,,,,,,,031-grade-layout.rst
 031k,2026-12-26,77faa0a+,place,0.17,0.000,,,,,,031-grade-layout.rst
 031l,2026-12-26,7275753,route,-3.09,-55.090,-0.055,1267,0,,,031-grade-layout.rst
+032a,2026-12-26,14fad5a+,route,-0.51,-7.910,-0.061,66,0,,,032-grade-closure.rst
+032a-6,2026-12-26,14fad5a+,signoff-partial,-1.005,-19.38,0.029,66,0,,,032-grade-closure.rst
+032b,2026-12-26,14fad5a+,route,-1.50,-38.440,-0.059,727,,,,032-grade-closure.rst
+032c,2026-12-26,14fad5a+,route,-0.87,-12.330,-0.058,597,,,,032-grade-closure.rst
+032d,2026-12-26,14fad5a+,place-failed,,,,,,,,032-grade-closure.rst
+032e,2026-12-26,14fad5a+,route-failed,-1.30,-16.390,,3246,,,,032-grade-closure.rst
+032f,2026-12-26,14fad5a+,eco-stopped,,,,,30,,,032-grade-closure.rst
+032g,2026-12-26,14fad5a+,route,-1.11,-55.680,0.071,3626,,,,032-grade-closure.rst
+032h,2026-12-26,14fad5a+,route-stopped,,,,66,,,,032-grade-closure.rst
+032i,2026-12-26,14fad5a+,signoff-partial,-1.099,-27.36,-0.031,312,0,,,032-grade-closure.rst
+032j,2026-12-26,14fad5a+,route,-4.34,-70.130,-0.203,4555,,,,032-grade-closure.rst
+032k-8,2026-12-26,14fad5a+,route-failed,-0.60,-6.610,,640,50,,,032-grade-closure.rst
+032l,2026-12-26,f068d61,route,-0.85,-22.820,-0.087,312,0,1022904,60.61,032-grade-closure.rst
