@@ -42,9 +42,9 @@ foreach bterm [$block getBTerms] {
 # scan_en at 0 no spare reaches an output or a register, and sign-off's own
 # equivalence check reads the netlist with them.
 set spares 0
-foreach net [$block getNets] {
-    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
-}
+# Held nets, such as the spare nets and a grade's reset trees, let the spares
+# go; the copy is only read by the proof.
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     $inst setDoNotTouch 0
