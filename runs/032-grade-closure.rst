@@ -110,10 +110,54 @@ The write data's worst path runs from ``u_loop.job_valid`` through about
 0.15 to 0.17 pF across the channel at up to 2.0 ns of slew, and neither
 repair mends them.
 
-4 The committed settings (run 032k)
-===================================
+4 Write clock on 8 threads, and the committed settings (runs 032k to 032m)
+===========================================================================
 
-See the table of runs (``runs.csv``) and section 5.
+The write clock's buffers of drive 4 gave three write flops 177 ps of
+clock slew at the typical corner (limit 150). With drive 8 (run 032k) the
+global route overflowed by 640 tracks and the routed repair's route left
+50 violations, whose shorts stopped the extraction; the same settings on 6
+threads matched it stage for stage up to the detailed route.
+
+Run 032l, three buffers of drive 4 on 8 threads, routed to -0.85 ns (flow)
+with an overflow of 312 tracks. Sign-off of its layout:
+
+.. code-block:: text
+
+   pass     lock, design, size, structure, bench, coverage, placement, grid, routing,
+            antenna, crossings, equiv, rtl, gatesim, macros, parasitics, corners,
+            constrained, exceptions, sdc, lvs, drc
+   slack    setup func slow -0.910 ns, 79 endpoints, job_valid to state_din[71];
+            recovery hresetn to u_rst_xcore.stage2 -0.119 ns;
+            hold -0.207 ns (slow) on scan hops from pred_word[55] into pred_din[56]
+   electrical  slew at 29 SRAM inputs up to 1.713 ns at slow (limit 0.595);
+            load up to 376.9 fF (limit 300) on 8 outputs
+   clocks   slew 181.9 ps (limit 150) at typical on 3 write flops
+   power, ir   cannot run: the locked limits name the workload run test=workload,
+            and the grade's design description runs it as test=workload,period_ns=6.25
+   goals, record   follow from power and from no recorded run of the grade
+
+The project's clock check on it failed: the latest sink, ``pred_din[52]``
+behind the write clock, arrived at 2.821 ns and the skew was 1.061 ns at the
+slow corner, against 2.7 and 0.6 ns. The rate path check gave 2.882 ns
+into ``rate_new`` (target 1.8) and 1.425 ns out of it (target 1.5).
+
+Run 032m, the committed settings, clocks the write flops one buffer of
+drive 8 below their leaf: global route overflow 212 tracks, routed -0.70 ns
+on 34 endpoints in the flow, hold +0.184 ns (slow) and +0.052 ns (fast).
+The clock check gives insertion 2.313 ns and skew 0.550 ns at the slow
+corner, both within their caps, but the lead of ``u_state[0]``,
+``u_state[1]`` and ``u_pred[1]`` over their capture flops is -0.003 to
+0.045 ns against the plan's 0.10 ns. The same layout without the write
+clock (run 032n) routed to -0.82 ns. Release 1.6's ``make signoff`` gives
+the sign-off of run 032m (release notes, section 2).
+
+ECO revision. The late change on run 032l's base, with the clamp as a block
+in twelve channel rows beside the loop-state mouth as in the derivative,
+ended at -3.64 ns (the write data again) with 459 cells added and 151
+moved; with the block's placement of the clamp (run 032o) it ended at
+-1.69 ns with 441 added and 169 moved. Both exceed the 300 cells that the
+late change may add and move. The grade keeps the block's placement.
 
 5 Where this leaves the grade
 =============================

@@ -83,5 +83,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 032h,2026-12-26,14fad5a+,route-stopped,,,,66,,,,032-grade-closure.rst
 032i,2026-12-26,14fad5a+,signoff-partial,-1.099,-27.36,-0.031,312,0,,,032-grade-closure.rst
 032j,2026-12-26,14fad5a+,route,-4.34,-70.130,-0.203,4555,,,,032-grade-closure.rst
-032k-8,2026-12-26,14fad5a+,route-failed,-0.60,-6.610,,640,50,,,032-grade-closure.rst
+032k,2026-12-26,14fad5a+,route-failed,-0.60,-6.610,,640,50,,,032-grade-closure.rst
 032l,2026-12-26,f068d61,route,-0.85,-22.820,-0.087,312,0,1022904,60.61,032-grade-closure.rst
+032l-signoff,2026-12-26,f068d61,signoff,-0.910,-26.38,-0.207,312,0,,,032-grade-closure.rst
+032m,2026-12-26,97e80ed,route,-0.70,-5.280,0.052,212,0,,,032-grade-closure.rst
+032n,2026-12-26,97e80ed+,route,-0.82,-18.010,0.061,244,0,,,032-grade-closure.rst
+032o,2026-12-26,b8cbeb7,eco,-1.69,-78.010,-0.086,,,,,032-grade-closure.rst
