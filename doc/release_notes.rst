@@ -25,6 +25,8 @@ The releases are listed below with the commit and the sign-off run of each.
    ======== =========== ========== ======================================
    Release  Commit      Run record Signed off
    ======== =========== ========== ======================================
+   1.6      ``4b69b64`` 033        Base and ECO revision of the block and
+                                   the derivative; the 160 MHz grade not
    1.5      ``44e4ae8`` 029        Base and ECO revision of both products
    1.4      ``19f6749`` 025        Base and ECO revision of the block
    1.3      ``6b3b897`` 019        Base and ECO revision of the block
@@ -136,7 +138,73 @@ A release is built and checked by the make targets below.
    ``make reset-sim``         Four-state reset simulation
    ========================== ====================================================
 
-2 Release 1.5
+2 Release 1.6
+=============
+
+Release 1.6 is commit ``4b69b64``, with the placed-netlist proof's fix of
+``4dcbc09``. It adds the 160 MHz grade of the twelve-channel block
+(``trk160`` and ``trk160-eco``) in the block's outline, pins, stacks and
+grid. The grade is not signed off: three attempts missed setup on the
+loop-state write data (run records 031 and 032), and its misses stand in
+``tb/pending``. The block and the derivative are as released: ``make
+signoff SIGNOFF_ARGS=--record`` of a clean checkout (run record 033) rebuilt
+both revisions of both, ended SIGNOFF PASS for all four and gave their
+releases' GDS content digests.
+
+2.1 Changes
+-----------
+
+* The grade's flow settings stand in ``flow/config/trk160``: read-capture
+  flops and the flops that drive each SRAM's own inputs in regions in front
+  of their pins, four rows deep (``capture_inputs``), a drive-8 buffer
+  beside each read-capture flop (``capture_buffer_cell``), the reset trees
+  held as placement repair builds them (``reset_tree_held``), the SRAM clock
+  pins one buffer up their tree with a lead of at least 0.10 ns in the
+  clock check, and the write flops one buffer below their leaf
+  (``write_clock_stages``). The stage scripts take these as options that
+  the block and the derivative leave unset.
+* The grade's clamp is synthesized to a budget of its own, 1.5 ns at
+  6.25 ns (``constraints/trk160_loop_clamp.sdc``), and placed as in the
+  block.
+* The ECO patch lets held nets and cells take the change, and the
+  placed-netlist proof clears held nets in its copy.
+* The clock check's lead step reads each macro's capture flops from the
+  netlist; it had stopped on a command that the timer lacks.
+
+2.2 The grade's figures beside the block's
+------------------------------------------
+
+See run record 033 for the grade's sign-off of this release. The block's
+figures are those of section 3.2 (run 029), unchanged.
+
+2.3 Cells and area by unit at synthesis
+---------------------------------------
+
+``make unit-area UNIT_LEVELS="trk trk160"`` counts the synthesized netlists
+of the block (7.142 ns) and the grade (6.25 ns). The grade's netlist has
+550 more cells (+1.6%) and 5,004 um2 more cell area (+0.4%), all in logic;
+every unit keeps its registers.
+
+.. table:: Cells and area by unit, synthesis (make unit-area)
+
+   =================== ========= ============== ============ ================= ===========
+   Unit                trk cells trk area (um2) trk160 cells trk160 area (um2) Difference
+   =================== ========= ============== ============ ================= ===========
+   u_capture               2,522       49,261.0        2,555          49,380.7      +119.8
+   u_search                4,629       74,161.8        4,693          74,668.0      +506.2
+   u_lane[0]               5,243      131,182.9        5,361         132,353.2    +1,170.3
+   u_lane[1]               5,264      131,553.1        5,397         132,694.3    +1,141.3
+   u_lane[2]               5,441      133,002.8        5,589         134,488.8    +1,486.0
+   u_loop                  7,925      135,816.9        8,000         136,676.9      +860.0
+   u_meas                    882       22,600.2          883          22,547.5       -52.6
+   u_regs                  1,532       26,804.1        1,524          26,604.5      -199.6
+   u_ahb                     540       10,558.0          526          10,530.8       -27.2
+   SRAM macros                 9      637,512.2            9         637,512.2        +0.0
+   Top level and other        16          366.5           16             366.5        +0.0
+   Total                  34,003    1,352,819.4       34,553       1,357,823.5    +5,004.1
+   =================== ========= ============== ============ ================= ===========
+
+3 Release 1.5
 =============
 
 Release 1.5 is commit ``44e4ae8``. It adds the sixteen-channel derivative,
@@ -144,9 +212,9 @@ whose four lanes track 16 bursts at once, beside the twelve-channel block
 of release 1.4. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean
 checkout (run 029) built both revisions of both products and ended SIGNOFF
 PASS for all four configurations. The block's rebuilt layouts are those of
-release 1.4 (section 2.7).
+release 1.4 (section 3.7).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from release 1.4 are listed below.
@@ -208,7 +276,7 @@ The block's layouts, power grid, clock tree and spare plan are those of
 release 1.4. The ECO revisions of both products are made by the all-layer
 method, and the metal-only change stays open (README, section 3).
 
-2.2 Figures of both products
+3.2 Figures of both products
 ----------------------------
 
 The figures of both products are given below from run 029, at the slow
@@ -255,7 +323,7 @@ expected in section 10.6. Its static IR drop on ``VSS``, 0.13%, is above
 the estimate of about 0.07% in section 10.5 and far within the limit of 3%
 on each rail.
 
-2.3 Cells and area by unit
+3.3 Cells and area by unit
 --------------------------
 
 The placed cells, their area and their power are given below by unit. The
@@ -303,12 +371,12 @@ The placement of the derivative's base by unit is shown below.
    Units of the release 1.5 derivative's base revision (layout of runs
    028d and 029)
 
-2.4 A lane against the block's
+3.4 A lane against the block's
 ------------------------------
 
 A lane of each product is compared below. The areas come from ``make
 unit-area`` and ``make unit-area-final``, the power from the breakdowns of
-section 2.3.
+section 3.3.
 
 .. table:: A lane of each product
 
@@ -340,7 +408,7 @@ are open for a smaller share of the run and its power falls, while its
 energy over the run, the mean power times the run's length, rises by
 2.0%.
 
-2.5 Placed cells by origin
+3.5 Placed cells by origin
 --------------------------
 
 The placed cells of both base layouts are counted below by the stage that
@@ -372,7 +440,7 @@ Cells of the function are the logic and the inverters from synthesis. The
 derivative has 18.1% more placed cells than the block and 17.1% more cells
 of the function.
 
-2.6 Die and lane against the plan
+3.6 Die and lane against the plan
 ---------------------------------
 
 The plan's estimates for the derivative are compared below with the
@@ -397,7 +465,7 @@ and the rest is the buffers, hold cells and clock tree that the layout
 adds and the unit count assigns to the lane. At synthesis, without scan,
 a lane covers 132,209 um2.
 
-2.7 Sign-off
+3.7 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean checkout of
@@ -433,7 +501,7 @@ The kit's extra DRC rules passed on both of the derivative's layouts (3 of
 of run 025 stand, since its GDS content equals release 1.4's (run record
 029).
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is commit ``19f6749``. It recovers the area and power that the
@@ -442,7 +510,7 @@ free-running clock trees, the SRAMs' constant pins share tie cells, the
 scan chain hops get no hold cells that they do not need, and placement
 keeps each lane in one piece.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Each change was judged at placement and global route before the changes
@@ -485,7 +553,7 @@ stands in one piece.
 
    Units of the release 1.4 base revision (run 025)
 
-3.2 Figures against release 1.3
+4.2 Figures against release 1.3
 -------------------------------
 
 The figures before and after are given below, from the sign-off runs of
@@ -545,7 +613,7 @@ The worst hold slack fell from +0.073 to +0.043 ns, since the chain hops
 now keep 0.07 ns in the flow where they kept 0.10 ns. It is a chain hop at
 the fast corner in both revisions.
 
-3.3 Placed cells by kind
+4.3 Placed cells by kind
 ------------------------
 
 The base of release 1.4 holds 44,161 placed cells in a core of 2,041.44 x
@@ -578,7 +646,7 @@ placed cells are listed below by kind.
 The buffers come to 8,091. The ECO revision's cells are not counted by
 kind. It adds 180 cells, moves 10, resizes 16 and removes 5.
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit ``19f6749`` (run 025)
@@ -589,7 +657,7 @@ both layouts. Both revisions are signed off. The metal-only ECO revision
 was not signed off and is not delivered, and the density rules of the
 kit's deck were not run (run record 025).
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is commit ``6b3b897``. Its base carries 1,034 spare cells and
@@ -645,7 +713,7 @@ spare flops (run record 018), and 2.6% of the placed cells. ``signoff run
 --release`` ran on both configurations after ``make signoff`` and passed on
 each (run record 019). Both revisions are signed off.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit ``81e19b6``. It lowers the power on the testbench's
@@ -719,7 +787,7 @@ gates' deeper trees raise insertion and skew, all within their limits.
 signoff`` and passed on each (run record 014). Both revisions are signed
 off.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit ``65301a6``. Its RTL, the ECO patch's RTL and both
@@ -749,7 +817,7 @@ same byte for byte. The changes between the releases are listed below.
 signoff`` (run record 011). The base revision passes and is signed off.
 The ECO revision fails on its mutant score alone, so it is not signed off.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit ``810a19f``. ``signoff run --release`` was run on

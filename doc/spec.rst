@@ -1402,7 +1402,7 @@ the fast corner, takes at most that much off, so the worst input still
 misses by 0.33 to 0.43 ns at the slow corner before repair. The SRAM input
 hold cells are therefore set by the slow corner, as in the block, and the
 lead does not remove them. The block carries 880 hold cells at SRAM inputs
-(release 1.4, release notes, section 3.2). The grade is expected to need
+(release 1.4, release notes, section 4.2). The grade is expected to need
 somewhat fewer, an estimate, and its release run gives the count.
 
 The grade's layout (run record 032) places the flops that drive each
@@ -1442,7 +1442,7 @@ constraints. Sign-off, the hand-off views and the ECO revision take the
 function-mode constraints alone. The rate path check (``make check-rate``)
 holds the grade's base to 1.8 ns into ``rate_new`` and 1.5 ns out of it.
 The clamp's cost depends on where it is placed. In the derivative it took
-2.363 ns (3.237 and 0.874 ns, release notes, section 2.2), and the grade's
+2.363 ns (3.237 and 0.874 ns, release notes, section 3.2), and the grade's
 ECO stage keeps the block's settings.
 
 11.5 Logic paths
