@@ -531,12 +531,12 @@ review of the 160 MHz grade are listed below.
    * - W2
      - Lead of the loop-state macros. ``u_loop.stored_*`` load on the loop update's gated clock (its clock gate of section 6), while the ``A_CLK`` pins of ``u_state[0..2]`` sit on the free-running ``clk_core``, as the RTL has it. Taking a macro pin one buffer level up the free-running tree skips a leaf that no capture register shares, so it sets no lead against ``stored_*``, whose arrival is that of the gate and the gated subtree, balanced by the tree builder on its own. The derates then act on the gate (sg13g2_slgcp_1, 0.29 ns at the slow corner) and the whole gated subtree. These three macros hold 145 of the 207 failing reads of run 030
      - Serious
-     - Open. Run 031c measured the loop-state leads at 0.76 to 0.81 ns with the block's tree bound and run 031d-2 at 0.21 to 0.27 ns with a bound of 0.10 ns, so the gated tree sets them, not the moved pin. Proposed: section 11.2 names the clock of each macro's capture registers, and the tree stage joins each macro clock pin, by query, to the net of the tree whose arrival lies 0.10 to 0.20 ns before the mean arrival of its capture registers, not to a fixed level. Moving ``stored_*`` to the free-running clock would also serve, but 172 flip-flops clocked in every cycle draw about 1.2 mW at 160 MHz (6.3 uW each at 140 MHz, finding T14), most of the margin of W9
+     - Open. On run 032m the clock check reads leads of -0.003 and 0.010 ns for ``u_state[0]`` and ``u_state[1]`` and 0.045 ns for ``u_pred[1]``, under the 0.10 ns that it holds, and 0.131 to 0.182 ns for the other macros (run record 032). Run 031c measured the loop-state leads at 0.76 to 0.81 ns with the block's tree bound and run 031d-2 at 0.21 to 0.27 ns with a bound of 0.10 ns, so the gated tree sets them, not the moved pin. Proposed: section 11.2 names the clock of each macro's capture registers, and the tree stage joins each macro clock pin, by query, to the net of the tree whose arrival lies 0.10 to 0.20 ns before the mean arrival of its capture registers, not to a fixed level. Moving ``stored_*`` to the free-running clock would also serve, but 172 flip-flops clocked in every cycle draw about 1.2 mW at 160 MHz (6.3 uW each at 140 MHz, finding T14), most of the margin of W9
      - Open. Clock check of each macro's lead against its own capture registers; sign-off setup of ``trk160`` on ``u_state[0..2]``
    * - W3
      - Insertion and skew from the northwest entry with the lead. In run 030, 1.697 / 1.05 = 1.616 ns is the block's earliest sink (2.007 - 0.391 ns, ``u_pred[0]`` ``A_CLK``) and 1.800 / 0.95 = 1.895 ns its capture register, so by the check's definition the lead of ``u_pred[0]`` in the block is already 0.28 ns, not the 0.10 ns that section 11.2 reads from derated arrivals. Taking every macro pin one level up lowers that earliest sink by a leaf stage, about 0.2 ns at the slow corner (section 10.4), and gives it a lead of about 0.48 ns. The capture registers then move to the pin edges. The farthest ``u_state[0]`` data-out pin lies about 780 um east of the channel mouth (run 030), near x 2,000 um and y 91 um on the die, about 3,250 um from the clock entry against the 2,853 um of the block's farthest sink, which adds about 0.27 ns below the tap. By the method of section 10.4 insertion becomes about 2.3 ns, not unchanged as section 11.2 says, and skew 0.391 + 0.27 + 0.2 = 0.86 ns against the cap of 0.6 ns
      - Serious
-     - Partly taken: the grade bounds the tree's skew at 0.10 ns, which brought the clk_core sinks from 0.42-3.06 ns to 0.61-2.21 ns at the tree stage (run record 031). The routed clock check has not run on the grade. Proposed: a macro pin moves up only where its lead on the tree-stage layout is under 0.10 ns, and the clock check bounds the lead to 0.10 to 0.20 ns besides the skew. The check runs on the grade's tree-stage layout before routing, as for the derivative (run record 028). Section 11.2 and the integration notes, section 10, give the insertion estimate with the channel-end registers and the skew estimate from leads taken without derates
+     - Partly taken: the grade bounds the tree's skew at 0.10 ns, which brought the clk_core sinks from 0.42-3.06 ns to 0.61-2.21 ns at the tree stage (run record 031). The routed clock check of run 032m gives insertion 2.313 ns and skew 0.550 ns at the slow corner, with the write flops one buffer below their leaf; three buffers took them to 2.821 and 1.061 ns (run 032l, run record 032). Proposed: a macro pin moves up only where its lead on the tree-stage layout is under 0.10 ns, and the clock check bounds the lead to 0.10 to 0.20 ns besides the skew. The check runs on the grade's tree-stage layout before routing, as for the derivative (run record 028). Section 11.2 and the integration notes, section 10, give the insertion estimate with the channel-end registers and the skew estimate from leads taken without derates
      - Open. ``make LEVEL=trk160 check-clock`` at every corner on the tree-stage layout and on both routed revisions
    * - W4
      - The hop after the read capture. Moving a capture register from the channel mouth to its pin moves up to about 780 um of wire from the read onto the next hop, from ``stored_*`` through the ``job_valid`` selects and the adders into ``rate_sum``, ``used_freq`` and the write data ``state_din`` (PH, CP, DUMPS and CR), which stay at the mouth. That is about 0.55 ns buffered, or the 0.684 ns of run 030's single ``sg13g2_buf_1``. These cones already fail on the block's layout at 6.25 ns (``rate_sum`` -0.445 ns from ``job_valid``, the write data -0.433 ns), and ``job_valid`` and ``stored_*`` meet at the same select gate, so one of the two inputs takes the new wire. Section 11.2 budgets only the read
