@@ -44,3 +44,34 @@ the grade's part ran again in the same checkout, brought to commit
 ``4dcbc09``, whose only change to a build input is the placed-netlist
 proof's copy (``make signoff SIGNOFF_LEVELS=trk160 SIGNOFF_ARGS=--record``,
 section 3).
+
+3 The grade's base, run again
+=============================
+
+.. code-block:: text
+
+   SIGNOFF FAIL trk160 (not signed off): 23 passed; failed: power, ir, slack, electrical, goals
+   slack       setup func slow -0.791 ns, 39 endpoints: u_loop.step[3] to nco_code_rate[11],
+               and step, code_step to state_din (-0.526 to -0.335 ns);
+               recovery hresetn to u_rst_xcore -0.086 ns; hold fast -0.027 ns on 3 scan hops
+   electrical  slew at 79 SRAM inputs up to 2.622 ns (slow, limit 0.595 ns);
+               load at 22 outputs up to 534.4 fF (limit 300 fF)
+   power, ir   cannot run: the locked workload name test=workload is not among the grade's
+               bench runs, which carry +period_ns=6.25; goals lacks power_mw
+   clocks      pass (16 of 16)
+   figures     cell area 1,025,890 um2, die 2,918,410 um2, wire 3,741,270 um,
+               synthesized cells 34,544
+
+Own checks of the base, all run:
+
+.. code-block:: text
+
+   clock     insertion 2.313 ns, skew 0.550 ns (slow), within 2.7 and 0.6 ns;
+             lead FAIL on u_pred[1] (0.045 ns), u_state[0] (-0.003), u_state[1] (0.010),
+             against 0.10 ns; the other four macros 0.131 to 0.182 ns
+   rate      PASS, 2.513 ns into rate_new (target 1.8), 1.579 ns out of it (target 1.5)
+   TopMetal2 PASS; floorplan PASS (spares 2.79% of the delivered cells)
+   scan      PASS, 8 chains flushed (1397/1398 x 7, 200)
+   reset     PASS, 3 orders; views PASS (11 of 11, Liberty within 38.2 ps)
+   proof     synthesized and placed netlists EQUIVALENT; the bad netlists and the
+             eight bad layouts fail, as they must
