@@ -65,3 +65,17 @@ trk16-eco,setup_slack_ns,0.310068
 trk16-eco,synth_cells,39906
 trk16-eco,timed_endpoints,72278
 trk16-eco,wire_length_um,3.78018e+06
+trk160,bench_bursts_tracked,12
+trk160,bench_loop_update_cycles,28
+trk160,cell_area_um2,1.02589e+06
+trk160,core_area_um2,2.73941e+06
+trk160,die_area_um2,2.91841e+06
+trk160,excepted_endpoints,19304
+trk160,exceptions,16
+trk160,hold_slack_ns,-0.026612
+trk160,max_delays_ns,46.25
+trk160,period_ns,6.25
+trk160,setup_slack_ns,-0.791249
+trk160,synth_cells,34544
+trk160,timed_endpoints,59386
+trk160,wire_length_um,3.74127e+06
