@@ -75,3 +75,24 @@ Own checks of the base, all run:
    reset     PASS, 3 orders; views PASS (11 of 11, Liberty within 38.2 ps)
    proof     synthesized and placed netlists EQUIVALENT; the bad netlists and the
              eight bad layouts fail, as they must
+
+4 The grade's ECO revision
+==========================
+
+The late change's stage on the grade's base (run 032m), with the block's
+placement of the clamp and the clamp synthesized to its 1.5 ns budget, did
+not finish: after its first repair round the detailed route stood at 25 to
+27 violations from its 43rd to its 46th iteration, 37 minutes in, and the
+run was stopped as not converging. No ECO layout, sign-off or own check of
+``trk160-eco`` exists in this release. On the earlier base of run 032l the
+same stage had finished at -1.69 ns with 441 cells added and 169 moved,
+over the 300 that the change may add and move (run record 032).
+
+5 Not run
+=========
+
+The release runs (``--release``) of ``trk160`` and ``trk160-eco`` and the
+kit's extra DRC rules on the grade's layouts were not run: the base is not
+signed off and the ECO revision has no layout. The block's and the
+derivative's release results stand, since their GDS contents equal their
+releases'.
