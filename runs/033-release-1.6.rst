@@ -83,8 +83,11 @@ The late change's stage on the grade's base (run 032m), with the block's
 placement of the clamp and the clamp synthesized to its 1.5 ns budget, did
 not finish: after its first repair round the detailed route stood at 25 to
 27 violations from its 43rd to its 46th iteration, 37 minutes in, and the
-run was stopped as not converging. No ECO layout, sign-off or own check of
-``trk160-eco`` exists in this release. On the earlier base of run 032l the
+run was stopped as not converging. make signoff then ran the sign-off of
+``trk160-eco`` without a layout (SIGNOFF FAIL, 5 passed: the checks that
+need no layout), and was stopped when the first own check began the ECO
+stage again. No ECO layout or own check of ``trk160-eco`` exists in this
+release, and its figures were not committed to ``runs/signoff.csv``. On the earlier base of run 032l the
 same stage had finished at -1.69 ns with 441 cells added and 169 moved,
 over the 300 that the change may add and move (run record 032).
 
