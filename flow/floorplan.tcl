@@ -455,20 +455,27 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 # joins it to rst_core_n, within one clk_core period less the AHB input budget.
 # Left to the placer, the synchronizers stood 440 um from the port and the gate
 # 310 um, fed from deep in the hclk reset tree. The gate, the synchronizers and
-# the test-mode muxes on its output stand below the port.
+# the test-mode muxes on its output stand below the port, with the rest of
+# both chains.
 set sync_flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] $reset_sync_pattern]
 if {![llength $sync_flops]} {
     error "no reset synchronizer matches $reset_sync_pattern"
 }
-set reset_nets [lsort -unique [lmap name $sync_flops { [[$block findInst $name] findITerm RESET_B] getNet }]]
-if {[llength $reset_nets] != 1 || $reset_nets eq "NULL"} {
-    error "reset synchronizers $reset_sync_pattern: [llength $reset_nets] reset nets, not one"
+set gate_nets {}
+foreach name $sync_flops {
+    set net [[[$block findInst $name] findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $reset_sync_gates} {
+        lappend gate_nets $net
+    }
 }
-set reset_gate [[lindex $reset_nets 0] getFirstOutput]
-if {$reset_gate eq "NULL" || [[[$reset_gate getInst] getMaster] getName] ni $reset_sync_gates} {
-    error "reset synchronizers $reset_sync_pattern: their reset net is not driven by one of $reset_sync_gates"
+set gate_nets [lsort -unique $gate_nets]
+if {[llength $gate_nets] != 1} {
+    error "reset synchronizers $reset_sync_pattern: [llength $gate_nets] inputs driven by one of $reset_sync_gates, not one"
 }
-set reset_cells [lsort -unique [lmap iterm [[lindex $reset_nets 0] getITerms] { $iterm getInst }]]
+set reset_cells [lsort -unique [concat [lmap name $sync_flops { $block findInst $name }] \
+    [lmap iterm [[lindex $gate_nets 0] getITerms] { $iterm getInst }]]]
 
 set port_box [[$block findBTerm $reset_sync_port] getBBox]
 set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]

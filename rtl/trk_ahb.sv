@@ -5,7 +5,8 @@
 module trk_ahb (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        xrst_n,
+  input  logic        xrst_in_n,
+  input  logic        xrst_out_n,
 
   // AHB-Lite
   input  logic        hsel,
@@ -58,7 +59,7 @@ module trk_ahb (
 
   trk_sync u_ack_sync (
     .clk   (hclk),
-    .rst_n (xrst_n),
+    .rst_n (xrst_in_n),
     .d     (xack_toggle),
     .q     (ack_toggle)
   );
@@ -67,7 +68,7 @@ module trk_ahb (
     .WIDTH (7)
   ) u_record_sync (
     .clk   (hclk),
-    .rst_n (xrst_n),
+    .rst_n (xrst_in_n),
     .d     (fifo_wr_rec_gray),
     .q     (record_gray)
   );
@@ -82,17 +83,26 @@ module trk_ahb (
   assign read_gray_next = read_ptr ^ (read_ptr >> 1);
   assign available_next = {record_count, 2'b00} - read_ptr;
 
-  always_ff @(posedge hclk or negedge xrst_n) begin
-    if (!xrst_n) begin
-      core_ready       <= 1'b0;
+  // Receiving side. core_ready rises at the edge that releases the sending
+  // side, so the first request finds xreq_toggle out of reset.
+  always_ff @(posedge hclk or negedge xrst_in_n) begin
+    if (!xrst_in_n) begin
+      core_ready <= 1'b0;
+      available  <= '0;
+    end else begin
+      core_ready <= 1'b1;
+      available  <= available_next;
+    end
+  end
+
+  // sending side
+  always_ff @(posedge hclk or negedge xrst_out_n) begin
+    if (!xrst_out_n) begin
       read_ptr         <= '0;
       fifo_rd_ptr_gray <= '0;
-      available        <= '0;
     end else begin
-      core_ready       <= 1'b1;
       read_ptr         <= read_ptr_next;
       fifo_rd_ptr_gray <= read_gray_next;
-      available        <= available_next;
     end
   end
 
@@ -304,12 +314,14 @@ module trk_ahb (
   // ==========================================================================
   // Core register request
   // ==========================================================================
-  assign load_request = (state == READY) && accept && word_ok && hit_core && core_ready;
-  assign load_wdata   = (state == CORE_DATA) && core_ready;
+  // The sending flops are cleared some cycles after hresetn falls, so
+  // hresetn gates their loads as data, to refuse a transfer during the reset.
+  assign load_request = hresetn && (state == READY) && accept && word_ok && hit_core && core_ready;
+  assign load_wdata   = hresetn && (state == CORE_DATA) && core_ready;
 
   // A read toggles with its address, a write one cycle later with its data.
-  always_ff @(posedge hclk or negedge xrst_n) begin
-    if (!xrst_n) begin
+  always_ff @(posedge hclk or negedge xrst_out_n) begin
+    if (!xrst_out_n) begin
       xreq_toggle <= 1'b0;
       xreq_write  <= 1'b0;
       xreq_addr   <= '0;
@@ -352,8 +364,10 @@ module trk_ahb (
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // The crossing reset chains have no clear, so they read unknown for two
+  // edges after power-up; hresetn covers that time.
   always_ff @(posedge hclk) begin
-    if (core_ready) begin
+    if (hresetn && core_ready) begin
       assert ($countones(read_gray_next ^ fifo_rd_ptr_gray) <= 1)
         else $error("read pointer Gray code changed in more than one bit");
       assert (available_next <= 9'd256)

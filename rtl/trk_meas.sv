@@ -7,7 +7,8 @@ module trk_meas
 (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          xrst_n,
+  input  logic          xrst_in_n,
+  input  logic          xrst_out_n,
   input  logic          hclk,
   input  logic          scan_en,
 
@@ -82,7 +83,7 @@ module trk_meas
     .WIDTH (9)
   ) u_read_sync (
     .clk   (clk),
-    .rst_n (xrst_n),
+    .rst_n (xrst_in_n),
     .d     (fifo_rd_ptr_gray),
     .q     (read_gray)
   );
@@ -95,17 +96,27 @@ module trk_meas
 
   assign record_gray_next = write_ptr[8:2] ^ (write_ptr[8:2] >> 1);
 
-  // The write side stays empty while the crossing is in reset, and the
-  // pointer only moves on the record count once all four entries are in.
-  always_ff @(posedge clk or negedge xrst_n) begin
-    if (!xrst_n) begin
-      crossing_open    <= 1'b0;
-      read_ptr         <= '0;
+  // Receiving side. No record starts from this side's clear until the
+  // sending side has left reset, and records due meanwhile are dropped and
+  // counted.
+  always_ff @(posedge clk or negedge xrst_in_n) begin
+    if (!xrst_in_n) begin
+      crossing_open <= 1'b0;
+      read_ptr      <= '0;
+    end else begin
+      crossing_open <= 1'b1;
+      read_ptr      <= read_binary;
+    end
+  end
+
+  // Sending side. The record count only moves once all four entries are in.
+  // A record already under way when the receiving side is cleared goes on
+  // writing, and is lost with the FIFO contents.
+  always_ff @(posedge clk or negedge xrst_out_n) begin
+    if (!xrst_out_n) begin
       write_ptr        <= '0;
       fifo_wr_rec_gray <= '0;
     end else begin
-      crossing_open    <= 1'b1;
-      read_ptr         <= read_binary;
       fifo_wr_rec_gray <= record_gray_next;
       if (write_now) begin
         write_ptr <= write_ptr + 9'd1;
@@ -243,8 +254,10 @@ module trk_meas
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // The crossing reset chains have no clear, so they read unknown for two
+  // edges after power-up; the core reset covers that time.
   always_ff @(posedge clk) begin
-    if (crossing_open) begin
+    if (rst_n && crossing_open) begin
       assert ($countones(record_gray_next ^ fifo_wr_rec_gray) <= 1)
         else $error("record count Gray code changed in more than one bit");
       assert (used <= 9'd256)

@@ -9,7 +9,8 @@ module trk_regs
 ) (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          xrst_n,
+  input  logic          xrst_in_n,
+  input  logic          xrst_out_n,
 
   // crossing from the AHB slave
   input  logic          xreq_toggle,
@@ -88,6 +89,7 @@ module trk_regs
   } state_t;
 
   state_t      state;
+  logic        crossing_open;
   logic        request_toggle;
   logic        request_seen;
   logic        request_live;
@@ -101,12 +103,12 @@ module trk_regs
 
   trk_sync u_request_sync (
     .clk   (clk),
-    .rst_n (xrst_n),
+    .rst_n (xrst_in_n),
     .d     (xreq_toggle),
     .q     (request_toggle)
   );
 
-  assign request_new = (state == IDLE) && (request_toggle != request_seen);
+  assign request_new = crossing_open && (state == IDLE) && (request_toggle != request_seen);
 
   // Address and data are copied once the toggle has passed the synchronizer,
   // so no hclk-launched bit reaches decode logic directly.
@@ -122,26 +124,36 @@ module trk_regs
     end
   end
 
-  // A crossing reset in mid-access clears request_live, so a late commit or
-  // push answer is not taken for the answer to the next request.
-  always_ff @(posedge clk or negedge xrst_n) begin
-    if (!xrst_n) begin
-      request_seen <= 1'b0;
-      request_live <= 1'b0;
-      xack_toggle  <= 1'b0;
-      xack_err     <= 1'b0;
-      xack_rdata   <= '0;
+  // Receiving side. A crossing reset in mid-access clears request_live, so a
+  // late commit or push answer is not taken for the answer to the next
+  // request. Requests wait until the sending side has left reset too.
+  always_ff @(posedge clk or negedge xrst_in_n) begin
+    if (!xrst_in_n) begin
+      crossing_open <= 1'b0;
+      request_seen  <= 1'b0;
+      request_live  <= 1'b0;
     end else begin
+      crossing_open <= 1'b1;
       if (request_new) begin
         request_seen <= request_toggle;
         request_live <= 1'b1;
       end
       if (answer && request_live) begin
         request_live <= 1'b0;
-        xack_toggle  <= !xack_toggle;
-        xack_err     <= answer_err;
-        xack_rdata   <= answer_data;
       end
+    end
+  end
+
+  // sending side
+  always_ff @(posedge clk or negedge xrst_out_n) begin
+    if (!xrst_out_n) begin
+      xack_toggle <= 1'b0;
+      xack_err    <= 1'b0;
+      xack_rdata  <= '0;
+    end else if (answer && request_live) begin
+      xack_toggle <= !xack_toggle;
+      xack_err    <= answer_err;
+      xack_rdata  <= answer_data;
     end
   end
 

@@ -55,8 +55,10 @@ module trk_top
   // ==========================================================================
   logic core_rst_n;
   logic both_rst_n;
-  logic xcore_rst_n;
-  logic xhclk_rst_n;
+  logic xcore_in_rst_n;
+  logic xcore_out_rst_n;
+  logic xhclk_in_rst_n;
+  logic xhclk_out_rst_n;
 
   assign both_rst_n = rst_core_n & hresetn;
 
@@ -67,19 +69,28 @@ module trk_top
     .rst_n     (core_rst_n)
   );
 
-  // crossing resets, held while either domain is in reset
-  trk_reset_sync u_rst_xcore (
+  // Crossing resets, held while either domain is in reset. Each side clears
+  // its receiving flops first and its sending flops later, so that the other
+  // side is in reset before anything it samples changes. The clk_core chain
+  // is longer because hclk is the slower clock.
+  trk_crossing_reset #(
+    .LATE (7)
+  ) u_rst_xcore (
     .clk       (clk_core),
     .async_n   (both_rst_n),
     .test_mode (test_mode),
-    .rst_n     (xcore_rst_n)
+    .in_rst_n  (xcore_in_rst_n),
+    .out_rst_n (xcore_out_rst_n)
   );
 
-  trk_reset_sync u_rst_xhclk (
+  trk_crossing_reset #(
+    .LATE (4)
+  ) u_rst_xhclk (
     .clk       (hclk),
     .async_n   (both_rst_n),
     .test_mode (test_mode),
-    .rst_n     (xhclk_rst_n)
+    .in_rst_n  (xhclk_in_rst_n),
+    .out_rst_n (xhclk_out_rst_n)
   );
 
   // ==========================================================================
@@ -286,7 +297,8 @@ module trk_top
   trk_meas u_meas (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .xrst_n           (xcore_rst_n),
+    .xrst_in_n        (xcore_in_rst_n),
+    .xrst_out_n       (xcore_out_rst_n),
     .hclk             (hclk),
     .scan_en          (scan_en),
     .tk_time          (tk_time),
@@ -314,7 +326,8 @@ module trk_top
   ) u_regs (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .xrst_n         (xcore_rst_n),
+    .xrst_in_n      (xcore_in_rst_n),
+    .xrst_out_n     (xcore_out_rst_n),
     .xreq_toggle    (xreq_toggle),
     .xreq_write     (xreq_write),
     .xreq_addr      (xreq_addr),
@@ -356,7 +369,8 @@ module trk_top
   trk_ahb u_ahb (
     .hclk             (hclk),
     .hresetn          (hresetn),
-    .xrst_n           (xhclk_rst_n),
+    .xrst_in_n        (xhclk_in_rst_n),
+    .xrst_out_n       (xhclk_out_rst_n),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),

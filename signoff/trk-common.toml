@@ -55,15 +55,16 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
+to     = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_xcore.stage1", "u_rst_xhclk.stage1"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through u_rst_core, u_rst_xcore and u_rst_xhclk"
+reason = "clears u_rst_core asynchronously and is released through it; reaches the crossing resets only as data, joined with hresetn, into the first stage of u_rst_xcore and u_rst_xhclk, whose chains have no clear and assert and release both crossing resets on their own clock"
 
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
-to     = ["u_rst_xcore.*"]
+to     = ["u_rst_xcore.stage1"]
 modes  = ["func"]
-reason = "the core side sees the AHB reset only through u_rst_xcore"
+reason = "the core side sees the AHB reset only as data, joined with rst_core_n, into the first stage of u_rst_xcore"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -87,7 +87,7 @@ set pin_groups {
 # ============================================================================
 # Synchronizers reset by rst_core_n and hresetn together, kept with their gate
 # in a box below the port (width in um, depth in rows)
-set reset_sync_pattern {^u_rst_x(core|hclk)\.stage}
+set reset_sync_pattern {^u_rst_x(core|hclk)\.(stage|delay|late)}
 set reset_sync_gates   {sg13g2_and2_1 sg13g2_and2_2}
 set reset_sync_port    hresetn
 set reset_sync_box     {48.0 5}
