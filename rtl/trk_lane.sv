@@ -63,7 +63,7 @@ module trk_lane
   end
 
   // ==========================================================================
-  // Turn control and lane clock gate
+  // Turn control
   // ==========================================================================
   // A turn serves slot s in cycle s of the four cycles after the sample
   // register loads. The gate opens for a whole turn or not at all, so with
@@ -73,7 +73,6 @@ module trk_lane
   logic [1:0]  step;
   logic        lane_busy;
   logic        load_valid;
-  logic        lane_clk;
 
   always_comb begin
     lane_busy = 1'b0;
@@ -99,19 +98,19 @@ module trk_lane
     end
   end
 
-  trk_clock_gate u_cg (
-    .clk     (clk),
-    .en      (gate_en),
-    .scan_en (scan_en),
-    .gclk    (lane_clk)
-  );
-
   // ==========================================================================
   // NCO load register
   // ==========================================================================
-  // A load waits here until the turn reaches its slot.
+  // A load waits here until its slot takes it, in the slot's cycle of a turn
+  // or at rest, where it waits for no sample. At rest the head register
+  // fetches the slot (slot 0 it holds already), the bank takes the load with
+  // the NCOs stopped, and the head then reloads slot 0.
   logic          load_match;
   logic          load_apply;
+  logic          load_fetch;
+  logic          load_fetched;
+  logic          rest_apply;
+  logic          head_restore;
   logic          load_acq;
   logic [1:0]    load_slot;
   logic [FW-1:0] load_freq;
@@ -120,7 +119,14 @@ module trk_lane
   logic [7:0]    load_dumps;
 
   assign load_match = nco_load.valid & (nco_load.chan[3:2] == LANE_ID);
-  assign load_apply = load_valid & gate_en & (step == load_slot);
+
+  // A fetch or a move into slot 0 in a cycle with a sample would leave the
+  // head wrong for the turn that follows, so that turn takes the load. Slot 0
+  // also waits while the head still holds its state from before a move.
+  assign load_fetch = load_valid & ~gate_en & ~smp_bus.valid & ~load_fetched & (load_slot != 2'd0);
+  assign rest_apply = load_valid & ~gate_en & (load_fetched
+      | (~smp_bus.valid & ~head_restore & (load_slot == 2'd0)));
+  assign load_apply = (load_valid & gate_en & (step == load_slot)) | rest_apply;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,6 +135,16 @@ module trk_lane
       load_valid <= 1'b1;
     end else if (load_apply) begin
       load_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_fetched <= 1'b0;
+      head_restore <= 1'b0;
+    end else begin
+      load_fetched <= load_fetch & ~load_match;
+      head_restore <= rest_apply & (load_slot == 2'd0);
     end
   end
 
@@ -179,9 +195,9 @@ module trk_lane
   logic [FW-1:0]     code_phase_next;
   logic [5:0][AW-1:0] sum_next;
 
-  // start of an armed slot
-  assign start = head.armed & (sample_index == head.pending_freq);
-  assign run   = head.active | start;
+  // start of an armed slot, NCOs stopped outside a turn
+  assign start = gate_en & head.armed & (sample_index == head.pending_freq);
+  assign run   = (gate_en & head.active) | start;
 
   // wipe-off
   assign carrier = head.phase[FW-1:FW-4];
@@ -276,16 +292,20 @@ module trk_lane
   // ==========================================================================
   // Slot banks and head register
   // ==========================================================================
-  // Each slot's state stays in its own bank, which loads only in its own
-  // cycle of a turn. The head register is loaded one cycle ahead with the
-  // slot served next, so the datapath starts from a register as before. It
-  // always holds the slot of the current step.
+  // Each slot's state stays in its own bank, which loads in its own cycle of
+  // a turn, or at rest to take a load. The head register is loaded one cycle
+  // ahead with the slot served next, so the datapath starts from a register
+  // as before. In a turn it holds the slot of the current step, and at rest
+  // slot 0, except while a load is moved.
   logic [SLOTS-1:0] slot_en;
   logic [SLOTS-1:0] slot_clk;
   logic [SLOTS-1:0] dump_en;
   logic [SLOTS-1:0] dump_clk;
   dump_t            slot_dump [SLOTS];
   dump_t            dump_next;
+  logic             head_en;
+  logic [1:0]       head_slot;
+  logic             head_clk;
 
   assign dump_next.ie       = sum_next[0];
   assign dump_next.qe       = sum_next[1];
@@ -296,17 +316,30 @@ module trk_lane
   assign dump_next.stamp_lo = time_lo;
   assign dump_next.last     = last;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  assign head_en   = gate_en | load_fetch | load_fetched | head_restore;
+  assign head_slot = load_fetch ? load_slot : 2'd0;
+
+  trk_clock_gate u_cg (
+    .clk     (clk),
+    .en      (head_en),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
-    end else begin
+    end else if (gate_en) begin
       head <= bank[step + 2'd1];
+    end else begin
+      head <= bank[head_slot];
     end
   end
 
   // An idle slot with no load waiting for it would only load its own state.
   for (genvar s = 0; s < SLOTS; s++) begin : u_slot
-    assign slot_en[s] = gate_en & (step == 2'(s)) & (head.active | head.armed | (load_valid & (load_slot == 2'(s))));
+    assign slot_en[s] = (gate_en & (step == 2'(s)) & (head.active | head.armed | (load_valid & (load_slot == 2'(s)))))
+        | (rest_apply & (load_slot == 2'(s)));
     assign dump_en[s] = gate_en & (step == 2'(s)) & boundary;
 
     trk_clock_gate u_cg (
@@ -396,21 +429,21 @@ module trk_lane
       assert (!(load_match & load_valid & ~load_apply))
         else $error("lane %0d: NCO load arrived while another was waiting", LANE);
       assert (!(load_apply & load_acq & (head.active | head.armed)))
-        else $error("lane %0d: acquisition for slot %0d, which is in use", LANE, step);
+        else $error("lane %0d: acquisition for slot %0d, which is in use", LANE, load_slot);
       assert (!(load_apply & load_acq & (load_dumps == 8'd0)))
         else $error("lane %0d: acquisition with no dump interval", LANE);
       assert (!(load_apply & load_acq & ((start_lead == '0) | start_lead[IW-1])))
-        else $error("lane %0d: acquisition of slot %0d after its start sample", LANE, step);
+        else $error("lane %0d: acquisition of slot %0d after its start sample", LANE, load_slot);
       assert (!(load_apply & ~load_acq & ~head.active))
-        else $error("lane %0d: tracking load for idle slot %0d", LANE, step);
+        else $error("lane %0d: tracking load for idle slot %0d", LANE, load_slot);
       assert (!(load_apply & ~load_acq & head.pending))
-        else $error("lane %0d: tracking load for slot %0d while one is pending", LANE, step);
+        else $error("lane %0d: tracking load for slot %0d while one is pending", LANE, load_slot);
       assert (!(load_apply & ~load_acq & boundary))
-        else $error("lane %0d: tracking load for slot %0d at its dump boundary", LANE, step);
+        else $error("lane %0d: tracking load for slot %0d at its dump boundary", LANE, load_slot);
       assert (!(gate_en & boundary & dump_full[step] & ~(select & (dump_sel_chan[1:0] == step))))
         else $error("lane %0d: dump of slot %0d found its register full", LANE, step);
-      assert (head == bank[step])
-        else $error("lane %0d: head register differs from slot %0d", LANE, step);
+      assert (head_restore | (head == bank[load_fetched ? load_slot : step]))
+        else $error("lane %0d: head register differs from its slot", LANE);
       assert (!(gate_en & ~slot_en[step] & (tail != head)))
         else $error("lane %0d: slot %0d changed while its gate stayed closed", LANE, step);
       assert (((slot_en & (slot_en - 4'd1)) == '0) & ((dump_en & (dump_en - 4'd1)) == '0))
