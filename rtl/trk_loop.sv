@@ -66,6 +66,8 @@ module trk_loop
   localparam logic [4:0] STEP_MAGNITUDE = 5'd5;
   localparam logic [4:0] STEP_DLL       = 5'd6;
   localparam logic [4:0] STEP_CODE      = 5'd7;
+  localparam logic [4:0] STEP_CODE_SUM  = 5'd8;
+  localparam logic [4:0] STEP_CODE_RATE = 5'd9;
   localparam logic [4:0] STEP_ROTATED   = 5'd19;
   localparam logic [4:0] STEP_SCALE     = 5'd20;
   localparam logic [4:0] STEP_RATE      = 5'd21;
@@ -307,15 +309,16 @@ module trk_loop
   end
 
   // Read data capture beside the macros. The macros hold their outputs until
-  // the next read, so the word stays valid through the write. EPH and CHAN
-  // are always rewritten and are not captured.
+  // the next read, so the word stays valid through the write. CHAN is always
+  // rewritten and is not captured.
   logic [FW-1:0] stored_freq;
   logic [FW-1:0] stored_rate;
   logic [FW-1:0] stored_code_rate;
   logic [31:0]   stored_phase;
   logic [39:0]   stored_code_phase;
+  logic [15:0]   stored_eph;
   logic [7:0]    stored_dumps;
-  logic [15:0]   stored_bursts;
+  logic [15:0]   stored_etau;
   logic [3:0]    stored_reserved;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -325,8 +328,9 @@ module trk_loop
       stored_code_rate  <= '0;
       stored_phase      <= '0;
       stored_code_phase <= '0;
+      stored_eph        <= '0;
       stored_dumps      <= '0;
-      stored_bursts     <= '0;
+      stored_etau       <= '0;
       stored_reserved   <= '0;
     end else begin
       stored_freq       <= state_dout[LS_FREQ_LO +: FW];
@@ -334,8 +338,9 @@ module trk_loop
       stored_code_rate  <= state_dout[LS_CRATE_LO +: FW];
       stored_phase      <= state_dout[LS_PHASE_LO +: 32];
       stored_code_phase <= state_dout[LS_CPHASE_LO +: 40];
+      stored_eph        <= state_dout[LS_EPH_LO +: 16];
       stored_dumps      <= state_dout[LS_DUMPS_LO +: 8];
-      stored_bursts     <= state_dout[LS_BURSTS_LO +: 16];
+      stored_etau       <= state_dout[LS_ETAU_LO +: 16];
       stored_reserved   <= state_dout[LS_RSVD_LO +: 4];
     end
   end
@@ -429,8 +434,9 @@ module trk_loop
   logic [FW-1:0] used_code_rate;
   logic [31:0]   used_phase;
   logic [39:0]   used_code_phase;
+  logic [15:0]   used_eph;
   logic [7:0]    used_dumps;
-  logic [15:0]   used_bursts;
+  logic [15:0]   used_etau;
   logic [3:0]    used_reserved;
   logic [FW-1:0] used_freq;
   logic [FW-1:0] pred_rate;
@@ -439,8 +445,9 @@ module trk_loop
   assign used_code_rate  = job_valid ? stored_code_rate : CODE_RATE_NOMINAL;
   assign used_phase      = job_valid ? stored_phase : '0;
   assign used_code_phase = job_valid ? stored_code_phase : '0;
+  assign used_eph        = job_valid ? stored_eph : '0;
   assign used_dumps      = job_valid ? stored_dumps : '0;
-  assign used_bursts     = job_valid ? stored_bursts : '0;
+  assign used_etau       = job_valid ? stored_etau : '0;
   assign used_reserved   = job_valid ? stored_reserved : '0;
 
   // the prediction word may change after this step
@@ -528,6 +535,7 @@ module trk_loop
   // the smaller, then their sum. The absolute value of -32768 wraps to 0x8000,
   // which is right as an unsigned number.
   logic [FW-1:0] code_step;
+  logic [FW-1:0] code_acc;
   logic [17:0]   delay_error;
 
   function automatic logic [AW-1:0] absolute(logic [AW-1:0] value);
@@ -572,11 +580,31 @@ module trk_loop
     end
   end
 
+  // Code rate, one term a step: the stored error's proportional term, then
+  // this error's integral and proportional terms.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       code_step <= '0;
-    end else if (step == STEP_DLL) begin
-      code_step <= $signed(FW'($signed(delay_error))) >>> job_kd;
+      code_acc  <= '0;
+    end else begin
+      case (step)
+        STEP_MAGNITUDE: begin
+          code_step <= $signed({{4{used_etau[15]}}, used_etau, 4'h0}) >>> job_kd;
+        end
+        STEP_DLL: begin
+          code_acc  <= used_code_rate - code_step;
+          code_step <= $signed(FW'($signed(delay_error))) >>> job_kd;
+        end
+        STEP_CODE: begin
+          code_acc  <= code_acc + code_step;
+          code_step <= $signed({{2{delay_error[17]}}, delay_error, 4'h0}) >>> job_kd;
+        end
+        STEP_CODE_SUM: begin
+          code_acc  <= code_acc + code_step;
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -586,6 +614,8 @@ module trk_loop
   // The rate register rate_new is loaded from a register alone, and the sum
   // with the predicted rate after it is split into two 12-bit halves. Both
   // sides of rate_new so keep setup slack for the Doppler-rate clamp.
+  // The frequency takes one term a step, the stored phase error's during the
+  // rotation, so that no step adds more than two words.
   logic [FW-1:0] rate_in;
   logic [FW-1:0] rate_sum;
   logic [FW-1:0] rate_new;
@@ -593,6 +623,7 @@ module trk_loop
   logic          rate_carry;
   logic [12:0]   rate_low;
   logic [FW-1:0] freq_acc;
+  logic [15:0]   freq_step;
 
   assign rate_low = {1'b0, rate_new[11:0]} + {1'b0, pred_rate[11:0]};
 
@@ -604,18 +635,27 @@ module trk_loop
       rate_acc   <= '0;
       rate_carry <= 1'b0;
       freq_acc   <= '0;
+      freq_step  <= '0;
     end else begin
       case (step)
+        STEP_MAGNITUDE: begin
+          freq_step <= $signed(used_eph) >>> job_kp;
+        end
+        STEP_DLL: begin
+          freq_acc  <= used_freq - FW'($signed(freq_step));
+        end
         STEP_SCALE: begin
-          rate_in  <= $signed({phase_error, 8'h00}) >>> job_ki;
-          freq_acc <= $signed(FW'($signed(phase_error))) >>> job_kp;
+          rate_in   <= $signed({{4{phase_error[15]}}, phase_error, 4'h0}) >>> job_ki;
+          freq_step <= $signed(phase_error) >>> job_kp;
         end
         STEP_RATE: begin
-          rate_sum <= used_rate + rate_in;
-          freq_acc <= used_freq + freq_acc;
+          rate_sum  <= used_rate + rate_in;
+          freq_acc  <= freq_acc + FW'($signed(freq_step));
+          freq_step <= $signed(phase_error) >>> (job_kp + 5'd2);
         end
         STEP_RATE_NEW: begin
-          rate_new <= rate_sum;
+          rate_new  <= rate_sum;
+          freq_acc  <= freq_acc + FW'($signed(freq_step));
         end
         STEP_RATE_LOW: begin
           rate_acc[11:0] <= rate_low[11:0];
@@ -724,7 +764,7 @@ module trk_loop
       state_din[LS_CPHASE_LO +: 40]  <= {8'h00, used_code_rate, 8'h00};
       state_din[LS_EPH_LO +: 16]     <= '0;
       state_din[LS_DUMPS_LO +: 8]    <= '0;
-      state_din[LS_BURSTS_LO +: 16]  <= used_bursts + 16'd1;
+      state_din[LS_ETAU_LO +: 16]    <= '0;
       state_din[LS_CHAN_LO +: 4]     <= job_chan;
       state_din[LS_RSVD_LO +: 4]     <= used_reserved;
     end
@@ -733,7 +773,6 @@ module trk_loop
       state_din[LS_PHASE_LO +: 32]   <= used_phase + {used_freq, 8'h00};
       state_din[LS_CPHASE_LO +: 32]  <= {code_phase_low[FW-1:0], used_code_phase[7:0]};
       state_din[LS_DUMPS_LO +: 8]    <= used_dumps + 8'd1;
-      state_din[LS_BURSTS_LO +: 16]  <= used_bursts;
       state_din[LS_CHAN_LO +: 4]     <= job_chan;
       state_din[LS_RSVD_LO +: 4]     <= used_reserved;
     end
@@ -742,8 +781,9 @@ module trk_loop
       state_din[LS_CPHASE_LO + 32 +: 8] <= used_code_phase[39:32] + 8'(code_phase_carry);
     end
 
-    if (!job_acq && step == STEP_CODE) begin
-      state_din[LS_CRATE_LO +: FW]   <= used_code_rate + code_step;
+    if (!job_acq && step == STEP_CODE_RATE) begin
+      state_din[LS_CRATE_LO +: FW]   <= code_acc;
+      state_din[LS_ETAU_LO +: 16]    <= delay_error[15:0];
     end
 
     if (!job_acq && step == STEP_LOAD) begin

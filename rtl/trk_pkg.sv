@@ -146,7 +146,7 @@ package trk_pkg;
   localparam int LS_CPHASE_LO = 104;
   localparam int LS_EPH_LO    = 144;
   localparam int LS_DUMPS_LO  = 160;
-  localparam int LS_BURSTS_LO = 168;
+  localparam int LS_ETAU_LO   = 168;
   localparam int LS_CHAN_LO   = 184;
   localparam int LS_RSVD_LO   = 188;
 
