@@ -4,6 +4,7 @@
     "rtl/trk_pkg.sv",
     "rtl/trk_sync.sv",
     "rtl/trk_reset_sync.sv",
+    "rtl/trk_crossing_reset.sv",
     "rtl/trk_clock_gate.sv",
     "rtl/trk_sram_sp64x64.sv",
     "rtl/trk_sram_dp256x32.sv",
@@ -63,6 +64,8 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
+      "+test=pll_lock",
+      "+test=sample_gaps",
       "+test=review",
       "+test=collisions",
       "+test=ahb",

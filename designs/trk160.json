@@ -4,6 +4,7 @@
     "rtl/trk_pkg.sv",
     "rtl/trk_sync.sv",
     "rtl/trk_reset_sync.sv",
+    "rtl/trk_crossing_reset.sv",
     "rtl/trk_clock_gate.sv",
     "rtl/trk_sram_sp64x64.sv",
     "rtl/trk_sram_dp256x32.sv",
@@ -63,6 +64,8 @@
     "plusargs": [
       "+test=workload +period_ns=6.25",
       "+test=resets +period_ns=6.25",
+      "+test=pll_lock +period_ns=6.25",
+      "+test=sample_gaps +period_ns=6.25",
       "+test=review +period_ns=6.25",
       "+test=collisions +period_ns=6.25",
       "+test=ahb +period_ns=6.25",

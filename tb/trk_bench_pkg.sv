@@ -63,6 +63,7 @@ package trk_bench_pkg;
     longint      core_cycle;
     logic [47:0] tk_value;
     int          sample_phase;
+    trk_pace     pace;
 
     bit          epoch_pulses;
     int          epoch_per_mille;
@@ -92,18 +93,22 @@ package trk_bench_pkg;
     // Sample bus, receiver time and epoch strobe
     // ======================================================================
 
-    // Samples are taken one cycle in four at a fixed phase; the bus carries
-    // random values between them to show that smp_valid qualifies it.
+    // Samples are presented as the pace allows, every fourth cycle at a fixed
+    // phase unless a run changes it. The bus carries random values between
+    // them to show that smp_valid qualifies it.
     task core_driver();
       forever begin
         logic [7:0] sample;
+        int         index;
         @(posedge port.clk_core);
         core_cycle++;
         port.tk_time <= tk_value;
 
-        if (core_cycle % 4 == sample_phase) begin
-          sample = signal.next(model.sample_count(), tk_value);
+        if (pace.due(tk_value)) begin
+          index  = model.sample_count();
+          sample = signal.next(index, tk_value);
           void'(model.add_sample(sample, tk_value));
+          pace.taken(index, tk_value);
           port.smp_valid <= 1'b1;
           port.smp_i     <= sample[7:4];
           port.smp_q     <= sample[3:0];
@@ -131,10 +136,7 @@ package trk_bench_pkg;
 
     // time of the first sample at least the given number of cycles ahead
     function logic [47:0] sample_epoch(int cycles);
-      longint c;
-      c = core_cycle + 1 + cycles;
-      while (c % 4 != sample_phase) c++;
-      return tk_value + 48'(c - core_cycle - 1);
+      return pace.on_grid(tk_value + 48'(cycles));
     endfunction
 
     task wait_cycles(int cycles);
@@ -494,7 +496,47 @@ package trk_bench_pkg;
           fail($sformatf("model: CORDIC at %0d degrees gave 0x%04h (0x%04h), magnitude %0d",
                          a, angle, expected, magnitude));
       end
+
+      // negative errors, rates and stored errors, and the x < 0 half plane
+      check_law(24'h123456, 24'hfff000, 24'h800100, 16'h0a00, 16'hfe70, 24'hffff38, 12'h753,
+                -5000, 800, 3000, -1700, 2000, -300,
+                16'heafe, 16'h0cb2, 24'hffe57f, 24'h122fb0, 24'h8002e1);
+      check_law(24'hfe0000, 24'h000400, 24'h7ffe00, 16'hf380, 16'h0150, 24'h000064, 12'h521,
+                1200, -900, -2500, -900, -3100, 2000,
+                16'h8e12, 16'hf66e, 24'hfe3c48, 24'hfdbd47, 24'h7ff842);
     endtask
+
+    // One update from a stored word and a dump, against results worked out
+    // by hand from the loop law
+    function void check_law(logic [23:0] f, logic [23:0] r, logic [23:0] cr, logic [15:0] eph,
+                            logic [15:0] etau, logic [23:0] rate, logic [11:0] gains,
+                            int ie, int qe, int ip, int qp, int il, int ql,
+                            logic [15:0] e_phi, logic [15:0] e_tau, logic [23:0] r_new,
+                            logic [23:0] f_new, logic [23:0] cr_new);
+      loop_state_t l;
+      loop_state_t w;
+      prediction_t p;
+      record_t     rec;
+      dump_t       d;
+      l      = '0;
+      l.f    = f;
+      l.r    = r;
+      l.cr   = cr;
+      l.eph  = eph;
+      l.etau = etau;
+      p      = '0;
+      p.rate = rate;
+      d.ie   = 16'(ie);
+      d.qe   = 16'(qe);
+      d.ip   = 16'(ip);
+      d.qp   = 16'(qp);
+      d.il   = 16'(il);
+      d.ql   = 16'(ql);
+      update(l, p, loop_cfg_t'(gains), 0, 0, d, 0, 0, w, rec);
+      if (w.eph != e_phi || w.etau != e_tau || w.r != r_new || w.f != f_new || w.cr != cr_new)
+        fail($sformatf("model: loop update gave EPH 0x%04h ETAU 0x%04h R 0x%06h F 0x%06h CR 0x%06h, worked out 0x%04h 0x%04h 0x%06h 0x%06h 0x%06h",
+                       w.eph, w.etau, w.r, w.f, w.cr, e_phi, e_tau, r_new, f_new, cr_new));
+    endfunction
 
     // ======================================================================
     // Main
@@ -529,6 +571,7 @@ package trk_bench_pkg;
       // the review run crosses the 48-bit wrap of tk_time early on
       if (test == "review") tk_value = 48'hffff_ffff_ffff - 48'd9000;
       quiet_after = tk_value;
+      pace        = new(random, tk_value + 48'((sample_phase + 3) % 4));
 
       port.rst_core_n = 1'b1;
       port.hresetn    = 1'b1;
@@ -575,6 +618,8 @@ package trk_bench_pkg;
       case (test)
         "workload":   test_workload();
         "resets":     test_resets();
+        "pll_lock":   test_pll_lock();
+        "sample_gaps": test_sample_gaps();
         "review":     test_review();
         "collisions": test_collisions();
         "ahb":        test_ahb();

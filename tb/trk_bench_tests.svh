@@ -83,6 +83,212 @@
     endtask
 
     // ======================================================================
+    // Phase lock
+    // ======================================================================
+
+    // One clean burst with the prediction's frequency and delay exact and its
+    // carrier 1/8 cycle ahead of the slot's phase at the payload start. The
+    // first dumps read about 0.154 cycle, because the carrier table's index
+    // drops 1/32 cycle of phase on average. Beside the model, the records
+    // alone must show the PLL pulling in. Every phase error stays below a
+    // quarter cycle, those of the last eight dumps below 3/4 of the first,
+    // the last four fall, the last below half the first, and the Doppler of
+    // the last dump lies within half its largest offset from the true one.
+    task test_pll_lock();
+      localparam int INTERVALS = 24;
+      localparam int BOUND     = 16'h4000;
+      localparam int DELAY     = 100;
+      localparam logic [23:0] DOPPLER = 24'h010000;
+      logic [47:0] epoch;
+      trk_emitter  emitter;
+      trk_burst    b;
+      record_t     records [$];
+      int          error [INTERVALS];
+      int          offset [INTERVALS];
+      int          first;
+      int          tail;
+      int          swing;
+
+      firmware_on  = 1;
+      signal.noise = 0.0;
+      set_ctrl(32'h3);
+      reg_write(SEARCH_CFG, 32'h0400_4000);
+
+      epoch = sample_epoch(6000);
+      commit(5, make_prediction(epoch, DOPPLER, 24'h0, 16'(DELAY)));
+      emitter       = signal.add(epoch, DELAY, DOPPLER, 4.0, INTERVALS);
+      emitter.phase = 24'h200000 - 24'((PAYLOAD_GAP + DELAY) * int'(DOPPLER));
+      push(0, 5, INTERVALS);
+      b = last_burst();
+
+      drain();
+      records = board.tracked[0];
+      board.evaluate(0);
+      signal.noise = 1.0;
+      reg_write(SEARCH_CFG, SEARCH_CFG_RESET);
+
+      if (b.outcome != STARTED || b.f_star != DOPPLER || b.t_star != DELAY)
+        fail($sformatf("bench: pll_lock burst %0s with bin 0x%06h and delay %0d",
+                       b.outcome.name(), b.f_star, b.t_star));
+      if (records.size() != INTERVALS) begin
+        fail($sformatf("pll_lock: %0d records of channel 0, not %0d", records.size(),
+                       INTERVALS));
+        return;
+      end
+
+      // figures from the records alone
+      swing = 0;
+      for (int k = 0; k < INTERVALS; k++) begin
+        if (records[k].dump_index != 6'(k) || records[k].satellite != 6'd5)
+          fail($sformatf("pll_lock: record %0d out of place: %s", k, record_text(records[k])));
+        error[k]  = int'($signed(records[k].phase_error));
+        offset[k] = int'($signed(records[k].doppler)) - int'(DOPPLER);
+        if (error[k] < 0) error[k] = -error[k];
+        if ((offset[k] < 0 ? -offset[k] : offset[k]) > swing)
+          swing = offset[k] < 0 ? -offset[k] : offset[k];
+        $display("pll_lock: dump %2d phase error %7.4f cycle doppler %0d",
+                 k, real'($signed(records[k].phase_error)) / 65536.0,
+                 int'($signed(records[k].doppler)));
+      end
+
+      // lock property
+      first = error[0];
+      tail  = 0;
+      for (int k = 0; k < INTERVALS; k++) begin
+        if (error[k] >= BOUND)
+          fail($sformatf("pll_lock: dump %0d phase error %0.4f cycle, a quarter or more",
+                         k, real'(error[k]) / 65536.0));
+        if (k >= INTERVALS - 8 && error[k] > tail) tail = error[k];
+      end
+      $display("pll_lock: |phase error| first %0.4f, largest of the last eight %0.4f, last four %0.4f %0.4f %0.4f %0.4f cycle",
+               real'(first) / 65536.0, real'(tail) / 65536.0,
+               real'(error[INTERVALS - 4]) / 65536.0, real'(error[INTERVALS - 3]) / 65536.0,
+               real'(error[INTERVALS - 2]) / 65536.0, real'(error[INTERVALS - 1]) / 65536.0);
+      $display("pll_lock: doppler offset at the last dump %0d, largest %0d",
+               offset[INTERVALS - 1], swing);
+      if (4 * tail >= 3 * first)
+        fail("pll_lock: phase error of the last eight dumps not below 3/4 of the first");
+      for (int k = INTERVALS - 3; k < INTERVALS; k++) begin
+        if (error[k] >= error[k - 1])
+          fail($sformatf("pll_lock: |phase error| does not fall from dump %0d to %0d", k - 1, k));
+      end
+      if (2 * error[INTERVALS - 1] >= first)
+        fail("pll_lock: last phase error not below half the first");
+      if (2 * (offset[INTERVALS - 1] < 0 ? -offset[INTERVALS - 1] : offset[INTERVALS - 1]) >= swing)
+        fail("pll_lock: doppler at the last dump not within half its largest offset");
+      check_counts(0, 0, "pll_lock");
+    endtask
+
+    // ======================================================================
+    // Sample spacing
+    // ======================================================================
+
+    // waits for the samples of every burst's last update, then for the FIFO
+    // to empty, since pauses and late samples stretch the bursts in time
+    task drain_bursts();
+      foreach (model.bursts[i]) begin
+        wait_judged(model.bursts[i]);
+        if (model.bursts[i].outcome == STARTED)
+          while (model.sample_count() < model.bursts[i].last_sample + LATENCY + 64)
+            wait_cycles(64);
+      end
+      drain();
+    endtask
+
+    function longint stamp_gap(int later, int earlier);
+      return gap(model.sample_time[later], model.sample_time[earlier]);
+    endfunction
+
+    // NCO loads that reach a lane while no samples come: every load must
+    // still take effect at its boundary, for any spacing of four cycles or
+    // more.
+    task test_sample_gaps();
+      logic [47:0] start;
+      trk_burst    tracking;
+      trk_burst    acquired;
+      trk_burst    second;
+      int          preamble_end;
+      int          boundary;
+      int          hold;
+      int          first;
+      int          spacings [3];
+
+      firmware_on = 1;
+      set_ctrl(32'h3);
+
+      // Channel 1 tracks, and channel 0's preamble starts three preambles
+      // after its own. The samples stop four samples after channel 1's first
+      // dump boundary behind that preamble, before the update's load leaves
+      // the loop update unit, and resume 3,600 cycles after the preamble's
+      // last sample, when channel 0's acquisition is done.
+      start = sample_epoch(6000);
+      schedule(1, 10, start, 30, 20, 0, random_doppler(), 0, 2.0);
+      tracking = last_burst();
+      schedule(0, 11, start + 48'(3 * 4 * PREAMBLE), 1, 12, 0, random_doppler(), 0, 2.0);
+      acquired = last_burst();
+      wait_judged(tracking);
+      preamble_end = tracking.first_sample + 4 * PREAMBLE - 1;
+      boundary     = tracking.payload + DUMP - 1;
+      while (boundary <= preamble_end) boundary += DUMP;
+      hold = 3600 - 4 * (boundary + 4 - preamble_end);
+      if (hold < 4) fail($sformatf("bench: pause of %0d cycles after sample %0d", hold, boundary + 4));
+      pace.pause(boundary + 4, hold);
+      quiet_after = quiet_after + 48'(hold);
+      drain_bursts();
+      board.evaluate(0);
+
+      if (acquired.outcome != STARTED || acquired.first_sample + PREAMBLE - 1 != preamble_end)
+        fail($sformatf("bench: channel 0's preamble does not end at sample %0d", preamble_end));
+      if (stamp_gap(boundary + 5, preamble_end) != 3600 || stamp_gap(boundary + 5, boundary + 4)
+          != hold)
+        fail("bench: samples did not pause as planned");
+      $display("sample_gaps: channel 1 dumps at sample %0d, %0d samples after channel 0's preamble; %0d cycles without samples after sample %0d",
+               boundary, boundary - preamble_end, hold, boundary + 4);
+
+      // slots 1 and 2 of lane 0 dump in one sample, then 200 cycles pass
+      // without a sample
+      start = sample_epoch(6000);
+      schedule(1, 12, start, 8, 9, 0, random_doppler(), 0, 2.0);
+      tracking = last_burst();
+      schedule(2, 13, start + 48'(4 * PREAMBLE), 4, 9, 0, random_doppler(), 0, 2.0);
+      second = last_burst();
+      wait_judged(second);
+      if (second.outcome != STARTED || (second.payload - tracking.payload) % DUMP != 0)
+        fail("bench: the dumps of channels 1 and 2 do not fall in one sample");
+      boundary = second.payload + DUMP - 1;
+      pace.pause(boundary, 200);
+      quiet_after = quiet_after + 48'd200;
+      drain_bursts();
+      board.evaluate(0);
+      if (stamp_gap(boundary + 1, boundary) != 200)
+        fail("bench: no pause of 200 cycles after the common dump");
+      $display("sample_gaps: channels 1 and 2 dump at sample %0d, then 200 cycles without samples",
+               boundary);
+
+      // every slot of lane 0 busy while samples come up to two cycles late
+      pace.late_max = 2;
+      first = model.sample_count();
+      start = sample_epoch(6000);
+      for (int k = 0; k < SLOTS; k++)
+        schedule(k, 14 + k, start + 48'(6200 * k), 20 - 4 * k, random.range(2, 20),
+                 random.range(-3, 3), random_doppler(), random.range(-1200, 1200), 2.0);
+      drain_bursts();
+      board.evaluate(0);
+      pace.late_max = 0;
+
+      spacings = '{0, 0, 0};
+      for (int n = first + 1; n < model.sample_count() - 1; n++) begin
+        longint spacing;
+        spacing = stamp_gap(n, n - 1);
+        if (spacing < 4 || spacing > 6) fail($sformatf("bench: samples %0d cycles apart", spacing));
+        else spacings[spacing - 4]++;
+      end
+      $display("sample_gaps: %0d samples 4 cycles apart, %0d 5 apart, %0d 6 apart",
+               spacings[0], spacings[1], spacings[2]);
+      check_counts(0, 0, "sample_gaps");
+    endtask
+
+    // ======================================================================
     // Design review findings
     // ======================================================================
 

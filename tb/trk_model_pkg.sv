@@ -71,7 +71,7 @@ package trk_model_pkg;
   typedef struct packed {
     logic [3:0]  rsvd;
     logic [3:0]  chan;
-    logic [15:0] bursts;
+    logic [15:0] etau;
     logic [7:0]  dumps;
     logic [15:0] eph;
     logic [39:0] cp;
@@ -343,7 +343,8 @@ package trk_model_pkg;
     w.cr     = valid ? l.cr : CODE_RATE_NOMINAL;
     w.ph     = {f_star, 8'h00};
     w.cp     = {8'h00, w.cr, 8'h00};
-    w.bursts = valid ? l.bursts + 16'd1 : 16'd1;
+    w.eph    = '0;
+    w.etau   = '0;
     w.chan   = 4'(channel);
     w.rsvd   = valid ? l.rsvd : '0;
     return w;
@@ -359,12 +360,18 @@ package trk_model_pkg;
     logic [15:0]        magnitude;
     int                 e_tau;
     logic signed [23:0] phi_wide;
+    logic signed [23:0] phi_last;
     logic signed [23:0] tau_wide;
+    logic signed [23:0] tau_last;
     logic signed [23:0] rate_step;
-    logic signed [23:0] phase_step;
+    logic signed [23:0] phase_integral;
+    logic signed [23:0] phase_now;
+    logic signed [23:0] phase_before;
     logic signed [23:0] rate_sum;
     logic signed [23:0] rate_term;
-    logic signed [23:0] code_step_term;
+    logic signed [23:0] code_integral;
+    logic signed [23:0] code_now;
+    logic signed [23:0] code_before;
     logic [23:0]        r_new;
     logic [23:0]        f_new;
     logic [23:0]        cr_new;
@@ -375,17 +382,30 @@ package trk_model_pkg;
 
     // shifts kept in signed variables, because an unsigned operand in the
     // same expression would turn >>> into a logical shift
-    phi_wide       = {{8{e_phi[15]}}, e_phi};
-    tau_wide       = 24'(e_tau);
-    rate_step      = {e_phi, 8'h00};
+    phi_wide  = {{8{e_phi[15]}}, e_phi};
+    phi_last  = {{8{l.eph[15]}}, l.eph};
+    tau_wide  = 24'(e_tau);
+    tau_last  = {{8{l.etau[15]}}, l.etau};
+
+    // PLL filter
+    rate_step      = phi_wide << 4;
     rate_step      = rate_step >>> cfg.ki;
     r_new          = l.r + rate_step;
-    phase_step     = phi_wide >>> cfg.kp;
+    phase_integral = phi_wide >>> (int'(cfg.kp) + 2);
+    phase_now      = phi_wide >>> cfg.kp;
+    phase_before   = phi_last >>> cfg.kp;
     rate_sum       = r_new + pred.rate;
     rate_term      = rate_sum >>> 8;
-    f_new          = l.f + phase_step + rate_term;
-    code_step_term = tau_wide >>> cfg.kd;
-    cr_new         = l.cr + code_step_term;
+    f_new          = l.f + phase_integral + phase_now - phase_before + rate_term;
+
+    // DLL filter. The proportional terms of this and of the PLL act for one
+    // update, since the next takes them out again through the stored error.
+    code_integral  = tau_wide >>> cfg.kd;
+    code_now       = tau_wide << 4;
+    code_now       = code_now >>> cfg.kd;
+    code_before    = tau_last << 4;
+    code_before    = code_before >>> cfg.kd;
+    cr_new         = l.cr + code_integral + code_now - code_before;
 
     w        = l;
     w.f      = f_new;
@@ -394,6 +414,7 @@ package trk_model_pkg;
     w.ph     = l.ph + {l.f, 8'h00};
     w.cp     = l.cp + {8'h00, l.cr, 8'h00};
     w.eph    = e_phi;
+    w.etau   = 16'(e_tau);
     w.dumps  = l.dumps + 8'd1;
     w.chan   = 4'(channel);
 

@@ -49,6 +49,58 @@ package trk_stim_pkg;
   endclass
 
   // ========================================================================
+  // Sample spacing
+  // ========================================================================
+
+  // Times the sample strobe in tk_time cycles. Samples follow each other
+  // every four cycles, or up to late_max cycles later at random, and one
+  // sample chosen by its index can be followed by a pause of given length.
+  class trk_pace;
+    trk_random   random;
+    logic [47:0] next_stamp;
+    int          late_max;
+    int          pause_after;
+    int          pause_cycles;
+
+    function new(trk_random random, logic [47:0] first_stamp);
+      this.random  = random;
+      next_stamp   = first_stamp;
+      late_max     = 0;
+      pause_after  = -1;
+      pause_cycles = 0;
+    endfunction
+
+    function bit due(logic [47:0] stamp);
+      logic signed [47:0] d;
+      d = stamp - next_stamp;
+      return d >= 0;
+    endfunction
+
+    // the sample of the given index is presented at stamp
+    function void taken(int index, logic [47:0] stamp);
+      int spacing;
+      spacing = 4;
+      if (late_max > 0) spacing += random.range(0, late_max);
+      if (index == pause_after) begin
+        spacing     = pause_cycles;
+        pause_after = -1;
+      end
+      next_stamp = stamp + 48'(spacing);
+    endfunction
+
+    function void pause(int after_index, int cycles);
+      pause_after  = after_index;
+      pause_cycles = cycles;
+    endfunction
+
+    // first stamp at or after the given one that lies on the current grid
+    function logic [47:0] on_grid(logic [47:0] stamp);
+      while (((stamp - next_stamp) & 48'h3) != 0) stamp++;
+      return stamp;
+    endfunction
+  endclass
+
+  // ========================================================================
   // Burst signals
   // ========================================================================
 
