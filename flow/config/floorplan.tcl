@@ -90,7 +90,7 @@ set pin_groups {
 set reset_sync_pattern {^u_rst_x(core|hclk)\.(stage|delay|late)}
 set reset_sync_gates   {sg13g2_and2_1 sg13g2_and2_2}
 set reset_sync_port    hresetn
-set reset_sync_box     {48.0 5}
+set reset_sync_box     {72.0 5}
 
 # ============================================================================
 # Tracks
