@@ -523,10 +523,10 @@ lane-proof-bad: $(LANE_PROOF) tests/cases/lane_proof.sv tests/cases/trk_lane_rin
 SIGNOFF_OUT ?= build/signoff-full$(SIGNOFF_SUFFIX)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
-OWN_CHECKS  := check-clock check-rate check-topmetal2 check-floorplan-final scan-sim reset-sim
+OWN_CHECKS  := check-clock check-rate check-topmetal2 check-floorplan-final scan-sim reset-sim reset-sim-gates
 
-# The scan shift of both revisions runs on the final netlist, whose chain
-# hops carry the hold cells.
+# The scan shift and the netlist's reset simulation of both revisions run on
+# the delivered final netlist, whose chain hops carry the hold cells.
 # Both revisions: the base in BUILD, then the ECO revision made on the base's
 # routed database in ECO_BUILD, each with its own sign-off run, own checks and
 # hand-off views. Every step runs, and the target fails at the end if any did.
@@ -535,10 +535,11 @@ ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-eco
 REVISION_CHECKS := $(OWN_CHECKS) views check-views
 
 # The ECO revision has no placed netlist of its own: sign-off proves its final one.
+# Each base also runs the equivalence and reset checks on their bad netlists.
 # The released layouts of the block and the derivative are compared with their
 # releases'; the derivative's and the grade's bad layouts, which CI leaves out,
 # run here.
-BASE_CHECKS     := equiv equiv-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad,check-floorplan-bad)
+BASE_CHECKS     := equiv equiv-bad reset-sim-gates-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad,check-floorplan-bad)
 RELEASED_CHECKS := $(if $(filter trk trk16,$(LEVEL)),check-release-gds)
 
 # make signoff judges every product; make signoff-level only that of LEVEL.

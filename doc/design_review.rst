@@ -296,7 +296,7 @@ the function. The findings are listed below.
      - In a four-state simulation that holds ``rst_n`` low from time zero with no falling edge, the lane's dump output register stays X, because its gate never opens; in release 1.1 it sat on the free clock
      - Remark
      - None in the RTL: the core reset comes from a synchronizer register, which falls from X to 0, so every reset has an edge; a lane-level bench must drive ``rst_n`` from 1 to 0
-     - ``make reset-sim`` on the netlist
+     - ``make reset-sim`` on the RTL and ``make reset-sim-gates`` on the final netlist of every revision
    * - P7
      - The shift-mode constraints said that ``test_mode`` opens the clock gates; ``scan_en`` does, on each gate's test enable
      - Minor

@@ -43,8 +43,9 @@ RTL_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
                     $(ECO_SRC)/$(DESIGN) 2>/dev/null)
 CLAMP_FILES   = $(filter %/$(CLAMP_TOP).sv,$(RTL_FILES))
 
-# Scan and reset simulations run on the ECO netlist, in this folder, and
-# LOOP_CFG resets to 0x7642 with the clamp field at 7.
+# Scan shift and the netlist's reset simulation run on the ECO netlist, in
+# this folder, and the RTL reset simulation on the patched sources. LOOP_CFG
+# resets to 0x7642 with the clamp field at 7.
 override SIM_BUILD := $(BUILD)/sim
 SCAN_NETLIST  ?= $(BUILD)/final.v
 RESET_PLUSARGS := +loop_cfg=7642

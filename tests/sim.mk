@@ -16,13 +16,13 @@ MODEL_FILES := $(CELL_MODELS)/sg13g2_udp.v \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODEL_LIST   = $(foreach model,$(MODEL_FILES),'-v $(model)')
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad reset-sim-gates
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad reset-sim-gates reset-sim-gates-bad
 
 # ============================================================================
 # Scan shift
 # ============================================================================
-# The netlist is written from SCAN_DB, or named by SCAN_NETLIST (the routed
-# netlist, for example), and each netlist gets its own folder.
+# The netlist of both gate simulations is written from SCAN_DB, or named by
+# SCAN_NETLIST (the final netlist, for example), and each netlist gets its own folder.
 SCAN_DB      ?= $(BUILD)/placed.odb
 SCAN_NETLIST ?= $(SIM_BUILD)/scan/$(notdir $(basename $(SCAN_DB))).v
 SCAN_REPORT  ?= $(BUILD)/scan_stitch.rpt
@@ -101,10 +101,28 @@ reset-sim:
 	@echo "reset simulation of the RTL"
 	@$(call resets,rtl,$(SIM_RTL),$(RESET_SOURCES))
 
-# The final netlist, with the scan ports held at 0
+# The netlist, with the scan ports held at 0
 reset-sim-gates: $(SCAN_NETLIST)
 	@echo "reset simulation of $(SCAN_NETLIST)"
 	@$(call resets,$(notdir $(basename $(SCAN_NETLIST))),$(SIM_GATES),$(SCAN_NETLIST))
+
+# The AHB request toggle gets a tie-high on its reset pin in a copy of the
+# netlist. A toggle without reset never leaves X, so hreadyout and hresp go
+# unknown at the first core register read.
+RESET_FLOP ?= u_ahb.xreq_toggle$$*
+RESET_TIED := $(RESET_BUILD)/tied
+
+reset-sim-gates-bad: $(SCAN_NETLIST) tests/cases/reset_tied.tcl
+	@mkdir -p $(RESET_TIED)
+	@RESET_NETLIST=$(SCAN_NETLIST) RESET_TIED=$(RESET_TIED)/tied.v RESET_FLOP='$(RESET_FLOP)' \
+	    $(NETLIST_RUN) tests/cases/reset_tied.tcl > $(RESET_TIED)/tie.log 2>&1 \
+	    || { tail -25 $(RESET_TIED)/tie.log; exit 1; }
+	@grep -h "^flop" $(RESET_TIED)/tie.log
+	@if ( $(call resets,tied,$(SIM_GATES),$(RESET_TIED)/tied.v) ); then \
+	    echo "the reset check passed a flop with its reset tied high"; exit 1; fi
+	@grep -qE "^RESET FAIL (order [a-z_]*|watchdog at .*), [1-9][0-9]* of [0-9]+ hclk cycles with an unknown output" \
+	    $(RESET_TIED)/*.log || { echo "the reset check failed on the tied flop, but not on an unknown output"; exit 1; }
+	@echo "reset check failed on the tied flop, as it must"
 
 # The core register file loses the reset of LOOP_CFG's kd field in a copy.
 reset-sim-bad: tests/cases/reset_unreset.patch
@@ -113,3 +131,5 @@ reset-sim-bad: tests/cases/reset_unreset.patch
 	@if ( $(call resets,unreset,$(SIM_RTL),$(subst rtl/trk_regs.sv,$(RESET_BUILD)/bad/trk_regs.sv,$(RESET_SOURCES))) ); then \
 	    echo "the reset check passed an unreset flop"; exit 1; fi
 	@echo "reset check failed on the unreset flop, as it must"
+
+include tests/crossing/crossing.mk

@@ -310,7 +310,8 @@ module reset_tb;
   // watchdog
   initial begin
     #50000;
-    $display("RESET FAIL watchdog at %t", $time);
+    $display("RESET FAIL watchdog at %t, %0d of %0d hclk cycles with an unknown output, %0d faulty reads of %0d",
+             $time, unknown_cycles, cycles_checked, faults, reads_checked);
     $error("reset check hung");
     $finish;
   end
