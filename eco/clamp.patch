@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index a6f05c7..7a79c21 100644
+index da38502..fbdb145 100644
 --- a/design.json
 +++ b/design.json
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@
      "rtl/trk_lane.sv",
      "rtl/trk_loop_order.sv",
      "rtl/trk_loop_cordic.sv",
@@ -10,7 +10,7 @@ index a6f05c7..7a79c21 100644
      "rtl/trk_loop.sv",
      "rtl/trk_meas.sv",
      "rtl/trk_regs.sv",
-@@ -66,6 +67,7 @@
+@@ -69,6 +70,7 @@
        "+test=review",
        "+test=collisions",
        "+test=ahb",
@@ -19,9 +19,10 @@ index a6f05c7..7a79c21 100644
        "+test=random +seed=2",
        "+test=random +seed=3"
 diff --git a/designs/trk16.json b/designs/trk16.json
+index db5b115..7d95be4 100644
 --- a/designs/trk16.json
 +++ b/designs/trk16.json
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@
      "rtl/trk_lane.sv",
      "rtl/trk_loop_order.sv",
      "rtl/trk_loop_cordic.sv",
@@ -29,7 +30,7 @@ diff --git a/designs/trk16.json b/designs/trk16.json
      "rtl/trk_loop.sv",
      "rtl/trk_meas.sv",
      "rtl/trk_regs.sv",
-@@ -72,6 +73,7 @@
+@@ -75,6 +76,7 @@
        "+test=review",
        "+test=collisions",
        "+test=ahb",
@@ -38,9 +39,10 @@ diff --git a/designs/trk16.json b/designs/trk16.json
        "+test=random +seed=2",
        "+test=random +seed=3"
 diff --git a/designs/trk160.json b/designs/trk160.json
+index 2a6b62a..fad4ead 100644
 --- a/designs/trk160.json
 +++ b/designs/trk160.json
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@
      "rtl/trk_lane.sv",
      "rtl/trk_loop_order.sv",
      "rtl/trk_loop_cordic.sv",
@@ -48,7 +50,7 @@ diff --git a/designs/trk160.json b/designs/trk160.json
      "rtl/trk_loop.sv",
      "rtl/trk_meas.sv",
      "rtl/trk_regs.sv",
-@@ -66,6 +67,7 @@
+@@ -69,6 +70,7 @@
        "+test=review +period_ns=6.25",
        "+test=collisions +period_ns=6.25",
        "+test=ahb +period_ns=6.25",
@@ -57,7 +59,7 @@ diff --git a/designs/trk160.json b/designs/trk160.json
        "+test=random +seed=2 +period_ns=6.25",
        "+test=random +seed=3 +period_ns=6.25"
 diff --git a/rtl/trk_loop.sv b/rtl/trk_loop.sv
-index 5b42821..c928a89 100644
+index 8a65bef..ad4cd8a 100644
 --- a/rtl/trk_loop.sv
 +++ b/rtl/trk_loop.sv
 @@ -16,6 +16,7 @@ module trk_loop
@@ -68,7 +70,7 @@ index 5b42821..c928a89 100644
    input  logic                    cfg_every_dump,
  
    // prediction commit and satellite restart
-@@ -90,6 +91,7 @@ module trk_loop
+@@ -92,6 +93,7 @@ module trk_loop
    logic [3:0]          job_kp;
    logic [3:0]          job_ki;
    logic [3:0]          job_kd;
@@ -76,7 +78,7 @@ index 5b42821..c928a89 100644
  
    logic [CHANNELS-1:0] grant;
    logic                grant_queued;
-@@ -177,6 +179,7 @@ module trk_loop
+@@ -179,6 +181,7 @@ module trk_loop
        job_kp     <= '0;
        job_ki     <= '0;
        job_kd     <= '0;
@@ -84,7 +86,7 @@ index 5b42821..c928a89 100644
      end else if (start) begin
        busy       <= 1'b1;
        step       <= STEP_READ;
-@@ -188,6 +191,7 @@ module trk_loop
+@@ -190,6 +193,7 @@ module trk_loop
        job_kp     <= cfg_kp;
        job_ki     <= cfg_ki;
        job_kd     <= cfg_kd;
@@ -92,7 +94,7 @@ index 5b42821..c928a89 100644
      end else if (write_now) begin
        busy <= 1'b0;
        step <= '0;
-@@ -583,27 +587,38 @@ module trk_loop
+@@ -611,13 +615,16 @@ module trk_loop
    // ==========================================================================
    // Loop filters and prediction merge
    // ==========================================================================
@@ -102,6 +104,8 @@ index 5b42821..c928a89 100644
 +  // The rate register rate_new is loaded from a register alone through the
 +  // clamp, and the sum with the predicted rate after it is split into two
 +  // 12-bit halves, so that the clamp fits in the slack on both sides.
+   // The frequency takes one term a step, the stored phase error's during the
+   // rotation, so that no step adds more than two words.
    logic [FW-1:0] rate_in;
    logic [FW-1:0] rate_sum;
 +  logic [FW-1:0] rate_limited;
@@ -110,8 +114,9 @@ index 5b42821..c928a89 100644
    logic [FW-1:0] rate_new;
    logic [FW-1:0] rate_acc;
    logic          rate_carry;
-   logic [12:0]   rate_low;
+@@ -625,17 +632,25 @@ module trk_loop
    logic [FW-1:0] freq_acc;
+   logic [15:0]   freq_step;
  
 +  trk_loop_clamp u_clamp (
 +    .rate_sum (rate_sum),
@@ -130,6 +135,7 @@ index 5b42821..c928a89 100644
 -      rate_acc   <= '0;
 -      rate_carry <= 1'b0;
 -      freq_acc   <= '0;
+-      freq_step  <= '0;
 +      rate_in      <= '0;
 +      rate_sum     <= '0;
 +      rate_new     <= '0;
@@ -137,29 +143,32 @@ index 5b42821..c928a89 100644
 +      rate_acc     <= '0;
 +      rate_carry   <= 1'b0;
 +      freq_acc     <= '0;
++      freq_step    <= '0;
      end else begin
        case (step)
-         STEP_SCALE: begin
-@@ -615,7 +630,8 @@ module trk_loop
-           freq_acc <= used_freq + freq_acc;
+         STEP_MAGNITUDE: begin
+@@ -654,8 +669,9 @@ module trk_loop
+           freq_step <= $signed(phase_error) >>> (job_kp + 5'd2);
          end
          STEP_RATE_NEW: begin
--          rate_new <= rate_sum;
+-          rate_new  <= rate_sum;
+-          freq_acc  <= freq_acc + FW'($signed(freq_step));
 +          rate_new     <= rate_limited;
 +          rate_clamped <= rate_over;
++          freq_acc     <= freq_acc + FW'($signed(freq_step));
          end
          STEP_RATE_LOW: begin
            rate_acc[11:0] <= rate_low[11:0];
-@@ -735,7 +751,7 @@ module trk_loop
+@@ -774,7 +790,7 @@ module trk_loop
+       state_din[LS_CPHASE_LO +: 32]  <= {code_phase_low[FW-1:0], used_code_phase[7:0]};
        state_din[LS_DUMPS_LO +: 8]    <= used_dumps + 8'd1;
-       state_din[LS_BURSTS_LO +: 16]  <= used_bursts;
        state_din[LS_CHAN_LO +: 4]     <= job_chan;
 -      state_din[LS_RSVD_LO +: 4]     <= used_reserved;
 +      state_din[LS_RSVD_LO + 3:LS_RSVD_LO + 1] <= used_reserved[3:1];
      end
  
      if (!job_acq && step == STEP_MAGNITUDE) begin
-@@ -750,6 +766,8 @@ module trk_loop
+@@ -790,6 +806,8 @@ module trk_loop
        state_din[LS_FREQ_LO +: FW]    <= freq_acc;
        state_din[LS_RATE_LO +: FW]    <= rate_new;
        state_din[LS_EPH_LO +: 16]     <= phase_error;
@@ -168,7 +177,7 @@ index 5b42821..c928a89 100644
      end
    end
  
-@@ -766,7 +784,7 @@ module trk_loop
+@@ -806,7 +824,7 @@ module trk_loop
      flags[FLAG_QUEUED]   = job_queued;
      flags[FLAG_LAST]     = dump_last;
      flags[FLAG_FRESH]    = !job_valid;
@@ -294,7 +303,7 @@ index 8d1f5d1..68f23c3 100644
      .push_valid     (push_valid),
      .push_chan      (push_chan),
 diff --git a/tb/trk_bench_pkg.sv b/tb/trk_bench_pkg.sv
-index a5c2754..4dc0724 100644
+index 6ae7c9b..5b574d5 100644
 --- a/tb/trk_bench_pkg.sv
 +++ b/tb/trk_bench_pkg.sv
 @@ -38,7 +38,7 @@ package trk_bench_pkg;
@@ -306,7 +315,7 @@ index a5c2754..4dc0724 100644
    localparam logic [31:0] SEARCH_CFG_RESET = 32'h04000800;
    localparam logic [31:0] IRQ_CTRL_RESET   = 32'h00000100;
  
-@@ -167,6 +167,8 @@ package trk_bench_pkg;
+@@ -169,6 +169,8 @@ package trk_bench_pkg;
        logic [31:0] rdata;
        bit          error;
        int          waits;
@@ -315,7 +324,7 @@ index a5c2754..4dc0724 100644
        ahb(addr, 1, data, rdata, error, waits);
        if (error != expect_error)
          fail($sformatf("write 0x%08h to 0x%03h: %s where %s was due", data, addr[11:0],
-@@ -174,7 +176,10 @@ package trk_bench_pkg;
+@@ -176,7 +178,10 @@ package trk_bench_pkg;
        if (!error) begin
          case (addr)
            CTRL:       ctrl_shadow   = data & 32'h3;
@@ -327,7 +336,7 @@ index a5c2754..4dc0724 100644
            SEARCH_CFG: search_shadow = data;
            default: ;
          endcase
-@@ -398,7 +403,7 @@ package trk_bench_pkg;
+@@ -400,7 +405,7 @@ package trk_bench_pkg;
        if (!pred_known[sat]) fail($sformatf("bench: push of sat %0d without a prediction", sat));
  
        p = pred_shadow[sat];
@@ -336,7 +345,24 @@ index a5c2754..4dc0724 100644
                       search_shadow[31:16], search_shadow[15:0], ctrl_shadow[1], first,
                       model.sample_count());
        quiet_after = max_stamp(quiet_after, p.epoch + 48'(4 * (PAYLOAD_GAP + int'(p.delay)
-@@ -578,6 +583,7 @@ package trk_bench_pkg;
+@@ -518,6 +523,7 @@ package trk_bench_pkg;
+       prediction_t p;
+       record_t     rec;
+       dump_t       d;
++      bit          clamped;
+       l      = '0;
+       l.f    = f;
+       l.r    = r;
+@@ -532,7 +538,7 @@ package trk_bench_pkg;
+       d.qp   = 16'(qp);
+       d.il   = 16'(il);
+       d.ql   = 16'(ql);
+-      update(l, p, loop_cfg_t'(gains), 0, 0, d, 0, 0, w, rec);
++      update(l, p, loop_cfg_t'({3'd0, gains}), 0, 0, d, 0, 0, 0, w, rec, clamped);
+       if (w.eph != e_phi || w.etau != e_tau || w.r != r_new || w.f != f_new || w.cr != cr_new)
+         fail($sformatf("model: loop update gave EPH 0x%04h ETAU 0x%04h R 0x%06h F 0x%06h CR 0x%06h, worked out 0x%04h 0x%04h 0x%06h 0x%06h 0x%06h",
+                        w.eph, w.etau, w.r, w.f, w.cr, e_phi, e_tau, r_new, f_new, cr_new));
+@@ -623,6 +629,7 @@ package trk_bench_pkg;
          "review":     test_review();
          "collisions": test_collisions();
          "ahb":        test_ahb();
@@ -345,7 +371,7 @@ index a5c2754..4dc0724 100644
          default:      fail({"unknown test ", test});
        endcase
 diff --git a/tb/trk_bench_tests.svh b/tb/trk_bench_tests.svh
-index dc3e72f..e4262b6 100644
+index 37d641e..b266438 100644
 --- a/tb/trk_bench_tests.svh
 +++ b/tb/trk_bench_tests.svh
 @@ -47,6 +47,8 @@
@@ -381,7 +407,7 @@ index dc3e72f..e4262b6 100644
        check_counts(0, 0, "workload");
        valid = '0;
        for (int k = 0; k < CHANNELS; k++) valid[(5 * k + 3) % SATS] = 1'b1;
-@@ -170,10 +181,8 @@
+@@ -376,10 +387,8 @@
        $display("review: R3 loop update cycles %0d", board.update_cycles);
  
        // R9: a second burst of the same satellite, on another lane, takes the
@@ -394,7 +420,7 @@ index dc3e72f..e4262b6 100644
        schedule(8, 30, sample_epoch(3000), 3, 11, 3, random_doppler(), -900, 2.0);
        evaluate_now();
  
-@@ -1040,7 +1049,7 @@
+@@ -1308,7 +1317,7 @@
        expect_access(CTRL, 1, 32'hffff_fffc, 0, '0);
        expect_access(CTRL, 0, '0, 0, 32'h0000_0000);
        expect_access(LOOP_CFG, 1, 32'hffff_ffff, 0, '0);
@@ -403,11 +429,10 @@ index dc3e72f..e4262b6 100644
        expect_access(SEARCH_CFG, 1, 32'h1234_5678, 0, '0);
        expect_access(SEARCH_CFG, 0, '0, 0, 32'h1234_5678);
        expect_access(PRED_SAT, 1, 32'hffff_ffff, 0, '0);
-@@ -1190,6 +1199,361 @@
-       firmware_on = 1;
+@@ -1459,6 +1468,391 @@
      endtask
  
-+    // ======================================================================
+     // ======================================================================
 +    // Rate clamp
 +    // ======================================================================
 +
@@ -420,35 +445,57 @@ index dc3e72f..e4262b6 100644
 +    endtask
 +
 +    // Every ki, with one phase error for each, that adds exactly step to the
-+    // rate. A phase error from the CORDIC is always even. Above ki = 8 a
++    // rate. A phase error from the CORDIC is always even. Above ki = 4 a
 +    // range of phase errors gives the step, and the middle one is taken
 +    // because a small angle has few sample sets that reach it.
 +    function void rate_inputs(int step, ref int kis [$], ref logic [15:0] angles [$]);
 +      kis.delete();
 +      angles.delete();
-+      for (int ki = 9; ki < 16; ki++) begin
++      for (int ki = 5; ki < 16; ki++) begin
 +        int e;
-+        e = step * (1 << (ki - 8)) + (1 << (ki - 9));
++        e = step * (1 << (ki - 4)) + (1 << (ki - 5));
 +        e = e - (e % 2 != 0 ? 1 : 0);
 +        if (e < -32766 || e > 32766) continue;
 +        kis.push_back(ki);
 +        angles.push_back(16'(e));
 +      end
-+      for (int shift = 0; shift <= 8; shift++) begin
++      for (int shift = 0; shift <= 4; shift++) begin
 +        int e;
 +        if (step % (2 << shift) != 0) continue;
 +        e = step / (1 << shift);
 +        if (e < -32766 || e > 32766) continue;
-+        kis.push_back(8 - shift);
++        kis.push_back(4 - shift);
 +        angles.push_back(16'(e));
 +      end
 +    endfunction
 +
 +    function void add_case(int clamp, int sum, bit restart, ref int sums [$], ref int clamps [$],
-+                           ref bit restarts [$]);
++                           ref bit restarts [$], ref bit nudged [$]);
 +      sums.push_back(sum);
 +      clamps.push_back(clamp);
 +      restarts.push_back(restart);
++      nudged.push_back(0);
++    endfunction
++
++    // A restart, then steps that carry the rate from zero to 8,192 inside
++    // target and a last step onto it. One update adds at most 524,256 (a
++    // phase error of 32,766 at ki = 0). The ramp's steps stay within 491,520
++    // and may be nudged, because a given large phase error is not always
++    // reached by a set of samples, and its last step is small enough for
++    // several ki to give it.
++    function void add_ramp(int clamp, int target, ref int sums [$], ref int clamps [$],
++                           ref bit restarts [$], ref bit nudged [$]);
++      int near;
++      int count;
++      int step;
++      near  = target < 0 ? target + 8192 : target - 8192;
++      count = ((near < 0 ? -near : near) + 491519) / 491520;
++      step  = near / count / 32 * 32;
++      for (int i = 1; i <= count; i++) begin
++        add_case(clamp, i == count ? near : step * i, i == 1, sums, clamps, restarts, nudged);
++        nudged[nudged.size() - 1] = 1;
++      end
++      add_case(clamp, target, 0, sums, clamps, restarts, nudged);
 +    endfunction
 +
 +    task test_clamp();
@@ -463,16 +510,20 @@ index dc3e72f..e4262b6 100644
 +      $display("clamp: %0d updates, %0d clamp", board.updates, board.clamps);
 +    endtask
 +
-+    // Rate sums one inside, at and one beyond plus and minus 2^(k+16) for
-+    // every k, and sums across the 24-bit wrap. Each side of each k starts
-+    // from a restart and ends with its one clamp, so that flag 4 of every
-+    // record shows that record's own clamp. The samples of each interval are
-+    // built for the phase error that gives the case's sum, with kp and kd at
-+    // 15 so that the phase error hardly moves the carrier and code.
++    // Rate sums one inside, at, one beyond and 1,024 beyond plus and minus
++    // 2^(k+16) for every k, and sums across the 24-bit wrap. Each side of
++    // each k starts from a restart, ramps to 512 inside the limit and ends
++    // with its clamps, so that flag 4 of every record shows whether that side
++    // has clamped yet. The samples of each interval are built for the phase
++    // error that gives the case's sum, with kp and kd at 15 so that the phase
++    // error hardly moves the carrier and code. The predicted rate of 255 puts
++    // the rate term of F_new on a step at +L, so that a rate kept one above
++    // +L shows in the record's Doppler.
 +    task clamp_bounds(int sat, int ch);
 +      int           sums [$];
 +      int           clamps [$];
 +      bit           restarts [$];
++      bit           nudged [$];
 +      loop_cfg_t    cfgs [$];
 +      int           fresh [$];
 +      int           count;
@@ -482,41 +533,37 @@ index dc3e72f..e4262b6 100644
 +      logic [23:0]  load_f [$];
 +      logic [23:0]  load_v [$];
 +
-+      // both sides of k = 0 to 6, each from 512 inside the limit
++      // both sides of k = 0 to 6
 +      for (int k = 0; k < 7; k++) begin
 +        int limit;
 +        limit = 65536 << k;
 +        for (int sign = 1; sign >= -1; sign -= 2) begin
-+          add_case(k, sign * (limit - 512), 1, sums, clamps, restarts);
-+          add_case(k, sign * (limit - 1), 0, sums, clamps, restarts);
-+          add_case(k, sign * limit, 0, sums, clamps, restarts);
-+          add_case(k, sign * (limit + 1), 0, sums, clamps, restarts);
++          add_ramp(k, sign * (limit - 512), sums, clamps, restarts, nudged);
++          add_case(k, sign * (limit - 1), 0, sums, clamps, restarts, nudged);
++          add_case(k, sign * limit, 0, sums, clamps, restarts, nudged);
++          add_case(k, sign * (limit + 1), 0, sums, clamps, restarts, nudged);
++          add_case(k, sign * (limit + 1024), 0, sums, clamps, restarts, nudged);
 +        end
 +      end
 +
 +      // At k = 7 the limit of 2^23 lies one past the largest rate, so +L and
 +      // anything beyond it cannot be formed. A step of one from 0x7fffff wraps
 +      // to 0x800000, which is -L and is kept, and one unit beyond -L wraps back
-+      // to 0x7fffff. No case clamps.
-+      add_case(7, 8388096, 1, sums, clamps, restarts);
-+      add_case(7, 8388607, 0, sums, clamps, restarts);
-+      add_case(7, -8388608, 0, sums, clamps, restarts);
-+      add_case(7, 8388607, 0, sums, clamps, restarts);
-+      add_case(7, -8388096, 0, sums, clamps, restarts);
-+      add_case(7, -8388607, 0, sums, clamps, restarts);
-+      add_case(7, -8388608, 0, sums, clamps, restarts);
-+
-+      // Sums that wrap at narrow limits clamp by the sign of the wrapped sum:
-+      // 16,382 plus 0x7ffe00 clamps to -L at k = 0, and its mirror to +L at
-+      // k = 6.
-+      add_case(0, 16382, 1, sums, clamps, restarts);
-+      add_case(0, -8372738, 0, sums, clamps, restarts);
-+      add_case(6, -16382, 1, sums, clamps, restarts);
-+      add_case(6, 8372738, 0, sums, clamps, restarts);
++      // to 0x7fffff. No update at k = 7 clamps. The same wraps at k = 0 and
++      // k = 6 clamp by the sign of the wrapped sum, to -2^16 and +2^22.
++      add_ramp(7, 8388096, sums, clamps, restarts, nudged);
++      add_case(7, 8388607, 0, sums, clamps, restarts, nudged);
++      add_case(7, -8388608, 0, sums, clamps, restarts, nudged);
++      add_case(7, 8388607, 0, sums, clamps, restarts, nudged);
++      add_case(0, -8388608, 0, sums, clamps, restarts, nudged);
++      add_ramp(7, -8388096, sums, clamps, restarts, nudged);
++      add_case(7, -8388607, 0, sums, clamps, restarts, nudged);
++      add_case(7, -8388608, 0, sums, clamps, restarts, nudged);
++      add_case(6, 8388607, 0, sums, clamps, restarts, nudged);
 +      restarts[0] = 0;
 +
 +      reg_write(SEARCH_CFG, {SEARCH_CFG_RESET[31:16], 16'h0});
-+      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
++      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0000ff, 16'd8));
 +      push(ch, sat, sums.size());
 +      b = last_burst();
 +      wait_judged(b);
@@ -550,15 +597,23 @@ index dc3e72f..e4262b6 100644
 +        bit          clamped;
 +        bit          crafted;
 +
-+        // the first ki whose phase error some set of samples reaches
-+        l = restarts[j] ? fresh_state(b.pred, ch) : state;
-+        rate_inputs(int'($signed(24'(sums[j] - int'($signed(l.r))))), kis, angles);
++        // the first ki whose phase error some set of samples reaches, with
++        // a ramp's sum moved by up to 1,024 where none does
++        l       = restarts[j] ? fresh_state(b.pred, ch) : state;
 +        crafted = 0;
-+        foreach (kis[i]) begin
-+          ki      = kis[i];
-+          angle   = angles[i];
-+          crafted = craft_interval(slot, angle, x);
-+          if (crafted) break;
++        for (int nudge = 0; nudge <= (nudged[j] ? 64 : 0) && !crafted; nudge++) begin
++          int sum;
++          sum = sums[j] + (nudge % 2 != 0 ? -32 : 32) * ((nudge + 1) / 2);
++          rate_inputs(int'($signed(24'(sum - int'($signed(l.r))))), kis, angles);
++          foreach (kis[i]) begin
++            ki      = kis[i];
++            angle   = angles[i];
++            crafted = craft_interval(slot, angle, x);
++            if (crafted) begin
++              sums[j] = sum;
++              break;
++            end
++          end
 +        end
 +        if (!crafted) begin
 +          fail($sformatf("bench: no samples give rate sum %0d from 0x%06h", sums[j], l.r));
@@ -640,7 +695,7 @@ index dc3e72f..e4262b6 100644
 +    endfunction
 +
 +    // LOOP_CFG written while updates run. With silent samples every phase
-+    // error is 0x4706, so with ki = 4 each update adds 290,912 to the rate,
++    // error is 0x4706, so with ki = 0 each update adds 290,912 to the rate,
 +    // which k = 0 clamps at 65,536 and k = 7 keeps. The first four writes are
 +    // issued a few cycles after a job starts, so they land inside it, before
 +    // its rate step, and each must act from the next job on. The flag set by
@@ -651,19 +706,19 @@ index dc3e72f..e4262b6 100644
 +      int       first;
 +
 +      values = '{0, 7, 0, 7};
-+      loop_cfg(7, 6, 4, 2);
++      loop_cfg(7, 6, 0, 2);
 +      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
 +      push(6, sat, 10);
 +      b = last_burst();
 +      wait_judged(b);
 +      for (int j = 0; j < 4; j++) begin
 +        wait_sample(b.payload + DUMP * (j + 1) - 1 + 3 + j % 3);
-+        loop_cfg(values[j], 6, 4, 2);
++        loop_cfg(values[j], 6, 0, 2);
 +      end
 +      wait_sample(b.payload + DUMP * 6 - 1 + LATENCY + 3);
 +      restart(sat);
 +      wait_sample(b.payload + DUMP * 8 - 1 + LATENCY + 3);
-+      loop_cfg(0, 6, 4, 2);
++      loop_cfg(0, 6, 0, 2);
 +
 +      first = board.notes.size();
 +      board.expect_unqueued = 1;
@@ -686,7 +741,7 @@ index dc3e72f..e4262b6 100644
 +      evaluate_now();
 +
 +      first = board.notes.size();
-+      loop_cfg(3, 6, 4, 2);
++      loop_cfg(3, 6, 0, 2);
 +      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
 +      push(6, sat, 2);
 +      evaluate_now();
@@ -703,7 +758,7 @@ index dc3e72f..e4262b6 100644
 +      core_reset(RESET_NS);
 +      set_ctrl(32'h3);
 +      reg_expect(LOOP_CFG, LOOP_CFG_RESET, "clamp field after a core reset");
-+      loop_cfg(3, 6, 4, 2);
++      loop_cfg(3, 6, 0, 2);
 +      commit(sat, make_prediction(sample_epoch(4000), 24'h0, 24'h0, 16'd8));
 +      push(6, sat, 2);
 +      evaluate_now();
@@ -722,7 +777,7 @@ index dc3e72f..e4262b6 100644
 +      int          first;
 +      int          pairs;
 +
-+      loop_cfg(3, 6, 4, 2);
++      loop_cfg(3, 6, 0, 2);
 +      epoch = sample_epoch(6000);
 +      commit(sat_first, make_prediction(epoch, 24'h0, 24'h0, 16'd8));
 +      commit(sat_second, make_prediction(epoch + 48'd4096, 24'h0, 24'h0, 16'd8));
@@ -762,10 +817,11 @@ index dc3e72f..e4262b6 100644
 +      if (pairs != 4) fail($sformatf("pair: %0d updates of the second behind the first, not 4", pairs));
 +    endtask
 +
-     // ======================================================================
++    // ======================================================================
      // Random mix
      // ======================================================================
-@@ -1222,8 +1586,9 @@
+ 
+@@ -1490,8 +1884,9 @@
  
        firmware_on    = 1;
        firmware_pause = random.range(1, 30);
@@ -777,7 +833,7 @@ index dc3e72f..e4262b6 100644
        reg_write(SEARCH_CFG, {16'(4 * random.range(150, 350)), 16'(random.range(256, 8192))});
        set_ctrl({30'h0, 1'(random.range(0, 1)), 1'b1});
        window = int'(search_shadow[31:16]);
-@@ -1350,4 +1715,6 @@
+@@ -1618,4 +2013,6 @@
          end
        end
        evaluate_now();
@@ -951,10 +1007,10 @@ index 0ca7dc6..17434fd 100644
  
        run_first.push_back(b.first_sample);
 diff --git a/tb/trk_model_pkg.sv b/tb/trk_model_pkg.sv
-index 6e76999..47415d8 100644
+index 095f175..74c0cb4 100644
 --- a/tb/trk_model_pkg.sv
 +++ b/tb/trk_model_pkg.sv
-@@ -84,6 +84,7 @@ package trk_model_pkg;
+@@ -90,6 +90,7 @@ package trk_model_pkg;
    } prediction_t;
  
    typedef struct packed {
@@ -962,7 +1018,7 @@ index 6e76999..47415d8 100644
      logic [3:0] kd;
      logic [3:0] ki;
      logic [3:0] kp;
-@@ -345,10 +346,12 @@ package trk_model_pkg;
+@@ -352,10 +353,12 @@ package trk_model_pkg;
  
    // One update of a satellite's loops; l is already the fresh word when the
    // valid bit was clear. The record's stamps and seq are left for the caller.
@@ -977,7 +1033,7 @@ index 6e76999..47415d8 100644
      logic [15:0]        e_phi;
      logic [15:0]        magnitude;
      int                 e_tau;
-@@ -362,6 +365,8 @@ package trk_model_pkg;
+@@ -375,6 +378,8 @@ package trk_model_pkg;
      logic [23:0]        r_new;
      logic [23:0]        f_new;
      logic [23:0]        cr_new;
@@ -986,8 +1042,8 @@ index 6e76999..47415d8 100644
  
      cordic(d.ip, d.qp, e_phi, magnitude);
      e_tau = mag(int'($signed(d.ie)), int'($signed(d.qe)))
-@@ -374,6 +379,20 @@ package trk_model_pkg;
-     rate_step      = {e_phi, 8'h00};
+@@ -391,6 +396,20 @@ package trk_model_pkg;
+     rate_step      = phi_wide << 4;
      rate_step      = rate_step >>> cfg.ki;
      r_new          = l.r + rate_step;
 +
@@ -1004,11 +1060,11 @@ index 6e76999..47415d8 100644
 +      clamped = 1;
 +    end
 +
-     phase_step     = phi_wide >>> cfg.kp;
-     rate_sum       = r_new + pred.rate;
-     rate_term      = rate_sum >>> 8;
-@@ -390,11 +409,12 @@ package trk_model_pkg;
-     w.eph    = e_phi;
+     phase_integral = phi_wide >>> (int'(cfg.kp) + 2);
+     phase_now      = phi_wide >>> cfg.kp;
+     phase_before   = phi_last >>> cfg.kp;
+@@ -417,11 +436,12 @@ package trk_model_pkg;
+     w.etau   = 16'(e_tau);
      w.dumps  = l.dumps + 8'd1;
      w.chan   = 4'(channel);
 +    w.rsvd   = {l.rsvd[3:1], l.rsvd[0] | clamped};
@@ -1021,7 +1077,7 @@ index 6e76999..47415d8 100644
      rec.channel              = 4'(channel);
      rec.satellite            = 6'(satellite);
      rec.dump_index           = l.dumps[5:0];
-@@ -464,6 +484,13 @@ package trk_model_pkg;
+@@ -491,6 +511,13 @@ package trk_model_pkg;
      bit value;
    endclass
  
@@ -1032,18 +1088,18 @@ index 6e76999..47415d8 100644
 +    loop_cfg_t value;
 +  endclass
 +
-   class trk_model;
-     logic [7:0]  samples[$];
-     logic [47:0] sample_time[$];
-@@ -471,6 +498,7 @@ package trk_model_pkg;
+   class trk_step_change;
      int          era;
+     int          first;
+@@ -506,6 +533,7 @@ package trk_model_pkg;
      trk_burst    bursts[$];
      trk_enable_change enables[$];
+     trk_step_change step_changes[$];
 +    trk_cfg_write cfg_writes[$];
      int          judged;
  
      function new();
-@@ -508,6 +536,15 @@ package trk_model_pkg;
+@@ -543,6 +571,15 @@ package trk_model_pkg;
        enables.push_back(change);
      endfunction
  
@@ -1056,14 +1112,14 @@ index 6e76999..47415d8 100644
 +      cfg_writes.push_back(change);
 +    endfunction
 +
-     // A push is refused whatever the queue holds when its channel lies beyond
-     // the last lane or it has no dump interval.
-     function bit refuses(int channel, int intervals);
+     function void set_bin_step(int first, int last, logic [15:0] value);
+       trk_step_change change = new();
+       change.era   = era;
 diff --git a/tb/trk_stim_pkg.sv b/tb/trk_stim_pkg.sv
-index dc5af6a..054abb7 100644
+index e7549cd..ec68167 100644
 --- a/tb/trk_stim_pkg.sv
 +++ b/tb/trk_stim_pkg.sv
-@@ -72,6 +72,7 @@ package trk_stim_pkg;
+@@ -124,6 +124,7 @@ package trk_stim_pkg;
      trk_random  random;
      real        noise;
      bit         silent;
@@ -1071,7 +1127,7 @@ index dc5af6a..054abb7 100644
  
      function new(trk_random random);
        this.random = random;
-@@ -105,6 +106,7 @@ package trk_stim_pkg;
+@@ -157,6 +158,7 @@ package trk_stim_pkg;
        int  level_i;
        int  level_q;
  
@@ -1079,7 +1135,7 @@ index dc5af6a..054abb7 100644
        if (silent) return 8'h00;
        value_i = noise * random.gauss();
        value_q = noise * random.gauss();
-@@ -149,4 +151,132 @@ package trk_stim_pkg;
+@@ -201,4 +203,132 @@ package trk_stim_pkg;
      endfunction
    endclass
  

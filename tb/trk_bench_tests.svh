@@ -199,10 +199,20 @@
       return gap(model.sample_time[later], model.sample_time[earlier]);
     endfunction
 
-    // NCO loads that reach a lane while no samples come: every load must
-    // still take effect at its boundary, for any spacing of four cycles or
-    // more.
-    task test_sample_gaps();
+    // write stamp of a record that firmware has read and the scoreboard
+    // still holds
+    function logic [47:0] dump_write_stamp(int channel, int dump_index);
+      foreach (board.tracked[channel][i])
+        if (board.tracked[channel][i].dump_index == 6'(dump_index))
+          return board.tracked[channel][i].write_stamp;
+      fail($sformatf("bench: no record of channel %0d, dump %0d", channel, dump_index));
+      return '0;
+    endfunction
+
+    // Lane 0 alone: a pause of 3,600 cycles across an acquisition behind a
+    // tracking dump, a pause of 200 cycles after two slots dump in one
+    // sample, and samples up to two cycles late with every slot busy.
+    task sample_gaps_lane0();
       logic [47:0] start;
       trk_burst    tracking;
       trk_burst    acquired;
@@ -285,6 +295,129 @@
       end
       $display("sample_gaps: %0d samples 4 cycles apart, %0d 5 apart, %0d 6 apart",
                spacings[0], spacings[1], spacings[2]);
+      check_counts(0, 0, "sample_gaps");
+    endtask
+
+
+    // NCO loads that reach a lane while no samples come, or while samples
+    // come late: every load must still take effect at its boundary, for any
+    // spacing of four cycles or more, in every lane.
+    task test_sample_gaps();
+      localparam int LEAD = 1797;
+      logic [47:0] start;
+      logic [47:0] epochs [CHANNELS];
+      trk_burst    tracking [2];
+      trk_burst    acquired;
+      int          channels [3];
+      int          delay;
+      int          boundary [LANES];
+      int          hold [LANES][2];
+      int          first;
+      int          channel;
+      int          spacings [4];
+
+      sample_gaps_lane0();
+
+      firmware_on = 1;
+      set_ctrl(32'h3);
+
+      // Pauses, one lane at a time. Slots 1 and 2 track with common dump
+      // boundaries, and the search for a third slot of the lane ends in the
+      // update of slot 1's dump at one of them, so that the acquisition is
+      // served between the two updates. The samples pause at that dump while
+      // three loads arrive 5 and 33 cycles apart, and at the next common dump
+      // while two loads arrive 28 cycles apart. The pauses end near the
+      // arrival of the last load, two cycles later in each lane than in the
+      // lane before.
+      for (int lane = 0; lane < LANES; lane++) begin
+        channels = '{SLOTS * lane + 1, SLOTS * lane + 2, SLOTS * lane + (lane % 2 == 0 ? 0 : 3)};
+        delay    = random.range(4, 24);
+
+        // The search result reaches the loop update unit 3,111 cycles after
+        // the preamble's last sample. The third preamble starts LEAD samples
+        // before the common dump, so the acquisition comes 15 cycles after
+        // the dump, in the first update.
+        start = sample_epoch(3000);
+        schedule(channels[0], 10 + 3 * lane, start, 8, delay, 0, random_doppler(), 0, 2.0);
+        tracking[0] = last_burst();
+        schedule(channels[1], 11 + 3 * lane, start + 48'(4 * PREAMBLE), 4, delay, 0,
+                 random_doppler(), 0, 2.0);
+        tracking[1] = last_burst();
+        schedule(channels[2], 12 + 3 * lane,
+                 start + 48'(4 * (PREAMBLE + PAYLOAD_GAP + delay + 2 * DUMP - 1 - LEAD)),
+                 2, random.range(4, 24), 0, random_doppler(), 0, 2.0);
+        acquired = last_burst();
+
+        // slot 2's update writes 63 and 58 cycles after the dump sample
+        wait_judged(tracking[1]);
+        boundary[lane] = tracking[1].payload + 2 * DUMP - 1;
+        hold[lane][0]  = 61 + 2 * lane;
+        hold[lane][1]  = 57 + 2 * lane;
+        pace.pause(boundary[lane], hold[lane][0]);
+        pace.pause(boundary[lane] + DUMP, hold[lane][1]);
+        quiet_after = quiet_after + 48'(hold[lane][0] + hold[lane][1]);
+        if (tracking[0].outcome != STARTED || tracking[1].outcome != STARTED
+            || tracking[1].payload - tracking[0].payload != 4 * DUMP)
+          fail($sformatf("bench: lane %0d, channels %0d and %0d do not dump in one sample", lane,
+                         channels[0], channels[1]));
+
+        wait_judged(acquired);
+        if (acquired.outcome != STARTED || acquired.first_sample + LEAD != boundary[lane])
+          fail($sformatf("bench: lane %0d, channel %0d does not start %0d samples before sample %0d",
+                         lane, channels[2], LEAD, boundary[lane]));
+        while (model.sample_count() <= boundary[lane] + DUMP + 1) wait_cycles(64);
+        if (stamp_gap(boundary[lane] + 1, boundary[lane]) != hold[lane][0]
+            || stamp_gap(boundary[lane] + DUMP + 1, boundary[lane] + DUMP) != hold[lane][1])
+          fail($sformatf("bench: lane %0d, samples did not pause as planned", lane));
+      end
+      drain_bursts();
+
+      // acquisition served between the updates
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint spacing [2];
+        for (int k = 0; k < 2; k++)
+          spacing[k] = gap(dump_write_stamp(SLOTS * lane + 2, 1 + k),
+                           dump_write_stamp(SLOTS * lane + 1, 5 + k));
+        if (spacing[0] != 33 || spacing[1] != 28)
+          fail($sformatf("bench: lane %0d, updates of common dumps %0d and %0d cycles apart, not 33 and 28",
+                         lane, spacing[0], spacing[1]));
+        $display("sample_gaps: lane %0d dumps at samples %0d and %0d, updates %0d and %0d cycles apart, pauses of %0d and %0d cycles",
+                 lane, boundary[lane], boundary[lane] + DUMP, spacing[0], spacing[1],
+                 hold[lane][0], hold[lane][1]);
+      end
+      board.evaluate(0);
+
+      // Late samples, with every slot of every lane busy. The preambles come
+      // at the full rate, lane by lane, and the bursts end together. The
+      // samples come up to three cycles late from the last preamble on.
+      start = sample_epoch(6000);
+      for (int k = 0; k < CHANNELS; k++) begin
+        epochs[k] = start + 48'(4160 * k);
+        channel   = SLOTS * (k % LANES) + k / LANES;
+        schedule(channel, 24 + k, epochs[k], 2 + 4 * (CHANNELS - 1 - k), random.range(2, 20),
+                 random.range(-3, 3), random_doppler(), random.range(-1200, 1200), 2.0, k < 8);
+      end
+      for (int k = 8; k < CHANNELS; k++) begin
+        wait_until(epochs[k - 8] + 48'd400);
+        channel = SLOTS * (k % LANES) + k / LANES;
+        push(channel, 24 + k, 2 + 4 * (CHANNELS - 1 - k));
+      end
+      wait_until(epochs[CHANNELS - 1] + 48'd8);
+      pace.late_max = 3;
+      first = model.sample_count();
+      drain_bursts();
+      board.evaluate(0);
+      pace.late_max = 0;
+
+      spacings = '{0, 0, 0, 0};
+      for (int n = first + 1; n < model.sample_count() - 1; n++) begin
+        longint spacing;
+        spacing = stamp_gap(n, n - 1);
+        if (spacing < 4 || spacing > 7) fail($sformatf("bench: samples %0d cycles apart", spacing));
+        else spacings[spacing - 4]++;
+      end
+      $display("sample_gaps: %0d samples 4 cycles apart, %0d 5 apart, %0d 6 apart, %0d 7 apart",
+               spacings[0], spacings[1], spacings[2], spacings[3]);
       check_counts(0, 0, "sample_gaps");
     endtask
 
@@ -386,6 +519,7 @@
       test_review_resets();
       test_review_aligned();
       test_review_overflow();
+      test_review_bin_step();
     endtask
 
     // R8: fresh starts from stale memory contents, and core resets that land
@@ -522,6 +656,50 @@
         fail($sformatf("R5: DROP_COUNT %0d but the model misses %0d records", dropped,
                        board.records_lost - lost_before));
       check_status_flag(3, "R5");
+    endtask
+
+    task bin_step_write(logic [15:0] step);
+      int first;
+      first = model.sample_count();
+      reg_write(SEARCH_CFG, {search_shadow[31:16], step});
+      model.set_bin_step(first, model.sample_count(), step);
+    endtask
+
+    // Bin step written after the push. Both bursts are pushed with the reset
+    // step, and each signal lies one bin of the step meant for it above the
+    // prediction, where a search with another step finds a weaker bin. The
+    // first write lands in the first preamble, and the second during the
+    // first search, so it applies to the second burst alone.
+    task test_review_bin_step();
+      logic [47:0] epoch;
+      logic [23:0] doppler [2];
+      logic [15:0] steps [2];
+      trk_burst    bursts [2];
+
+      steps = '{16'h3000, 16'h2000};
+      epoch = sample_epoch(6000);
+      for (int i = 0; i < 2; i++) begin
+        doppler[i] = random_doppler();
+        schedule(1 + i, 40 + i, epoch + 48'(8192 * i), 2, 6, 0, doppler[i], int'(steps[i]), 2.0);
+        bursts[i] = last_burst();
+      end
+      if (search_shadow[15:0] != SEARCH_CFG_RESET[15:0])
+        fail("bench: bin step bursts not pushed with the reset step");
+
+      wait_until(epoch + 48'd2000);
+      bin_step_write(steps[0]);
+      wait_until(epoch + 48'(4 * PREAMBLE + 400));
+      bin_step_write(steps[1]);
+      evaluate_now();
+      bin_step_write(SEARCH_CFG_RESET[15:0]);
+
+      for (int i = 0; i < 2; i++) begin
+        if (bursts[i].outcome != STARTED || bursts[i].step != steps[i]
+            || bursts[i].f_star != doppler[i])
+          fail($sformatf("bin step: %s %0s with step 0x%04h and bin 0x%06h, signal at 0x%06h",
+                         bursts[i].text(), bursts[i].outcome.name(), bursts[i].step,
+                         bursts[i].f_star, doppler[i]));
+      end
     endtask
 
     // ======================================================================

@@ -491,6 +491,13 @@ package trk_model_pkg;
     bit value;
   endclass
 
+  class trk_step_change;
+    int          era;
+    int          first;
+    int          last;
+    logic [15:0] value;
+  endclass
+
   class trk_model;
     logic [7:0]  samples[$];
     logic [47:0] sample_time[$];
@@ -498,6 +505,7 @@ package trk_model_pkg;
     int          era;
     trk_burst    bursts[$];
     trk_enable_change enables[$];
+    trk_step_change step_changes[$];
     int          judged;
 
     function new();
@@ -533,6 +541,35 @@ package trk_model_pkg;
       change.last  = last;
       change.value = value;
       enables.push_back(change);
+    endfunction
+
+    function void set_bin_step(int first, int last, logic [15:0] value);
+      trk_step_change change = new();
+      change.era   = era;
+      change.first = first;
+      change.last  = last;
+      change.value = value;
+      step_changes.push_back(change);
+    endfunction
+
+    // Bin step in force as the search of a started burst begins, three
+    // cycles after its preamble's last sample is presented, so before the
+    // next sample. Writes noted after the push count, and one that may land
+    // on either side of that cycle with a new value leaves the search open.
+    // The judgement waits for one sample more, so that every write still to
+    // come lands after the start.
+    function bit search_step(trk_burst b, output logic [15:0] step);
+      int start;
+      start = b.first_sample + PREAMBLE;
+      step  = b.step;
+      foreach (step_changes[i]) begin
+        trk_step_change change;
+        change = step_changes[i];
+        if (change.era != b.era || change.first < b.push_last) continue;
+        if (change.last < start) step = change.value;
+        else if (change.first <= start && change.value != step) return 0;
+      end
+      return 1;
     endfunction
 
     // A push is refused whatever the queue holds when its channel lies beyond
@@ -698,9 +735,15 @@ package trk_model_pkg;
 
         if (b.outcome == STARTED) begin
           logic [7:0] x [PREAMBLE];
-          if (samples.size() < b.first_sample + PREAMBLE) begin
+          if (samples.size() <= b.first_sample + PREAMBLE) begin
             b.outcome = PENDING;
             return;
+          end
+          if (!search_step(b, b.step)) begin
+            b.outcome  = AMBIGUOUS;
+            b.variants = " SEARCH_CFG written as the search starts";
+            judged++;
+            continue;
           end
           for (int n = 0; n < PREAMBLE; n++) x[n] = samples[b.first_sample + n];
           search(x, b.pred.doppler, b.pred.delay, b.step, b.f_star, b.t_star);

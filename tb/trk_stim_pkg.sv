@@ -53,21 +53,18 @@ package trk_stim_pkg;
   // ========================================================================
 
   // Times the sample strobe in tk_time cycles. Samples follow each other
-  // every four cycles, or up to late_max cycles later at random, and one
-  // sample chosen by its index can be followed by a pause of given length.
+  // every four cycles, or up to late_max cycles later at random, and samples
+  // chosen by their index can be followed by pauses of given length.
   class trk_pace;
     trk_random   random;
     logic [47:0] next_stamp;
     int          late_max;
-    int          pause_after;
-    int          pause_cycles;
+    int          pauses [int];
 
     function new(trk_random random, logic [47:0] first_stamp);
-      this.random  = random;
-      next_stamp   = first_stamp;
-      late_max     = 0;
-      pause_after  = -1;
-      pause_cycles = 0;
+      this.random = random;
+      next_stamp  = first_stamp;
+      late_max    = 0;
     endfunction
 
     function bit due(logic [47:0] stamp);
@@ -81,16 +78,15 @@ package trk_stim_pkg;
       int spacing;
       spacing = 4;
       if (late_max > 0) spacing += random.range(0, late_max);
-      if (index == pause_after) begin
-        spacing     = pause_cycles;
-        pause_after = -1;
+      if (pauses.exists(index)) begin
+        spacing = pauses[index];
+        pauses.delete(index);
       end
       next_stamp = stamp + 48'(spacing);
     endfunction
 
     function void pause(int after_index, int cycles);
-      pause_after  = after_index;
-      pause_cycles = cycles;
+      pauses[after_index] = cycles;
     endfunction
 
     // first stamp at or after the given one that lies on the current grid
