@@ -36,6 +36,14 @@ set eco_window_width      30.0
 set eco_windows_per_round 8
 set eco_legalize_rounds   12
 
+# The rate registers' neighbours leave no room at the clamp's target west of
+# the southeast stack: legalization left 131 of its cells 100 to 130 um away
+# and the route missed setup by 0.85 ns. The clamp takes a block of windows
+# 60 um wide in the twelve blocked channel rows nearest to its target
+# instead, about 2,700 um2 for some 1,200 um2 of cells.
+set eco_clamp_rows        12
+set eco_window_width      60.0
+
 # A new net with loads this far from its driver gets a buffer among them
 set eco_buffer_length     300.0
 set eco_buffer_cell       sg13g2_buf_4
