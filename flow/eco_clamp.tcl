@@ -428,22 +428,39 @@ write_db $build/eco_clamp_routed.odb
 proc hold_out {delay base limit} {
     set held {}
     foreach path [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
-        set name [get_full_name [get_property $path endpoint]]
-        if {[dict exists $base $name] && [get_property $path slack] >= [dict get $base $name] - 0.005} {
-            lappend held [get_property $path endpoint]
-        }
+        if {[base_endpoint $path $base $delay]} { lappend held [get_property $path endpoint] }
     }
     foreach pin $held { set_false_path -[expr {$delay eq "max" ? "setup" : "hold"}] -to $pin }
     puts $::report [format "%s repair: %d base endpoints held out" [expr {$delay eq "max" ? "setup" : "hold"}] [llength $held]]
     return $held
 }
 
+# An endpoint is the base's when the change made it no worse, or, for setup,
+# when its worst path runs through none of the change's cells and still
+# meets the base's own routed margin. Rerouted neighbours move such paths by
+# some 0.1 ns, and the change's margin is meant for its own long paths.
+proc base_endpoint {path base delay} {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {[dict exists $base $name] && $slack >= [dict get $base $name] - 0.005} { return 1 }
+    if {$delay ne "max" || $slack < $::eco_other_setup_margin} { return 0 }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        if {[dict exists $::change_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} { return 0 }
+    }
+    return 1
+}
+
+set change_cells {}
+foreach name [dict keys $new_cells] { dict set change_cells [string map {\\ {}} $name] 1 }
+
 # Endpoints below the change's margin that the change made worse
 proc change_misses {} {
     set misses {}
-    dict for {name slack} [near_endpoints max $::eco_change_setup_margin] {
-        if {[dict exists $::base_setup $name] && $slack >= [dict get $::base_setup $name] - 0.005} continue
-        dict set misses $name $slack
+    foreach path [find_timing_paths -path_delay max -slack_max $::eco_change_setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+        if {[base_endpoint $path $::base_setup max]} continue
+        dict set misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
     return $misses
 }

@@ -68,6 +68,9 @@ set eco_enable_fanout     8
 # the hold margin are held out of hold repair. A detailed route that stops on
 # a pin without access is run again this often.
 set eco_change_setup_margin 0.60
+# Endpoints whose worst path runs through none of the change's cells are
+# held to the base's routed repair margin (flow/config/eco.tcl) instead.
+set eco_other_setup_margin  0.40
 set eco_hold_band           0.10
 set eco_repair_rounds       2
 set eco_route_rounds        3
