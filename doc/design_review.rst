@@ -569,6 +569,41 @@ review of the 160 MHz grade are listed below.
      - Open. No power figure of the grade yet. Proposed: section 11.7 and the integration notes, section 10, give about 57 mW with these items, and the loop-state lead is built on the tree (W2), not by re-clocking
      - Open. Sign-off power of the grade's release run
 
+Four defects of release 1.6 were found after its release, each with a
+failing case on the RTL or in the flow. Each fix was made once for every
+product, and a test that fails on release 1.6's RTL covers it. The findings
+are listed below.
+
+.. list-table:: Defects of release 1.6
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One clean burst at its acquired frequency, carrier 1/8 cycle ahead, reset gains: the phase error grows to -0.483 cycle by dump 6 and slips, and the Doppler wanders between 66,634 and 90,518 against 65,536. The PLL law added its proportional term into the stored frequency, so the loop had three integrators and one zero and a pole radius above 1 for every gain (1.26 at the reset gains); the DLL was a double integrator (radius about 1.0025)
+     - Serious
+     - Each proportional term acts on the NCO for one update and is taken out by the next through the stored error, and the PLL gains an integral path (design specification, section 4.8, with the pole radius by gain). Loop-state bits 183 to 168 hold the last delay error
+     - Bench ``+test=pll_lock``: every record against the model, and from the records alone a phase error below a quarter cycle at every dump and falling at the end
+   * - D2
+     - Samples that stop after a tracking dump until an acquisition is done, or pause 200 cycles after two slots of a lane dump in one sample: the second NCO load overwrites the first while the lane waits for a sample to hand it to its slot, and the slot's next record is wrong
+     - Serious
+     - The lane moves a waiting load into its slot's bank between turns, within five cycles of its arrival, whatever the sample spacing (design specification, section 4.7)
+     - Bench ``+test=sample_gaps`` with the lane's assertion on; ``make lane-proof``, whose lone lane proves that no load is lost for any spacing of four cycles or more
+   * - D3
+     - ``hresetn`` alone after an odd number of core accesses, with 0.3 ns of skew between the crossing flops' clears: a clock edge inside the skew sees a new request and repeats the last SAT_RESTART. ``rst_core_n`` alone during a read in CORE_WAIT: the read ends OKAY with the previous access's data. Both resets cleared the crossing flops of both sides asynchronously while the decoders stayed out of reset
+     - Serious
+     - Each side's crossing reset is asserted by a chain on its own clock, the receiving side first and the sending side later (design specification, section 6). The ``rst_core_n`` crossing waiver names its end points
+     - ``make crossing-sim``: the top level with one group of crossing flops cleared 0.3 to 1.0 ns late, the pin's fall swept over a clock period; ``make crossing-sim-bad`` on chains that assert with the pin
+   * - D4
+     - ``make signoff`` ran the reset simulation on the RTL whatever netlist it named, and the netlist target ran in neither CI nor ``make signoff``
+     - Moderate
+     - The four-state reset simulation runs on the final netlist of every revision in ``make signoff``
+     - ``make reset-sim-gates`` on each final netlist, and ``make reset-sim-gates-bad`` on a copy of each base's netlist with the request toggle's reset tied high
+
 2 Weaknesses of the testbench
 =============================
 
@@ -590,6 +625,26 @@ surviving mutant of sign-off's draw.
   32 cycles apart, so the five-cycle condition of section 5.1 is not
   exercised, and drops ``hresetn`` inside a record's write at one position
   only.
+- ``+test=pll_lock`` judges lock on one clean burst at amplitude 4, with
+  thresholds fitted to its trajectory (the smallest margin is 0.013 cycle,
+  between dumps 20 and 21). ``+test=random`` draws gains that include
+  unstable settings, whose records are compared with the model but whose
+  lock nothing judges, and no run judges the DLL's lock.
+- The lane moves a load within five cycles, and the loop update sends two
+  loads of one lane at least five cycles apart, so the margin is zero. The
+  lane proof assumes loads at least five cycles apart, and no run sends them
+  closer.
+- ``make crossing-sim`` never finds a clock edge inside a skew window on the
+  new RTL, since every crossing reset net falls right after an edge of its
+  own clock. It shows that the two taps are ordered across both clocks at
+  every phase of the fall, while the timing of the nets themselves is left
+  to static timing. It does not cover the FIFO pointer crossing, and the
+  reset chains get neither skew nor metastability.
+- ``rst_core_n`` still clears the core domain, the register unit's state
+  machine included, asynchronously. A fall within that reset tree's skew of
+  a ``clk_core`` edge could leave the state machine half cleared for one
+  edge and toggle the acknowledge once, which could end a waiting transfer
+  with OKAY and wrong data. No test covers it.
 
 The release 1.4 layout changes (grid spare flops on free-running trees,
 shared SRAM tie cells, shift-mode hold and net buffering) were reviewed from

@@ -179,10 +179,13 @@ this with its figures.
 4.3 All-layer method (delivered)
 --------------------------------
 
-1. The new cells are placed next to the registers they join. Where
-   legalization needs room, the stage opens windows in the placement
-   blockages of the loop-state channels' middle rows, found by query. No
-   base cell is resized or moved unless legalization must.
+1. The new cells are placed next to the registers they join. The clamp's
+   cells take a block of windows 60 um wide in the twelve blocked channel
+   rows nearest to their target, since the rate registers' neighbours
+   leave no room at the target itself. Where legalization needs more room,
+   the stage opens further windows in the placement blockages of the
+   loop-state channels' middle rows, found by query. No base cell is
+   resized or moved unless legalization must.
 2. The seven new flip-flops join existing clock leaves of their domain
    whose fanout is below the cell library's limit of 8, the nearest such
    leaf first. No clock buffer is added, and the tree's cells and places
@@ -193,6 +196,9 @@ this with its figures.
    holds the nearest flop, after that flop. The stage reports the chain
    lengths before and after.
 4. The changed nets are routed incrementally, and repair runs on them.
+   Paths through the change's cells are repaired to 0.6 ns of setup
+   slack, and every other endpoint that the change made worse to the
+   base's own routed margin of 0.40 ns.
    The SRAMs, the power grid and the clock tree stay as they are. The
    unused spares stay where they are, tied low.
 

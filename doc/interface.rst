@@ -40,7 +40,7 @@ The ports are listed below by die edge.
    rst_core_n     in    1      async      Core reset, active low
    smp_i          in    4      clk_core   In-phase sample, two's complement
    smp_q          in    4      clk_core   Quadrature sample, two's complement
-   smp_valid      in    1      clk_core   Sample strobe, one cycle in four
+   smp_valid      in    1      clk_core   Sample strobe, at most one cycle in four
    hclk           in    1      \-         AHB clock, 100 MHz
    hresetn        in    1      hclk       AHB reset, active low
    hsel           in    1      hclk       Slave select
@@ -72,8 +72,10 @@ and ``irq`` come from flip-flops.
 
 A sample is presented on ``smp_i`` and ``smp_q`` in a cycle where
 ``smp_valid`` is high. Samples arrive at most once every four cycles, which
-gives 35 MS/s. Each component is a 4-bit two's complement number from -8
-to 7. Samples presented while the core domain is in reset are ignored.
+gives 35 MS/s. Any spacing of four cycles or more is allowed, and the
+stream may pause for any number of cycles. Each component is a 4-bit two's
+complement number from -8 to 7. Samples presented while the core domain is
+in reset are ignored.
 
 2.2 Receiver time
 -----------------
@@ -87,7 +89,9 @@ cycle where it is high, the value of ``tk_time`` in that cycle is stored in
 3 Register map
 ==============
 
-Registers are 32 bits wide and word aligned. The block decodes
+Registers are 32 bits wide and word aligned. Only word transfers are
+served, and a transfer of any other size answers ERROR and has no effect.
+The block decodes
 ``haddr[11:0]`` and ignores the upper address bits, which the SoC decoder
 uses for ``hsel``. Registers at 0x000 to 0x0FF live in the ``hclk`` domain.
 Registers at 0x100 to 0x1FF live in the core domain and are reached through
@@ -153,7 +157,8 @@ The fields of the ``hclk`` registers are given below.
 
 ``irq`` is high while IRQ_CTRL bit 0 is set and the FIFO holds at least the
 threshold number of complete records that firmware has not begun to read.
-A record counts as complete once all four of its entries are written.
+A record counts as complete once all four of its entries are written, and
+it is begun once its first entry is popped.
 
 A read of FIFO_LO or FIFO_HI takes at most four wait states. When no entry is
 available, both answer ERROR and nothing is popped. A FIFO read that is cut
@@ -176,9 +181,9 @@ those after a core reset.
    CTRL         0       RW     0       Enable: the capture unit starts bursts
    CTRL         1       RW     0       Record every dump; when 0, only the last dump of
                                        each burst gives a record
-   LOOP_CFG     3:0     RW     2       kp, PLL proportional shift
+   LOOP_CFG     3:0     RW     2       kp, PLL proportional and integral shift
    LOOP_CFG     7:4     RW     4       ki, PLL rate integrator shift
-   LOOP_CFG     11:8    RW     6       kd, DLL shift
+   LOOP_CFG     11:8    RW     6       kd, DLL proportional and integral shift
    LOOP_CFG     14:12   \-     0       Reserved for the Doppler-rate clamp; reads zero,
                                        firmware writes 7
    SEARCH_CFG   15:0    RW     0x0800  Doppler bin step, unsigned, in frequency LSB
@@ -203,6 +208,10 @@ those after a core reset.
                                        restart
    ============ ======= ====== ======= ==================================================
 
+The loops are stable for ``kp`` from 1 to 8 with ``ki`` at least ``2 kp -
+1`` and at least 2, and for ``kd`` from 5 to 15 at every signal level
+(design specification, section 4.8). The reset gains are the best damped.
+
 A write to PRED_W0, PRED_W1 or PRED_W2 only loads the staging register. A
 write to PRED_W3 loads bits 127 to 96 and commits the whole 128-bit word to
 the prediction memory of satellite PRED_SAT in one cycle. The commit is
@@ -219,7 +228,8 @@ appears in a record and holds no state that a register shows.
 A write to SAT_RESTART clears the satellite's valid bit, so that its next
 loop update starts from the prediction alone (section 6.3).
 
-A write to STATUS clears the W1C bits written as one. A write to STATUS that
+A write to STATUS clears the W1C bits written as one. An event that sets a
+STATUS bit in the cycle of a clear leaves it set. A write to STATUS that
 sets any of bits 11 to 8 answers ERROR and clears nothing. Writes to
 MISSED_COUNT, DROP_COUNT, EPOCH_TIME, EPOCH_COUNT and SAT_VALID answer ERROR.
 EPOCH_TIME_LO and EPOCH_TIME_HI are read separately, so a strobe between the
@@ -262,10 +272,13 @@ The flags are given below.
    ====== =========== ==============================================================
    0      missed      The burst was missed; no loop state was written
    1      queued      The dump waited: another loop job was in progress or waiting
-                      when its dump register loaded
+                      when its dump register loaded. A job is in progress up to
+                      and including the cycle that presents its loop-state write,
+                      so an update whose ``write_stamp`` exceeds this
+                      ``dump_stamp`` counts
    2      last        The record belongs to the burst's last dump
    3      fresh       The update started from the prediction alone
-   4      reserved    Loop-state bit 188 as read by the update
+   4      reserved    Loop-state bit 188 as written by the update
    6:5    reason      Why a burst was missed: 1 window passed, 2 capture unit busy,
                       3 channel busy; 0 for a tracked dump
    7      \-          Zero
@@ -318,13 +331,26 @@ synchronizer, so the core domain leaves reset two or three cycles after the
 pin rises. ``hresetn`` is used directly by the ``hclk`` domain, so an AHB
 transfer in the first ``hclk`` cycle after ``hresetn`` rises is served
 normally: an ``hclk`` register answers at once, and a core-domain register
-answers ERROR until HSTATUS bit 0 is set, two or three ``hclk`` cycles
-later, because the crossing leaves reset through a synchronizer. The
+answers ERROR until HSTATUS bit 0 is set in ``hclk`` cycle 3 or 4, because
+the crossing leaves reset through a synchronizer. These cycles are counted
+from the first rising edge of ``hclk`` after the rise, which begins ``hclk``
+cycle 1, as for ``clk_core``. The
 minimum lengths cover eight cycles of the slower clock.
 
 While the core domain is in reset, and until the ``hclk`` side has seen it
 leave reset (HSTATUS bit 0), every transfer to a core-domain register
 answers ERROR. Registers of the ``hclk`` domain answer normally.
+
+Either reset also puts both sides of the crossing into reset. Each side
+enters reset through a synchronizer on its own clock, so both clocks must
+run while a reset is asserted. HSTATUS bit 0 clears in the second or third
+``hclk`` cycle after either pin falls, counted from the fall as for the
+release. A core-domain transfer that is waiting for the core when
+``rst_core_n`` falls ends with ERROR, unless the core had already answered
+it, in which case it may end with that answer. The core side of the
+crossing enters reset in the second or third cycle after the fall. After
+``hresetn`` alone, a core-domain write that reached the core domain before
+then is performed, and the core domain keeps its state and its tracking.
 
 The core side of the crossing leaves reset through its own two-flip-flop
 synchronizer on ``clk_core``. Cycles after ``hresetn`` rises are counted
@@ -350,10 +376,12 @@ outcome of a record by the cycle of its first entry is given below.
    4 or later             Written
    ====================== ===============================================
 
-The first row reaches back to the fall of ``hresetn``. A record whose first
-entry came before the fall is lost with the rest of the FIFO contents, even
-though its last entries are written after the fall. It is not counted in
-DROP_COUNT and shows only as a gap in ``seq``.
+The first row reaches back to cycle 3 after the fall of ``hresetn``, with
+cycles counted from the fall in the same way. A record whose first entry
+comes in cycle 1 or earlier is lost with the rest of the FIFO contents, even
+though its last entries are written after the fall, and a record whose first
+entry comes in cycle 2 is either lost or dropped and counted. A lost record
+is not counted in DROP_COUNT and shows only as a gap in ``seq``.
 
 5.2 Crossings
 -------------
@@ -364,9 +392,11 @@ held stable until a toggle acknowledge returns with the read data and the
 response; both toggles pass through two-flip-flop synchronizers. The FIFO
 pointers cross in Gray code through two-flip-flop synchronizers: the write
 side sends the count of complete records (seven bits), which steps by one
-per record, and the read side sends its entry pointer (nine bits). A
-core-domain access takes five (read) or six (write) ``hclk`` wait states
-when the core is idle. A commit that waits for the prediction port, and
+per record, and the read side sends its entry pointer (nine bits). When the
+core is idle, a core-domain access takes five (read) or six (write) ``hclk``
+wait states in the block and the derivative. In the 160 MHz grade it takes
+four or five (read) and five or six (write), by the phase of the clocks. A
+commit that waits for the prediction port, and
 every access queued behind it, takes longer. A core write that reaches the
 core domain before ``hresetn`` is asserted can still take effect.
 
@@ -379,13 +409,16 @@ core domain before ``hresetn`` is asserted can still take effect.
 Bursts are pushed in order of start time and leave the queue from its head.
 When a burst reaches the head, its prediction's epoch is read through the
 loop update unit's prediction port, which takes 3 to 40 cycles depending on
-the port's other traffic. The head is judged from the first sample after
-that read. A burst whose window is already open or passed when it reaches
+the port's other traffic. The head is judged from the first sample presented
+two or more cycles after the port grants that read, which is three cycles
+before the read ends.
+A burst whose window is already open or passed when it reaches
 the head is therefore judged at one of the next eleven samples, and
 firmware that needs a known start sample pushes each burst at least 64
 cycles before its epoch. At every sample, the head is judged with ``d = tk_time(c) - epoch``,
 taken as a signed 48-bit number, where ``c`` is the cycle that carries the
-sample and ``W`` is SEARCH_CFG bits 31 to 16.
+sample and ``W`` is SEARCH_CFG bits 31 to 16. The first row that holds
+gives the outcome.
 
 .. table:: Judgement of the burst at the queue head, at each sample
 
@@ -399,9 +432,10 @@ sample and ``W`` is SEARCH_CFG bits 31 to 16.
    0 <= d < W, capture idle, channel busy         Missed, reason 3
    0 <= d < W, capture idle, channel free         Start: this sample is the
                                                   preamble's first
-   d >= W                                         Missed, reason 2 if the capture
-                                                  unit was busy earlier in the
-                                                  window, else reason 1
+   d >= W                                         Missed, reason 2 if an earlier
+                                                  judgement in the window found
+                                                  the capture unit busy, else
+                                                  reason 1
    ============================================== ==================================
 
 The capture unit is busy at every sample of a preamble, from its first
@@ -413,6 +447,19 @@ dump. A missed burst leaves the queue, sets STATUS bit 2, increments
 MISSED_COUNT, frees its satellite and gives a missed record. Bursts at the
 head are judged one at a time, so two missed bursts give two records in
 queue order.
+
+A judgement takes ``W`` as SEARCH_CFG holds it in cycle ``c + 4``, and CTRL
+bit 0 and the busy state of the channel as they are in cycle ``c + 5``. A
+register holds a written value from the cycle after the write reaches the
+core domain. A channel becomes free two cycles after the cycle that presents
+the loop-state write of its burst's last dump. The judgement therefore finds
+it free when the ``write_stamp`` of that dump's record is at most
+``tk_time(c) + 1``. A start lowers the queue level from cycle ``c + 6`` and
+changes no other register field. A miss shows once its record is written or
+dropped, and a loop update's record that is ready first goes ahead of it. The
+miss lowers the queue level and frees the satellite from a cycle between
+``c + 8`` and ``c + 16``, and it sets STATUS bit 2 and increments
+MISSED_COUNT one cycle later. The cycle within these bounds is free.
 
 6.2 Busy satellites, commits and pushes
 ---------------------------------------

@@ -128,10 +128,10 @@ below.
    Dump request seen and granted                    1
    Dump transport, overlapped with the memory read  2
    CORDIC pre-rotation                              1
-   CORDIC vectoring, one micro-rotation each        16
-   Discriminators and error scaling                 1
-   Rate sum, into ``rate_sum``                      1
-   Rate register ``rate_new`` loaded                1
+   CORDIC vectoring, code rate formed alongside     16
+   Phase error scaling                              1
+   Rate sum into ``rate_sum``, first phase term     1
+   ``rate_new`` loaded, second phase term           1
    Prediction merge, two 12-bit halves              2
    Frequency sum                                    1
    Write data and NCO load registered, write        2
@@ -243,7 +243,9 @@ Q}`` with ``I`` in the upper four bits.
 
 The search takes the buffered preamble ``x[n]`` (``n`` = 0 to 1023), the
 prediction's Doppler ``D`` and code delay ``T`` (16 bits, unsigned) and the
-bin step ``B`` (SEARCH_CFG bits 15 to 0). It evaluates three Doppler bins
+bin step ``B``. ``B`` is SEARCH_CFG bits 15 to 0 as the search starts, three
+cycles after the cycle that presents the preamble's last sample. A write
+during a search applies to the next search. It evaluates three Doppler bins
 ``b`` = -1, 0 and +1, in that order, with frequency ``f_b = D + b * B``
 (24 bits). For each bin the phase starts at zero and advances by ``f_b``
 after every sample, so sample ``n`` is wiped off with phase ``n * f_b``
@@ -282,7 +284,7 @@ used only if the satellite's valid bit is set.
    CP        zext40(CR) << 8                        zext40(0x800000) << 8
    EPH       0                                      0
    DUMPS     0                                      0
-   BURSTS    L.BURSTS + 1                           1
+   ETAU      0                                      0
    CHAN      channel                                channel
    RSVD      L.RSVD                                 0
    ========= ====================================== ==========================
@@ -318,23 +320,28 @@ IL, QL) move to the slot's dump register and restart from zero. At the same
 boundary a pending tracking load, if any, replaces ``f`` and ``v``. The slot
 stops after the dump of its last interval.
 
-A slot's state stays in a bank of its own, which loads only in the slot's
-cycle of a turn, and only while the slot is active or armed or a load waits
-for it. The dump registers load only at a dump boundary. A head register,
-loaded in each cycle of a turn with the state of the slot served next,
-feeds the datapath, so that its paths start at a register. At rest it holds
-slot 0. Each of these registers sits behind its own clock gate, which
-``scan_en`` opens during shift.
+A slot's state stays in a bank of its own, which loads in the slot's cycle
+of a turn while the slot is active or armed or a load waits for it, and
+between turns for one cycle to take a load. The dump registers load only at
+a dump boundary. A head register, loaded in each cycle of a turn with the
+state of the slot served next, feeds the datapath, so that its paths start
+at a register. At rest it holds slot 0. Each of these registers sits behind
+its own clock gate, which ``scan_en`` opens during shift.
 
 A tracking load that follows dump ``k`` arrives during interval ``k + 1``
-and takes effect at the boundary after it. A lane can hold a load for up to
-two turns of its slots before the slot takes it, so a tracking load must
-reach the lane at least three samples before the boundary, and an
-acquisition at least three samples before its start index. The loop update
-keeps both about 700 cycles ahead in the block and about 600 in the
-derivative, since the longest queue is 313 or 425 cycles of the 1,024 in an
-interval (section 3.3). The frequency of interval ``k``
-is therefore ``F_acq`` for ``k`` = 0 and 1, and the filter output of update
+and takes effect at the boundary after it. A lane holds one load at a time
+and moves it into its slot's bank within five cycles of its arrival,
+whatever the spacing of samples. In a turn the slot takes it in its own
+cycle. Between turns the bank takes it within two cycles without a sample,
+after the head register has fetched the slot (slot 0 it holds already), and
+the head then reloads slot 0. Two loads for one lane must therefore arrive
+at least five cycles apart. A tracking load must reach the lane no later
+than the cycle that carries the second-last sample of the interval, and an
+acquisition no later than the cycle that carries the sample before its start
+index. The loop update keeps both about 700 cycles ahead in the block and
+about 600 in the derivative, since the longest queue is 313 or 425 cycles of
+the 1,024 in an interval (section 3.3). The frequency of interval ``k`` is
+therefore ``F_acq`` for ``k`` = 0 and 1, and the filter output of update
 ``k - 2`` from then on, whatever the order in which the loop update unit
 served the dumps.
 
@@ -360,15 +367,29 @@ The angles ``A[i] = round(atan(2^-i) * 65536 / (2 pi))`` are 8192, 4836,
 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 and 0.
 
 The DLL discriminator is ``e_tau = mag(IE, QE) - mag(IL, QL)`` (18 bits,
-signed). The filters and the prediction merge are, with ``kp``, ``ki`` and
-``kd`` from LOOP_CFG and ``Rp`` the prediction's rate::
+signed). Every accumulator stays within 20,480 in magnitude, so ``e_tau``
+lies between -30,720 and 30,720. The filters and the prediction merge are,
+with ``kp``, ``ki`` and ``kd`` from LOOP_CFG and ``Rp`` the prediction's
+rate::
 
-   R_new  = L.R + ((sext24(e_phi) << 8) >>> ki)
-   F_new  = L.F + (sext24(e_phi) >>> kp) + ((R_new + Rp) >>> 8)
+   R_new  = L.R  + ((sext24(e_phi) << 4) >>> ki)
+   F_new  = L.F  + (sext24(e_phi) >>> (kp + 2))
+                 + (sext24(e_phi) >>> kp) - (sext24(L.EPH) >>> kp)
+                 + ((R_new + Rp) >>> 8)
    CR_new = L.CR + (sext24(e_tau) >>> kd)
+                 + ((sext24(e_tau) << 4) >>> kd) - ((sext24(L.ETAU) << 4) >>> kd)
 
-all in 24 bits, with ``R_new + Rp`` wrapped to 24 bits before the shift. The
-write-back word is given below.
+all in 24 bits, with ``R_new + Rp`` wrapped to 24 bits before the shift.
+``F`` and ``CR`` are the NCO words in force. The terms in ``kp`` and in
+``(e_tau << 4) >>> kd`` are the proportional paths. Each is added by one
+update and taken out by the next through the stored error (``EPH`` or
+``ETAU``), so it acts on the NCO for one interval and never accumulates. The
+terms in ``kp + 2`` and ``e_tau >>> kd`` are the integral paths, and ``R``
+integrates the phase error a second time, so the PLL is of third order and
+follows a Doppler ramp with no steady phase error. A change of ``kp`` or
+``kd`` between two updates of a burst leaves a one-off step in the frequency
+or code rate, which the integral path then removes. The write-back word is
+given below.
 
 .. table:: Loop state written by an update
 
@@ -382,7 +403,7 @@ write-back word is given below.
    CP        L.CP + (zext40(L.CR) << 8)    (40 bits)
    EPH       e_phi
    DUMPS     L.DUMPS + 1                   (8 bits)
-   BURSTS    L.BURSTS
+   ETAU      e_tau bits 15 to 0
    CHAN      c
    RSVD      L.RSVD
    ========= ========================================
@@ -390,6 +411,64 @@ write-back word is given below.
 ``PH`` and ``CP`` hold the carrier and code phase at the end of the interval
 that is running while the update is made, because ``L.F`` and ``L.CR`` are
 the words in force during it.
+
+The loop is linearized in units of the phase error. A frequency of one LSB
+advances the phase by 2^-16 cycle in an interval of 256 samples, which is
+one LSB of ``e_phi``. Let ``theta`` be the phase error at the start of an
+interval and ``f`` the NCO's frequency error in that interval. The CORDIC
+gives the angle of the interval's sum, which is the phase at mid-interval,
+``e = theta - f / 2``, and the next interval starts at ``theta - f``. The
+output of update ``k`` acts in interval ``k + 2`` (section 4.7). With
+``Kp = 2^-kp``, ``K1 = 2^-(kp+2)`` and ``Ki = 2^-(ki+4)`` the closed loop
+has the characteristic polynomial::
+
+   2 z^2 (z - 1)^3 + (z + 1) (Kp (z - 1)^2 + K1 z (z - 1) + Ki z^2)
+
+and the DLL, with ``S`` the discriminator's slope in ``e_tau`` LSB per
+2^-16 chip of code error, has::
+
+   2 z^2 (z - 1)^2 + (z + 1) S (2^(4-kd) (z - 1) + 2^-kd z)
+
+For code errors within half a chip, ``e_tau`` is ``2 P x`` for an error of
+``x`` chips and a prompt magnitude ``P``, so ``S = P / 32768``. It is at
+most 0.94 for a full-scale signal and 0.22 for a signal of amplitude 4. The
+largest root modulus, the pole radius, is given below by gain. A radius of
+1 or more marks an unstable setting. The tables are printed by
+``scripts/loop_stability.py``.
+
+.. table:: PLL pole radius by kp and ki
+
+   ==== ===== ===== ===== ===== ===== ===== ===== =====
+   kp   ki 2  ki 3  ki 4  ki 5  ki 6  ki 7  ki 8  ki 9
+   ==== ===== ===== ===== ===== ===== ===== ===== =====
+   1    0.995 0.988 0.985 0.984 0.992 0.996 0.998 0.999
+   2    \-    0.976 0.939 0.966 0.984 0.992 0.996 0.998
+   3    \-    \-    \-    0.990 0.973 0.984 0.992 0.996
+   4    \-    \-    \-    \-    \-    0.996 0.987 0.992
+   ==== ===== ===== ===== ===== ===== ===== ===== =====
+
+The PLL is stable for ``kp`` from 1 to 8 with ``ki`` at least ``2 kp - 1``
+and at least 2, and unstable for every other setting. The reset gains (``kp``
+2, ``ki`` 4) give the smallest radius, 0.939. Settings near the edge of the
+region (radius above 0.999) settle over hundreds of intervals and serve only
+long bursts.
+
+.. table:: DLL pole radius by kd and discriminator slope
+
+   ==== ======== ======== ======== ======== ========
+   kd   S 0.05   S 0.2    S 0.4    S 0.6    S 0.94
+   ==== ======== ======== ======== ======== ========
+   3    0.945    0.931    \-       \-       \-
+   4    0.975    0.904    0.931    0.935    \-
+   5    0.988    0.945    0.904    0.926    0.933
+   6    0.994    0.975    0.945    0.903    0.917
+   7    0.997    0.988    0.975    0.961    0.932
+   8    0.999    0.994    0.988    0.982    0.970
+   ==== ======== ======== ======== ======== ========
+
+The DLL is stable at every signal level for ``kd`` from 5 to 15, and for
+``kd`` 4 up to a slope of 0.6. Below ``kd`` 4 it holds only for weak
+signals.
 
 After the write the valid bit is set, unless a restart of the satellite
 arrived between the read of the valid bit and the write, in which case it
@@ -409,7 +488,8 @@ are given below.
    ============== ===============================================================
    Field          Value
    ============== ===============================================================
-   flags          queued, last, fresh, and ``L.RSVD`` bit 0 (loop-state bit 188)
+   flags          queued, last, fresh, and loop-state bit 188 (``L.RSVD`` bit 0)
+                  as written by the update
    dump_index     ``L.DUMPS`` bits 5 to 0
    carrier_phase  ``L.PH``
    doppler        ``sext32(F_new)``
@@ -469,9 +549,9 @@ bits 63 to 0.
    CR        71:48   Code rate from the last update
    PH        103:72  Carrier phase at the end of the running interval
    CP        143:104 Code phase at the end of the running interval
-   EPH       159:144 Last phase error
+   EPH       159:144 Phase error of the last update
    DUMPS     167:160 Dumps of the current burst
-   BURSTS    183:168 Bursts of the satellite
+   ETAU      183:168 Delay error of the last update
    CHAN      187:184 Channel of the current burst
    RSVD      191:188 Reserved, kept through every write-back
    ========= ======= ======================================================
@@ -519,9 +599,78 @@ synchronizer, and the ``clk_core`` chains are balanced within 10%.
 ``rst_core_n`` is asserted asynchronously and released through
 ``trk_reset_sync``, which ``test_mode`` bypasses. ``hresetn`` is used
 directly in the ``hclk`` domain and is timed by recovery and removal against
-the north-edge input budget. Each domain sees the other's reset through a
-reset synchronizer, and the crossing logic on both sides is held in reset
-while either domain is.
+the north-edge input budget. The crossing logic on both sides is held in
+reset while either domain is.
+
+The crossing resets come from ``trk_crossing_reset``, one on each clock
+(``u_rst_xcore`` and ``u_rst_xhclk``), both fed by ``rst_core_n`` and
+``hresetn`` through one AND gate. It is a shift register without a clear,
+so its outputs change only just after an edge of its own clock, and static
+timing checks that every flip-flop on one output is cleared before the next
+edge (recovery and removal). ``test_mode`` bypasses both outputs to the
+gate. Each side of the crossing has two reset nets, given below. Edges are
+counted from the first edge of the net's clock after the gate changes, and
+each comes one edge later when the first stage goes metastable.
+
+.. table:: Crossing resets
+
+   ================= ======== ==== ==== ==============================================
+   Net               Clock    Fall Rise Flip-flops cleared
+   ================= ======== ==== ==== ==============================================
+   xcore_in_rst_n    clk_core 2    2    u_regs: u_request_sync, request_seen,
+                                        request_live, crossing_open. u_meas:
+                                        u_read_sync, read_ptr, crossing_open
+   xcore_out_rst_n   clk_core 7    3    u_regs: xack_toggle, xack_err, xack_rdata.
+                                        u_meas: write_ptr, fifo_wr_rec_gray
+   xhclk_in_rst_n    hclk     2    2    u_ahb: u_ack_sync, u_record_sync,
+                                        core_ready, available
+   xhclk_out_rst_n   hclk     4    3    u_ahb: xreq_toggle, xreq_write, xreq_addr,
+                                        xreq_wdata, read_ptr, fifo_rd_ptr_gray
+   ================= ======== ==== ==== ==============================================
+
+The ``in`` nets clear what a side receives and compares with it, and the
+``out`` nets clear what the other side samples. Every receiving group is
+cleared before the other side's sending group changes, so no decoder sees a
+crossing half cleared. An ``in`` net falls at most ``3 T`` after the gate,
+at its second edge or at the third after a metastable first stage. An
+``out`` net at edge ``L`` falls at least ``(L - 1) T`` after the gate. The
+order therefore holds when ``6 T_core > 3 T_hclk`` and ``3 T_hclk >
+3 T_core``. With ``T_hclk`` at 10 ns, the margins are given below.
+
+.. table:: Crossing reset order
+
+   ============ ================= ===================== =====================
+   Grade        ``T_core``        ``6 T_core - 30 ns``  ``30 ns - 3 T_core``
+   ============ ================= ===================== =====================
+   140 MHz      7.142 ns          12.85 ns              8.57 ns
+   160 MHz      6.25 ns           7.5 ns                11.25 ns
+   ============ ================= ===================== =====================
+
+The ``clk_core`` sending net falls at edge 7 rather than 6 to keep a margin
+above one ``clk_core`` period in both grades. The order holds for any
+``clk_core`` period above 5 ns. The gate must stay low until both ``out``
+nets have fallen, at most ``8 T_core`` (57.1 ns) and ``5 T_hclk`` (50 ns)
+after it falls, which the 80 ns minimum length covers.
+
+Between the two falls of one side, its sending flip-flops still run, but
+the receiving group gates their local users. ``core_ready`` and
+``available`` are clear, so the ``hclk`` side issues no request and pops no
+entry. ``request_live`` and ``crossing_open`` are clear, so the core side
+sends no acknowledge, takes no request and starts no record. A record
+already being written goes on moving the write pointer and is lost with the
+FIFO, and a record due later is dropped and counted. ``hresetn`` also gates
+the loads of the request flip-flops as data, because they are cleared only
+at edge 4.
+
+On release every crossing flip-flop starts from zero on both sides, so the
+order of the two clocks does not matter. The ready flags (``core_ready``,
+which HSTATUS bit 0 shows, and both ``crossing_open``) are cleared with the
+``in`` nets and set at edge 3, as the ``out`` nets rise, so a side first
+uses the crossing at edge 4, when its sending flip-flops are out of reset.
+The ``hclk`` side's first request can therefore leave at its fourth edge
+after the gate rises, 30 ns at the earliest. The core side takes it once its
+own ``crossing_open`` is set, and a toggle is held as a level, so a later
+release on the core side only delays the access.
 
 Clock gates (``trk_clock_gate``, on sg13g2_slgcp_1) stop each lane with no
 active slot, the search between jobs and the loop update unit between jobs.
