@@ -276,7 +276,33 @@ if {[info exists reset_tree_held] && $reset_tree_held} {
     foreach inst [dict keys $held_cells] { $inst setDoNotTouch 1 }
     puts "reset trees: [dict size $held_nets] nets and [dict size $held_cells] buffers held"
 }
+# A grade that names its scan enable port in scan_tree_held keeps that tree,
+# as scan stitching and net repair built it, out of timing repair, which
+# otherwise rebuffers it past the kit's fanout limit of 8.
+set scan_held {}
+if {[info exists scan_tree_held] && $scan_tree_held ne ""} {
+    set frontier [list [[$block findBTerm $scan_tree_held] getNet]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        lappend scan_held $net
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch]} continue
+            lappend scan_held $inst
+            $inst setDoNotTouch 1
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} { lappend frontier [$out getNet] }
+            }
+        }
+    }
+    puts "scan enable tree: [llength $scan_held] nets and buffers held through timing repair"
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+foreach object $scan_held { $object setDoNotTouch 0 }
 detailed_placement
 
 # Spare logic and its ties keep the place that legalization gave them.

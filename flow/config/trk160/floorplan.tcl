@@ -6,6 +6,13 @@
 source flow/config/floorplan.tcl
 
 # ============================================================================
+# Crossing reset synchronizers
+# ============================================================================
+# At 6.25 ns synthesis joins the two reset pins with a nand and an inverter,
+# so the chains' first stages may be fed by an inverter as well as an and
+set reset_sync_gates   {sg13g2_and2_1 sg13g2_and2_2 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}
+
+# ============================================================================
 # SRAM read capture
 # ============================================================================
 # At 6.25 ns a read leaves about 0.25 ns (single-port) and 0.14 ns (two-port)
@@ -21,7 +28,7 @@ set capture_pad    12.0
 set capture_inputs 1
 # Share of a region's rows that its flops may take before the rest of the
 # write flops stay at the channel mouth
-set capture_density 0.60
+set capture_density 0.50
 # Four open rows on each side of a channel take the write flops too; six
 # overflowed the strip east of the southeast stack (run record 032)
 set channel_density 40

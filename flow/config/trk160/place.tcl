@@ -23,3 +23,7 @@ set spares_held_in_repair 1
 set capture_buffer_cell sg13g2_buf_8
 # The reset trees that net repair builds at placement stay as built
 set reset_tree_held 1
+
+# Timing repair rebuffered the scan enable tree to a fanout of 10 on the
+# mended RTL's netlist, so the tree is held through it
+set scan_tree_held scan_en
