@@ -41,8 +41,9 @@ RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 export TOP BUILD RTL_FILES RTL_DEFINES FLOW_CONFIG
 export SDC_FILE := $(FUNC_SDC)
 
-# The grade's base revision adds its rate write-back target to the constraints
-# of synthesis and layout; sign-off, the views and the ECO revision take FUNC_SDC.
+# The grade's and the derivative's base revisions add their rate write-back
+# targets to the constraints of synthesis and layout; sign-off, the views and
+# the ECO revision take FUNC_SDC.
 RATE_SDC    := $(if $(ECO_REVISION),,$(wildcard constraints/$(LEVEL)_rate.sdc))
 ifneq ($(RATE_SDC),)
 export SDC_FILE := $(BUILD)/layout.sdc
@@ -424,8 +425,8 @@ power-breakdown: scripts/power_breakdown.tcl scripts/power_breakdown.py
 	    --out $(BUILD)/power-breakdown/breakdown.rst
 
 # The grade's base keeps 1.8 ns into the register for the clamp and the block's
-# 1.5 ns out of it (design specification, section 11.4).
-RATE_TARGETS := $(if $(RATE_SDC),RATE_MIN_SLACK=1.8 RATE_MIN_SLACK_OUT=1.5)
+# 1.5 ns out of it (design specification, section 11.4); the others 1.5 ns both ways.
+RATE_TARGETS := $(if $(filter trk160,$(LEVEL)),RATE_MIN_SLACK=1.8 RATE_MIN_SLACK_OUT=1.5)
 
 check-rate: $(BUILD)/final.def scripts/rate_slack.tcl
 	@$(call rate_check,$(BUILD)/rate_slack.rpt,$(RATE_TARGETS))
