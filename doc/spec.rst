@@ -141,8 +141,10 @@ below.
 The rate register ``rate_new`` is loaded from ``rate_sum`` alone, and the
 sum of ``rate_new`` with the predicted rate is split into two halves, so
 that the paths into and out of ``rate_new`` keep at least 1.5 ns of setup
-slack at the slow corner for the Doppler-rate clamp (section 9). The clamp
-takes no cycle of its own. Dumps whose registers load in the same cycle all
+slack at the slow corner for the Doppler-rate clamp (section 9). The
+derivative's synthesis and layout hold those paths to the period less
+1.5 ns, since its placement alone kept less. The clamp takes no cycle of its
+own. Dumps whose registers load in the same cycle all
 carry the queued flag, including the one served first. An update also waits
 before its write while the measurement unit still holds its previous record,
 which takes about six cycles, so that wait never occurs when the FIFO drains
@@ -1253,7 +1255,9 @@ is unchanged. The loop-state channel groups take a window 48 um wide instead
 of 40 um, because their 30 cells fill about 46 um of each of their two rows,
 and with 40 um the legalizer moved one of them out of the channel. The plans
 of both products are given below, from run 025 for the block and from the
-derivative's placement with the rule above, which no run record holds yet.
+derivative's layout of release 1.7 (run record 034), where the rate
+cluster, drawn with the rate registers by the derivative's rate target,
+serves a third grid point.
 
 .. table:: Spare cells of both products
 
@@ -1262,12 +1266,12 @@ derivative's placement with the rule above, which no run record holds yet.
    ================================= ============== =====================
    Clusters                          5              5
    Loop-state channel groups, window 2, 40 um       2, 48 um
-   Grid groups at a 200 um pitch     46             61
-   Grid groups dropped beside        \-             2
+   Grid groups at a 200 um pitch     46             60
+   Grid groups dropped beside        \-             3
    clusters
-   Spare cells                       1,034          1,214
-   Spare ties                        253            298
-   Spare cells and ties              1,287          1,512
+   Spare cells                       1,034          1,202
+   Spare ties                        253            295
+   Spare cells and ties              1,287          1,497
    Placed cells at placement         41,418 (3.11%) 48,391 (3.12%)
    Placed cells, delivered           44,161 (2.91%) about 51,600 (2.93%),
                                                     an estimate
@@ -1283,8 +1287,7 @@ more than at placement. The delivered figure comes from the derivative's
 release run. By the kit's cell sizes the two grid groups fewer hold 381 um2
 of cells and ties, so the starting utilization falls from 52.03% to 52.02%,
 still above the 52% of section 7. The floorplan check holds the derivative's
-grid to at least 58 groups, and that bound is to be raised to the 61 of this
-plan. The SRAM ties follow section 7.2, with 267 ties on the same 2,036 pins
+grid to at least the 60 groups of this plan. The SRAM ties follow section 7.2, with 267 ties on the same 2,036 pins
 (run record 026).
 
 10.7 Scan chains
@@ -1551,7 +1554,7 @@ the fast corner, takes at most that much off, so the worst input still
 misses by 0.33 to 0.43 ns at the slow corner before repair. The SRAM input
 hold cells are therefore set by the slow corner, as in the block, and the
 lead does not remove them. The block carries 880 hold cells at SRAM inputs
-(release 1.4, release notes, section 4.2). The grade is expected to need
+(release 1.4, release notes, section 5.2). The grade is expected to need
 somewhat fewer, an estimate, and its release run gives the count.
 
 The grade's layout (run record 032) places the flops that drive each
@@ -1591,7 +1594,7 @@ constraints. Sign-off, the hand-off views and the ECO revision take the
 function-mode constraints alone. The rate path check (``make check-rate``)
 holds the grade's base to 1.8 ns into ``rate_new`` and 1.5 ns out of it.
 The clamp's cost depends on where it is placed. In the derivative it took
-2.363 ns (3.237 and 0.874 ns, release notes, section 3.2), and the grade's
+2.363 ns (3.237 and 0.874 ns, release notes, section 4.2), and the grade's
 ECO stage keeps the block's settings.
 
 11.5 Logic paths

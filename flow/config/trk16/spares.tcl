@@ -18,7 +18,9 @@ set spare_channel_width 48.0
 # ============================================================================
 # A grid point within half a pitch of a cluster or a channel group is dropped
 # as well, since that group already serves it. This keeps the spare share of
-# the larger die under 3%: 61 grid groups stay of the 63 that the block's
-# rule gives here, and the floorplan check holds the grid to them.
+# the larger die under 3%: 60 grid groups stay of the 63 that the block's
+# rule gives here, and the floorplan check holds the grid to them. The rate
+# cluster follows the rate registers, which the derivative's rate target
+# draws towards the loop-state channel, so it now serves a third point.
 set spare_grid_clear_of_change 1
-set spare_grid_min_groups      61
+set spare_grid_min_groups      60
