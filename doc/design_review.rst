@@ -607,8 +607,7 @@ are listed below.
 2 Weaknesses of the testbench
 =============================
 
-The testbench leaves the following open. Each is known and none hides a
-surviving mutant of sign-off's draw.
+The testbench leaves the following open.
 
 - The change of ``scan_en`` between shift and capture is timed in
   neither mode, since each mode holds it constant. It reaches the 35
@@ -640,6 +639,14 @@ surviving mutant of sign-off's draw.
   every phase of the fall, while the timing of the nets themselves is left
   to static timing. It does not cover the FIFO pointer crossing, and the
   reset chains get neither skew nor metastability.
+- Sign-off's mutant draws of release 1.7 leave three survivors in the base
+  (``u_search.take_q[0]`` stuck at 0, ``pass != 0`` stuck at 1 in
+  ``u_search.abs_valid``, and ``u_capture.queue_entry`` never reset) and
+  one more in the ECO revision: ``step[0]`` stuck at 0 in the decode of
+  ``STEP_RATE_NEW`` for ``rate_clamped``, which also loads the flag in the
+  next step, when ``rate_sum`` and ``k`` and so the clamp indication are
+  unchanged. That survivor is taken as equivalent by reasoning; it was not
+  simulated against the unchanged design.
 - ``rst_core_n`` still clears the core domain, the register unit's state
   machine included, asynchronously. A fall within that reset tree's skew of
   a ``clk_core`` edge could leave the state machine half cleared for one

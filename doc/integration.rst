@@ -171,7 +171,8 @@ The chip must provide the items below.
    ``hclk``                         100 MHz from the AHB fabric, asynchronous to ``clk_core``
    Resets                           ``rst_core_n`` asserted asynchronously, ``hresetn``
                                     released synchronously to ``hclk``, each at least the
-                                    length that the design specification states
+                                    length that the design specification states, with
+                                    both clocks running while either is asserted
    Test                             ``scan_en`` and ``test_mode`` held at 0 in function mode,
                                     eight chains shifted at up to 25 MHz
    Drive and load                   Inputs driven no weaker than ``sg13g2_buf_4``, outputs

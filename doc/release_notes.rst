@@ -25,6 +25,8 @@ The releases are listed below with the commit and the sign-off run of each.
    ======== =========== ========== ======================================
    Release  Commit      Run record Signed off
    ======== =========== ========== ======================================
+   1.7      ``7f4f7d2`` 034        Base and ECO revision of the block and
+                                   the derivative; the 160 MHz grade not
    1.6      ``4b69b64`` 033        Base and ECO revision of the block and
                                    the derivative; the 160 MHz grade not
    1.5      ``44e4ae8`` 029        Base and ECO revision of both products
@@ -132,13 +134,20 @@ A release is built and checked by the make targets below.
    ``make unit-area``         Cells, registers and area by unit of both products'
                               synthesized netlists. ``unit-area-final`` counts
                               their final layouts
-   ``make check-release-gds`` The block's rebuilt GDS against the content digests
-                              of release 1.4
+   ``make check-release-gds`` A rebuilt GDS against the content digest of its
+                              release, for the block and the derivative
    ``make scan-sim``          Scan shift through every chain of a netlist
-   ``make reset-sim``         Four-state reset simulation
+   ``make reset-sim``         Four-state reset simulation of the RTL.
+                              ``reset-sim-gates`` runs it on a netlist
+                              (``SCAN_NETLIST``), ``reset-sim-gates-bad`` on a
+                              copy with one flop's reset tied high
+   ``make crossing-sim``      The top level with one group of crossing flops
+                              cleared late, at every phase of a reset's fall.
+                              ``crossing-sim-bad`` on chains that assert with
+                              the pin
    ========================== ====================================================
 
-2 Release 1.6
+3 Release 1.6
 =============
 
 Release 1.6 is commit ``4b69b64``, with the placed-netlist proof's fix of
@@ -151,7 +160,7 @@ signoff SIGNOFF_ARGS=--record`` of a clean checkout (run record 033) rebuilt
 both revisions of both, ended SIGNOFF PASS for all four and gave their
 releases' GDS content digests.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * The grade's flow settings stand in ``flow/config/trk160``: read-capture
@@ -171,13 +180,13 @@ releases' GDS content digests.
 * The clock check's lead step reads each macro's capture flops from the
   netlist; it had stopped on a command that the timer lacks.
 
-2.2 The grade's figures beside the block's
+3.2 The grade's figures beside the block's
 ------------------------------------------
 
 See run record 033 for the grade's sign-off of this release. The block's
-figures are those of section 3.2 (run 029), unchanged.
+figures are those of section 4.2 (run 029), unchanged.
 
-2.3 Cells and area by unit at synthesis
+3.3 Cells and area by unit at synthesis
 ---------------------------------------
 
 ``make unit-area UNIT_LEVELS="trk trk160"`` counts the synthesized netlists
@@ -204,7 +213,7 @@ every unit keeps its registers.
    Total                  34,003    1,352,819.4       34,553       1,357,823.5    +5,004.1
    =================== ========= ============== ============ ================= ===========
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 is commit ``44e4ae8``. It adds the sixteen-channel derivative,
@@ -212,9 +221,9 @@ whose four lanes track 16 bursts at once, beside the twelve-channel block
 of release 1.4. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean
 checkout (run 029) built both revisions of both products and ended SIGNOFF
 PASS for all four configurations. The block's rebuilt layouts are those of
-release 1.4 (section 3.7).
+release 1.4 (section 4.7).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from release 1.4 are listed below.
@@ -276,7 +285,7 @@ The block's layouts, power grid, clock tree and spare plan are those of
 release 1.4. The ECO revisions of both products are made by the all-layer
 method, and the metal-only change stays open (README, section 3).
 
-3.2 Figures of both products
+4.2 Figures of both products
 ----------------------------
 
 The figures of both products are given below from run 029, at the slow
@@ -323,7 +332,7 @@ expected in section 10.6. Its static IR drop on ``VSS``, 0.13%, is above
 the estimate of about 0.07% in section 10.5 and far within the limit of 3%
 on each rail.
 
-3.3 Cells and area by unit
+4.3 Cells and area by unit
 --------------------------
 
 The placed cells, their area and their power are given below by unit. The
@@ -371,12 +380,12 @@ The placement of the derivative's base by unit is shown below.
    Units of the release 1.5 derivative's base revision (layout of runs
    028d and 029)
 
-3.4 A lane against the block's
+4.4 A lane against the block's
 ------------------------------
 
 A lane of each product is compared below. The areas come from ``make
 unit-area`` and ``make unit-area-final``, the power from the breakdowns of
-section 3.3.
+section 4.3.
 
 .. table:: A lane of each product
 
@@ -408,7 +417,7 @@ are open for a smaller share of the run and its power falls, while its
 energy over the run, the mean power times the run's length, rises by
 2.0%.
 
-3.5 Placed cells by origin
+4.5 Placed cells by origin
 --------------------------
 
 The placed cells of both base layouts are counted below by the stage that
@@ -440,7 +449,7 @@ Cells of the function are the logic and the inverters from synthesis. The
 derivative has 18.1% more placed cells than the block and 17.1% more cells
 of the function.
 
-3.6 Die and lane against the plan
+4.6 Die and lane against the plan
 ---------------------------------
 
 The plan's estimates for the derivative are compared below with the
@@ -465,7 +474,7 @@ and the rest is the buffers, hold cells and clock tree that the layout
 adds and the unit count assigns to the lane. At synthesis, without scan,
 a lane covers 132,209 um2.
 
-3.7 Sign-off
+4.7 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean checkout of
@@ -501,7 +510,7 @@ The kit's extra DRC rules passed on both of the derivative's layouts (3 of
 of run 025 stand, since its GDS content equals release 1.4's (run record
 029).
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 is commit ``19f6749``. It recovers the area and power that the
@@ -510,7 +519,7 @@ free-running clock trees, the SRAMs' constant pins share tie cells, the
 scan chain hops get no hold cells that they do not need, and placement
 keeps each lane in one piece.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Each change was judged at placement and global route before the changes
@@ -553,7 +562,7 @@ stands in one piece.
 
    Units of the release 1.4 base revision (run 025)
 
-4.2 Figures against release 1.3
+5.2 Figures against release 1.3
 -------------------------------
 
 The figures before and after are given below, from the sign-off runs of
@@ -613,7 +622,7 @@ The worst hold slack fell from +0.073 to +0.043 ns, since the chain hops
 now keep 0.07 ns in the flow where they kept 0.10 ns. It is a chain hop at
 the fast corner in both revisions.
 
-4.3 Placed cells by kind
+5.3 Placed cells by kind
 ------------------------
 
 The base of release 1.4 holds 44,161 placed cells in a core of 2,041.44 x
@@ -646,7 +655,7 @@ placed cells are listed below by kind.
 The buffers come to 8,091. The ECO revision's cells are not counted by
 kind. It adds 180 cells, moves 10, resizes 16 and removes 5.
 
-4.4 Sign-off
+5.4 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit ``19f6749`` (run 025)
@@ -657,7 +666,7 @@ both layouts. Both revisions are signed off. The metal-only ECO revision
 was not signed off and is not delivered, and the density rules of the
 kit's deck were not run (run record 025).
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 is commit ``6b3b897``. Its base carries 1,034 spare cells and
@@ -713,7 +722,7 @@ spare flops (run record 018), and 2.6% of the placed cells. ``signoff run
 --release`` ran on both configurations after ``make signoff`` and passed on
 each (run record 019). Both revisions are signed off.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit ``81e19b6``. It lowers the power on the testbench's
@@ -787,7 +796,7 @@ gates' deeper trees raise insertion and skew, all within their limits.
 signoff`` and passed on each (run record 014). Both revisions are signed
 off.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit ``65301a6``. Its RTL, the ECO patch's RTL and both
@@ -817,7 +826,7 @@ same byte for byte. The changes between the releases are listed below.
 signoff`` (run record 011). The base revision passes and is signed off.
 The ECO revision fails on its mutant score alone, so it is not signed off.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit ``810a19f``. ``signoff run --release`` was run on

@@ -75,4 +75,4 @@ run 20 reads 2.047 ns insertion and 0.370 ns skew at the slow corner with
 9,805 sinks.
 
 The figures of the base with spares in the release run, beside release 1.2,
-are in the release notes, section 5, and in the run record of release 1.3.
+are in the release notes, section 6, and in the run record of release 1.3.

@@ -150,7 +150,7 @@ corner, both within their caps, but the lead of ``u_state[0]``,
 ``u_state[1]`` and ``u_pred[1]`` over their capture flops is -0.003 to
 0.045 ns against the plan's 0.10 ns. The same layout without the write
 clock (run 032n) routed to -0.82 ns. Release 1.6's ``make signoff`` gives
-the sign-off of run 032m (release notes, section 2).
+the sign-off of run 032m (release notes, section 3).
 
 ECO revision. The late change on run 032l's base, with the clamp as a block
 in twelve channel rows beside the loop-state mouth as in the derivative,
