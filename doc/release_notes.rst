@@ -147,6 +147,67 @@ A release is built and checked by the make targets below.
                               the pin
    ========================== ====================================================
 
+2 Release 1.7
+=============
+
+Release 1.7 is commit ``ef88e7e``. It mends three defects of the RTL in
+every product and the reset simulation of the netlists, and lays the block
+and the derivative out again from synthesis. ``make signoff
+SIGNOFF_LEVELS="trk trk16" SIGNOFF_ARGS=--record`` of a clean checkout
+ended SIGNOFF PASS for both revisions of both products, with every own
+check and bad-input check passing (run record 034). The 160 MHz grade was
+not laid out again, and its figures stay those of release 1.6.
+
+2.1 Changes
+-----------
+
+* The loop update's proportional paths act on the NCO for one update and
+  are taken out by the next through the stored errors, and the PLL gains
+  an integral path, so both loops are stable at the reset gains (design
+  specification, section 4.8). Loop-state bits 183 to 168 hold the last
+  delay error in place of the burst counter.
+* A lane moves a waiting NCO load into its slot's bank between sample
+  turns, so no load is lost when samples come late or pause (section 4.7).
+* Each side of the register crossing enters reset through a chain on its
+  own clock, its receiving flops first and its sending flops later, so a
+  reset of one domain no longer acts through the crossing on the other
+  (section 6). Both clocks must run while a reset is asserted.
+* ``make signoff`` runs the four-state reset simulation on the final
+  netlist of every revision, and on a bad copy of each base's netlist.
+* The testbench adds ``+test=pll_lock`` and ``+test=sample_gaps``, CI runs
+  ``make crossing-sim``, and the model takes the bin step as the search
+  starts.
+* The ECO stage places the block's clamp in a block of channel windows, as
+  the derivative's, and repairs only paths through the change's cells to
+  the change's margin. The derivative's base holds the rate register's
+  paths to 1.5 ns in synthesis and layout (``constraints/trk16_rate.sdc``).
+* The interface specification states eleven outcomes it left open and two
+  corrections (flag 4 as written, wait states by product).
+
+2.2 Figures against release 1.6
+-------------------------------
+
+The figures of both products are compared below with those of release 1.6
+(run 029, which release 1.6 rebuilt, and its sign-off records). Power and
+cells rise with the loop update's new terms and the lanes' load move.
+
+.. table:: Figures of release 1.7 against release 1.6
+
+   ================================ =============== =============== =============== ===============
+   Figure                           Block, 1.6      Block, 1.7      Derivative, 1.6 Derivative, 1.7
+   ================================ =============== =============== =============== ===============
+   Setup, base / ECO (ns)           +0.417 / +0.417 +0.399 / +0.377 +0.464 / +0.310 +0.388 / +0.397
+   Hold, fast, base / ECO (ns)      +0.043 / +0.043 +0.043 / +0.043 +0.052 / +0.047 +0.064 / +0.064
+   Insertion / skew, base (ns)      2.007 / 0.391   2.128 / 0.388   2.163 / 0.388   2.076 / 0.385
+   Power, base / ECO (mW)           48.79 / 48.85   49.19 / 49.24   55.97 / 56.04   56.21 / 56.26
+   Placed cells, base / ECO         44,161 / 44,336 45,134 / 45,321 52,149 / 52,337 53,212 / 53,388
+   Synthesized cells, base          33,994          34,637          39,906          40,678
+   Static IR drop                   0.06%           0.07%           0.13%           0.09%
+   Rate into / out of, base (ns)    2.241 / 2.390   1.828 / 1.626   3.237 / 1.861   2.704 / 2.034
+   ECO cells added plus moved       190             201             193             214
+   Mutants caught, all, base / ECO  90% / 87%       90% / 87%       90% / 87%       90% / 87%
+   ================================ =============== =============== =============== ===============
+
 3 Release 1.6
 =============
 

@@ -89,3 +89,15 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 032m,2026-12-26,97e80ed,route,-0.70,-5.280,0.052,212,0,,,032-grade-closure.rst
 032n,2026-12-26,97e80ed+,route,-0.82,-18.010,0.061,244,0,,,032-grade-closure.rst
 032o,2026-12-26,b8cbeb7,eco,-1.69,-78.010,-0.086,,,,,032-grade-closure.rst
+034a,2026-12-27,dfd649a,place-failed,,,,,,,,034-release-1.7.rst
+034b,2026-12-27,f9270dd,route,0.40,0.000,0.071,,0,1005412,59.97,034-release-1.7.rst
+034c,2026-12-27,bea0a49,route,0.39,0.000,0.100,,0,1208173,56.94,034-release-1.7.rst
+034d,2026-12-27,f743b69,eco,0.44,0.000,0.069,,0,1015117,60.33,034-release-1.7.rst
+034e,2026-12-27,f4d051a,eco,0.44,0.000,0.068,,0,,,034-release-1.7.rst
+034f,2026-12-27,3b8582d,eco,0.40,0.000,0.070,,0,,,034-release-1.7.rst
+034g,2026-12-27,3b8582d,eco,0.39,0.000,0.100,,0,,,034-release-1.7.rst
+034h,2026-12-27,e90f112,signoff,0.37,0.000,0.056,,0,1208173,56.94,034-release-1.7.rst
+034i,2026-12-27,e90f112+,route,-0.09,-0.100,0.100,,0,,,034-release-1.7.rst
+034j,2026-12-27,e90f112+,route,,,,,,,,034-release-1.7.rst
+034k,2026-12-27,e90f112+,route,0.39,0.000,,,0,,,034-release-1.7.rst
+034l,2026-12-27,ef88e7e,signoff,0.39,0.000,0.043,,0,1005412,59.97,034-release-1.7.rst
