@@ -25,7 +25,7 @@ The releases are listed below with the commit and the sign-off run of each.
    ======== =========== ========== ======================================
    Release  Commit      Run record Signed off
    ======== =========== ========== ======================================
-   1.7      ``7f4f7d2`` 034        Base and ECO revision of the block and
+   1.7      ``ef88e7e`` 034        Base and ECO revision of the block and
                                    the derivative; the 160 MHz grade not
    1.6      ``4b69b64`` 033        Base and ECO revision of the block and
                                    the derivative; the 160 MHz grade not
@@ -155,8 +155,10 @@ every product and the reset simulation of the netlists, and lays the block
 and the derivative out again from synthesis. ``make signoff
 SIGNOFF_LEVELS="trk trk16" SIGNOFF_ARGS=--record`` of a clean checkout
 ended SIGNOFF PASS for both revisions of both products, with every own
-check and bad-input check passing (run record 034). The 160 MHz grade was
-not laid out again, and its figures stay those of release 1.6.
+check and bad-input check passing, and the release runs of the four passed
+(run record 034). The kit's extra DRC rules passed on three layouts and had
+not finished on ``trk16-eco``. The 160 MHz grade was not laid out again,
+and its figures stay those of release 1.6.
 
 2.1 Changes
 -----------

@@ -182,15 +182,31 @@ layout, one run each, two threads each on CPUs 8 to 14:
 
    trk        PASS  drc  3 of 3 items passed, 4701 s
    trk-eco    PASS  drc  3 of 3 items passed, 4752 s
-   trk16      not finished when this record was written
+   trk16      PASS  drc  3 of 3 items passed, 4559 s
    trk16-eco  not finished when this record was written
 
 The block's two runs read the layouts of run 034h, whose content digests
-equal those of run 034l. Density was not checked (the runs' note).
+equal those of run 034l, and the derivative's the layouts of run 034l.
+The run on ``trk16-eco`` had not finished when the release was recorded,
+so that layout's extra rules are not checked in this release. Density was
+not checked (the runs' note).
 
-6 Not run
+6 Release runs
+==============
+
+``signoff run signoff/NAME.toml --release``, one after the other on the
+layouts of run 034l, each with its own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trk-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS trk16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trk16-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+7 Not run
 =========
 
-The release runs (``signoff run --release``) of the four configurations
-were not run in this release. The 160 MHz grade keeps the figures of
-release 1.6 (run records 032 and 033).
+The kit's extra DRC rules on ``trk16-eco`` did not finish in time (section
+5). The 160 MHz grade keeps the figures of release 1.6 (run records 032 and
+033).
