@@ -15,6 +15,8 @@ SIM_PIN     := taskset -c $(SIM_CPUS)
 # without the cells' specify blocks, as zero-delay logic.
 SIM_RTL      = $(SIM_PIN) timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_GATES    = $(SIM_RTL) -nospecify
+# one run on one thread, for runs side by side; the caller pins them
+SIM_ONE      = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads 1 --build-threads 1
 SIM_TOP      = --top
 
 # ============================================================================
