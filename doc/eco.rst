@@ -66,15 +66,19 @@ the end of the 24-bit range: the most negative rate equals ``-L`` and is
 kept, and no positive rate exceeds ``L``. No update clamps at the reset
 value, and the ECO revision's records equal the base revision's until
 firmware narrows the clamp. A narrower limit binds on the loop's rate
-integrator, which a first update after an acquisition can drive far with a
-large phase error.
+integrator ``R``. Since the rate takes the phase error only within 1/8
+cycle (design specification, section 4.8), one update moves it by at most
+131,040 (a phase error of 8,190 at ``ki`` = 0), and ramps of updates carry
+it to the limit.
 
 3 Logic
 =======
 
 The clamp sits between ``rate_sum`` and ``rate_new`` in the loop update
 unit, the step at which ``rate_new`` is loaded (design specification,
-section 3.3). It adds no cycle. The base revision keeps at least 1.5 ns of
+section 3.3). ``rate_sum`` is ``L.R`` plus the rate step, which is the
+phase error's where it lies within 1/8 cycle and zero elsewhere (design
+specification, section 4.8). It adds no cycle. The base revision keeps at least 1.5 ns of
 setup slack at the slow corner on that path and on the paths out of
 ``rate_new`` for it. The change adds the following registers.
 

@@ -208,9 +208,15 @@ those after a core reset.
                                        restart
    ============ ======= ====== ======= ==================================================
 
-The loops are stable for ``kp`` from 1 to 8 with ``ki`` at least ``2 kp -
-1`` and at least 2, and for ``kd`` from 5 to 15 at every signal level
-(design specification, section 4.8). The reset gains are the best damped.
+The usable PLL gains are ``kp`` 2 with ``ki`` 3 to 15 and ``kp`` 3 with
+``ki`` 5 to 15: in them a clean burst locks from any carrier phase at the
+payload start. The other settings that are stable (``kp`` 1 to 8 with
+``ki`` at least ``2 kp - 1`` and at least 2) do not pull in from every
+phase. The DLL is stable for ``kd`` from 5 to 15 at every signal level.
+The reset gains are the best damped, and lock from any carrier phase with
+the acquired frequency up to 12,000 LSB from the signal's, so that a
+Doppler bin step of up to 24,000 LSB serves the loop (design
+specification, section 4.8).
 
 A write to PRED_W0, PRED_W1 or PRED_W2 only loads the staging register. A
 write to PRED_W3 loads bits 127 to 96 and commits the whole 128-bit word to

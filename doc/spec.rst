@@ -374,21 +374,34 @@ lies between -30,720 and 30,720. The filters and the prediction merge are,
 with ``kp``, ``ki`` and ``kd`` from LOOP_CFG and ``Rp`` the prediction's
 rate::
 
-   R_new  = L.R  + ((sext24(e_phi) << 4) >>> ki)
+   R_new  = L.R  + ((sext24(near(e_phi)) << 4) >>> ki)
    F_new  = L.F  + (sext24(e_phi) >>> (kp + 2))
-                 + (sext24(e_phi) >>> kp) - (sext24(L.EPH) >>> kp)
+                 + (sext24(e_phi - L.EPH) >>> kp)
                  + ((R_new + Rp) >>> 8)
    CR_new = L.CR + (sext24(e_tau) >>> kd)
                  + ((sext24(e_tau) << 4) >>> kd) - ((sext24(L.ETAU) << 4) >>> kd)
 
 all in 24 bits, with ``R_new + Rp`` wrapped to 24 bits before the shift.
-``F`` and ``CR`` are the NCO words in force. The terms in ``kp`` and in
-``(e_tau << 4) >>> kd`` are the proportional paths. Each is added by one
-update and taken out by the next through the stored error (``EPH`` or
-``ETAU``), so it acts on the NCO for one interval and never accumulates. The
-terms in ``kp + 2`` and ``e_tau >>> kd`` are the integral paths, and ``R``
-integrates the phase error a second time, so the PLL is of third order and
-follows a Doppler ramp with no steady phase error. A change of ``kp`` or
+``e_phi - L.EPH`` is a 16-bit difference, which wraps as the discriminator
+does, and ``near(e_phi)`` is ``e_phi`` where its bits 15 to 13 are equal
+(from -1/8 up to 1/8 cycle) and zero elsewhere. ``F`` and ``CR`` are the
+NCO words in force. The terms in ``kp`` and in ``(e_tau << 4) >>> kd`` are
+the proportional paths. The DLL's is added by one update and taken out by
+the next through ``ETAU``. The PLL's adds the change of the phase error since
+the last update (``EPH``), so the frequency holds ``2^-kp`` times the phase
+error measured from the burst's first update, up to rounding, counted across
+the wrap at half a cycle. The terms in ``kp + 2`` and ``e_tau
+>>> kd`` are the integral paths, and ``R`` integrates the phase error a
+second time, so the PLL is of third order and follows a Doppler ramp with
+no steady phase error.
+
+The discriminator wraps at half a cycle. Where the phase error passes
+through half a cycle between two updates, the wrapped difference keeps the
+proportional path on the side that the phase moved to, so a slip does not
+step the frequency by ``2^-kp`` cycle against the motion, and ``R``, which
+takes no error of 1/8 cycle or more, is not driven by the wrap or by the
+large first errors of a pull-in. For errors within 1/8 cycle the law is the
+linear one analysed below. A change of ``kp`` or
 ``kd`` between two updates of a burst leaves a one-off step in the frequency
 or code rate, which the integral path then removes. The write-back word is
 given below.
@@ -454,6 +467,51 @@ and at least 2, and unstable for every other setting. The reset gains (``kp``
 2, ``ki`` 4) give the smallest radius, 0.939. Settings near the edge of the
 region (radius above 0.999) settle over hundreds of intervals and serve only
 long bursts.
+
+Stability is a small-signal property. Pull-in is not: a burst's first
+phase error is whatever the signal brings, from minus to plus half a cycle,
+since the slot starts its phase at zero (sections 4.6 and 4.7), and the
+first two updates both see it (the two-interval delay). The pull-in is
+therefore given by a bit-exact model of a clean burst
+(``scripts/loop_pull_in.py``): the slot of section 4.7 with its code and
+DLL, the discriminators and this law, amplitude 4 in I and Q, 48 dump
+intervals, and the carrier phase at the payload's first sample swept over a
+full cycle in 200 steps. A burst is locked when every phase error from dump
+32 on lies within a quarter cycle. The table below gives, by gain, the
+largest frequency error of the acquisition above the signal's, of 0, 2,000,
+4,000, 8,000, 12,000 and 16,000 LSB, at which all 200 phases lock; a dash
+marks a setting that does not lock every phase even at the exact frequency.
+
+.. table:: PLL pull-in by kp and ki (model, clean bursts, estimate)
+
+   ==== ================ ==================================================
+   kp   ki               Largest error locked from every phase
+   ==== ================ ==================================================
+   1    2 to 15          \-
+   2    3 to 15          16,000 LSB or more
+   3    5 to 15          16,000 LSB or more
+   4    7 to 15          0 (locks at the exact frequency only)
+   5    9 to 15          \-
+   6    11 to 15         \-
+   7    13 to 15         \-
+   8    15               0
+   ==== ================ ==================================================
+
+The usable gains are ``kp`` 2 with ``ki`` 3 to 15 and ``kp`` 3 with ``ki``
+5 to 15: in them the loop pulls in from every carrier phase. ``kp`` 1 is too
+strong for the two-interval delay and slips, and ``kp`` 4 to 8 are too weak
+to pull in within 32 intervals. At the reset gains the model locks every
+phase with the acquired frequency up to 24,000 LSB above or 20,000 LSB
+below the signal's, and with noise of 0.5 rms on each sample component up
+to 16,000 LSB above and 8,000 below (of the offsets tried, run record
+035). The specification's pull-in at the reset gains is 12,000
+LSB either way, and the bench shows it on the RTL at the exact frequency
+and 12,000 LSB above, at every 0.005 cycle of carrier phase (``make
+pull-in-sim``). The search leaves an error of up to about half its bin step
+``B`` (section 4.5), so a ``B`` of up to 24,000 LSB serves the loop. The
+search's own loss limits ``B`` sooner: 8,192 LSB from a bin turns the
+carrier by half a cycle over the preamble's 1,024 samples, and takes 36%
+of its correlation.
 
 .. table:: DLL pole radius by kd and discriminator slope
 

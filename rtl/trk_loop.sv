@@ -614,8 +614,11 @@ module trk_loop
   // The rate register rate_new is loaded from a register alone, and the sum
   // with the predicted rate after it is split into two 12-bit halves. Both
   // sides of rate_new so keep setup slack for the Doppler-rate clamp.
-  // The frequency takes one term a step, the stored phase error's during the
-  // rotation, so that no step adds more than two words.
+  // The frequency takes one term a step, so that no step adds more than two
+  // words. The proportional term is the 16-bit difference of the phase error
+  // and the stored one, which wraps with the discriminator, and the rate
+  // integrator takes the phase error only within 1/8 cycle (bits 15 to 13
+  // equal), so that neither is driven by a slip through half a cycle.
   logic [FW-1:0] rate_in;
   logic [FW-1:0] rate_sum;
   logic [FW-1:0] rate_new;
@@ -624,6 +627,14 @@ module trk_loop
   logic [12:0]   rate_low;
   logic [FW-1:0] freq_acc;
   logic [15:0]   freq_step;
+  logic [15:0]   phase_step;
+  logic          phase_near;
+
+  logic [FW-1:0] rate_scaled;
+
+  assign phase_step  = phase_error - used_eph;
+  assign phase_near  = (phase_error[15:13] == 3'b000) || (phase_error[15:13] == 3'b111);
+  assign rate_scaled = $signed({{4{phase_error[15]}}, phase_error, 4'h0}) >>> job_ki;
 
   assign rate_low = {1'b0, rate_new[11:0]} + {1'b0, pred_rate[11:0]};
 
@@ -638,15 +649,12 @@ module trk_loop
       freq_step  <= '0;
     end else begin
       case (step)
-        STEP_MAGNITUDE: begin
-          freq_step <= $signed(used_eph) >>> job_kp;
-        end
         STEP_DLL: begin
-          freq_acc  <= used_freq - FW'($signed(freq_step));
+          freq_acc  <= used_freq;
         end
         STEP_SCALE: begin
-          rate_in   <= $signed({{4{phase_error[15]}}, phase_error, 4'h0}) >>> job_ki;
-          freq_step <= $signed(phase_error) >>> job_kp;
+          rate_in   <= phase_near ? rate_scaled : '0;
+          freq_step <= $signed(phase_step) >>> job_kp;
         end
         STEP_RATE: begin
           rate_sum  <= used_rate + rate_in;

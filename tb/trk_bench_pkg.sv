@@ -503,11 +503,17 @@ package trk_bench_pkg;
                 16'heafe, 16'h0cb2, 24'hffe57f, 24'h122fb0, 24'h8002e1);
       check_law(24'hfe0000, 24'h000400, 24'h7ffe00, 16'hf380, 16'h0150, 24'h000064, 12'h521,
                 1200, -900, -2500, -900, -3100, 2000,
-                16'h8e12, 16'hf66e, 24'hfe3c48, 24'hfdbd47, 24'h7ff842);
+                16'h8e12, 16'hf66e, 24'h000400, 24'hfdbf0f, 24'h7ff842);
+      // a slip: the phase error and the stored one lie on either side of half
+      // a cycle, so the proportional term takes their wrapped difference and
+      // the rate none of it
+      check_law(24'h010000, 24'h000200, 24'h800000, 16'h7e00, 16'h0000, 24'h000000, 12'h642,
+                300, -200, -3000, -100, 200, 150,
+                16'h815c, 16'h007d, 24'h000200, 24'h00f8ee, 24'h800020);
     endtask
 
     // One update from a stored word and a dump, against results worked out
-    // by hand from the loop law
+    // from the loop law apart from the model
     function void check_law(logic [23:0] f, logic [23:0] r, logic [23:0] cr, logic [15:0] eph,
                             logic [15:0] etau, logic [23:0] rate, logic [11:0] gains,
                             int ie, int qe, int ip, int qp, int il, int ql,

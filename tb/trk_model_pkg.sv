@@ -360,13 +360,12 @@ package trk_model_pkg;
     logic [15:0]        magnitude;
     int                 e_tau;
     logic signed [23:0] phi_wide;
-    logic signed [23:0] phi_last;
     logic signed [23:0] tau_wide;
     logic signed [23:0] tau_last;
     logic signed [23:0] rate_step;
     logic signed [23:0] phase_integral;
     logic signed [23:0] phase_now;
-    logic signed [23:0] phase_before;
+    logic [15:0]        phase_diff;
     logic signed [23:0] rate_sum;
     logic signed [23:0] rate_term;
     logic signed [23:0] code_integral;
@@ -383,20 +382,22 @@ package trk_model_pkg;
     // shifts kept in signed variables, because an unsigned operand in the
     // same expression would turn >>> into a logical shift
     phi_wide  = {{8{e_phi[15]}}, e_phi};
-    phi_last  = {{8{l.eph[15]}}, l.eph};
     tau_wide  = 24'(e_tau);
     tau_last  = {{8{l.etau[15]}}, l.etau};
 
-    // PLL filter
-    rate_step      = phi_wide << 4;
+    // PLL filter. The rate takes the phase error only within 1/8 cycle, and
+    // the proportional term is the shifted 16-bit difference of the phase
+    // error and the stored one, which wraps as the discriminator does.
+    phase_diff     = e_phi - l.eph;
+    rate_step      = (e_phi[15:13] == 3'b000 || e_phi[15:13] == 3'b111) ? phi_wide << 4 : 24'sd0;
     rate_step      = rate_step >>> cfg.ki;
     r_new          = l.r + rate_step;
     phase_integral = phi_wide >>> (int'(cfg.kp) + 2);
-    phase_now      = phi_wide >>> cfg.kp;
-    phase_before   = phi_last >>> cfg.kp;
+    phase_now      = {{8{phase_diff[15]}}, phase_diff};
+    phase_now      = phase_now >>> cfg.kp;
     rate_sum       = r_new + pred.rate;
     rate_term      = rate_sum >>> 8;
-    f_new          = l.f + phase_integral + phase_now - phase_before + rate_term;
+    f_new          = l.f + phase_integral + phase_now + rate_term;
 
     // DLL filter. The proportional terms of this and of the PLL act for one
     // update, since the next takes them out again through the stored error.
