@@ -460,6 +460,19 @@ check-grade-sdc-bad: scripts/grade_sdc.py
 	else echo "grade_sdc failed on a file with the block's crossing bound, as it must"; fi
 
 # ============================================================================
+# Loop pull-in model
+# ============================================================================
+# The model of specification 4.8 must lock every carrier phase at the reset
+# gains, at the acquired frequency and 12,000 LSB above it, and must fail on
+# release 1.7's law.
+.PHONY: check-pull-in-model
+check-pull-in-model: scripts/loop_pull_in.py
+	@python3 scripts/loop_pull_in.py --check
+	@if python3 scripts/loop_pull_in.py --check --law 1.7; then \
+	    echo "the pull-in model passed release 1.7's law"; exit 1; \
+	else echo "the pull-in model failed on release 1.7's law, as it must"; fi
+
+# ============================================================================
 # Released layouts
 # ============================================================================
 # A rebuilt released layout must equal the release's, header write times aside.
@@ -536,11 +549,13 @@ ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)-eco
 REVISION_CHECKS := $(OWN_CHECKS) views check-views
 
 # The ECO revision has no placed netlist of its own: sign-off proves its final one.
-# Each base also runs the equivalence and reset checks on their bad netlists.
+# Each base also runs the equivalence and reset checks on their bad netlists,
+# and the pull-in sweeps of both revisions' RTL and of release 1.7's law.
 # The released layouts of the block and the derivative are compared with their
 # releases'; the derivative's and the grade's bad layouts, which CI leaves out,
 # run here.
-BASE_CHECKS     := equiv equiv-bad reset-sim-gates-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad,check-floorplan-bad)
+BASE_CHECKS     := equiv equiv-bad reset-sim-gates-bad $(if $(filter trk,$(LEVEL)),check-release-gds-bad,check-floorplan-bad) \
+                   pull-in-sim pull-in-sim-eco pull-in-sim-bad
 RELEASED_CHECKS := $(if $(filter trk trk16,$(LEVEL)),check-release-gds)
 
 # make signoff judges every product; make signoff-level only that of LEVEL.

@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=resets",
       "+test=pll_lock",
+      "+test=pull_in_short",
       "+test=sample_gaps",
       "+test=review",
       "+test=collisions",

@@ -604,6 +604,25 @@ are listed below.
      - The four-state reset simulation runs on the final netlist of every revision in ``make signoff``
      - ``make reset-sim-gates`` on each final netlist, and ``make reset-sim-gates-bad`` on a copy of each base's netlist with the request toggle's reset tied high
 
+One defect of release 1.7 was found after its release, with a failing case
+on the RTL. The fix was made once for every product, and a test that fails
+on release 1.7's RTL covers it.
+
+.. list-table:: Defects of release 1.7
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D5
+     - A fresh, clean burst at its acquired frequency, reset gains, carrier 0.465 cycle ahead of the slot at the payload start: the first two updates both see +0.494 cycle, the phase overshoots through half a cycle at dump 9, and the phase error slips again and again while the Doppler climbs to 107,748 against 65,536. Each slip stepped the proportional term by a quarter cycle against the motion and drove the rate integrator the same way again. Bursts up to 8,000 LSB off their acquired frequency failed at up to half of the phases
+     - Serious
+     - The proportional path takes the 16-bit, wrapping difference of the phase error and the stored one, and the rate integrator takes the phase error only within 1/8 cycle (design specification, section 4.8, with the pull-in by gain). The documents call usable only the gains that pull in from every phase, and give the reset gains' pull-in as 12,000 LSB
+     - ``make pull-in-sim``: the bench's ``+test=pull_in`` and ``+test=pull_in_offset``, 200 carrier phases each at the acquired frequency and 12,000 LSB above it, every burst locked from dump 32 on; ``+test=pull_in_short`` in sign-off's bench; ``make pull-in-sim-bad`` on release 1.7's law
+
 2 Weaknesses of the testbench
 =============================
 
@@ -626,7 +645,11 @@ The testbench leaves the following open.
   only.
 - ``+test=pll_lock`` judges lock on one clean burst at amplitude 4, with
   thresholds fitted to its trajectory (the smallest margin is 0.013 cycle,
-  between dumps 20 and 21). ``+test=random`` draws gains that include
+  between dumps 20 and 21). The pull-in sweeps on the RTL are clean bursts
+  at amplitude 4, at the acquired frequency and 12,000 LSB above it only;
+  errors below the acquired frequency, noise, weaker signals and the other
+  usable gains rest on the model alone, and sign-off's bench runs four of
+  the 400 bursts. ``+test=random`` draws gains that include
   unstable settings, whose records are compared with the model but whose
   lock nothing judges, and no run judges the DLL's lock.
 - The lane moves a load within five cycles, and the loop update sends two

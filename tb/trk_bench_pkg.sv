@@ -40,6 +40,9 @@ package trk_bench_pkg;
   localparam logic [31:0] ID_VALUE         = 32'h4A54524B;
   localparam logic [31:0] LOOP_CFG_RESET   = 32'h00000642;
   localparam logic [31:0] SEARCH_CFG_RESET = 32'h04000800;
+  // largest error of the acquired frequency from which the loop's reset
+  // gains pull in (design specification 4.8)
+  localparam int          PULL_IN_OFFSET   = 12000;
   localparam logic [31:0] IRQ_CTRL_RESET   = 32'h00000100;
 
   localparam int  RESET_NS    = 80;
@@ -591,7 +594,7 @@ package trk_bench_pkg;
     task run();
       real watchdog_ns;
 
-      watchdog_ns = test == "workload" ? 2.0e6 : 4.0e6;
+      watchdog_ns = test == "workload" ? 2.0e6 : (test.substr(0, 6) == "pull_in" ? 1.2e8 : 4.0e6);
       fork
         begin
           #(watchdog_ns);
@@ -626,6 +629,9 @@ package trk_bench_pkg;
         "resets":     test_resets();
         "pll_lock":   test_pll_lock();
         "sample_gaps": test_sample_gaps();
+        "pull_in":    test_pull_in(0, 16'h4000);
+        "pull_in_offset": test_pull_in(PULL_IN_OFFSET, 16'h8000);
+        "pull_in_short": test_pull_in_short();
         "review":     test_review();
         "collisions": test_collisions();
         "ahb":        test_ahb();

@@ -180,6 +180,122 @@
     endtask
 
     // ======================================================================
+    // Pull-in
+    // ======================================================================
+
+    // Clean bursts of 48 intervals on satellite 10, each after a restart of
+    // it, so that every one is fresh. The prediction has Doppler 0x010000,
+    // rate 0 and code delay 100, the signal amplitude 4 and no noise, and the
+    // signal's carrier phase at the payload's first sample is step * 0.005
+    // cycle. The signal's frequency lies offset LSB above the prediction's,
+    // and the bin step puts the prediction's bin nearest, so the search must
+    // give f* = 0x010000 and t* = 100. Every burst must be locked from dump
+    // 32 on: every phase error of dumps 32 to 47 below a quarter cycle, and
+    // the doppler field of dump 47 within 1,024 LSB of the signal's.
+    // +pull_first and +pull_count pick a part of the steps.
+    task test_pull_in(int offset, logic [15:0] bin_step, int first = 0, int count = 200);
+      localparam int INTERVALS = 48;
+      localparam int STEPS     = 200;
+      localparam int BOUND     = 16'h4000;
+      localparam int DELAY     = 100;
+      localparam int SETTLED   = 1024;
+      localparam int SAT       = 10;
+      localparam logic [23:0] DOPPLER = 24'h010000;
+      logic [23:0] signal_doppler;
+      logic [47:0] epoch;
+      trk_emitter  emitter;
+      trk_burst    b;
+      record_t     records [$];
+      int          lost;
+      int          runs;
+      int          worst;
+      int          error;
+      int          slip_dump;
+      int          last_offset;
+      real         phase;
+      string       misses;
+
+      void'($value$plusargs("pull_first=%d", first));
+      void'($value$plusargs("pull_count=%d", count));
+      signal_doppler = DOPPLER + 24'(offset);
+      firmware_on  = 1;
+      signal.noise = 0.0;
+      set_ctrl(32'h3);
+      reg_write(SEARCH_CFG, {16'h0400, bin_step});
+      lost   = 0;
+      runs   = 0;
+      misses = "";
+
+      for (int step = first; step < first + count && step < STEPS; step++) begin
+        phase = 0.005 * step;
+        runs++;
+        restart(SAT);
+        epoch = sample_epoch(3000);
+        commit(SAT, make_prediction(epoch, DOPPLER, 24'h0, 16'(DELAY)));
+        emitter       = signal.add(epoch, DELAY, signal_doppler, 4.0, INTERVALS);
+        emitter.phase = 24'((longint'(step) * 64'd16777216) / STEPS) - 24'((PAYLOAD_GAP + DELAY) * int'(signal_doppler));
+        push(0, SAT, INTERVALS);
+        b = last_burst();
+        drain();
+        records = board.tracked[0];
+        board.evaluate(0);
+
+        if (b.outcome != STARTED || b.f_star != DOPPLER || b.t_star != DELAY) begin
+          fail($sformatf("bench: pull-in burst at phase %0.3f %0s with bin 0x%06h and delay %0d",
+                         phase, b.outcome.name(), b.f_star, b.t_star));
+          continue;
+        end
+        if (records.size() != INTERVALS) begin
+          fail($sformatf("pull_in: phase %0.3f gave %0d records of channel 0, not %0d",
+                         phase, records.size(), INTERVALS));
+          continue;
+        end
+        worst     = 0;
+        slip_dump = -1;
+        for (int k = 0; k < INTERVALS; k++) begin
+          if (records[k].dump_index != 6'(k) || records[k].satellite != 6'(SAT))
+            fail($sformatf("pull_in: record %0d out of place: %s", k, record_text(records[k])));
+          error = int'($signed(records[k].phase_error));
+          if (error < 0) error = -error;
+          if (k >= 32 && error > worst) worst = error;
+          if (k >= 32 && error >= BOUND && slip_dump < 0) slip_dump = k;
+          if (count <= 2)
+            $display("pull_in: dump %2d phase error %7.4f cycle doppler %0d magnitude 0x%04h code phase 0x%08h",
+                     k, real'($signed(records[k].phase_error)) / 65536.0,
+                     int'($signed(records[k].doppler)), records[k].magnitude, records[k].code_phase);
+        end
+        last_offset = int'($signed(records[INTERVALS - 1].doppler)) - int'(signal_doppler);
+        $display("pull_in: offset %0d phase %0.3f %0s, largest |phase error| of dumps 32 to 47 %0.4f cycle, doppler at dump 47 %0d (%0d off the signal)",
+                 offset, phase,
+                 slip_dump >= 0 ? "NOT LOCKED" : (last_offset > SETTLED || last_offset < -SETTLED)
+                                                 ? "NOT SETTLED" : "locked",
+                 real'(worst) / 65536.0, int'($signed(records[INTERVALS - 1].doppler)), last_offset);
+        if (slip_dump >= 0) begin
+          lost++;
+          misses = {misses, $sformatf(" %0.3f (dump %0d)", phase, slip_dump)};
+        end else if (last_offset > SETTLED || last_offset < -SETTLED) begin
+          lost++;
+          misses = {misses, $sformatf(" %0.3f (doppler %0d off)", phase, last_offset)};
+        end
+      end
+      $display("pull_in: offset %0d, %0d bursts, %0d not locked", offset, runs, lost);
+      if (lost > 0)
+        fail($sformatf("pull_in: offset %0d, %0d of %0d bursts not locked from dump 32, at phases%0s",
+                       offset, lost, runs, misses));
+      signal.noise = 1.0;
+      reg_write(SEARCH_CFG, SEARCH_CFG_RESET);
+      check_counts(0, 0, "pull_in");
+    endtask
+
+    // The two phases at which release 1.7's law slipped at the acquired
+    // frequency, and the two that the model finds worst at the offset
+    task test_pull_in_short();
+      test_pull_in(0, 16'h4000, 93, 2);
+      test_pull_in(PULL_IN_OFFSET, 16'h8000, 7, 1);
+      test_pull_in(PULL_IN_OFFSET, 16'h8000, 199, 1);
+    endtask
+
+    // ======================================================================
     // Sample spacing
     // ======================================================================
 

@@ -133,3 +133,4 @@ reset-sim-bad: tests/cases/reset_unreset.patch
 	@echo "reset check failed on the unreset flop, as it must"
 
 include tests/crossing/crossing.mk
+include tests/pull_in/pull_in.mk
