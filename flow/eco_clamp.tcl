@@ -444,12 +444,33 @@ proc base_endpoint {path base delay} {
     set slack [get_property $path slack]
     if {[dict exists $base $name] && $slack >= [dict get $base $name] - 0.005} { return 1 }
     if {$delay ne "max" || $slack < $::eco_other_setup_margin} { return 0 }
+    return [other_path $path]
+}
+
+# A path through none of the change's cells
+proc other_path {path} {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
         if {[dict exists $::change_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} { return 0 }
     }
     return 1
+}
+
+# Endpoints under the change's margin whose worst path runs through none of
+# the change's cells, held out while the change's paths are repaired to
+# their margin, so that they are repaired to the base's routed margin alone
+proc hold_out_others {limit base_held} {
+    set skip {}
+    foreach pin $base_held { dict set skip [get_full_name $pin] 1 }
+    set held {}
+    foreach path [find_timing_paths -path_delay max -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+        if {[dict exists $skip [get_full_name [get_property $path endpoint]]]} continue
+        if {[other_path $path]} { lappend held [get_property $path endpoint] }
+    }
+    foreach pin $held { set_false_path -setup -to $pin }
+    puts $::report [format "setup repair: %d endpoints off the change's paths repaired to %.2f ns" [llength $held] $::eco_other_setup_margin]
+    return $held
 }
 
 set change_cells {}
@@ -475,7 +496,10 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
 
     set held [hold_out max $base_setup $eco_change_setup_margin]
-    repair_timing -setup -setup_margin $eco_change_setup_margin -max_utilization $max_utilization
+    set others [hold_out_others $eco_change_setup_margin $held]
+    repair_setup_few $eco_change_setup_margin $max_utilization
+    foreach pin $others { unset_path_exceptions -setup -to $pin }
+    repair_setup_few $eco_other_setup_margin $max_utilization
     foreach pin $held { unset_path_exceptions -setup -to $pin }
 
     set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typ fast} { worst_slack -min -corner $corner }]]

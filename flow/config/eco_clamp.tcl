@@ -69,8 +69,11 @@ set eco_enable_fanout     8
 # a pin without access is run again this often.
 set eco_change_setup_margin 0.60
 # Endpoints whose worst path runs through none of the change's cells are
-# held to the base's routed repair margin (flow/config/eco.tcl) instead.
-set eco_other_setup_margin  0.40
+# repaired to 0.2 ns instead. Rerouted neighbours move them by some 0.1 ns,
+# and sign-off read the bases within 0.03 ns of the flow. Repair held to the
+# base's routed margin of 0.4 ns took 101 buffers and 378 resized cells on
+# the release 1.8 block for two endpoints 0.04 ns under it.
+set eco_other_setup_margin  0.20
 set eco_hold_band           0.10
 set eco_repair_rounds       2
 set eco_route_rounds        3
