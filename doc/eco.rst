@@ -201,8 +201,9 @@ this with its figures.
    lengths before and after.
 4. The changed nets are routed incrementally, and repair runs on them.
    Paths through the change's cells are repaired to 0.6 ns of setup
-   slack, and every other endpoint that the change made worse to the
-   base's own routed margin of 0.40 ns.
+   slack, while every other endpoint is held out; then each other endpoint
+   that the change made worse is repaired to 0.2 ns. Repair changes a few
+   cells at a time and moves none.
    The SRAMs, the power grid and the clock tree stay as they are. The
    unused spares stay where they are, tied low.
 

@@ -142,8 +142,9 @@ The rate register ``rate_new`` is loaded from ``rate_sum`` alone, and the
 sum of ``rate_new`` with the predicted rate is split into two halves, so
 that the paths into and out of ``rate_new`` keep at least 1.5 ns of setup
 slack at the slow corner for the Doppler-rate clamp (section 9). The
-derivative's synthesis and layout hold those paths to the period less
-1.5 ns, since its placement alone kept less. The clamp takes no cycle of its
+block's and the derivative's synthesis and layout hold those paths to the
+period less 1.5 ns (``constraints/trk_rate.sdc`` and
+``constraints/trk16_rate.sdc``), since their placement alone kept less. The clamp takes no cycle of its
 own. Dumps whose registers load in the same cycle all
 carry the queued flag, including the one served first. An update also waits
 before its write while the measurement unit still holds its previous record,
@@ -1612,7 +1613,7 @@ the fast corner, takes at most that much off, so the worst input still
 misses by 0.33 to 0.43 ns at the slow corner before repair. The SRAM input
 hold cells are therefore set by the slow corner, as in the block, and the
 lead does not remove them. The block carries 880 hold cells at SRAM inputs
-(release 1.4, release notes, section 5.2). The grade is expected to need
+(release 1.4, release notes, section 6.2). The grade is expected to need
 somewhat fewer, an estimate, and its release run gives the count.
 
 The grade's layout (run record 032) places the flops that drive each
@@ -1652,7 +1653,7 @@ constraints. Sign-off, the hand-off views and the ECO revision take the
 function-mode constraints alone. The rate path check (``make check-rate``)
 holds the grade's base to 1.8 ns into ``rate_new`` and 1.5 ns out of it.
 The clamp's cost depends on where it is placed. In the derivative it took
-2.363 ns (3.237 and 0.874 ns, release notes, section 4.2), and the grade's
+2.363 ns (3.237 and 0.874 ns, release notes, section 5.2), and the grade's
 ECO stage keeps the block's settings.
 
 11.5 Logic paths
