@@ -101,3 +101,15 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utili
 034j,2026-12-27,e90f112+,route,,,,,,,,034-release-1.7.rst
 034k,2026-12-27,e90f112+,route,0.39,0.000,,,0,,,034-release-1.7.rst
 034l,2026-12-27,ef88e7e,signoff,0.39,0.000,0.043,,0,1005412,59.97,034-release-1.7.rst
+035a,2026-12-27,59c8f6e,route,0.42,0.000,0.072,,0,1011174,60.18,035-release-1.8.rst
+035b,2026-12-27,59c8f6e,route,0.41,0.000,0.100,,0,1206814,56.90,035-release-1.8.rst
+035c,2026-12-27,418ec1e,eco,0.42,0.000,0.069,,0,,,035-release-1.8.rst
+035d,2026-12-27,418ec1e,eco,0.41,0.000,0.100,,0,,,035-release-1.8.rst
+035e,2026-12-27,99df65b+,eco,0.40,0.000,0.073,,0,,,035-release-1.8.rst
+035f,2026-12-27,99df65b+,eco,0.33,0.000,0.073,,0,,,035-release-1.8.rst
+035g,2026-12-27,0a4d7e0,eco,0.33,0.000,0.073,,0,,,035-release-1.8.rst
+035h,2026-12-27,dd5ff10,signoff,,,,,,,,035-release-1.8.rst
+035i,2026-12-27,6ec398d,route,0.41,0.000,0.073,,0,1007213,60.04,035-release-1.8.rst
+035j,2026-12-27,6ec398d,eco,0.34,0.000,0.073,,0,,,035-release-1.8.rst
+035k,2026-12-27,8c80501,signoff,0.38,0.000,0.041,,0,1007213,60.04,035-release-1.8.rst
+035l,2026-12-27,8c80501,signoff,0.38,0.000,0.037,,0,,,035-release-1.8.rst
