@@ -25,6 +25,8 @@ The releases are listed below with the commit and the sign-off run of each.
    ======== =========== ========== ======================================
    Release  Commit      Run record Signed off
    ======== =========== ========== ======================================
+   1.8      ``8c80501`` 035        Base and ECO revision of the block and
+                                   the derivative; the 160 MHz grade not
    1.7      ``ef88e7e`` 034        Base and ECO revision of the block and
                                    the derivative; the 160 MHz grade not
    1.6      ``4b69b64`` 033        Base and ECO revision of the block and
@@ -100,54 +102,129 @@ A release is built and checked by the make targets below.
 
 .. table:: Make targets
 
-   ========================== ====================================================
-   Target                     Result
-   ========================== ====================================================
-   ``make place``             Synthesis through detailed placement, with pictures
-   ``make gds``               Clock tree, routing, routed repair, final views, GDS
-   ``make eco-layout``        The ECO revision on the base's routed database.
-                              ``ECO_METHOD=metal`` makes it from the spares alone
-   ``make signoff``           Both revisions of both products from a clean
-                              checkout: layouts, the sign-off run of each, every
-                              own check, hand-off views
-   ``make views``             GDS, LEF, Liberty at three corners, netlist, SPEF and
-                              SDC of a revision (``BUILD=build/trk-eco`` for the
-                              ECO revision)
-   ``make check-views``       The views against the final database
-   ``make check-clock``       Insertion delay and skew on the routed layout
-   ``make check-rate``        Setup slack into and out of the rate register
-   ``make equiv``             Equivalence of the placed netlist with the RTL, in
-                              two linked proofs through the synthesized netlist
-   ``make lane-proof``        The lane against the release 1.1 lane at its ports,
-                              every cycle, by induction
-   ``make cell-origin``       Placed cells by kind and by the stage that added them
-   ``make buffer-origin``     Buffers and inverters of net buffering by net class
-                              and by the limit or repair that needs them
-   ``make hold-origin``       Endpoints and mode of the hold repair cells' paths
-   ``make scan-hold-report``  Hold of every chain hop and SRAM input by clock
-                              leaf, before hold repair (``SCAN_HOLD_DB``)
-   ``make check-floorplan``   Floorplan, scan, spare and tie plan on the placed
-                              layout. ``check-floorplan-final`` adds the spare
-                              share of the delivered layout
-   ``make power-breakdown``   Power by unit, group and register bank of a
-                              sign-off run (``POWER_DIR``)
-   ``make unit-area``         Cells, registers and area by unit of both products'
-                              synthesized netlists. ``unit-area-final`` counts
-                              their final layouts
-   ``make check-release-gds`` A rebuilt GDS against the content digest of its
-                              release, for the block and the derivative
-   ``make scan-sim``          Scan shift through every chain of a netlist
-   ``make reset-sim``         Four-state reset simulation of the RTL.
-                              ``reset-sim-gates`` runs it on a netlist
-                              (``SCAN_NETLIST``), ``reset-sim-gates-bad`` on a
-                              copy with one flop's reset tied high
-   ``make crossing-sim``      The top level with one group of crossing flops
-                              cleared late, at every phase of a reset's fall.
-                              ``crossing-sim-bad`` on chains that assert with
-                              the pin
-   ========================== ====================================================
+   ============================== ====================================================
+   Target                         Result
+   ============================== ====================================================
+   ``make place``                 Synthesis through detailed placement, with pictures
+   ``make gds``                   Clock tree, routing, routed repair, final views, GDS
+   ``make eco-layout``            The ECO revision on the base's routed database.
+                                  ``ECO_METHOD=metal`` makes it from the spares alone
+   ``make signoff``               Both revisions of both products from a clean
+                                  checkout: layouts, the sign-off run of each, every
+                                  own check, hand-off views
+   ``make views``                 GDS, LEF, Liberty at three corners, netlist, SPEF and
+                                  SDC of a revision (``BUILD=build/trk-eco`` for the
+                                  ECO revision)
+   ``make check-views``           The views against the final database
+   ``make check-clock``           Insertion delay and skew on the routed layout
+   ``make check-rate``            Setup slack into and out of the rate register
+   ``make equiv``                 Equivalence of the placed netlist with the RTL, in
+                                  two linked proofs through the synthesized netlist
+   ``make lane-proof``            The lane against the release 1.1 lane at its ports,
+                                  every cycle, by induction
+   ``make cell-origin``           Placed cells by kind and by the stage that added them
+   ``make buffer-origin``         Buffers and inverters of net buffering by net class
+                                  and by the limit or repair that needs them
+   ``make hold-origin``           Endpoints and mode of the hold repair cells' paths
+   ``make scan-hold-report``      Hold of every chain hop and SRAM input by clock
+                                  leaf, before hold repair (``SCAN_HOLD_DB``)
+   ``make check-floorplan``       Floorplan, scan, spare and tie plan on the placed
+                                  layout. ``check-floorplan-final`` adds the spare
+                                  share of the delivered layout
+   ``make power-breakdown``       Power by unit, group and register bank of a
+                                  sign-off run (``POWER_DIR``)
+   ``make unit-area``             Cells, registers and area by unit of both products'
+                                  synthesized netlists. ``unit-area-final`` counts
+                                  their final layouts
+   ``make check-release-gds``     A rebuilt GDS against the content digest of its
+                                  release, for the block and the derivative
+   ``make scan-sim``              Scan shift through every chain of a netlist
+   ``make reset-sim``             Four-state reset simulation of the RTL.
+                                  ``reset-sim-gates`` runs it on a netlist
+                                  (``SCAN_NETLIST``), ``reset-sim-gates-bad`` on a
+                                  copy with one flop's reset tied high
+   ``make crossing-sim``          The top level with one group of crossing flops
+                                  cleared late, at every phase of a reset's fall.
+                                  ``crossing-sim-bad`` on chains that assert with
+                                  the pin
+   ``make pull-in-sim``           The bench's PLL pull-in sweeps on the RTL, 200
+                                  carrier phases at the acquired frequency and 200
+                                  at 12,000 LSB above it. ``pull-in-sim-eco`` on the
+                                  ECO revision's RTL, ``pull-in-sim-bad`` on release
+                                  1.7's loop law
+   ``make check-pull-in-model``   The pull-in model of the loop law at the reset
+                                  gains, and on release 1.7's law
+   ============================== ====================================================
 
-2 Release 1.7
+2 Release 1.8
+=============
+
+Release 1.8 is commit ``8c80501``. It mends the PLL's pull-in in every
+product, rebuilds the late change's patch and repair on it, and lays the
+block and the derivative out again from synthesis. ``make signoff
+SIGNOFF_LEVELS="trk trk16" SIGNOFF_ARGS=--record`` of a clean checkout
+took 60 minutes. It ended SIGNOFF PASS for the block's base and both
+revisions of the derivative, with every own check and bad-input check of
+theirs passing, and failed on the block's ECO revision alone: files that a
+stopped earlier run had written into its output folder made its sign-off
+stop before it began, and its rate check then found no parasitics. That
+part (the ECO revision's sign-off, own checks and views) ran again in the
+same checkout, ended SIGNOFF PASS, and every check of it passed (run
+record 035). The release runs of the four passed, and the kit's extra DRC
+rules passed on the four layouts. The 160 MHz grade was not laid out
+again, and its figures stay those of release 1.6's RTL.
+
+2.1 Changes
+-----------
+
+* The PLL's proportional path takes the wrapped 16-bit change of the phase
+  error, and the rate integrator takes the phase error only within 1/8
+  cycle, so that a slip through half a cycle neither steps the frequency
+  against the motion nor drives the rate (design specification, section
+  4.8). A clean burst locks from any carrier phase at the payload start.
+  The usable gains are ``kp`` 2 with ``ki`` 3 to 15 and ``kp`` 3 with
+  ``ki`` 5 to 15, and the reset gains lock with the acquired frequency up
+  to 12,000 LSB from the signal's (interface specification, section 3.2).
+* The bench adds ``+test=pull_in`` and ``+test=pull_in_offset``, 200
+  carrier phases each, which ``make pull-in-sim`` runs in CI and in ``make
+  signoff`` on both revisions' RTL, ``+test=pull_in_short`` in sign-off's
+  bench, and ``make pull-in-sim-bad`` on release 1.7's law. ``make
+  check-pull-in-model`` holds the model of specification 4.8 to the reset
+  gains.
+* The late change's patch is rebuilt on the mended loop. Its clamp runs
+  plant payloads worked out through the model, since silent samples no
+  longer move the rate.
+* The ECO stage repairs the change's paths to 0.6 ns with the other ends
+  held out, then the others to 0.2 ns, by steps that change a few cells
+  and move none (late change document, section 4).
+* The block's base holds the rate register's paths to 1.5 ns in synthesis
+  and layout (``constraints/trk_rate.sdc``), as the derivative's does.
+
+2.2 Figures against release 1.7
+-------------------------------
+
+The figures of both products are compared below with those of release 1.7
+(run record 034). The block's power falls and its cells rise slightly;
+the derivative's setup rises.
+
+.. table:: Figures of release 1.8 against release 1.7
+
+   ================================ =============== =============== =============== ===============
+   Figure                           Block, 1.7      Block, 1.8      Derivative, 1.7 Derivative, 1.8
+   ================================ =============== =============== =============== ===============
+   Setup, base / ECO (ns)           +0.399 / +0.377 +0.383 / +0.379 +0.388 / +0.397 +0.444 / +0.375
+   Hold, fast, base / ECO (ns)      +0.043 / +0.043 +0.041 / +0.037 +0.064 / +0.064 +0.064 / +0.064
+   Insertion / skew, base (ns)      2.128 / 0.388   2.014 / 0.390   2.076 / 0.385   2.073 / 0.404
+   Power, base / ECO (mW)           49.19 / 49.24   48.68 / 48.73   56.21 / 56.26   55.63 / 55.68
+   Placed cells, base / ECO         45,134 / 45,321 45,240 / 45,431 53,212 / 53,388 53,138 / 53,319
+   Synthesized cells, base          34,637          34,758          40,678          40,695
+   Static IR drop                   0.07%           0.08%           0.09%           0.10%
+   Rate into / out of, base (ns)    1.828 / 1.626   2.784 / 2.143   2.704 / 2.034   2.340 / 1.982
+   ECO cells added plus moved       201             197             214             187
+   Mutants caught, all, base / ECO  90% / 87%       90% / 87%       90% / 87%       90% / 87%
+   ================================ =============== =============== =============== ===============
+
+3 Release 1.7
 =============
 
 Release 1.7 is commit ``ef88e7e``. It mends three defects of the RTL in
@@ -160,7 +237,7 @@ check and bad-input check passing, and the release runs of the four passed
 not finished on ``trk16-eco``. The 160 MHz grade was not laid out again,
 and its figures stay those of release 1.6.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * The loop update's proportional paths act on the NCO for one update and
@@ -186,7 +263,7 @@ and its figures stay those of release 1.6.
 * The interface specification states eleven outcomes it left open and two
   corrections (flag 4 as written, wait states by product).
 
-2.2 Figures against release 1.6
+3.2 Figures against release 1.6
 -------------------------------
 
 The figures of both products are compared below with those of release 1.6
@@ -210,7 +287,7 @@ cells rise with the loop update's new terms and the lanes' load move.
    Mutants caught, all, base / ECO  90% / 87%       90% / 87%       90% / 87%       90% / 87%
    ================================ =============== =============== =============== ===============
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Release 1.6 is commit ``4b69b64``, with the placed-netlist proof's fix of
@@ -223,7 +300,7 @@ signoff SIGNOFF_ARGS=--record`` of a clean checkout (run record 033) rebuilt
 both revisions of both, ended SIGNOFF PASS for all four and gave their
 releases' GDS content digests.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 * The grade's flow settings stand in ``flow/config/trk160``: read-capture
@@ -243,13 +320,13 @@ releases' GDS content digests.
 * The clock check's lead step reads each macro's capture flops from the
   netlist; it had stopped on a command that the timer lacks.
 
-3.2 The grade's figures beside the block's
+4.2 The grade's figures beside the block's
 ------------------------------------------
 
 See run record 033 for the grade's sign-off of this release. The block's
-figures are those of section 4.2 (run 029), unchanged.
+figures are those of section 5.2 (run 029), unchanged.
 
-3.3 Cells and area by unit at synthesis
+4.3 Cells and area by unit at synthesis
 ---------------------------------------
 
 ``make unit-area UNIT_LEVELS="trk trk160"`` counts the synthesized netlists
@@ -276,7 +353,7 @@ every unit keeps its registers.
    Total                  34,003    1,352,819.4       34,553       1,357,823.5    +5,004.1
    =================== ========= ============== ============ ================= ===========
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 is commit ``44e4ae8``. It adds the sixteen-channel derivative,
@@ -284,9 +361,9 @@ whose four lanes track 16 bursts at once, beside the twelve-channel block
 of release 1.4. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean
 checkout (run 029) built both revisions of both products and ended SIGNOFF
 PASS for all four configurations. The block's rebuilt layouts are those of
-release 1.4 (section 4.7).
+release 1.4 (section 5.7).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes from release 1.4 are listed below.
@@ -348,7 +425,7 @@ The block's layouts, power grid, clock tree and spare plan are those of
 release 1.4. The ECO revisions of both products are made by the all-layer
 method, and the metal-only change stays open (README, section 3).
 
-4.2 Figures of both products
+5.2 Figures of both products
 ----------------------------
 
 The figures of both products are given below from run 029, at the slow
@@ -395,7 +472,7 @@ expected in section 10.6. Its static IR drop on ``VSS``, 0.13%, is above
 the estimate of about 0.07% in section 10.5 and far within the limit of 3%
 on each rail.
 
-4.3 Cells and area by unit
+5.3 Cells and area by unit
 --------------------------
 
 The placed cells, their area and their power are given below by unit. The
@@ -443,12 +520,12 @@ The placement of the derivative's base by unit is shown below.
    Units of the release 1.5 derivative's base revision (layout of runs
    028d and 029)
 
-4.4 A lane against the block's
+5.4 A lane against the block's
 ------------------------------
 
 A lane of each product is compared below. The areas come from ``make
 unit-area`` and ``make unit-area-final``, the power from the breakdowns of
-section 4.3.
+section 5.3.
 
 .. table:: A lane of each product
 
@@ -480,7 +557,7 @@ are open for a smaller share of the run and its power falls, while its
 energy over the run, the mean power times the run's length, rises by
 2.0%.
 
-4.5 Placed cells by origin
+5.5 Placed cells by origin
 --------------------------
 
 The placed cells of both base layouts are counted below by the stage that
@@ -512,7 +589,7 @@ Cells of the function are the logic and the inverters from synthesis. The
 derivative has 18.1% more placed cells than the block and 17.1% more cells
 of the function.
 
-4.6 Die and lane against the plan
+5.6 Die and lane against the plan
 ---------------------------------
 
 The plan's estimates for the derivative are compared below with the
@@ -537,7 +614,7 @@ and the rest is the buffers, hold cells and clock tree that the layout
 adds and the unit count assigns to the lane. At synthesis, without scan,
 a lane covers 132,209 um2.
 
-4.7 Sign-off
+5.7 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` of a clean checkout of
@@ -573,7 +650,7 @@ The kit's extra DRC rules passed on both of the derivative's layouts (3 of
 of run 025 stand, since its GDS content equals release 1.4's (run record
 029).
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 is commit ``19f6749``. It recovers the area and power that the
@@ -582,7 +659,7 @@ free-running clock trees, the SRAMs' constant pins share tie cells, the
 scan chain hops get no hold cells that they do not need, and placement
 keeps each lane in one piece.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Each change was judged at placement and global route before the changes
@@ -625,7 +702,7 @@ stands in one piece.
 
    Units of the release 1.4 base revision (run 025)
 
-5.2 Figures against release 1.3
+6.2 Figures against release 1.3
 -------------------------------
 
 The figures before and after are given below, from the sign-off runs of
@@ -685,7 +762,7 @@ The worst hold slack fell from +0.073 to +0.043 ns, since the chain hops
 now keep 0.07 ns in the flow where they kept 0.10 ns. It is a chain hop at
 the fast corner in both revisions.
 
-5.3 Placed cells by kind
+6.3 Placed cells by kind
 ------------------------
 
 The base of release 1.4 holds 44,161 placed cells in a core of 2,041.44 x
@@ -718,7 +795,7 @@ placed cells are listed below by kind.
 The buffers come to 8,091. The ECO revision's cells are not counted by
 kind. It adds 180 cells, moves 10, resizes 16 and removes 5.
 
-5.4 Sign-off
+6.4 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit ``19f6749`` (run 025)
@@ -729,7 +806,7 @@ both layouts. Both revisions are signed off. The metal-only ECO revision
 was not signed off and is not delivered, and the density rules of the
 kit's deck were not run (run record 025).
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 is commit ``6b3b897``. Its base carries 1,034 spare cells and
@@ -785,7 +862,7 @@ spare flops (run record 018), and 2.6% of the placed cells. ``signoff run
 --release`` ran on both configurations after ``make signoff`` and passed on
 each (run record 019). Both revisions are signed off.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 is commit ``81e19b6``. It lowers the power on the testbench's
@@ -859,7 +936,7 @@ gates' deeper trees raise insertion and skew, all within their limits.
 signoff`` and passed on each (run record 014). Both revisions are signed
 off.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is commit ``65301a6``. Its RTL, the ECO patch's RTL and both
@@ -889,8 +966,8 @@ same byte for byte. The changes between the releases are listed below.
 signoff`` (run record 011). The base revision passes and is signed off.
 The ECO revision fails on its mutant score alone, so it is not signed off.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is commit ``810a19f``. ``signoff run --release`` was run on
 both configurations after ``make signoff``. Both fail on the mutant score
