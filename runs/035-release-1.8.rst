@@ -275,7 +275,9 @@ four: trk in 3,125 s, trk-eco in 3,122 s, trk16 in 4,284 s and trk16-eco
 in 4,337 s. Density was not checked.
 
 A clean clone of ``8c80501`` ran ``.ci/run`` with an empty HOME on CPUs 8
-to 14 beside these runs: 32 passed, 0 failed, 1,037 s.
+to 14 beside these runs: 32 passed, 0 failed, 1,037 s. A clean clone of
+``97e8639``, whose later commits change documents, pictures and run
+tables only, ran it alone: 32 passed, 0 failed, 970 s.
 
 9 Not done
 ==========
