@@ -68,7 +68,7 @@ value, and the ECO revision's records equal the base revision's until
 firmware narrows the clamp. A narrower limit binds on the loop's rate
 integrator ``R``. Since the rate takes the phase error only within 1/8
 cycle (design specification, section 4.8), one update moves it by at most
-131,040 (a phase error of 8,190 at ``ki`` = 0), and ramps of updates carry
+131,072 (a phase error of -8,192 at ``ki`` = 0), and ramps of updates carry
 it to the limit.
 
 3 Logic
